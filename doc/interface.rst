@@ -1,0 +1,265 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and event records of twfl
+.. ===========================================================================
+
+==========================================
+twfl Interface Specification
+==========================================
+
+1. Ports
+========
+
+The block has 319 signal pins, all on the north edge. They are listed below
+from west to east, which is the frozen pin order along the acquisition and
+fabric channel. Within a bus the least significant bit is furthest west.
+
+===== ================== ===== ====== ======== ==========================================
+No.   Port               Width Dir    Clock    Function
+===== ================== ===== ====== ======== ==========================================
+1     ``smp_valid``      1     in     clk      sample set strobe
+2     ``smp_ia``         16    in     clk      phase A current, two's complement
+3     ``smp_ib``         16    in     clk      phase B current
+4     ``smp_ic``         16    in     clk      phase C current
+5     ``tod_ns``         64    in     clk      time of day in ns, valid with ``smp_valid``
+6     ``trig_flag``      3     out    clk      per-mode trigger (bit 0 alpha, 1 beta, 2 zero)
+7     ``clk``            1     in              core clock, 117.5 MHz
+8     ``rst_n``          1     in              core reset, asynchronous, active low
+9     ``evt_valid``      1     out    clk      event word valid
+10    ``evt_last``       1     out    clk      last word of an event record
+11    ``evt_data``       64    out    clk      event word
+12    ``evt_ready``      1     in     clk      event sink ready
+13    ``aclk``           1     in              AXI clock, 58.75 MHz
+14    ``aresetn``        1     in              AXI reset, asynchronous, active low
+15    ``s_axi_awaddr``   16    in     aclk     write address
+16    ``s_axi_awvalid``  1     in     aclk
+17    ``s_axi_awready``  1     out    aclk
+18    ``s_axi_wdata``    32    in     aclk     write data
+19    ``s_axi_wstrb``    4     in     aclk     write strobes
+20    ``s_axi_wvalid``   1     in     aclk
+21    ``s_axi_wready``   1     out    aclk
+22    ``s_axi_bresp``    2     out    aclk     OKAY (0) or SLVERR (2)
+23    ``s_axi_bvalid``   1     out    aclk
+24    ``s_axi_bready``   1     in     aclk
+25    ``s_axi_araddr``   16    in     aclk     read address
+26    ``s_axi_arvalid``  1     in     aclk
+27    ``s_axi_arready``  1     out    aclk
+28    ``s_axi_rdata``    32    out    aclk     read data
+29    ``s_axi_rresp``    2     out    aclk     OKAY (0) or SLVERR (2)
+30    ``s_axi_rvalid``   1     out    aclk
+31    ``s_axi_rready``   1     in     aclk
+32    ``scan_en``        1     in     both     scan shift enable
+33    ``test_mode``      1     in     both     test mode, bypasses the reset synchronizers
+34    ``scan_in``        8     in     both     chain inputs (0 to 6 core, 7 AXI)
+35    ``scan_out``       8     out    both     chain outputs
+===== ================== ===== ====== ======== ==========================================
+
+Every output is driven by a register. Every input is registered before any
+logic, except ``evt_ready``, ``s_axi_bready`` and ``s_axi_rready``. Those
+three drive the load enables of their own registered output stage, because a
+ready seen one cycle late would repeat or drop a beat. ``scan_out`` is driven
+by the last scan flip-flop of each chain and reads 0 in the RTL, where the
+chains are not yet stitched.
+
+2. Sample Port
+==============
+
+A sample set is taken in every ``clk`` cycle in which ``smp_valid`` is high.
+``smp_ia``, ``smp_ib``, ``smp_ic`` and ``tod_ns`` are valid in that cycle.
+Sample sets must be at least 29 cycles apart. The port ignores ``smp_valid``
+while the core is in reset.
+
+``trig_flag[m]`` rises 7 cycles after the sample set whose crossing counts
+(see the specification, section 5) and stays high until the block is armed
+again.
+
+3. Registers
+============
+
+The AXI4-Lite slave decodes a 16-bit byte address. Registers are 32 bits wide
+at word addresses. A register write needs all four strobes set; a write with
+any strobe clear is answered with SLVERR and changes nothing. An unmapped
+address, a write to a read-only register, or a write that the table refuses
+is answered with SLVERR and changes nothing. A read of an unmapped address
+returns 0 with SLVERR. Reserved bits read 0.
+
+The registers are listed in the following table.
+
+======= =================== ====== =========== ============================================
+Offset  Name                Access Reset       Content
+======= =================== ====== =========== ============================================
+0x0000  ``ID``              RO     0x7477_666C block identifier
+0x0004  ``LANES``           RO     ``LANES``   number of correlation lanes
+0x0008  ``CTRL``            RW     0           [0] ARM, [6:4] mode enable (alpha, beta, zero)
+0x000C  ``STATUS``          RO     0           see the next table
+0x0010  ``THRESHOLD_ALPHA`` RW     0xFFFF      [15:0] threshold of alpha
+0x0014  ``THRESHOLD_BETA``  RW     0xFFFF      [15:0] threshold of beta
+0x0018  ``THRESHOLD_ZERO``  RW     0xFFFF      [15:0] threshold of zero
+0x001C  ``PRETRIGGER``      RW     64          [9:0] pre-trigger length, 8 to 969
+0x0020  ``LINE_LENGTH``     RW     0           [19:0] line length in m
+0x0024  ``VELOCITY``        RW     0           [19:0] velocity in 2^-20 m/ns
+0x0028  ``REMOTE_LO``       RW     0           remote arrival [31:0], 1/256 ns
+0x002C  ``REMOTE_HI``       RW     0           remote arrival [63:32]; a write starts the
+                                               double-ended computation
+0x0040  ``ARRIVAL_LO_m``    RO     0           ``tod_ns`` [31:0] of mode m's arrival
+0x0044  ``ARRIVAL_HI_m``    RO     0           ``tod_ns`` [63:32]
+0x0048  ``ARRIVAL_FRAC_m``  RO     0           [8:0] frac, sign-extended to 32 bits
+0x0070  ``RESULT_LAG``      RO     0           [11:0] best lag, 0 when none was found
+0x0074  ``SE_DISTANCE``     RO     0           [19:0] single-ended distance in m
+0x0078  ``DE_DISTANCE``     RO     0           [19:0] double-ended distance in m,
+                                               [31] out of line
+0x007C  ``BEST_CORR``       RO     0           [28:0] c of the best lag, sign-extended
+0x0080  ``BEST_ENERGY``     RO     0           [27:0] E of the best lag
+0x8000  record window       RW                 see section 3.2
+======= =================== ====== =========== ============================================
+
+The arrival registers of mode m (0 alpha, 1 beta, 2 zero) lie at
+``0x0040 + 16*m``.
+
+3.1 Control and Status
+----------------------
+
+Writing ``CTRL`` with ARM = 1 arms the block (specification, section 4.1).
+Writing ARM = 0 while armed disarms it, and capture stops. Reading ARM gives 1
+from arming until the records freeze or the block is disarmed. A write to
+``CTRL`` while a search is pending or running is answered with SLVERR and
+changes nothing, so re-arming during a search is refused and the search
+completes. A write to ``PRETRIGGER`` while armed or searching, or with a value
+outside 8 to 969, is answered with SLVERR and changes nothing.
+
+The status bits are listed below.
+
+===== ============= ===========================================================
+Bit   Name          Meaning
+===== ============= ===========================================================
+0     ARMED         capturing, from arming until freeze or disarm
+1     TRIGGERED     a common trigger has been taken since arming
+2     FROZEN        the records are frozen
+3     SEARCHING     a search is pending or running
+4     DONE          the search of the latest records has finished
+5     FOUND         the search found a reflection
+6     STRONGER      the searched mode (0 alpha, 1 beta)
+7     ARRIVAL       the common trigger's arrival time is held
+8     DE_BUSY       a double-ended computation is running
+9     DE_DONE       ``DE_DISTANCE`` holds a result
+10    OUT_OF_LINE   the double-ended result lay outside the line
+13:11 CROSSED       modes that crossed since arming (alpha, beta, zero)
+15:14 TRIGGER_MODE  mode of the common trigger (0 alpha, 1 beta, 2 zero)
+===== ============= ===========================================================
+
+3.2 Record Window
+-----------------
+
+The record window maps each ring word as two 32-bit halves. Byte address
+``0x8000 + ring * 0x2000 + word * 8 + half * 4`` reaches ``ring`` (0 alpha,
+1 beta, 2 zero), ``word`` 0 to 1,023 and ``half`` 0 (bits 31:0) or 1 (bits
+63:32). Ring index ``i`` (section 4 of the specification) lies in word
+``i / 4`` at bits ``16*(i mod 4) + 15`` down to ``16*(i mod 4)``. Ring 3
+(0xE000 to 0xFFFF) is unmapped.
+
+A record read waits for a free cycle of its ring. Capture writes have
+priority over search reads, and search reads over host reads. The search
+leaves its ring free at least one cycle in every 8, so a host read waits at
+most 16 core cycles for its ring.
+
+A record write reaches a ring only while the ring is idle: neither capturing
+nor pending or under search. At any other time it is answered at once with
+SLVERR and writes nothing. Memory test is done by writing and reading back
+idle rings through this window.
+
+4. Event Stream
+===============
+
+Records leave on a 64-bit valid/ready stream in ``clk``. A word moves in each
+cycle in which ``evt_valid`` and ``evt_ready`` are both high. ``evt_data`` and
+``evt_last`` are stable while ``evt_valid`` is high and ``evt_ready`` is low.
+``evt_last`` marks the last word of a record. Records are queued in a FIFO of
+16 words. When the FIFO cannot take a whole record, the unit that makes the
+record waits, so no record is lost. ``SEQUENCE`` counts records from reset,
+modulo 2^16, across both types.
+
+The fault record (type 0x01, 4 words) is sent when a search completes.
+
+==== ========= ==============================================================
+Word Bits      Content
+==== ========= ==============================================================
+0    63:56     type, 0x01
+0    55:40     ``SEQUENCE``
+0    39:37     modes crossed (bit 37 alpha, 38 beta, 39 zero)
+0    36:35     trigger mode (0 alpha, 1 beta, 2 zero)
+0    34        searched mode (0 alpha, 1 beta)
+0    33        found
+1    63:0      ``tod_ns`` of the trigger mode's arrival
+2    63:55     frac of the trigger mode's arrival
+2    54:43     best lag (0 when none was found)
+2    42:23     single-ended distance in m
+3    63:35     c of the best lag
+3    34:7      E of the best lag
+==== ========= ==============================================================
+
+The double-ended record (type 0x02, 2 words) is sent when a double-ended
+computation completes.
+
+==== ========= ==============================================================
+Word Bits      Content
+==== ========= ==============================================================
+0    63:56     type, 0x02
+0    55:40     ``SEQUENCE``
+0    32        out of line
+0    19:0      double-ended distance in m
+1    63:0      ``delta`` after clamping, 1/256 ns, signed
+==== ========= ==============================================================
+
+All bits that the tables do not name are 0.
+
+5. Requests That Meet
+=====================
+
+The following table gives the outcome wherever requests meet on one address
+or resource.
+
+=================================================== ==============================================
+Case                                                Outcome
+=================================================== ==============================================
+capture write, search read and host read on a ring  capture first, then search, then host; the
+in one cycle                                        host read waits (at most 16 cycles)
+host write to a capturing ring                      SLVERR, nothing written
+host write to a ring pending or under search        SLVERR, nothing written
+host write to an idle ring                          written, OKAY
+a second crossing of a mode after its first         ignored until the next arming
+a crossing of another mode after the trigger        raises its flag and times its arrival;
+                                                    the trigger stays
+arming during a search                              SLVERR, nothing changes, the search completes
+AXI read and write pending in the same cycle        the write is done first, so a read of the same
+                                                    register returns the new value
+pre-trigger write outside 8 to 969                  SLVERR, the register keeps its value
+remote time giving a distance outside the line      distance clamped to 0 or the line length,
+                                                    out-of-line bit set
+event FIFO full                                     the record waits, nothing is lost; the search
+                                                    and double-ended units hold their result
+``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY
+``REMOTE_HI`` written during a double-ended         value stored; the running computation
+computation                                         completes, and a new one starts after it
+=================================================== ==============================================
+
+6. Resets
+=========
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain, each through
+its own two-stage synchronizer. Each reset alone does the following.
+
+============= ====================================================================
+Reset         Effect
+============= ====================================================================
+``rst_n``     every core register to its reset value: disarmed, flags low, FIFO
+              empty, ``evt_valid`` low, search stopped, registers at reset
+              values. Ring contents are kept. The AXI slave holds
+              ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while
+              the core is in reset, and a transaction already accepted is answered
+              with SLVERR (read data 0).
+``aresetn``   the AXI slave returns to idle with every valid and ready output low.
+              A request to the core that is withdrawn before its acknowledge is
+              abandoned by the core. The core keeps running.
+============= ====================================================================
+
+The first access after a reset ends is served normally. The ring contents are
+not reset, so a record read after a core reset returns what the SRAM holds.

@@ -1,0 +1,276 @@
+.. ===========================================================================
+.. spec.rst : specification and plan of the fault locator
+.. ===========================================================================
+
+=============================================
+twfl Traveling-Wave Fault Locator
+=============================================
+
+1. Design
+=========
+
+``twfl`` locates a fault on one transmission line from the traveling waves in
+its three phase currents. It converts each sample set to alpha, beta and zero
+modes, detects the first wavefront in each mode, and times it to 1/256 sample
+against the time of day. It keeps a record of 4,096 samples of each mode in
+SRAM and correlates a 32-sample template of the first wavefront against 3,072
+lags of the stronger aerial mode. The best lag gives the single-ended
+distance. A remote arrival time written by the host gives the double-ended
+distance. Results leave on a 64-bit event stream, and the host reaches the
+registers and the records over AXI4-Lite.
+
+The block is hardened flat in IHP SG13G2 as one level named ``twfl``, with six
+512x64 single-port SRAM macros and about 31,000 placed cells. Ports, registers
+and event records are given in the twfl Interface Specification.
+
+2. Clocks, Resets and Modes
+===========================
+
+The two clocks come from one source and are timed together. No path between
+them needs a synchronizer.
+
+========== ========= =========== ========= ==========================================
+Clock      Port      Frequency   Period    Domain
+========== ========= =========== ========= ==========================================
+core       ``clk``   117.5 MHz   8.51 ns   everything except the AXI slave
+AXI        ``aclk``  58.75 MHz   17.02 ns  AXI4-Lite slave, divided 2:1 from the source
+scan shift both      25 MHz      40 ns     mode ``shift``
+========== ========= =========== ========= ==========================================
+
+Each domain has an asynchronous active-low reset (``rst_n`` for the core,
+``aresetn`` for AXI). Each reset passes a two-stage synchronizer of its own
+domain, so the internal reset asserts and releases on that domain's clock
+edge. Both clocks must run while either reset is applied. In test mode the
+synchronizer is bypassed and the pin drives the flip-flops directly.
+
+A reset of one domain leaves the other running. Section 6 of the Interface
+Specification gives what each port does while the logic behind it is in reset.
+Every transfer between the domains is a four-phase request and acknowledge
+with the data held stable, so neither side depends on the phase of the other.
+
+The timing modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
+``shift`` (both 1, both clocks at 40 ns).
+
+3. Arithmetic
+=============
+
+This section defines every result bit for bit. The reference model and the
+RTL follow it exactly.
+
+3.1 Rounding
+------------
+
+Two operators are used throughout. For an integer ``x`` and a shift ``k``:
+
+* ``rnd(x, k)`` is ``x / 2^k`` rounded to nearest with ties away from zero,
+  computed as ``floor((x + 2^(k-1) - s) / 2^k)`` where ``s`` is 1 for a
+  negative ``x`` and 0 otherwise.
+* ``sat16(x)`` clamps ``x`` to the range -32,768 to 32,767.
+
+``rdiv(n, d)`` for ``d`` > 0 is ``n / d`` rounded to nearest with ties away
+from zero, that is ``sign(n) * floor((2|n| + d) / (2d))``.
+
+3.2 Clarke Transform
+--------------------
+
+The phase currents ``ia``, ``ib`` and ``ic`` are signed 16-bit samples. The
+three modes are
+
+.. code-block:: text
+
+   alpha = sat16(rnd((2*ia - ib - ic) * 21845, 16))
+   beta  = sat16(rnd((ib - ic)        * 37837, 16))
+   zero  = sat16(rnd((ia + ib + ic)   * 21845, 16))
+
+21,845 is 2^16/3 and 37,837 is 2^16/sqrt(3), each rounded to the nearest
+integer. This is the amplitude-invariant Clarke transform.
+
+3.3 High-Pass Stage and Threshold
+---------------------------------
+
+Each mode ``x`` passes one fixed high-pass stage, the detail filter of the
+Daubechies-2 wavelet scaled by 256 and rounded to integers, undecimated:
+
+.. code-block:: text
+
+   d[n] = -33*x[n] - 57*x[n-1] + 214*x[n-2] - 124*x[n-3]
+   w[n] = sat16(rnd(d[n], 8))
+   y[n] = |w[n]|                      (0 to 32,768)
+
+The coefficients sum to zero. The filter runs on every sample set from reset
+on, and its history is zero after reset. Sample ``n`` crosses when
+``y[n] >= THRESHOLD`` of its mode (a 16-bit unsigned register).
+
+3.4 Arrival Time
+----------------
+
+When a mode crosses at sample ``n0`` (section 4 says which crossing counts),
+its arrival is timed by a three-point parabolic fit around the peak of ``y``:
+
+.. code-block:: text
+
+   p = n0 + 1   if y[n0+1] > y[n0]   else   n0
+   a = y[p-1],  b = y[p],  c = y[p+1]
+   D = 2*b - a - c
+   frac = 0                                   if D <= 0
+   frac = clamp(rdiv(128*(c - a), D), -128, 128)   otherwise
+
+``frac`` is a signed fraction in 1/256 sample (9 bits). A positive ``frac``
+places the peak after sample ``p``. The arrival time of the mode is the
+``tod_ns`` value of sample set ``p`` together with ``frac``. The fit needs
+samples up to ``n0 + 2``, so it finishes after the next two sample sets and
+never delays the trigger flag.
+
+For the double-ended distance the arrival is expressed in units of 1/256 ns
+(one sample is 250 ns at 4 MS/s):
+
+.. code-block:: text
+
+   t_local = tod_ns[p] * 256 + frac * 250     (modulo 2^64)
+
+3.5 Record and Template Samples
+-------------------------------
+
+The rings record the 16-bit mode samples of section 3.2. The search uses only
+their 12 top bits, ``s12 = s >>> 4`` (signed, truncated). The template
+``T[j]``, ``j`` = 0 to 31, and the record ``R[i]`` are both indexed in
+samples from the template's first sample, which lies 8 samples before the
+common trigger sample.
+
+3.6 Correlation, Energy and Score
+---------------------------------
+
+For each lag ``k`` from 32 to 3,103:
+
+.. code-block:: text
+
+   c(k) = sum over j = 0..31 of T[j] * R[k + j]          (exact, 29-bit signed)
+   E(k) = sum over j = 0..31 of R[k + j]^2               (exact, 28-bit unsigned)
+
+A lag with ``E(k)`` = 0 is no candidate. Among the candidates the best lag
+maximizes ``c(k)^2 / E(k)``. Two lags are compared exactly by
+cross-multiplication: lag ``k1`` beats lag ``k2`` when
+``c(k1)^2 * E(k2) > c(k2)^2 * E(k1)`` (56-bit by 28-bit products, 84-bit
+compare). An equal score goes to the smaller lag. A search without any
+candidate reports that no reflection was found.
+
+The template energy of a mode is ``sum T[j]^2`` over its own 32 template
+samples. The stronger aerial mode is the one with the larger template energy,
+alpha on a tie. Its template and its record are used for the search.
+
+3.7 Distances
+-------------
+
+``LINE_LENGTH`` is in meters (20 bits). ``VELOCITY`` is the wave velocity in
+units of 2^-20 m/ns (20 bits, 0.295 m/ns is 309,330). Both distances are in
+meters, rounded to nearest, ties away from zero.
+
+Single-ended, from the best lag ``k``:
+
+.. code-block:: text
+
+   se_distance = rnd(VELOCITY * k * 125, 20)
+
+125 is half of the 250 ns sample period, because the reflection travels to
+the fault and back. A search without a candidate gives 0.
+
+Double-ended, from the local arrival of the common trigger's mode and the
+remote arrival ``t_remote`` written by the host (1/256 ns, modulo 2^64):
+
+.. code-block:: text
+
+   delta = t_local - t_remote                   (modulo 2^64, read as signed 64-bit)
+   delta = clamp(delta, -2^40, 2^40)
+   x     = rnd(LINE_LENGTH * 2^28 + VELOCITY * delta, 29)
+   de_distance = 0            and out_of_line = 1   if x < 0
+   de_distance = LINE_LENGTH  and out_of_line = 1   if x > LINE_LENGTH
+   de_distance = x            and out_of_line = 0   otherwise
+
+This is ``x = (L + v * (t_local - t_remote)) / 2`` for a fault ``x`` meters
+from the local end.
+
+4. Operation
+============
+
+4.1 Arming and Capture
+----------------------
+
+The host configures thresholds, mode enables, pre-trigger length, line length
+and velocity, then arms the block by writing ``CTRL.ARM``. Arming clears the
+results and the per-mode flags and sets the shared ring write index to 0. From
+then on every sample set is written to all three rings at the same index,
+which counts modulo 4,096.
+
+A crossing counts only while the block is armed, its mode is enabled, its
+mode has not yet crossed since arming, and the crossing sample is sample set
+``PRETRIGGER`` or later since arming (sample sets counted from 0). Earlier
+crossings are ignored. A counted
+crossing raises that mode's ``trig_flag``, which stays high until the next
+arming, and starts the mode's arrival fit.
+
+4.2 Common Trigger and Freeze
+-----------------------------
+
+The first counted crossing of any mode is the common trigger, at ring index
+``T``. When several modes cross on the same sample set, the trigger mode is
+the lowest-numbered of them (alpha, beta, zero). Every ring keeps the
+``PRETRIGGER`` samples before ``T`` and continues until it has written the
+sample at index ``T - PRETRIGGER + 4095`` (modulo 4,096), and then freezes.
+All three records are therefore aligned. Record sample ``r`` (0 to 4,095)
+lies at ring index ``T - PRETRIGGER + r``, and the trigger sample is record
+sample ``PRETRIGGER``.
+
+``PRETRIGGER`` may be 8 to 969. At 8 the template begins at record sample 0.
+At 969 the last sample of lag 3,103 is record sample 4,095.
+
+4.3 Search
+----------
+
+The search starts when the rings freeze. Both aerial templates are the 32
+samples that start at ring index ``T - 8``. The search unit reads both,
+computes their energies, chooses the stronger mode and loads its template
+into the lanes. It then computes ``c(k)`` and ``E(k)`` for the 3,072 lags,
+picks the best lag, and hands it to the distance unit. The single-ended
+distance is computed and the fault record is sent on the event stream.
+
+The lanes work on groups of ``LANES`` consecutive lags. In cycle ``i`` (0 to
+31) of a group every lane multiplies the broadcast ``T[i]`` by its own record
+sample. The record samples shift one lane toward lane 0 each cycle while the
+ring supplies one new sample at the last lane. The shift chain holds the
+first samples of the next group after ``LANES`` cycles, and a preload copy
+keeps them, so groups run back to back at 32 cycles each. At 12 lanes the lane
+work takes 256 groups of 32 cycles, 8,192 cycles.
+
+The search time is counted from the sample set that completes the records
+(its ``smp_valid`` cycle at the port) to the first word of the fault record
+on ``evt_data``. It must not exceed ``98,304 / LANES + 208`` cycles, 8,400 at
+12 lanes.
+
+4.4 Double-Ended Distance
+-------------------------
+
+Writing ``REMOTE_HI`` starts the double-ended computation when a common
+trigger's arrival is held (``STATUS.ARRIVAL``), using the 64-bit value of
+``REMOTE_HI`` and ``REMOTE_LO``. The result is stored in ``DE_DISTANCE`` and
+sent as a double-ended record. Without a held arrival the write only stores
+the value.
+
+5. Pipeline and Latency
+=======================
+
+A sample set arrives at most once every 29 core cycles. The trigger path from
+the sample port to ``trig_flag`` takes 7 cycles against the limit of 9:
+
+============ ================================================
+Cycle        Stage
+============ ================================================
+0            ``smp_valid`` and the sample set at the port
+1            input registers
+2 to 4       Clarke transform, rounding and saturation
+5 to 6       high-pass stage, rounding and saturation
+7            threshold compare, ``trig_flag`` register
+============ ================================================
+
+The trigger latency is the number of core cycles from the cycle in which
+``smp_valid`` is high at the port to the first cycle in which the flag is
+high at the port.
