@@ -1,0 +1,105 @@
+# ==============================================================================
+# Makefile : twfl build from RTL to placed layout
+# ==============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+PNR_DIR   := build/$(TOP)/pnr
+STAMPS    := build/$(TOP)/stamps
+
+PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
+PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
+SLICE_DEF     ?= $(PLACE_DEF)
+
+export FLOW_HOME PNR_DIR
+export NETLIST := $(SYNTH_NETLIST)
+export SDC     := $(SDC_FUNC)
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+# A stamp holds the checksum of one input and is rewritten only when that
+# changes, so a stage runs again on new content, never on a new date alone.
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# $(call stage,SCRIPT,CHECKPOINT)
+define stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(2)"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/logs/$(2).log"
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(PNR_DIR)/1_floorplan.odb: $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.tcl $(NETLIST))
+	$(call stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_scan_swap.odb: $(call stamp,$(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb)
+	$(call stage,scan_swap,2_scan_swap)
+
+$(PNR_DIR)/3_power_grid.odb: $(call stamp,$(FLOW_COMMON) flow/power_grid.tcl $(PNR_DIR)/2_scan_swap.odb)
+	$(call stage,power_grid,3_power_grid)
+
+$(PNR_DIR)/4_lane_place.odb: $(call stamp,$(FLOW_COMMON) flow/lane_place.tcl $(PNR_DIR)/3_power_grid.odb)
+	$(call stage,lane_place,4_lane_place)
+
+$(PNR_DIR)/5_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl $(SDC) $(PNR_DIR)/4_lane_place.odb)
+	$(call stage,global_place,5_global_place)
+
+$(PNR_DIR)/6_scan_stitch.odb $(PNR_DIR)/6_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/5_global_place.odb)
+	$(call stage,scan_stitch,6_scan_stitch)
+
+$(PNR_DIR)/7_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/6_scan_stitch.odb)
+	$(call stage,detail_place,7_detail_place)
+
+.PHONY: floorplan power-grid place-global place
+floorplan:    $(PNR_DIR)/1_floorplan.odb
+power-grid:   $(PNR_DIR)/3_power_grid.odb
+place-global: $(PNR_DIR)/6_scan_stitch.odb
+place:        $(PNR_DIR)/7_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+# These read the DEF in the open tool, so they hold whatever tool placed it.
+.PHONY: check-floorplan check-slices layout-image
+check-floorplan: $(PNR_DIR)/7_detail_place.odb
+	DEF=$(PLACE_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-slices:
+	DEF=$(SLICE_DEF) $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
+
+layout-image: $(PNR_DIR)/7_detail_place.odb
+	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/7_detail_place.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+
+.PHONY: clean-pnr
+clean-pnr:
+	rm -rf $(PNR_DIR) $(STAMPS)

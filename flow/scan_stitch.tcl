@@ -1,0 +1,231 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains stitched by location, one clock each
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_global_place
+
+set block [ord::get_db_block]
+set db    [$block getDb]
+set scan_masters [dict values $scan_flop_map]
+
+# ------------------------------------------------------------------------------
+# Clock of each flop
+# ------------------------------------------------------------------------------
+
+# A clock pin is traced back through buffers, inverters and clock gates to its
+# port. A clock gate is followed through its clock input only, so that its
+# enable logic is never taken for a clock.
+set clock_roots [dict create]
+
+proc clock_root {net} {
+    global clock_roots scan_chains scan_masters
+    if {[dict exists $clock_roots $net]} {
+        return [dict get $clock_roots $net]
+    }
+    dict set clock_roots $net ""
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [dict exists $scan_chains [$bterm getName]]} {
+            set root [$bterm getName]
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$root eq "" && $driver ne "" && [[$driver getMaster] getName] ni $scan_masters} {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set inputs [list $iterm]
+                    break
+                }
+                lappend inputs $iterm
+            }
+        }
+        foreach iterm $inputs {
+            set root [clock_root [$iterm getNet]]
+            if {$root ne ""} {
+                break
+            }
+        }
+    }
+    dict set clock_roots $net $root
+    return $root
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $scan_chains $root]} {
+        error "no clock port reaches [$inst getName]"
+    }
+    dict lappend domains $root $inst
+}
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+
+# Flops are taken band by band from the south, west to east and back again,
+# and each domain's path is cut into its chains. A chain never ends on the
+# first stage of a reset synchronizer, whose D input is tied.
+proc tied_input {inst} {
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set band [dbu $scan_band_height]
+set chains {}
+set chain_index 0
+foreach {clock count} $scan_chains {
+    set keyed {}
+    foreach inst [dict get $domains $clock] {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last  [expr {($part + 1) * $total / $count - 1}]
+        set chain [lrange $ordered $first $last]
+        set tail [expr {[llength $chain] - 1}]
+        while {$tail > 0 && [tied_input [lindex $chain $tail]]} {
+            incr tail -1
+        }
+        set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+        lappend chains [list $chain_index $clock $chain]
+        incr chain_index
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name is not in the design"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A cell whose outputs drive nothing is removed, and its drivers after it.
+proc remove_unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                return
+            }
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                remove_unloaded [$iterm getInst]
+            }
+        }
+    }
+}
+
+set buffer_master [$db findMaster sg13g2_buf_1]
+set report [open $pnr_dir/6_scan_stitch.chains w]
+foreach item $chains {
+    lassign $item index clock chain
+    set previous [port_net "scan_in\[$index\]"]
+    foreach inst $chain {
+        set iterm [$inst findITerm SCD]
+        if {[$iterm getNet] ne "NULL"} {
+            error "[$inst getName] is stitched already"
+        }
+        $iterm connect $previous
+        set previous [output_net $inst Q]
+    }
+
+    # The scan output is driven through a buffer placed at the last flop, so
+    # that the port's load stays off the functional net.
+    set out_net [port_net "scan_out\[$index\]"]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            remove_unloaded $driver
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out_net
+    lassign [[lindex $chain end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    puts [format "  chain %d  %-5s %6d flops" $index $clock [llength $chain]]
+    puts $report "chain $index $clock [llength $chain]"
+    foreach inst $chain {
+        puts $report "  [string map {\\ {}} [$inst getName]]"
+    }
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Every scan input is joined now, so the flow stops here on a register or port
+# that the SDC leaves untimed.
+set setup_report $pnr_dir/6_scan_stitch.check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -generated_clocks > $setup_report
+set file [open $setup_report]
+set findings [string trim [read $file]]
+close $file
+if {$findings ne ""} {
+    puts $findings
+    error "the constraints leave endpoints or ports untimed, see $setup_report"
+}
+
+save_stage 6_scan_stitch
+write_verilog $pnr_dir/6_scan_stitch.v

@@ -1,0 +1,101 @@
+# ==============================================================================
+# settings.tcl : physical flow settings, by stage
+# ==============================================================================
+
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set kit_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef    $kit_dir/lef/sg13g2_tech.lef
+set cell_lef    $kit_dir/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef    $kit_dir/lef/$sram_master.lef
+set slow_libs   [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $kit_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script   $kit_dir/setRC.tcl
+set site        CoreSite
+set top_module  twfl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Starting utilization counts cells and macros over the core. The outline is
+# derived from the netlist until RTL freeze, when fp_core_size takes the frozen
+# core width and height.
+set fp_utilization    0.52
+set fp_aspect         1.6
+set fp_core_size      {}
+set fp_core_margin    {4.80 7.56}
+
+# Macro columns. Each row of the table gives the instance pattern, the column,
+# the tier counted from the south edge and the orientation. The macro's pins lie
+# on its south edge in R0, so MX turns them north.
+set fp_macros {
+    *u_ring_alpha*u_sram_0*   west  0  MX
+    *u_ring_alpha*u_sram_1*   west  1  R0
+    *u_ring_zero*u_sram_0*    west  2  MX
+    *u_ring_beta*u_sram_0*    east  0  MX
+    *u_ring_beta*u_sram_1*    east  1  R0
+    *u_ring_zero*u_sram_1*    east  2  MX
+}
+set fp_ring_channel   80.0
+set fp_tier_gap       3.78
+set fp_macro_halo     {9.60 11.34}
+set fp_channel_density 50
+set fp_lane_column_min 400.0
+set fp_north_band_min  400.0
+
+# Pins alternate between the two vertical layers, so that neighbours on one
+# layer stand two pitches apart.
+set fp_pin_layers     {Metal2 Metal4}
+set fp_pin_size       {0.20 1.00}
+
+# Tracks on the cells' grid, from the die origin.
+set fp_track_pitch    {0.48 0.42}
+set fp_signal_layers  Metal2-Metal5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set pg_rail_width     0.44
+set pg_metal5_width   2.20
+set pg_metal5_pitch   37.80
+set pg_top_width      5.00
+set pg_top_pitch      75.60
+set pg_top_offset     20.00
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_flop_map {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set scan_enable       scan_en
+set scan_chains       {clk 7 aclk 1}
+set scan_band_height  60.0
+
+# ------------------------------------------------------------------------------
+# Lane slices
+# ------------------------------------------------------------------------------
+
+# Registers of each lane in slot order from the south, with their widths. The
+# product and accumulator bits are interleaved, so that bit b of the adder sits
+# between its two operands.
+set lane_pattern      {u_lane_gen\[([0-9]+)\]\.u_lane\.(shift_q|product_q|acc_q)\[([0-9]+)\]}
+set lane_widths       {shift_q 12 product_q 24 acc_q 29}
+set lane_count_range  {8 16}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set gp_density        0.62

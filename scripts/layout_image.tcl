@@ -1,0 +1,24 @@
+# ==============================================================================
+# layout_image.tcl : picture of a placed or routed DEF
+# ==============================================================================
+
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $kit_dir/lef/sg13g2_tech.lef
+read_lef $kit_dir/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(DEF)
+
+# Cells, macros and pins only, so that the grid and the nets do not hide the
+# floorplan. The display controls need a window, which is opened off screen
+# for the one picture.
+set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 800}]
+gui::show {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::fit
+    save_image -resolution $::resolution $::env(IMAGE)
+} false
