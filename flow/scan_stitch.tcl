@@ -77,13 +77,34 @@ foreach inst [$block getInsts] {
 
 # Flops are taken band by band from the south, west to east and back again,
 # and each domain's path is cut into its chains. A chain never ends on the
-# first stage of a reset synchronizer, whose D input is tied.
-proc tied_input {inst} {
+# first stage of a reset synchronizer, whose D input comes straight from an
+# asynchronous reset pin or a tie cell, because the scan output would then
+# carry an unsynchronized signal.
+proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::scan_async_ports} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
             return 1
         }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }
@@ -109,7 +130,7 @@ foreach {clock count} $scan_chains {
         set last  [expr {($part + 1) * $total / $count - 1}]
         set chain [lrange $ordered $first $last]
         set tail [expr {[llength $chain] - 1}]
-        while {$tail > 0 && [tied_input [lindex $chain $tail]]} {
+        while {$tail > 0 && [first_stage [lindex $chain $tail]]} {
             incr tail -1
         }
         set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]

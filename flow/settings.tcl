@@ -80,6 +80,7 @@ set scan_flop_map {
     sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
 }
 set scan_enable       scan_en
+set scan_async_ports  {rst_n aresetn}
 set scan_chains       {clk 7 aclk 1}
 set scan_band_height  60.0
 

@@ -450,9 +450,14 @@ foreach {clock count} $target_chains {
             set fault "clocks $clocks"
         }
         if {$fault eq "" && $last ne ""} {
-            set d_net [[$last findITerm D] getNet]
-            foreach iterm [$d_net getITerms] {
-                if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            set source [lindex [repeated_source [[$last findITerm D] getNet]] 0]
+            foreach bterm [$source getBTerms] {
+                if {[$bterm getName] in $scan_async_ports} {
+                    set fault "ends on a synchronizer"
+                }
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
                     set fault "ends on a synchronizer"
                 }
             }

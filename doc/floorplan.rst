@@ -1,0 +1,169 @@
+.. ===========================================================================
+.. floorplan.rst : outline, macros, pins, grid and scan of twfl
+.. ===========================================================================
+
+==========================================
+twfl Floorplan
+==========================================
+
+1. Outline
+==========
+
+The block is a rectangle 1.6 times as wide as it is tall. The core holds the
+standard cells and the six macros at a starting utilization of 52%, so its
+area is the synthesized cell area plus the macro area, divided by 0.52. The
+core lies inside margins of 4.80 um at the west and east edges and 7.56 um at
+the south and north edges. The die height h therefore solves
+
+    (1.6 h - 9.60) (h - 15.12) = (cell area + macro area) / 0.52
+
+and the core is rounded to whole rows of 3.78 um and sites of 0.48 um. The
+floorplan stage takes the cell area from the netlist and prints this
+derivation in its log. The outline follows each new netlist until RTL freeze
+and is then fixed in the flow settings.
+
+The derivation for the planned cell area is given below.
+
+====================== ====================
+Quantity               Planned
+====================== ====================
+Cell area              0.630 mm2
+Macro area             0.901 mm2 (6 x 784.48 x 191.34 um)
+Core area              2.943 mm2
+Core                   2,179.68 x 1,353.24 um
+Die                    2,189.28 x 1,368.36 um
+Utilization            0.519
+====================== ====================
+
+2. Macro Columns
+================
+
+Every signal pin of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` lies on Metal2 along
+its south edge when the macro is placed R0, so MX turns the pins north. The
+macros stand unrotated in two columns, flush with the south, west and east
+core edges. Each column is three macros high: a ring pair facing each other
+across an 80 um channel, and a zero-ring macro above it whose pins face the
+north band. The channel holds the read data registers of the ring pair, close
+to the pins of both macros.
+
+The placement of each macro is listed below. Tier 0 is at the south edge.
+
+=================================== ====== ==== ============ ===========
+Instance                            Column Tier Orientation  Pins face
+=================================== ====== ==== ============ ===========
+``u_ring_alpha.u_sram_0.u_macro``   west   0    MX           channel
+``u_ring_alpha.u_sram_1.u_macro``   west   1    R0           channel
+``u_ring_zero.u_sram_0.u_macro``    west   2    MX           north band
+``u_ring_beta.u_sram_0.u_macro``    east   0    MX           channel
+``u_ring_beta.u_sram_1.u_macro``    east   1    R0           channel
+``u_ring_zero.u_sram_1.u_macro``    east   2    MX           north band
+=================================== ====== ==== ============ ===========
+
+The stack is 3 x 191.34 + 80 + 3.78 = 657.80 um high. The 3.78 um gap between
+tiers 1 and 2 keeps the two macros' edge shapes apart, since both of those
+edges are free of pins. The two columns take 1,568.96 um of the core width.
+
+Rows are cut 9.60 um beside and 11.34 um above and below every macro, which
+leaves room for the Metal2 pins to escape. Global placement sees a density
+limit of 50% in each ring channel, so that the wiring to the pins of both
+macros keeps its tracks. The limit is dropped before legalization, because the
+legalizer would treat it as a full blockage and empty the channel.
+
+3. Lane Column
+==============
+
+The column between the macro columns is 610.72 um wide at the planned area.
+Less the two halos it holds one vertical slice for each lane, lane 0 furthest
+west, so that the record samples shift from each slice to its western
+neighbour within one row. With 12 lanes a slice is 49.3 um wide, which takes
+one scan flip-flop (at most 19.2 um) and the lane's logic beside it.
+
+Each lane has 65 sliced registers, placed one to a row from the south in the
+order below. Product and accumulator bits are interleaved, so that bit b of
+the 29-bit adder sits between its two operands and the carry runs north. The
+rows are spread evenly over the height of the macro stack.
+
+======== ============= ============== ==========================================
+Slots    Register      Bits           Source
+======== ============= ============== ==========================================
+0-11     ``shift_q``   0 to 11        record shift stage, from the lane to the east
+12-64    ``product_q`` 0 to 23        12 x 12 product, interleaved with the sum
+12-64    ``acc_q``     0 to 28        accumulator, bits 24 to 28 alone at the top
+======== ============= ============== ==========================================
+
+The registers are placed on legal sites and held FIRM, so the global placer
+builds the lane logic around them and no later step moves them. A check on
+the routed database proves that every sliced register is still in its slice
+with its bits in order from south to north.
+
+4. North Band
+=============
+
+The band above the macro stacks is 695.44 um high at the planned area and
+spans the full width. It holds the front end and detectors under the
+acquisition pins in the west, search, energy, peak, distance and event
+under the trip and event pins in the centre, and the AXI slave and registers
+under the fabric pins in the east. Its cells are placed by the global placer
+without regions.
+
+5. Pins
+=======
+
+All 319 signal pins lie on the north edge in the order of the twfl Interface
+Specification, section 1, from west to east, each bus with its least
+significant bit furthest west. They are spread evenly over the core width, a
+pitch near 6.8 um at the planned area, and alternate between Metal2 and
+Metal4, so that neighbours on one layer stand two pitches apart. Each pin is
+0.20 x 1.00 um.
+
+6. Power Grid
+=============
+
+The grid is built of the layers below. The macros block Metal1 to Metal4, so
+the Metal5 straps cross them and join their Metal4 supply stripes (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) where they meet. ``VDD!`` and ``VDDARRAY!`` both
+join ``VDD``. TopMetal2 belongs to the chip and is not used.
+
+=========== =========== ========= ========== ===========================================
+Layer       Direction   Width um  Pitch um   Role
+=========== =========== ========= ========== ===========================================
+Metal1      horizontal  0.44      row edges  cell rails, joined to TopMetal1
+Metal5      horizontal  2.20      37.80      straps centred in rows, over the macros too
+TopMetal1   vertical    5.00      75.60      straps and the block's supply pins
+=========== =========== ========= ========== ===========================================
+
+Each Metal5 strap lies in the middle of a row, so it never meets a rail or
+the via stacks that join the rails to TopMetal1.
+
+7. Scan
+=======
+
+Every flip-flop becomes a scan flip-flop after the floorplan, with its scan
+enable on ``scan_en``. After global placement the flip-flops are ordered in
+bands of 60 um from the south, alternately west to east and east to west, and
+each clock's order is cut into its chains: chains 0 to 6 on ``clk`` and
+chain 7 on ``aclk``. A flip-flop's clock is found by tracing its clock pin
+back through buffers, inverters and clock gates to the port. A chain never
+ends on the first stage of a reset synchronizer. Each ``scan_out`` port is
+driven through a buffer from the last flip-flop of its chain, and the flow
+writes the order of every chain beside the placed database.
+
+8. Checks
+=========
+
+A check run in CI holds the placed DEF and the flow settings to the targets
+below, and fails on any miss.
+
+================================= =================================================
+Item                              Target
+================================= =================================================
+Outline                           aspect 1.6 within 0.5%
+Utilization setting               0.52
+Placed utilization                0.52 to 0.65, cells and macros over the core
+Macros                            position, orientation and pin side as in section 2
+Keep-outs                         no cell in a macro halo, ring channels at most 55%
+Pins                              every signal port, north edge only, Metal2 or Metal4, in order
+Layers                            signals up to Metal5, supply up to TopMetal1, supply pins on TopMetal1
+Scan                              no flip-flop without scan, every enable on ``scan_en``
+Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop in one
+================================= =================================================
