@@ -15,6 +15,7 @@ include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
+MAGICK    ?= convert
 PNR_DIR   := build/$(TOP)/pnr
 STAMPS    := build/$(TOP)/stamps
 
@@ -92,9 +93,11 @@ check-floorplan: $(PNR_DIR)/7_detail_place.odb
 check-slices:
 	DEF=$(SLICE_DEF) $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
+# The picture is cut to 16 colours, which keeps it near 100 kB.
 layout-image: $(PNR_DIR)/7_detail_place.odb
 	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/7_detail_place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+	$(MAGICK) $(PNR_DIR)/7_detail_place.png -colors 16 PNG8:$(PNR_DIR)/7_detail_place.png
 
 # ------------------------------------------------------------------------------
 # Cleaning

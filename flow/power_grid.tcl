@@ -24,7 +24,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Each Metal5 strap is centred in a row, clear of the rails and their via
-# stacks, and runs over the macros. TopMetal1 carries the block's supply pins.
+# stacks, and runs over the macros. The offset places a strap's centre line,
+# not its edge. TopMetal1 carries the block's supply pins.
 set row_height 3.78
 
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
@@ -35,11 +36,6 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $pg_top_width -pitch $pg_top_p
     -offset $pg_top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# The rails and the Metal5 straps run parallel and never meet, so this adds no
-# via. Without it the grid builder counts every rail between two straps as an
-# unjoined channel and stops.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 
 # ------------------------------------------------------------------------------
 # Macros

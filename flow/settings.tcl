@@ -91,7 +91,7 @@ set scan_band_height  60.0
 # Registers of each lane in slot order from the south, with their widths. The
 # product and accumulator bits are interleaved, so that bit b of the adder sits
 # between its two operands.
-set lane_pattern      {u_lane_gen\[([0-9]+)\]\.u_lane\.(shift_q|product_q|acc_q)\[([0-9]+)\]}
+set lane_pattern      {lane_gen\[([0-9]+)\]\.u_lane\.(shift_q|product_q|acc_q)\[([0-9]+)\]}
 set lane_widths       {shift_q 12 product_q 24 acc_q 29}
 set lane_count_range  {8 16}
 

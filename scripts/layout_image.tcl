@@ -11,7 +11,7 @@ read_def $::env(DEF)
 # Cells, macros and pins only, so that the grid and the nets do not hide the
 # floorplan. The display controls need a window, which is opened off screen
 # for the one picture.
-set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 800}]
+set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 600}]
 gui::show {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
