@@ -1,0 +1,12 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs of twfl
+.. ===========================================================================
+
+====== ====================== ================== ====== ====== ======= ================================ === ===============
+Run    Netlist                Stage reached      WNS ns TNS ns Hold ns Overflow                         DRC Area um2
+====== ====================== ================== ====== ====== ======= ================================ === ===============
+pnr-01 first complete, 46,519 power grid, failed n/a    n/a    n/a     n/a                              n/a n/a
+pnr-02 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987                           n/a 1,787,254 (57%)
+pnr-03 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987, 39 tracks at trial route n/a 1,787,254 (57%)
+pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a                              n/a n/a
+====== ====================== ================== ====== ====== ======= ================================ === ===============
