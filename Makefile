@@ -7,6 +7,15 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
+# The placed netlist is named ahead of the tool include, whose equivalence
+# target takes it as its prerequisite.
+TOP           := twfl
+PNR_DIR       := build/$(TOP)/pnr
+STAMPS        := build/$(TOP)/stamps
+PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
+PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
+SLICE_DEF     ?= $(PLACE_DEF)
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------
@@ -16,12 +25,6 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 MAGICK    ?= convert
-PNR_DIR   := build/$(TOP)/pnr
-STAMPS    := build/$(TOP)/stamps
-
-PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
-PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
-SLICE_DEF     ?= $(PLACE_DEF)
 
 export FLOW_HOME PNR_DIR
 export NETLIST := $(SYNTH_NETLIST)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# common.tcl : settings and checkpoints shared by every stage
+# common.tcl : settings and checkpoint procedures of every stage
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
