@@ -1,0 +1,23 @@
+// ============================================================================
+// twfl_reset_sync.v : two-stage reset synchronizer with test bypass
+// ============================================================================
+
+module twfl_reset_sync (
+  input  wire clk,
+  input  wire reset_pin_n,
+  input  wire test_mode,
+  output wire reset_n
+);
+
+  // The pin is sampled, not applied to the stages asynchronously, so the
+  // domain reset asserts and releases on a clock edge of its own domain and
+  // every path into the other domain stays a timed synchronous path.
+  reg [1:0] stage_q;
+
+  always @(posedge clk) begin
+    stage_q <= {stage_q[0], reset_pin_n};
+  end
+
+  assign reset_n = test_mode ? reset_pin_n : stage_q[1];
+
+endmodule
