@@ -54,6 +54,18 @@ proc quoted {items} {
     return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
 }
 
+# Reads past the end of an array and undriven bits are x in the reference, and
+# the netlist may give any value there. Such an x is then taken as a don't-care,
+# as the sign-off equivalence does.
+set golden_x free
+set findings [open [dict get $options findings]]
+foreach line [split [read $findings] "\n"] {
+    if {[regexp {^(x|undriven|full_case|parallel_case)\s} $line]} {
+        set golden_x dont_care
+    }
+}
+close $findings
+
 set constants [join [lmap {name value} [dict get $options constants] { string cat "$name: $value" }] {, }]
 
 set job [open $work/job.yaml w]
@@ -64,7 +76,7 @@ puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: [quoted [dict get $options libs]]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: [quoted [dict get $options clocks]]"
 puts $job "constants: {$constants}"

@@ -72,15 +72,17 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
 
 # Macro timing is left to static timing, so the models run without specify
 # blocks, in RTL and gate runs alike.
-TB_TOP      ?= tb
-TB_FILES    ?= $(sort $(wildcard tb/*.sv))
-SIM_SEED    ?= 1
-SIM_FLAGS   ?= -nospecify --seed $(SIM_SEED)
-SIM_DIR     ?= build/sim
-SIM_NETLIST ?= $(SYNTH_NETLIST)
+TB_TOP       ?= twfl_tb
+TB_FILES     ?= $(sort $(wildcard tb/*.sv))
+SIM_SEED     ?= 1
+SIM_FLAGS    ?= -nospecify -I tb --seed $(SIM_SEED)
+SIM_PLUSARGS ?=
+SIM_DIR      ?= build/sim
+SIM_NETLIST  ?= $(SYNTH_NETLIST)
 
 # $(call simulate,SOURCES,TOP,LOG)
-simulate = $(SIM) sim $(SIM_FLAGS) --top $(2) $(1) $(SIM_MODELS) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+simulate = $(SIM) sim $(SIM_FLAGS) --top $(2) $(1) $(SIM_MODELS) $(SIM_PLUSARGS) > $(3) 2>&1 \
+	|| { tail -n 20 $(3); exit 1; }
 
 .PHONY: sim-rtl sim-gate
 sim-rtl: $(RTL_FILES) $(TB_FILES)
@@ -109,6 +111,7 @@ define equivalence
 	    --findings $(EQUIV_DIR)/$(2)/in/findings.txt -o $(EQUIV_DIR)/$(2)/in/reference.v $(RTL_FILES) \
 	    2> $(EQUIV_DIR)/$(2)/reference.log || { cat $(EQUIV_DIR)/$(2)/reference.log; exit 1; }
 	tclsh tools/equiv.tcl top $(TOP) netlist $(1) work $(EQUIV_DIR)/$(2) \
+	    findings $(EQUIV_DIR)/$(2)/in/findings.txt \
 	    libs "$(realpath $(STD_SLOW_LIB) $(SRAM_SLOW_LIB))" clocks "clk aclk" remove scan_out \
 	    constants "scan_en 0" hints "$(realpath $(SYNTH_DIR))/stages" \
 	    threads $(TOOL_THREADS) wall $(EQUIV_WALL_S)
