@@ -160,6 +160,7 @@ Item                              Target
 Outline                           aspect 1.6 within 0.5%
 Utilization setting               0.52
 Placed utilization                0.52 to 0.65, cells and macros over the core
+Supply pins                       every one on a net of its kind
 Macros                            position, orientation and pin side as in section 2
 Keep-outs                         no cell in a macro halo, ring channels at most 55%
 Pins                              every signal port, north edge only, Metal2 or Metal4, in order

@@ -12,6 +12,7 @@ load_stage 6_scan_stitch
 
 estimate_parasitics -placement
 repair_design
+global_connect
 
 # ------------------------------------------------------------------------------
 # Legalization

@@ -230,6 +230,7 @@ foreach item $chains {
     }
 }
 close $report
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints

@@ -93,6 +93,17 @@ result "placed utilization" \
     [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $placed_utilization_max}] \
     [format "%.3f" $utilization] [format "%.2f to %.2f" $target_utilization $placed_utilization_max]
 
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+            incr unpowered
+        }
+    }
+}
+result "supply pins off their net" [expr {$unpowered == 0}] $unpowered 0
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
