@@ -9,4 +9,5 @@ pnr-01 first complete, 46,519 power grid, failed n/a    n/a    n/a     n/a      
 pnr-02 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987                           n/a 1,787,254 (57%)
 pnr-03 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987, 39 tracks at trial route n/a 1,787,254 (57%)
 pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a                              n/a n/a
+pnr-05 later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
