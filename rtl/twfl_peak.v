@@ -56,12 +56,13 @@ module twfl_peak #(
   localparam [1:0]  KIND_FINAL  = 2'd1;
   localparam [1:0]  KIND_BEST   = 2'd2;
 
-  // Candidate record fields
+  // Candidate record fields. The correlation itself stays in the lanes until
+  // the best compare of the group, which fetches that of the group winner.
   localparam integer C2_LSB   = 0;
   localparam integer E_LSB    = 56;
-  localparam integer C_LSB    = 84;
-  localparam integer LAG_LSB  = 113;
-  localparam integer CAND_BIT = 125;
+  localparam integer LAG_LSB  = 84;
+  localparam integer CAND_BIT = 96;
+  localparam integer RECORD   = 97;
 
   // ==========================================================================
   // Group sequence
@@ -136,8 +137,6 @@ module twfl_peak #(
 
   assign energy_index = fetch_index;
 
-  wire [28:0] fetch_corr = results[29 * fetch_index +: 29];
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_valid_q <= 1'b0;
@@ -176,8 +175,6 @@ module twfl_peak #(
   reg        f2_cand_q;
   reg        f3_cand_q;
   reg [28:0] corr_q;
-  reg [28:0] corr_1_q;
-  reg [28:0] corr_2_q;
   reg [27:0] energy_q;
   reg [27:0] energy_1_q;
   reg [27:0] energy_2_q;
@@ -205,9 +202,7 @@ module twfl_peak #(
     f3_lag_q       <= f2_lag_q;
     f2_cand_q      <= energy_q != 28'd0 && f1_lag_q <= LAST_LAG;
     f3_cand_q      <= f2_cand_q;
-    corr_q         <= fetch_corr;
-    corr_1_q       <= corr_q;
-    corr_2_q       <= corr_1_q;
+    corr_q         <= results[29 * fetch_index +: 29];
     energy_q       <= energy;
     energy_1_q     <= energy_q;
     energy_2_q     <= energy_1_q;
@@ -217,7 +212,7 @@ module twfl_peak #(
     square_q       <= square_sum;
   end
 
-  wire [125:0] leaf = {f3_cand_q, f3_lag_q, corr_2_q, energy_2_q, square_q};
+  wire [RECORD-1:0] leaf = {f3_cand_q, f3_lag_q, energy_2_q, square_q};
 
   // ==========================================================================
   // Brackets
@@ -229,7 +224,7 @@ module twfl_peak #(
   wire f3_compare = f3_valid_q && f3_index_q >= FIRST_LEAF;
 
   reg  [CHAINS-1:0] pointer_q;
-  wire [125:0]      winner [0:CHAINS-1];
+  wire [RECORD-1:0] winner [0:CHAINS-1];
 
   genvar chain;
   genvar side;
@@ -237,17 +232,17 @@ module twfl_peak #(
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin : chain_gen
       localparam [CHAIN_BITS-1:0] CHAIN_ID = chain[CHAIN_BITS-1:0];
 
-      wire [125:0] record [0:1];
+      wire [RECORD-1:0] record [0:1];
 
       assign winner[chain] = pointer_q[chain] ? record[1] : record[0];
 
       for (side = 0; side < 2; side = side + 1) begin : side_gen
         localparam SIDE = side[0];
 
-        wire        slot_clk;
-        wire        slot_write = f3_valid_q && f3_chain == CHAIN_ID &&
+        wire              slot_clk;
+        wire              slot_write = f3_valid_q && f3_chain == CHAIN_ID &&
                                  (f3_init ? !SIDE : pointer_q[chain] != SIDE);
-        reg [125:0] slot_q;
+        reg  [RECORD-1:0] slot_q;
 
         twfl_clock_gate u_gate_slot (
           .clk         (clk),
@@ -276,15 +271,33 @@ module twfl_peak #(
   reg  [55:0]           best_square_q;
   reg  [CHAIN_BITS-1:0] final_chain_q;
 
-  wire [125:0] best_record  = {best_cand_q, best_lag_q, best_corr_q, best_energy_q, best_square_q};
-  wire [125:0] group_winner = winner[final_chain_q];
+  wire [RECORD-1:0] best_record  = {best_cand_q, best_lag_q, best_energy_q, best_square_q};
+  wire [RECORD-1:0] group_winner = winner[final_chain_q];
+
+  // The group winner's correlation is fetched when its best compare starts,
+  // while the lane results of its group are still held.
+  wire       winner_fetch = counting_q && step_q == BEST_STEP;
+  wire [3:0] winner_index = group_winner[LAG_LSB +: 4] - group_base_q[3:0];
+  wire       winner_clk;
+  reg [28:0] winner_corr_q;
+
+  twfl_clock_gate u_gate_winner (
+    .clk         (clk),
+    .enable      (winner_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (winner_clk)
+  );
+
+  always @(posedge winner_clk) begin
+    winner_corr_q <= results[29 * winner_index +: 29];
+  end
 
   // ==========================================================================
   // Operand selection
   // ==========================================================================
 
-  reg  [125:0]          x_record;
-  reg  [125:0]          y_record;
+  reg  [RECORD-1:0]     x_record;
+  reg  [RECORD-1:0]     y_record;
   reg  [CHAIN_BITS-1:0] x_chain;
   reg  [CHAIN_BITS-1:0] y_chain;
   reg  [1:0]            issue_kind;
@@ -363,7 +376,7 @@ module twfl_peak #(
         issue_kind = KIND_LEAF;
         if (leaf_first) begin
           x_record   = winner[f2_chain];
-          y_record   = {leaf[125:84], energy_1_q, leaf[55:0]};
+          y_record   = {leaf[RECORD-1:LAG_LSB], energy_1_q, leaf[E_LSB-1:0]};
         end else if (final_first | final_second) begin
           x_chain    = swap;
           y_chain    = !swap;
@@ -632,7 +645,7 @@ module twfl_peak #(
     end else begin
       best_cand_q   <= group_winner[CAND_BIT];
       best_lag_q    <= group_winner[LAG_LSB +: 12];
-      best_corr_q   <= group_winner[C_LSB +: 29];
+      best_corr_q   <= winner_corr_q;
       best_energy_q <= group_winner[E_LSB +: 28];
       best_square_q <= group_winner[C2_LSB +: 56];
     end
