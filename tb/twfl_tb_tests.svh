@@ -1,0 +1,783 @@
+// ============================================================================
+// twfl_tb_tests.svh : test sequences of the runs
+// ============================================================================
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  static task initial_reset();
+    rst_n   = 1'b0;
+    aresetn = 1'b0;
+    repeat (16) @(posedge clk);
+    #(period_ns / 2.0);
+    aresetn = 1'b1;
+    rst_n   = 1'b1;
+    repeat (8) @(posedge clk);
+    outputs_checked = 1'b1;
+  endtask
+
+  static task read_lanes();
+    logic [31:0] value;
+
+    read_register(ADDR_LANES, value);
+    if (value < 8 || value > 16)
+      fail($sformatf("LANES reads %0d, outside 8 to 16", value));
+    else
+      pass_check();
+    lanes = int'(value);
+  endtask
+
+  // Moves to a point of the aclk cycle: 0 just after an aclk edge, 1 just
+  // before the clk edge inside the aclk cycle, 2 just after it, 3 just
+  // before the next aclk edge.
+  static task go_to_phase(input int phase);
+    @(posedge aclk);
+    case (phase % 4)
+      0: #(0.2);
+      1: #(period_ns - 0.2);
+      2: #(period_ns + 0.2);
+      default: #(2.0 * period_ns - 0.2);
+    endcase
+  endtask
+
+  static task check_reset_values(input string context_text);
+    check_register(ADDR_ID, ID_VALUE, context_text);
+    check_register(ADDR_LANES, 32'(lanes), context_text);
+    check_register(ADDR_CTRL, 32'h0, context_text);
+    check_register(ADDR_STATUS, 32'h0, context_text);
+    check_register(ADDR_THRESHOLD_ALPHA, 32'hFFFF, context_text);
+    check_register(ADDR_THRESHOLD_BETA, 32'hFFFF, context_text);
+    check_register(ADDR_THRESHOLD_ZERO, 32'hFFFF, context_text);
+    check_register(ADDR_PRETRIGGER, 32'd64, context_text);
+    check_register(ADDR_LINE_LENGTH, 32'h0, context_text);
+    check_register(ADDR_VELOCITY, 32'h0, context_text);
+    check_register(ADDR_REMOTE_LO, 32'h0, context_text);
+    check_register(ADDR_REMOTE_HI, 32'h0, context_text);
+    check_results_cleared(context_text);
+  endtask
+
+  static task check_results_cleared(input string context_text);
+    for (int mode = 0; mode < 3; mode++)
+      for (int field = 0; field < 3; field++)
+        check_register(arrival_address(mode, field), 32'h0, context_text);
+    check_register(ADDR_RESULT_LAG, 32'h0, context_text);
+    check_register(ADDR_SE_DISTANCE, 32'h0, context_text);
+    check_register(ADDR_DE_DISTANCE, 32'h0, context_text);
+    check_register(ADDR_BEST_CORR, 32'h0, context_text);
+    check_register(ADDR_BEST_ENERGY, 32'h0, context_text);
+  endtask
+
+  // Status while armed after the last crossing of a case, before the freeze
+  static function logic [31:0] armed_status();
+    logic [31:0] status = '0;
+
+    status[STATUS_ARMED]     = 1'b1;
+    status[STATUS_TRIGGERED] = 1'b1;
+    status[STATUS_ARRIVAL]   = 1'b1;
+    status[13:11]            = crossed_modes();
+    status[15:14]            = 2'(trigger_mode());
+    return status;
+  endfunction
+
+  static function int last_crossing();
+    int last = -1;
+
+    for (int mode = 0; mode < 3; mode++)
+      if (crossing_sample(mode) > last)
+        last = crossing_sample(mode);
+    return last;
+  endfunction
+
+  static task wait_status_bit(input int bit_index, input logic value, input int limit,
+                              output bit reached);
+    logic [31:0] status;
+    longint      deadline = cycle + limit;
+
+    reached = 1'b0;
+    while (cycle < deadline) begin
+      read_status(status);
+      if (status[bit_index] === value) begin
+        reached = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Write and read issued in the same aclk cycle
+  static task write_and_read(input logic [15:0] write_address, input logic [31:0] data,
+                             input logic [3:0] strobes, input logic [15:0] read_address,
+                             output logic [1:0] write_response, output logic [31:0] read_data,
+                             output logic [1:0] read_response);
+    bit write_aborted;
+    bit read_aborted;
+
+    fork
+      axi_write(write_address, data, strobes, write_response, write_aborted);
+      axi_read(read_address, read_data, read_response, read_aborted);
+    join
+    if (write_aborted || read_aborted)
+      fail("write and read in one cycle aborted");
+  endtask
+
+  static task check_write_then_read(input logic [15:0] address, input logic [31:0] data,
+                                    input logic [31:0] expected,
+                                    input logic [1:0] expected_write = OKAY);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+
+    write_and_read(address, data, 4'hF, address, write_response, read_data, read_response);
+    check_equal($sformatf("write response, %s written and read in one cycle",
+                          register_name(address)), 64'(write_response), 64'(expected_write));
+    check_equal($sformatf("read response, %s written and read in one cycle",
+                          register_name(address)), 64'(read_response), 64'(OKAY));
+    check_equal($sformatf("%s written and read in one cycle", register_name(address)),
+                64'(read_data), 64'(expected));
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  static task test_workload();
+    watchdog_cycles = 800000;
+    junk_between = 1'b0;
+    filler_on    = 1'b1;
+
+    run_case("ag_fault");
+    run_case("abc_fault");
+    repeat (200) @(posedge clk);
+
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
+    $display("FIGURE search_cycles %0d", search_cycles_max);
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // ==========================================================================
+  // Fault cases and searches
+  // ==========================================================================
+
+  static task run_cases(input string names [$]);
+    foreach (names[index]) begin
+      run_case(names[index]);
+    end
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
+  endtask
+
+  static task test_faults();
+    watchdog_cycles = 1200000;
+    run_cases('{"bc_fault", "second_crossing", "zero_trigger"});
+  endtask
+
+  static task test_ties();
+    watchdog_cycles = 1200000;
+    run_cases('{"tie_flat", "peak_neighbour", "no_reflection"});
+  endtask
+
+  static task test_pretrigger();
+    watchdog_cycles = 800000;
+    run_cases('{"pretrig_8", "pretrig_969"});
+  endtask
+
+  static task test_lanes();
+    string names [$];
+
+    watchdog_cycles = 2400000;
+    if (group == 1) begin
+      evt_ready_mode    = READY_RANDOM;
+      evt_ready_percent = 60;
+    end else begin
+      set_axi_ready(READY_RANDOM);
+    end
+    for (int index = 8 * group; index < 8 * group + 8; index++)
+      names.push_back($sformatf("lane_pos_%02d", index));
+    run_cases(names);
+  endtask
+
+  // ==========================================================================
+  // Back-pressure
+  // ==========================================================================
+
+  // Remote times for the bench's own double-ended checks, as offsets from
+  // the local arrival in 1/256 ns
+  static function logic [63:0] remote_for(input longint delta);
+    return trigger_local_time() - 64'(delta);
+  endfunction
+
+  static task test_backpressure();
+    longint      deltas [10] = '{0, 1000000, -1000000, 40000000, -51000000, 60000000,
+                                 -60000000, 64'sd1 <<< 41, -(64'sd1 <<< 41) - 5, 12345};
+    logic [63:0] remotes [$];
+    logic [63:0] remote;
+    logic [31:0] status;
+    bit          reached;
+    int          trigger;
+
+    watchdog_cycles = 800000;
+    set_axi_ready(READY_RANDOM);
+    ready_percent     = 40;
+    evt_ready_mode    = READY_RANDOM;
+    evt_ready_percent = 30;
+    spacing_min       = 29;
+    spacing_max       = 34;
+
+    // Same-cycle write and read under random ready
+    load_case("de_out_of_line");
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] value = random32();
+      check_write_then_read(ADDR_REMOTE_LO, value, value);
+    end
+    configure_case();
+    arm_case();
+    trigger = trigger_sample();
+    start_sets(0, case_sets - 1);
+
+    // Fill the FIFO with double-ended records while the capture goes on
+    wait_sets(last_crossing() + 4);
+    check_register(ADDR_STATUS, armed_status(), "before the double-ended records");
+    evt_ready_mode = READY_LOW;
+    for (int index = 0; index < 8; index++) begin
+      remotes.push_back(remote_for(deltas[index]));
+      write_remote(remotes[index]);
+      repeat (20) @(posedge clk);
+      wait_status_bit(STATUS_DE_BUSY, 1'b0, 20000, reached);
+      if (!reached)
+        fail($sformatf("double-ended computation %0d still busy", index));
+    end
+
+    // The search ends with a full FIFO, so its record must wait
+    wait_sets(freeze_sample() + 1);
+    repeat (98304 / lanes + 2000) @(posedge clk);
+    check_equal("evt_valid with a full FIFO", 64'(evt_valid), 64'(1));
+    check_equal("words taken while evt_ready was low", 64'(stream_position), 64'(0));
+    evt_ready_mode = READY_RANDOM;
+    foreach (remotes[index])
+      check_double_ended_record(remotes[index], $sformatf("double-ended %0d", index));
+    check_fault_record(1'b0);
+    wait_sets(case_sets);
+    run_double_ended();
+    check_results(1'b1);
+
+    // Two REMOTE_HI writes in quick succession give two records in order
+    remotes = {};
+    remote  = remote_for(deltas[8]);
+    remotes.push_back(remote);
+    remotes.push_back({remote[63:32] + 32'd3, remote[31:0]});
+    write_register(ADDR_REMOTE_LO, remotes[0][31:0]);
+    write_register(ADDR_REMOTE_HI, remotes[0][63:32]);
+    write_register(ADDR_REMOTE_HI, remotes[1][63:32]);
+    check_double_ended_record(remotes[0], "double-ended, first of two");
+    check_double_ended_record(remotes[1], "double-ended, second of two");
+    read_status(status);
+    check_equal("STATUS DE_DONE after two computations", 64'(status[STATUS_DE_DONE]), 64'(1));
+
+    set_axi_ready(READY_HIGH);
+    evt_ready_mode = READY_HIGH;
+    expect_no_record(500, "after the last double-ended record");
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  static task core_reset_in_traffic(input int phase);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    bit          write_aborted;
+    bit          read_aborted;
+    bit          write_done = 1'b0;
+    bit          read_done  = 1'b0;
+    logic [31:0] beta_value = 32'h0BE0 + 32'(phase);
+
+    write_register(ADDR_THRESHOLD_BETA, beta_value);
+    set_axi_ready(READY_LOW);
+    fork
+      begin
+        axi_write(ADDR_THRESHOLD_ALPHA, 32'h1230 + 32'(phase), 4'hF, write_response,
+                  write_aborted);
+        write_done = 1'b1;
+      end
+      begin
+        axi_read(ADDR_THRESHOLD_BETA, read_data, read_response, read_aborted);
+        read_done = 1'b1;
+      end
+      begin
+        repeat (1 + phase) @(posedge aclk);
+        go_to_phase(phase);
+        rst_n = 1'b0;
+        repeat (8) @(posedge aclk);
+        set_axi_ready(READY_HIGH);
+        repeat (20) @(posedge aclk);
+        if (!write_done || !read_done)
+          fail($sformatf("AXI transfer accepted before the core reset not answered (phase %0d)",
+                         phase));
+        go_to_phase(phase + 1);
+        rst_n = 1'b1;
+        check_first_access(phase, 32'hFFFF, 32'h0);
+      end
+    join
+
+    // Accepted transfers end either before the reset or with SLVERR
+    if (write_response !== OKAY && write_response !== SLVERR)
+      fail($sformatf("write across the core reset: response %0d", write_response));
+    if (read_response === OKAY)
+      check_equal("read across the core reset", 64'(read_data), 64'(beta_value));
+    else if (read_response === SLVERR)
+      check_equal("read data with SLVERR across the core reset", 64'(read_data), 64'(0));
+    else
+      fail($sformatf("read across the core reset: response %0d", read_response));
+  endtask
+
+  // First access after a reset, issued in the first aclk cycle after it ends
+  static task check_first_access(input int phase, input logic [31:0] zero_threshold,
+                                 input logic [31:0] line_length);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+
+    case (phase % 3)
+      0: begin
+        check_register(ADDR_ID, ID_VALUE, "first access after a reset");
+      end
+      1: begin
+        write_and_read(ADDR_THRESHOLD_ZERO, 32'h0321, 4'hF, ADDR_ID, write_response, read_data,
+                       read_response);
+        check_equal("first write after a reset, response", 64'(write_response), 64'(OKAY));
+        check_equal("first read after a reset, response", 64'(read_response), 64'(OKAY));
+        check_equal("first read after a reset", 64'(read_data), 64'(ID_VALUE));
+        check_register(ADDR_THRESHOLD_ZERO, 32'h0321, "after the first write after a reset");
+        write_register(ADDR_THRESHOLD_ZERO, zero_threshold);
+      end
+      default: begin
+        check_write_then_read(ADDR_LINE_LENGTH, 32'h1_2345, 32'h1_2345);
+        write_register(ADDR_LINE_LENGTH, line_length);
+      end
+    endcase
+  endtask
+
+  static task test_reset_core();
+    logic [31:0] status;
+    bit          reached;
+    int          trigger;
+
+    watchdog_cycles = 1200000;
+    spacing_min = 29;
+    spacing_max = 31;
+
+    // Register and sample traffic
+    load_case("quiet");
+    filler_on = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      configure_case();
+      core_reset_in_traffic(phase);
+      check_equal("trig_flag after a core reset", 64'(trig_flag), 64'(0));
+      check_reset_values($sformatf("after core reset, phase %0d", phase));
+    end
+
+    // Crossing set in the pipeline
+    load_case("ag_fault");
+    trigger = trigger_sample();
+    configure_case();
+    arm_case();
+    start_sets(0, trigger + 6);
+    wait_sets(trigger + 1);
+    repeat (3) @(posedge clk);
+    go_to_phase(1);
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    go_to_phase(2);
+    rst_n = 1'b1;
+    check_register(ADDR_STATUS, 32'h0, "after a core reset with a crossing in the pipeline");
+    wait_sets(trigger + 7);
+    repeat (20) @(posedge clk);
+    check_equal("trig_flag after a core reset with a crossing in the pipeline", 64'(trig_flag),
+                64'(0));
+    check_results_cleared("after a core reset with a crossing in the pipeline");
+
+    // The same crossings after the reset
+    configure_case();
+    arm_case();
+    start_sets(0, last_crossing() + 4);
+    wait_sets(last_crossing() + 5);
+    repeat (40) @(posedge clk);
+    check_register(ADDR_STATUS, armed_status(), "ag_fault crossings after a core reset");
+    check_arrivals();
+    disarm();
+    read_status(status);
+    check_equal("STATUS ARMED after disarming", 64'(status[STATUS_ARMED]), 64'(0));
+
+    // Search running
+    load_case("pretrig_8");
+    configure_case();
+    arm_case();
+    start_sets(0, case_sets - 1);
+    wait_sets(freeze_sample() + 1);
+    repeat (1500) @(posedge clk);
+    read_status(status);
+    check_equal("STATUS SEARCHING before the core reset", 64'(status[STATUS_SEARCHING]),
+                64'(1));
+    go_to_phase(3);
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    go_to_phase(0);
+    rst_n = 1'b1;
+    check_first_access(0, 32'hFFFF, 32'h0);
+    check_register(ADDR_STATUS, 32'h0, "after a core reset during the search");
+    expect_no_record(98304 / lanes + 1000, "after a core reset during the search");
+    check_reset_values("after a core reset during the search");
+
+    // Ring contents are kept
+    for (int ring = 0; ring < 3; ring++)
+      check_ring_words(ring, ring, 40, 25, freeze_sample());
+
+    // Event record half sent
+    filler_on = 1'b1;
+    run_case("bc_fault");
+    evt_ready_mode = READY_LOW;
+    write_remote({config_words[8], config_words[7]} + 64'd77);
+    while (!evt_valid)
+      @(posedge clk);
+    evt_ready_mode = READY_ONCE;
+    repeat (6) @(posedge clk);
+    check_equal("words taken of the half-sent record", 64'(stream_position), 64'(1));
+    go_to_phase(2);
+    rst_n = 1'b0;
+    repeat (7) @(posedge clk);
+    go_to_phase(3);
+    rst_n = 1'b1;
+    check_first_access(1, 32'hFFFF, 32'h0);
+    evt_ready_mode = READY_HIGH;
+    expect_no_record(300, "after a core reset with a record half sent");
+    check_equal("evt_valid after a core reset", 64'(evt_valid), 64'(0));
+    check_reset_values("after a core reset with a record half sent");
+  endtask
+
+  // ==========================================================================
+  // AXI reset alone
+  // ==========================================================================
+
+  static task axi_reset_in_traffic(input int phase);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit          write_aborted;
+    bit          read_aborted;
+    logic [31:0] old_value = 32'h5555_0000 + 32'(phase);
+    logic [31:0] new_value = 32'hAAAA_0000 + 32'(phase);
+
+    write_register(ADDR_REMOTE_LO, old_value);
+    set_axi_ready(phase < 2 ? READY_LOW : READY_RANDOM);
+    fork
+      axi_write(ADDR_REMOTE_LO, new_value, 4'hF, write_response, write_aborted);
+      axi_read(ADDR_THRESHOLD_ALPHA, read_data, read_response, read_aborted);
+      begin
+        repeat (phase) @(posedge aclk);
+        go_to_phase(phase);
+        aresetn = 1'b0;
+        repeat (6) @(posedge aclk);
+        go_to_phase(phase + 2);
+        aresetn = 1'b1;
+        set_axi_ready(READY_HIGH);
+      end
+    join
+    check_first_access(phase, config_words[3], config_words[5]);
+
+    // A write cut off by the reset is either done or abandoned
+    read_register(ADDR_REMOTE_LO, value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("REMOTE_LO after an AXI reset: 0x%08h, neither 0x%08h nor 0x%08h", value,
+                     old_value, new_value));
+    else
+      pass_check();
+    check_register(ADDR_THRESHOLD_ALPHA, config_words[1], "after an AXI reset");
+    check_register(ADDR_PRETRIGGER, config_words[4], "after an AXI reset");
+  endtask
+
+  static task test_reset_axi();
+    logic [31:0] status;
+    bit          reached;
+
+    watchdog_cycles = 800000;
+
+    // Register traffic while the core captures
+    load_case("quiet");
+    configure_case();
+    arm_case();
+    filler_on = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      axi_reset_in_traffic(phase);
+      read_status(status);
+      check_equal("STATUS ARMED after an AXI reset", 64'(status[STATUS_ARMED]), 64'(1));
+    end
+    disarm();
+
+    // A whole case with AXI resets during capture, search and record
+    load_case("de_clamp");
+    configure_case();
+    arm_case();
+    start_sets(0, case_sets - 1);
+    wait_sets(last_crossing() + 4);
+    axi_reset_in_traffic(1);
+    check_register(ADDR_STATUS, armed_status(), "after an AXI reset during capture");
+    wait_sets(2000);
+    axi_reset_in_traffic(3);
+    wait_sets(freeze_sample() + 1);
+    repeat (300) @(posedge clk);
+    evt_ready_mode = READY_LOW;
+    axi_reset_in_traffic(2);
+    while (!evt_valid)
+      @(posedge clk);
+    evt_ready_mode = READY_ONCE;
+    repeat (4) @(posedge clk);
+    go_to_phase(1);
+    aresetn = 1'b0;
+    repeat (8) @(posedge clk);
+    go_to_phase(0);
+    aresetn = 1'b1;
+    check_first_access(2, config_words[3], config_words[5]);
+    evt_ready_mode = READY_HIGH;
+    check_fault_record(1'b0);
+    wait_sets(case_sets);
+    check_results(1'b0);
+    run_double_ended();
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  static task test_registers();
+    logic [15:0] read_only [$];
+    logic [15:0] unmapped [$] = '{16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h004C, 16'h005C,
+                                  16'h006C, 16'h0084, 16'h0088, 16'h00FC, 16'h0100, 16'h1000,
+                                  16'h4000, 16'h7FFC, 16'hE000, 16'hE008, 16'hFFFC};
+    logic [3:0]  strobes [$] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h7, 4'hE, 4'hB};
+    logic [31:0] data;
+    logic [31:0] status;
+
+    watchdog_cycles = 400000;
+    check_reset_values("at reset");
+
+    // Read-write fields and reserved bits
+    write_register(ADDR_THRESHOLD_ALPHA, 32'hFFFF_1234);
+    check_register(ADDR_THRESHOLD_ALPHA, 32'h0000_1234);
+    write_register(ADDR_THRESHOLD_BETA, 32'h0000_8001);
+    check_register(ADDR_THRESHOLD_BETA, 32'h0000_8001);
+    write_register(ADDR_THRESHOLD_ZERO, 32'hA5A5_5A5A);
+    check_register(ADDR_THRESHOLD_ZERO, 32'h0000_5A5A);
+    write_register(ADDR_LINE_LENGTH, 32'hFFFF_FFFF);
+    check_register(ADDR_LINE_LENGTH, 32'h000F_FFFF);
+    write_register(ADDR_VELOCITY, 32'hA5A5_A5A5);
+    check_register(ADDR_VELOCITY, 32'h0005_A5A5);
+    write_register(ADDR_REMOTE_LO, 32'hFFFF_FFFF);
+    check_register(ADDR_REMOTE_LO, 32'hFFFF_FFFF);
+    write_register(ADDR_REMOTE_LO, 32'h5A5A_A5A5);
+    check_register(ADDR_REMOTE_LO, 32'h5A5A_A5A5);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    check_register(ADDR_CTRL, 32'h0000_0070);
+    write_register(ADDR_CTRL, 32'h0000_0020);
+    check_register(ADDR_CTRL, 32'h0000_0020);
+
+    // REMOTE_HI without a held arrival only stores its value
+    write_register(ADDR_REMOTE_HI, 32'hC3C3_3C3C);
+    check_register(ADDR_REMOTE_HI, 32'hC3C3_3C3C);
+    expect_no_record(2000, "after REMOTE_HI without an arrival");
+    check_register(ADDR_STATUS, 32'h0, "after REMOTE_HI without an arrival");
+    check_register(ADDR_DE_DISTANCE, 32'h0, "after REMOTE_HI without an arrival");
+
+    // Strobes
+    foreach (strobes[index]) begin
+      write_register(ADDR_THRESHOLD_ALPHA, 32'h0000_0F0F, SLVERR, strobes[index]);
+      write_register(ADDR_REMOTE_LO, 32'h0F0F_0F0F, SLVERR, strobes[index]);
+      write_register(ADDR_CTRL, 32'h0000_0051, SLVERR, strobes[index]);
+    end
+    check_register(ADDR_THRESHOLD_ALPHA, 32'h0000_1234, "after writes with a strobe clear");
+    check_register(ADDR_REMOTE_LO, 32'h5A5A_A5A5, "after writes with a strobe clear");
+    check_register(ADDR_CTRL, 32'h0000_0020, "after writes with a strobe clear");
+    check_register(ADDR_STATUS, 32'h0, "after writes with a strobe clear");
+
+    // Read-only registers
+    read_only = '{ADDR_ID, ADDR_LANES, ADDR_STATUS, ADDR_RESULT_LAG, ADDR_SE_DISTANCE,
+                  ADDR_DE_DISTANCE, ADDR_BEST_CORR, ADDR_BEST_ENERGY};
+    for (int mode = 0; mode < 3; mode++)
+      for (int field = 0; field < 3; field++)
+        read_only.push_back(arrival_address(mode, field));
+    foreach (read_only[index])
+      write_register(read_only[index], 32'hFFFF_FFFF, SLVERR);
+    check_register(ADDR_ID, ID_VALUE, "after a write");
+    check_register(ADDR_LANES, 32'(lanes), "after a write");
+    check_register(ADDR_STATUS, 32'h0, "after a write");
+    check_results_cleared("after writes to read-only registers");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      read_register(unmapped[index], data, SLVERR);
+      check_equal($sformatf("read of unmapped 0x%04h", unmapped[index]), 64'(data), 64'(0));
+      write_register(unmapped[index], 32'h1234_5678, SLVERR);
+    end
+
+    // Pre-trigger range
+    write_register(ADDR_PRETRIGGER, 32'd7, SLVERR);
+    check_register(ADDR_PRETRIGGER, 32'd64, "after writing 7");
+    write_register(ADDR_PRETRIGGER, 32'd8);
+    check_register(ADDR_PRETRIGGER, 32'd8);
+    write_register(ADDR_PRETRIGGER, 32'd0, SLVERR);
+    check_register(ADDR_PRETRIGGER, 32'd8, "after writing 0");
+    write_register(ADDR_PRETRIGGER, 32'd969);
+    check_register(ADDR_PRETRIGGER, 32'd969);
+    write_register(ADDR_PRETRIGGER, 32'd970, SLVERR);
+    check_register(ADDR_PRETRIGGER, 32'd969, "after writing 970");
+    write_register(ADDR_PRETRIGGER, 32'd1023, SLVERR);
+    check_register(ADDR_PRETRIGGER, 32'd969, "after writing 1023");
+    write_register(ADDR_PRETRIGGER, 32'd512);
+    check_register(ADDR_PRETRIGGER, 32'd512);
+
+    // Write and read of one register in one cycle
+    check_write_then_read(ADDR_THRESHOLD_ALPHA, 32'h0000_4321, 32'h0000_4321);
+    check_write_then_read(ADDR_REMOTE_HI, 32'h8765_4321, 32'h8765_4321);
+    check_write_then_read(ADDR_PRETRIGGER, 32'd200, 32'd200);
+    check_write_then_read(ADDR_PRETRIGGER, 32'd5, 32'd200, SLVERR);
+    set_axi_ready(READY_RANDOM);
+    for (int index = 0; index < 6; index++) begin
+      logic [31:0] value = random32() & 32'h000F_FFFF;
+      check_write_then_read(ADDR_LINE_LENGTH, value, value);
+    end
+    set_axi_ready(READY_HIGH);
+
+    // Arming, pre-trigger while armed, disarming
+    load_case("quiet");
+    configure_case();
+    arm_case();
+    check_register(ADDR_CTRL, config_words[0] | 32'h1, "while armed");
+    write_register(ADDR_PRETRIGGER, 32'd100, SLVERR);
+    check_register(ADDR_PRETRIGGER, config_words[4], "after a write while armed");
+    start_sets(0, case_sets - 1);
+    wait_sets(case_sets);
+    repeat (20) @(posedge clk);
+    check_register(ADDR_STATUS, 32'h1, "after the quiet sets");
+    check_equal("trig_flag after the quiet sets", 64'(trig_flag), 64'(0));
+    disarm();
+    check_register(ADDR_CTRL, config_words[0], "after disarming");
+    check_register(ADDR_STATUS, 32'h0, "after disarming");
+    write_register(ADDR_PRETRIGGER, 32'd100);
+    check_register(ADDR_PRETRIGGER, 32'd100, "after disarming");
+    expect_no_record(100, "in the register run");
+  endtask
+
+  // ==========================================================================
+  // Record upload and memory test
+  // ==========================================================================
+
+  static function logic [31:0] test_pattern(input int ring, input int word, input int half,
+                                            input bit invert);
+    logic [31:0] value = 32'(word) * 32'h9E37_79B1 ^ {30'(ring), 2'(half)} << 20 ^ 32'(half);
+    return invert ? ~value : value;
+  endfunction
+
+  static task memory_pass(input bit invert, input int step);
+    for (int ring = 0; ring < 3; ring++)
+      for (int word = 0; word < 1024; word += step)
+        for (int half = 0; half < 2; half++)
+          write_register(record_address(ring, word, half), test_pattern(ring, word, half, invert));
+    for (int ring = 0; ring < 3; ring++)
+      for (int word = 0; word < 1024; word += step)
+        for (int half = 0; half < 2; half++)
+          check_register(record_address(ring, word, half), test_pattern(ring, word, half, invert),
+                         "memory test");
+  endtask
+
+  static task test_upload();
+    logic [31:0] status;
+    bit          reached;
+    int          searched;
+
+    watchdog_cycles = 1200000;
+
+    // Memory test on idle rings
+    memory_pass(1'b1, 7);
+    memory_pass(1'b0, 1);
+
+    // Host writes to capturing rings are refused
+    load_case("quiet");
+    configure_case();
+    arm_case();
+    start_sets(0, case_sets - 1);
+    wait_sets(40);
+    for (int ring = 0; ring < 3; ring++) begin
+      write_register(record_address(ring, 500, 0), 32'hDEAD_BEEF, SLVERR);
+      write_register(record_address(ring, 1000, 1), 32'hDEAD_BEEF, SLVERR);
+    end
+    wait_sets(case_sets);
+    disarm();
+    for (int ring = 0; ring < 3; ring++) begin
+      check_register(record_address(ring, 500, 0), test_pattern(ring, 500, 0, 1'b0),
+                     "after a write to a capturing ring");
+      check_register(record_address(ring, 1000, 1), test_pattern(ring, 1000, 1, 1'b0),
+                     "after a write to a capturing ring");
+      check_ring_words(ring, 0, QUIET_SETS / 4, 1, QUIET_SETS - 1);
+      check_register(record_address(ring, QUIET_SETS / 4, 0),
+                     test_pattern(ring, QUIET_SETS / 4, 0, 1'b0), "beyond the quiet record");
+    end
+
+    // Host writes to the ring under search are refused, reads are served
+    load_case("abc_fault");
+    searched = search_stronger();
+    configure_case();
+    arm_case();
+    start_sets(0, case_sets - 1);
+    wait_sets(freeze_sample() + 1);
+    wait_status_bit(STATUS_SEARCHING, 1'b1, 200, reached);
+    if (!reached)
+      fail("STATUS SEARCHING not seen after the freeze");
+    write_register(record_address(searched, 3, 0), 32'hDEAD_BEEF, SLVERR);
+    write_register(record_address(searched, 700, 1), 32'hDEAD_BEEF, SLVERR);
+    write_register(ADDR_CTRL, config_words[0] | 32'h1, SLVERR);
+    write_register(ADDR_PRETRIGGER, 32'd100, SLVERR);
+    check_ring_words(searched, 600, 24, 1, freeze_sample());
+    read_status(status);
+    check_equal("STATUS SEARCHING after the refused writes", 64'(status[STATUS_SEARCHING]),
+                64'(1));
+    check_fault_record(1'b1);
+    wait_sets(case_sets);
+    check_results(1'b0);
+    check_register(ADDR_PRETRIGGER, config_words[4], "after a write during the search");
+
+    // Whole record upload
+    for (int ring = 0; ring < 3; ring++)
+      check_ring_words(ring, 0, 1024, 1, freeze_sample());
+
+    // The idle ring takes writes again
+    write_register(record_address(searched, 3, 0), 32'h1357_9BDF);
+    check_register(record_address(searched, 3, 0), 32'h1357_9BDF, "after the search");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  static task run();
+    random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+    load_quiet();
+    initial_reset();
+    read_lanes();
+    $display("run %s, period %0.3f ns, LANES %0d", test_name, period_ns, lanes);
+
+    case (test_name)
+      "workload":     test_workload();
+      "faults":       test_faults();
+      "ties":         test_ties();
+      "pretrigger":   test_pretrigger();
+      "lanes":        test_lanes();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_axi":    test_reset_axi();
+      "registers":    test_registers();
+      "upload":       test_upload();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  endtask
