@@ -320,6 +320,8 @@
     join
 
     // Accepted transfers end either before the reset or with SLVERR
+    $display("core reset at phase %0d: write response %0d, read response %0d", phase,
+             write_response, read_response);
     if (write_response !== OKAY && write_response !== SLVERR)
       fail($sformatf("write across the core reset: response %0d", write_response));
     if (read_response === OKAY)
@@ -487,6 +489,9 @@
 
     // A write cut off by the reset is either done or abandoned
     read_register(ADDR_REMOTE_LO, value);
+    $display("AXI reset at phase %0d: write %0s, read %0s, REMOTE_LO %0s", phase,
+             write_aborted ? "cut off" : "answered", read_aborted ? "cut off" : "answered",
+             value === new_value ? "written" : "kept");
     if (value !== old_value && value !== new_value)
       fail($sformatf("REMOTE_LO after an AXI reset: 0x%08h, neither 0x%08h nor 0x%08h", value,
                      old_value, new_value));
