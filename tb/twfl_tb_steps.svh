@@ -276,6 +276,7 @@
     if (check_status) begin
       read_status(status);
       check_equal($sformatf("STATUS after arming (%s)", case_name), 64'(status), 64'h1);
+      check_results_cleared({"after arming for ", case_name});
     end
   endtask
 

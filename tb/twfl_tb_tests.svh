@@ -745,6 +745,12 @@
     read_status(status);
     check_equal("STATUS SEARCHING after the refused writes", 64'(status[STATUS_SEARCHING]),
                 64'(1));
+    check_equal("STATUS ARMED, TRIGGERED, FROZEN and DONE during the search",
+                64'({status[STATUS_DONE], status[STATUS_FROZEN], status[STATUS_TRIGGERED],
+                     status[STATUS_ARMED]}), 64'b0110);
+    check_equal("STATUS CROSSED and TRIGGER_MODE during the search", 64'(status[15:11]),
+                64'({2'(trigger_mode()), crossed_modes()}));
+    check_register(ADDR_CTRL, config_words[0], "during the search");
     check_fault_record(1'b1);
     wait_sets(case_sets);
     check_results(1'b0);
