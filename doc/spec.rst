@@ -274,3 +274,45 @@ Cycle        Stage
 The trigger latency is the number of core cycles from the cycle in which
 ``smp_valid`` is high at the port to the first cycle in which the flag is
 high at the port.
+
+6. Units
+========
+
+The units are listed in data-flow order. Each is one Verilog module.
+
+======================== ========== ==================================================
+Module                   Instances  Work
+======================== ========== ==================================================
+``twfl_frontend``        1          input registers, Clarke transform, ring write index
+``twfl_detector``        3          high-pass stage, threshold, flag, arrival fit
+``twfl_ring``            3          capture, freeze, search and host access to two SRAMs
+``twfl_sram``            6          macro wrapper, BIST tied inactive, ``A_DLY`` at 1
+``twfl_search``          1          templates, stronger mode, sample stream, lag groups
+``twfl_lane``            ``LANES``  record shift stage, product, accumulator, result
+``twfl_energy``          1          sliding energy of each lag window
+``twfl_peak``            1          exact score compare, tournament per group
+``twfl_distance``        1          single-ended and double-ended distance
+``twfl_event``           1          record FIFO and 64-bit event stream
+``twfl_axi``             1          AXI4-Lite slave in ``aclk``
+``twfl_regs``            1          registers, control sequence, record window
+``twfl_clock_gate``      many       wrapper of the kit's clock gate with test enable
+``twfl_reset_sync``      2          two-stage reset synchronizer with test bypass
+======================== ========== ==================================================
+
+``LANES`` is 12 by default and may be set from 8 to 16. A read-only register
+reports it.
+
+7. Memories
+===========
+
+Each mode has one ring of two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros,
+4,096 samples of 16 bits in 1,024 words of four samples, which is 1.02 ms at
+4 MS/s. Words 0 to 511 lie in the first macro and 512 to 1,023 in the second.
+A capture write stores one sample with the macro's bit mask, so no word is
+read and written back. Read data appear about 6.5 ns after the clock at the
+slow corner and are registered beside the macro before they travel. The
+search read port has a latency of 3 core cycles.
+
+Each macro is 784.48 x 191.34 um, with every signal pin on Metal2 along one
+long edge and its supply stripes upright on Metal4. The BIST inputs are tied
+inactive. Memory test goes through the record window of the register map.
