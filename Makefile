@@ -16,6 +16,17 @@ PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
 PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
 SLICE_DEF     ?= $(PLACE_DEF)
 
+# A stamp holds the checksum of one input and is rewritten only when that
+# changes, so a stage runs again on new content, never on a new date alone.
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------
@@ -32,16 +43,6 @@ export SDC     := $(SDC_FUNC)
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-# A stamp holds the checksum of one input and is rewritten only when that
-# changes, so a stage runs again on new content, never on a new date alone.
-stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-
-$(STAMPS)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-FORCE:
 
 # $(call stage,SCRIPT,CHECKPOINT)
 define stage
@@ -109,3 +110,26 @@ layout-image: $(PNR_DIR)/7_detail_place.odb
 .PHONY: clean-pnr
 clean-pnr:
 	rm -rf $(PNR_DIR) $(STAMPS)
+
+# ------------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_DIR    := build/signoff-runs
+PYTHON         ?= python3
+
+.PHONY: test-model function early ci
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
+
+# The CI run: model, bench and mutants, the flow through placement with its
+# floorplan check, equivalence of the placed netlist, and the early sign-off.
+ci: test-model function place check-floorplan equiv early

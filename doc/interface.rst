@@ -76,11 +76,12 @@ again.
 ============
 
 The AXI4-Lite slave decodes a 16-bit byte address. Registers are 32 bits wide
-at word addresses. A register write needs all four strobes set; a write with
-any strobe clear is answered with SLVERR and changes nothing. An unmapped
-address, a write to a read-only register, or a write that the table refuses
-is answered with SLVERR and changes nothing. A read of an unmapped address
-returns 0 with SLVERR. Reserved bits read 0.
+at word addresses. A write needs all four strobes set, in the registers and in
+the record window. A write with any strobe clear is answered with SLVERR and
+changes nothing. An address that is not a multiple of 4 counts as unmapped.
+An unmapped address, a write to a read-only register, or a write that this
+section refuses is answered with SLVERR and changes nothing. A read of an
+unmapped address returns 0 with SLVERR. Reserved bits read 0.
 
 The registers are listed in the following table.
 
@@ -118,13 +119,22 @@ The arrival registers of mode m (0 alpha, 1 beta, 2 zero) lie at
 3.1 Control and Status
 ----------------------
 
-Writing ``CTRL`` with ARM = 1 arms the block (specification, section 4.1).
-Writing ARM = 0 while armed disarms it, and capture stops. Reading ARM gives 1
+Writing ``CTRL`` with ARM = 1 arms the block (specification, section 4.1),
+and writing it again while armed arms it afresh. The sample set that arrives
+in the cycle of the arming write is not captured, so sample set 0 is the first
+one after the write's response. Writing ARM = 0 while armed disarms it, and
+capture stops. Reading ARM gives 1
 from arming until the records freeze or the block is disarmed. A write to
 ``CTRL`` while a search is pending or running is answered with SLVERR and
 changes nothing, so re-arming during a search is refused and the search
-completes. A write to ``PRETRIGGER`` while armed or searching, or with a value
-outside 8 to 969, is answered with SLVERR and changes nothing.
+completes. A write to ``PRETRIGGER`` while armed or searching, or with a
+value outside 8 to 969 (the whole 32-bit value is compared), is answered with
+SLVERR and changes nothing.
+
+The search results (``RESULT_LAG``, ``SE_DISTANCE``, ``BEST_CORR``,
+``BEST_ENERGY``, and the status bits FOUND and STRONGER) read 0 until DONE is
+set. ``DE_DISTANCE`` reads 0 until DE_DONE is set. A mode's arrival registers
+read 0 until that mode's fit has finished. Arming clears all of them.
 
 The status bits are listed below.
 
@@ -134,13 +144,13 @@ Bit   Name          Meaning
 0     ARMED         capturing, from arming until freeze or disarm
 1     TRIGGERED     a common trigger has been taken since arming
 2     FROZEN        the records are frozen
-3     SEARCHING     a search is pending or running
-4     DONE          the search of the latest records has finished
+3     SEARCHING     from the freeze until the fault record is queued
+4     DONE          the fault record of the latest search is queued
 5     FOUND         the search found a reflection
 6     STRONGER      the searched mode (0 alpha, 1 beta)
-7     ARRIVAL       the common trigger's arrival time is held
-8     DE_BUSY       a double-ended computation is running
-9     DE_DONE       ``DE_DISTANCE`` holds a result
+7     ARRIVAL       the trigger mode's arrival fit has finished
+8     DE_BUSY       a double-ended computation is running or waiting
+9     DE_DONE       the double-ended record has been queued
 10    OUT_OF_LINE   the double-ended result lay outside the line
 13:11 CROSSED       modes that crossed since arming (alpha, beta, zero)
 15:14 TRIGGER_MODE  mode of the common trigger (0 alpha, 1 beta, 2 zero)
@@ -161,9 +171,9 @@ priority over search reads, and search reads over host reads. The search
 leaves its ring free at least one cycle in every 8, so a host read waits at
 most 16 core cycles for its ring.
 
-A record write reaches a ring only while the ring is idle: neither capturing
-nor pending or under search. At any other time it is answered at once with
-SLVERR and writes nothing. Memory test is done by writing and reading back
+A record write reaches a ring only while the block is idle: not armed, and no
+search pending or running. At any other time it is answered at once with
+SLVERR and writes nothing. This holds for the zero ring too. Memory test is done by writing and reading back
 idle rings through this window.
 
 4. Event Stream
@@ -173,9 +183,11 @@ Records leave on a 64-bit valid/ready stream in ``clk``. A word moves in each
 cycle in which ``evt_valid`` and ``evt_ready`` are both high. ``evt_data`` and
 ``evt_last`` are stable while ``evt_valid`` is high and ``evt_ready`` is low.
 ``evt_last`` marks the last word of a record. Records are queued in a FIFO of
-16 words. When the FIFO cannot take a whole record, the unit that makes the
-record waits, so no record is lost. ``SEQUENCE`` counts records from reset,
-modulo 2^16, across both types.
+16 words, the output register included. When the FIFO cannot take a whole
+record, the unit that makes the record waits, so no record is lost. A fault
+record goes ahead of a double-ended record that waits at the same time.
+``SEQUENCE`` counts records from 0 after reset, modulo 2^16, across both
+types.
 
 The fault record (type 0x01, 4 words) is sent when a search completes.
 
@@ -238,7 +250,11 @@ event FIFO full                                     the record waits, nothing is
                                                     and double-ended units hold their result
 ``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
-computation                                         completes, and a new one starts after it
+computation                                         completes, and one more starts after it
+a first crossing on the sample set that completes   ignored, because the block disarms as that
+the records                                         sample is written
+``LINE_LENGTH`` or ``VELOCITY`` written during a     the running computation uses the values it
+distance computation                                started with; the new ones apply to the next
 =================================================== ==============================================
 
 6. Resets
@@ -255,10 +271,11 @@ Reset         Effect
               values. Ring contents are kept. The AXI slave holds
               ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while
               the core is in reset, and a transaction already accepted is answered
-              with SLVERR (read data 0).
+              with SLVERR (read data 0) at once.
 ``aresetn``   the AXI slave returns to idle with every valid and ready output low.
               A request to the core that is withdrawn before its acknowledge is
-              abandoned by the core. The core keeps running.
+              abandoned by the core, except a record write already granted to
+              its ring, which lands. The core keeps running.
 ============= ====================================================================
 
 The first access after a reset ends is served normally. The ring contents are

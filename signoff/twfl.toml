@@ -6,7 +6,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/twfl/synth/twfl.v"
+synth = "build/synth/twfl.v"
 def   = "build/twfl/final/twfl.def"
 gds   = "build/twfl/final/twfl.gds"
 
