@@ -28,6 +28,7 @@ $(STAMPS)/%.md5: % FORCE
 FORCE:
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Layout
