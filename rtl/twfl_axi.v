@@ -212,9 +212,12 @@ module twfl_axi (
     .gated_clk   (req_addr_clk)
   );
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_rdata (
     .clk         (aclk),
-    .enable      (load_r),
+    .enable      (load_r | ~aresetn),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -49,9 +49,12 @@ module twfl_detector (
 
   wire history_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_history (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -113,7 +116,7 @@ module twfl_detector (
 
   twfl_clock_gate u_gate_filter (
     .clk         (clk),
-    .enable      (filter_valid_q),
+    .enable      (filter_valid_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (filter_clk)
   );

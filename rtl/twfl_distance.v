@@ -190,16 +190,19 @@ module twfl_distance (
   wire se_clk;
   wire de_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_se (
     .clk         (clk),
-    .enable      (state_q == ROUND && !double_q),
+    .enable      ((state_q == ROUND && !double_q) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (se_clk)
   );
 
   twfl_clock_gate u_gate_de (
     .clk         (clk),
-    .enable      (state_q == CLAMP),
+    .enable      (state_q == CLAMP || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (de_clk)
   );

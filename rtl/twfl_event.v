@@ -151,9 +151,12 @@ module twfl_event (
 
   wire output_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (load_output),
+    .enable      (load_output | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -622,9 +622,12 @@ module twfl_peak #(
 
   wire best_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_best (
     .clk         (clk),
-    .enable      (search_start | best_update),
+    .enable      (search_start | best_update | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
   );

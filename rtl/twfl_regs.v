@@ -169,58 +169,61 @@ module twfl_regs #(
   wire remote_lo_clk;
   wire remote_hi_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_thr_alpha (
     .clk         (clk),
-    .enable      (write_thr_alpha),
+    .enable      (write_thr_alpha | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (thr_alpha_clk)
   );
 
   twfl_clock_gate u_gate_thr_beta (
     .clk         (clk),
-    .enable      (write_thr_beta),
+    .enable      (write_thr_beta | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (thr_beta_clk)
   );
 
   twfl_clock_gate u_gate_thr_zero (
     .clk         (clk),
-    .enable      (write_thr_zero),
+    .enable      (write_thr_zero | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (thr_zero_clk)
   );
 
   twfl_clock_gate u_gate_pretrigger (
     .clk         (clk),
-    .enable      (write_pretrigger),
+    .enable      (write_pretrigger | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (pretrigger_clk)
   );
 
   twfl_clock_gate u_gate_line_length (
     .clk         (clk),
-    .enable      (write_line_length),
+    .enable      (write_line_length | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_length_clk)
   );
 
   twfl_clock_gate u_gate_velocity (
     .clk         (clk),
-    .enable      (write_velocity),
+    .enable      (write_velocity | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (velocity_clk)
   );
 
   twfl_clock_gate u_gate_remote_lo (
     .clk         (clk),
-    .enable      (write_remote_lo),
+    .enable      (write_remote_lo | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (remote_lo_clk)
   );
 
   twfl_clock_gate u_gate_remote_hi (
     .clk         (clk),
-    .enable      (write_remote_hi),
+    .enable      (write_remote_hi | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (remote_hi_clk)
   );
@@ -370,7 +373,7 @@ module twfl_regs #(
 
   twfl_clock_gate u_gate_trigger (
     .clk         (clk),
-    .enable      (trigger | arm_request),
+    .enable      (trigger | arm_request | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (trigger_clk)
   );
@@ -505,7 +508,7 @@ module twfl_regs #(
 
   twfl_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_load),
+    .enable      (read_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
