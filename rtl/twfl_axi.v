@@ -125,19 +125,23 @@ module twfl_axi (
   reg rvalid_q;
   reg rerror_q;
 
-  wire aw_taken   = awvalid_q & aw_window_q;
-  wire w_taken    = wvalid_q & w_window_q;
-  wire ar_taken   = arvalid_q & ar_window_q;
-  wire aw_have    = aw_held_q | aw_taken;
-  wire w_have     = w_held_q | w_taken;
-  wire ar_have    = ar_held_q | ar_taken;
-  wire write_have = aw_have & w_have;
+  wire aw_taken      = awvalid_q & aw_window_q;
+  wire w_taken       = wvalid_q & w_window_q;
+  wire ar_taken      = arvalid_q & ar_window_q;
+  wire aw_have       = aw_held_q | aw_taken;
+  wire w_have        = w_held_q | w_taken;
+  wire ar_have       = ar_held_q | ar_taken;
+  wire write_have    = aw_have & w_have;
+  wire write_pending = awvalid_q | wvalid_q | aw_held_q | w_held_q;
 
-  // A write waiting beside a read goes first. While the core is in reset
-  // a waiting or running transaction ends at once with SLVERR.
+  // A read is neither accepted nor issued while a write address or write
+  // data is valid or held, so a write and a read that meet are served write
+  // first. The valids are seen a cycle late, and a read address taken in the
+  // first cycle of a write is held back at the issue. While the core is in
+  // reset a waiting or running transaction ends at once with SLVERR.
   wire idle         = ~req_q & ~bus_ack;
   wire issue_write  = idle & core_ready & write_have;
-  wire issue_read   = idle & core_ready & ar_have & ~write_have;
+  wire issue_read   = idle & core_ready & ar_have & ~write_pending;
   wire complete     = req_q & (bus_ack | ~core_ready);
   wire refuse_write = ~req_q & ~core_ready & write_have;
   wire refuse_read  = ~req_q & ~core_ready & ar_have & ~write_have;
@@ -165,7 +169,7 @@ module twfl_axi (
     end else begin
       awready_q   <= core_ready & ~awready_q & ~aw_have & ~bvalid_q;
       wready_q    <= core_ready & ~wready_q & ~w_have & ~bvalid_q;
-      arready_q   <= core_ready & ~arready_q & ~ar_have & ~rvalid_q;
+      arready_q   <= core_ready & ~arready_q & ~ar_have & ~rvalid_q & ~write_pending;
       aw_window_q <= awready_q;
       w_window_q  <= wready_q;
       ar_window_q <= arready_q;
