@@ -270,7 +270,9 @@ module twfl #(
   );
 
   // The search never reads the zero ring
-  twfl_ring u_ring_zero (
+  twfl_ring #(
+    .SEARCHED (0)
+  ) u_ring_zero (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

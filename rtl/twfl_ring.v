@@ -2,7 +2,9 @@
 // twfl_ring.v : record ring of one mode over two SRAMs
 // ============================================================================
 
-module twfl_ring (
+module twfl_ring #(
+  parameter SEARCHED = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -66,13 +68,13 @@ module twfl_ring (
     .gated_clk   (request_clk)
   );
 
-  reg [9:0]  word_q;
+  reg [8:0]  word_q;
   reg [3:0]  lanes_q;
   reg [31:0] data_q;
   reg        half_q;
 
   always @(posedge request_clk) begin
-    word_q  <= word;
+    word_q  <= word[8:0];
     lanes_q <= lanes;
     data_q  <= data;
     half_q  <= host_half;
@@ -82,7 +84,6 @@ module twfl_ring (
   reg enable_high_q;
   reg write_q;
   reg read_q;
-  reg search_read_q;
   reg host_access_q;
   reg host_read_q;
 
@@ -92,7 +93,6 @@ module twfl_ring (
       enable_high_q <= 1'b0;
       write_q       <= 1'b0;
       read_q        <= 1'b0;
-      search_read_q <= 1'b0;
       host_access_q <= 1'b0;
       host_read_q   <= 1'b0;
     end else begin
@@ -100,7 +100,6 @@ module twfl_ring (
       enable_high_q <= access & word[9];
       write_q       <= write;
       read_q        <= read;
-      search_read_q <= search_grant;
       host_access_q <= host_grant;
       host_read_q   <= host_grant & ~host_write;
     end
@@ -120,7 +119,7 @@ module twfl_ring (
     .enable     (enable_low_q),
     .write      (write_q),
     .read       (read_q),
-    .address    (word_q[8:0]),
+    .address    (word_q),
     .write_data (write_data),
     .write_mask (write_mask),
     .read_data  (read_data_low)
@@ -131,7 +130,7 @@ module twfl_ring (
     .enable     (enable_high_q),
     .write      (write_q),
     .read       (read_q),
-    .address    (word_q[8:0]),
+    .address    (word_q),
     .write_data (write_data),
     .write_mask (write_mask),
     .read_data  (read_data_high)
@@ -141,71 +140,133 @@ module twfl_ring (
   // Read data registers beside the macros
   // ==========================================================================
 
-  reg high_select_q;
-  reg half_select_q;
-  reg search_data_load_q;
-  reg host_data_load_q;
+  // Each macro output is registered on its own, with no logic in front,
+  // because it arrives late in the cycle and the two macros of a ring may
+  // lie far apart. Search and host reads load separate banks, so that a host
+  // read never disturbs a search word that the search still holds.
+  reg host_low_load_q;
+  reg host_high_load_q;
+  reg host_half_q;
+  reg host_high_q;
+  reg host_upper_q;
   reg host_stage_q;
   reg host_done_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_select_q      <= 1'b0;
-      half_select_q      <= 1'b0;
-      search_data_load_q <= 1'b0;
-      host_data_load_q   <= 1'b0;
-      host_stage_q       <= 1'b0;
-      host_done_q        <= 1'b0;
-      host_busy_q        <= 1'b0;
+      host_low_load_q  <= 1'b0;
+      host_high_load_q <= 1'b0;
+      host_half_q      <= 1'b0;
+      host_high_q      <= 1'b0;
+      host_upper_q     <= 1'b0;
+      host_stage_q     <= 1'b0;
+      host_done_q      <= 1'b0;
+      host_busy_q      <= 1'b0;
     end else begin
-      high_select_q      <= word_q[9];
-      half_select_q      <= half_q;
-      search_data_load_q <= search_read_q;
-      host_data_load_q   <= host_read_q;
-      host_stage_q       <= host_access_q;
-      host_done_q        <= host_stage_q;
-      host_busy_q        <= (host_busy_q | host_grant) & ~host_done_q;
+      host_low_load_q  <= host_read_q & enable_low_q;
+      host_high_load_q <= host_read_q & enable_high_q;
+      host_half_q      <= half_q;
+      if (host_low_load_q | host_high_load_q) begin
+        host_high_q  <= host_high_load_q;
+        host_upper_q <= host_half_q;
+      end
+      host_stage_q     <= host_access_q;
+      host_done_q      <= host_stage_q;
+      host_busy_q      <= (host_busy_q | host_grant) & ~host_done_q;
     end
   end
 
-  wire [63:0] read_data = high_select_q ? read_data_high : read_data_low;
+  wire host_low_clk;
+  wire host_high_clk;
 
-  wire search_data_clk;
-  wire host_data_clk;
-
-  twfl_clock_gate u_gate_search_data (
+  twfl_clock_gate u_gate_host_low (
     .clk         (clk),
-    .enable      (search_data_load_q),
+    .enable      (host_low_load_q),
     .test_enable (scan_en),
-    .gated_clk   (search_data_clk)
+    .gated_clk   (host_low_clk)
   );
 
-  twfl_clock_gate u_gate_host_data (
+  twfl_clock_gate u_gate_host_high (
     .clk         (clk),
-    .enable      (host_data_load_q),
+    .enable      (host_high_load_q),
     .test_enable (scan_en),
-    .gated_clk   (host_data_clk)
+    .gated_clk   (host_high_clk)
   );
 
-  reg [63:0] search_data_q;
-  reg [31:0] host_data_q;
+  reg [63:0] host_bank_low_q;
+  reg [63:0] host_bank_high_q;
 
-  // Search and host reads land in separate registers, so that a host read
-  // never disturbs search data that the search still holds
-  always @(posedge search_data_clk) begin
-    search_data_q <= read_data;
+  always @(posedge host_low_clk) begin
+    host_bank_low_q <= read_data_low;
   end
 
-  always @(posedge host_data_clk) begin
-    host_data_q <= half_select_q ? read_data[63:32] : read_data[31:0];
+  always @(posedge host_high_clk) begin
+    host_bank_high_q <= read_data_high;
   end
+
+  generate
+    if (SEARCHED) begin : search_gen
+      reg search_read_q;
+      reg search_low_load_q;
+      reg search_high_load_q;
+      reg search_high_q;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          search_read_q      <= 1'b0;
+          search_low_load_q  <= 1'b0;
+          search_high_load_q <= 1'b0;
+          search_high_q      <= 1'b0;
+        end else begin
+          search_read_q      <= search_grant;
+          search_low_load_q  <= search_read_q & enable_low_q;
+          search_high_load_q <= search_read_q & enable_high_q;
+          if (search_low_load_q | search_high_load_q)
+            search_high_q <= search_high_load_q;
+        end
+      end
+
+      wire search_low_clk;
+      wire search_high_clk;
+
+      twfl_clock_gate u_gate_search_low (
+        .clk         (clk),
+        .enable      (search_low_load_q),
+        .test_enable (scan_en),
+        .gated_clk   (search_low_clk)
+      );
+
+      twfl_clock_gate u_gate_search_high (
+        .clk         (clk),
+        .enable      (search_high_load_q),
+        .test_enable (scan_en),
+        .gated_clk   (search_high_clk)
+      );
+
+      reg [63:0] search_bank_low_q;
+      reg [63:0] search_bank_high_q;
+
+      always @(posedge search_low_clk) begin
+        search_bank_low_q <= read_data_low;
+      end
+
+      always @(posedge search_high_clk) begin
+        search_bank_high_q <= read_data_high;
+      end
+
+      assign search_data = search_high_q ? search_bank_high_q : search_bank_low_q;
+    end else begin : no_search_gen
+      assign search_data = 64'd0;
+    end
+  endgenerate
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  assign search_data = search_data_q;
-  assign host_done   = host_done_q;
-  assign host_rdata  = host_data_q;
+  wire [63:0] host_read_word = host_high_q ? host_bank_high_q : host_bank_low_q;
+
+  assign host_done  = host_done_q;
+  assign host_rdata = host_upper_q ? host_read_word[63:32] : host_read_word[31:0];
 
 endmodule
