@@ -72,23 +72,26 @@ module twfl_axi (
   wire wdata_clk;
   wire araddr_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
   twfl_clock_gate u_gate_awaddr (
     .clk         (aclk),
-    .enable      (awready_q),
+    .enable      (awready_q | ~aresetn),
     .test_enable (scan_en),
     .gated_clk   (awaddr_clk)
   );
 
   twfl_clock_gate u_gate_wdata (
     .clk         (aclk),
-    .enable      (wready_q),
+    .enable      (wready_q | ~aresetn),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 
   twfl_clock_gate u_gate_araddr (
     .clk         (aclk),
-    .enable      (arready_q),
+    .enable      (arready_q | ~aresetn),
     .test_enable (scan_en),
     .gated_clk   (araddr_clk)
   );
@@ -98,17 +101,28 @@ module twfl_axi (
   reg [3:0]  wstrb_q;
   reg [15:0] araddr_q;
 
-  always @(posedge awaddr_clk) begin
-    awaddr_q <= s_axi_awaddr;
+  always @(posedge awaddr_clk or negedge aresetn) begin
+    if (!aresetn)
+      awaddr_q <= 16'd0;
+    else
+      awaddr_q <= s_axi_awaddr;
   end
 
-  always @(posedge wdata_clk) begin
-    wdata_q <= s_axi_wdata;
-    wstrb_q <= s_axi_wstrb;
+  always @(posedge wdata_clk or negedge aresetn) begin
+    if (!aresetn) begin
+      wdata_q <= 32'd0;
+      wstrb_q <= 4'd0;
+    end else begin
+      wdata_q <= s_axi_wdata;
+      wstrb_q <= s_axi_wstrb;
+    end
   end
 
-  always @(posedge araddr_clk) begin
-    araddr_q <= s_axi_araddr;
+  always @(posedge araddr_clk or negedge aresetn) begin
+    if (!aresetn)
+      araddr_q <= 16'd0;
+    else
+      araddr_q <= s_axi_araddr;
   end
 
   // ==========================================================================
@@ -211,14 +225,11 @@ module twfl_axi (
 
   twfl_clock_gate u_gate_req_addr (
     .clk         (aclk),
-    .enable      (issue),
+    .enable      (issue | ~aresetn),
     .test_enable (scan_en),
     .gated_clk   (req_addr_clk)
   );
 
-  // Gates in front of registers with a reset value stay open while reset is
-  // asserted, so that the value also loads on a clock edge when a simulator
-  // sees no reset edge.
   twfl_clock_gate u_gate_rdata (
     .clk         (aclk),
     .enable      (load_r | ~aresetn),
@@ -229,8 +240,11 @@ module twfl_axi (
   reg [15:0] req_addr_q;
   reg [31:0] rdata_q;
 
-  always @(posedge req_addr_clk) begin
-    req_addr_q <= issue_write ? awaddr_q : araddr_q;
+  always @(posedge req_addr_clk or negedge aresetn) begin
+    if (!aresetn)
+      req_addr_q <= 16'd0;
+    else
+      req_addr_q <= issue_write ? awaddr_q : araddr_q;
   end
 
   always @(posedge rdata_clk or negedge aresetn) begin

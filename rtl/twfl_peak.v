@@ -156,6 +156,24 @@ module twfl_peak #(
   end
 
   // ==========================================================================
+  // Lane results
+  // ==========================================================================
+
+  // Sixteen entries, so that every 4-bit index reads a defined value
+  wire [28:0] lane_result [0:15];
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 16; slot = slot + 1) begin : result_gen
+      if (slot < LANES) begin : used_gen
+        assign lane_result[slot] = results[29 * slot +: 29];
+      end else begin : empty_gen
+        assign lane_result[slot] = 29'd0;
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
   // Squarer and leaf pipeline
   // ==========================================================================
 
@@ -202,7 +220,7 @@ module twfl_peak #(
     f3_lag_q       <= f2_lag_q;
     f2_cand_q      <= energy_q != 28'd0 && f1_lag_q <= LAST_LAG;
     f3_cand_q      <= f2_cand_q;
-    corr_q         <= results[29 * fetch_index +: 29];
+    corr_q         <= lane_result[fetch_index];
     energy_q       <= energy;
     energy_1_q     <= energy_q;
     energy_2_q     <= energy_1_q;
@@ -223,8 +241,10 @@ module twfl_peak #(
   wire f3_init    = f3_valid_q && f3_index_q < FIRST_LEAF;
   wire f3_compare = f3_valid_q && f3_index_q >= FIRST_LEAF;
 
+  localparam integer CHAIN_SLOTS = 1 << CHAIN_BITS;
+
   reg  [CHAINS-1:0] pointer_q;
-  wire [RECORD-1:0] winner [0:CHAINS-1];
+  wire [RECORD-1:0] winner [0:CHAIN_SLOTS-1];
 
   genvar chain;
   genvar side;
@@ -258,6 +278,11 @@ module twfl_peak #(
         assign record[side] = slot_q;
       end
     end
+
+    // A chain number that no bracket uses reads as an empty record
+    for (chain = CHAINS; chain < CHAIN_SLOTS; chain = chain + 1) begin : spare_gen
+      assign winner[chain] = {RECORD{1'b0}};
+    end
   endgenerate
 
   // ==========================================================================
@@ -289,7 +314,7 @@ module twfl_peak #(
   );
 
   always @(posedge winner_clk) begin
-    winner_corr_q <= results[29 * winner_index +: 29];
+    winner_corr_q <= lane_result[winner_index];
   end
 
   // ==========================================================================
@@ -598,8 +623,11 @@ module twfl_peak #(
 
   wire best_update = tag_2_valid_q && tag_2_kind_q == KIND_BEST && win;
 
-  reg finished_q;
-  reg result_last_q;
+  wire leaf_win = tag_2_valid_q && tag_2_kind_q == KIND_LEAF && win;
+
+  reg     finished_q;
+  reg     result_last_q;
+  integer index;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,10 +641,14 @@ module twfl_peak #(
       finished_q <= tag_2_valid_q && tag_2_kind_q == KIND_BEST && result_last_q;
       if (tag_2_valid_q && tag_2_kind_q == KIND_FINAL)
         final_chain_q <= win ? tag_2_y_q : tag_2_x_q;
-      if (f3_init)
-        pointer_q[f3_chain] <= 1'b0;
-      else if (tag_2_valid_q && tag_2_kind_q == KIND_LEAF && win)
-        pointer_q[tag_2_x_q] <= !pointer_q[tag_2_x_q];
+      for (index = 0; index < CHAINS; index = index + 1) begin
+        if (f3_init) begin
+          if (f3_chain == index[CHAIN_BITS-1:0])
+            pointer_q[index] <= 1'b0;
+        end else if (leaf_win && tag_2_x_q == index[CHAIN_BITS-1:0]) begin
+          pointer_q[index] <= !pointer_q[index];
+        end
+      end
     end
   end
 
