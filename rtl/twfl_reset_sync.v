@@ -18,6 +18,13 @@ module twfl_reset_sync (
     stage_q <= {stage_q[0], reset_pin_n};
   end
 
-  assign reset_n = test_mode ? reset_pin_n : stage_q[1];
+  // The bypass is one kit multiplexer rather than gates, because gates can
+  // glitch the reset net when the select and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_q[1]),
+    .A1 (reset_pin_n),
+    .S  (test_mode),
+    .X  (reset_n)
+  );
 
 endmodule
