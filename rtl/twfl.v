@@ -3,7 +3,7 @@
 // ============================================================================
 
 module twfl #(
-  parameter LANES = 12
+  parameter LANES = 8
 ) (
   input  wire        smp_valid,
   input  wire [15:0] smp_ia,
