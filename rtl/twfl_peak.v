@@ -622,16 +622,30 @@ module twfl_peak #(
   // ==========================================================================
 
   wire best_update = tag_2_valid_q && tag_2_kind_q == KIND_BEST && win;
+  wire leaf_win    = tag_2_valid_q && tag_2_kind_q == KIND_LEAF && win;
 
-  wire leaf_win = tag_2_valid_q && tag_2_kind_q == KIND_LEAF && win;
+  reg finished_q;
+  reg result_last_q;
 
-  reg     finished_q;
-  reg     result_last_q;
-  integer index;
+  generate
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin : pointer_gen
+      localparam [CHAIN_BITS-1:0] CHAIN_ID = chain[CHAIN_BITS-1:0];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          pointer_q[chain] <= 1'b0;
+        else if (f3_init) begin
+          if (f3_chain == CHAIN_ID)
+            pointer_q[chain] <= 1'b0;
+        end else if (leaf_win && tag_2_x_q == CHAIN_ID) begin
+          pointer_q[chain] <= !pointer_q[chain];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer_q     <= {CHAINS{1'b0}};
       final_chain_q <= {CHAIN_BITS{1'b0}};
       finished_q    <= 1'b0;
       result_last_q <= 1'b0;
@@ -641,14 +655,6 @@ module twfl_peak #(
       finished_q <= tag_2_valid_q && tag_2_kind_q == KIND_BEST && result_last_q;
       if (tag_2_valid_q && tag_2_kind_q == KIND_FINAL)
         final_chain_q <= win ? tag_2_y_q : tag_2_x_q;
-      for (index = 0; index < CHAINS; index = index + 1) begin
-        if (f3_init) begin
-          if (f3_chain == index[CHAIN_BITS-1:0])
-            pointer_q[index] <= 1'b0;
-        end else if (leaf_win && tag_2_x_q == index[CHAIN_BITS-1:0]) begin
-          pointer_q[index] <= !pointer_q[index];
-        end
-      end
     end
   end
 
