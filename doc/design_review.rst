@@ -35,8 +35,8 @@ R4   ``aresetn`` falling just before a core edge  high     Each reset asserts an
      does the same to the slave                            outputs low while the core is in reset. The  after it ends
                                                            core abandons a request withdrawn before
                                                            its acknowledge
-R5   An aerial mode that never crosses (beta in   high     Both aerial templates start 8 samples        ``test=faults``: cases ``ag_fault`` and
-     an A-G fault, alpha in B-C) leaves its                before the common trigger. The mode with     ``bc_fault``
+R5   An aerial mode that never crosses (beta in   high     Both aerial templates start 8 samples        ``test=workload`` (case ``ag_fault``) and
+     an A-G fault, alpha in B-C) leaves its                before the common trigger. The mode with     ``test=faults`` (case ``bc_fault``)
      template without an anchor                            the larger template energy is searched,
                                                            alpha on a tie
 R6   At lag 0 the window is the template, whose   high     Lags run from 32 to 3,103 samples after the  Every search case checks the best lag
@@ -50,8 +50,10 @@ R8   A host write to a ring in use either         medium   A host write reaches 
      record under search                                   reads wait at most 16 core cycles            on idle rings
 R9   Setting the lane count to reach a cell       medium   No change. The requirements size the block   Cell counts at synthesis and placement in
      count was called logic added to reach a               at about 31,000 cells with the lane count    the run records, with the lane count
-     size                                                  as its sizing parameter and accept 8 to 16   chosen from them
-                                                           lanes. Each lane shortens the search
+     size                                                  as its sizing parameter and accept 8 to 16   chosen from them: 46,506 cells at 12
+                                                           lanes. Each lane shortens the search. At     lanes, 42,986 at 8 (synthesis), so
+                                                           46,506 synthesized cells for 12 lanes, 8     ``LANES`` is 8
+                                                           lanes come nearest the planned size
 ==== ============================================ ======== ============================================ ==========================================
 
 The testbench run names are those of the twfl testbench. A run name in this

@@ -75,7 +75,7 @@ legalizer would treat it as a full blockage and empty the channel.
 The column between the macro columns is 610.72 um wide at the planned area.
 Less the two halos it holds one vertical slice for each lane, lane 0 furthest
 west, so that the record samples shift from each slice to its western
-neighbour within one row. With 12 lanes a slice is 49.3 um wide, which takes
+neighbour within one row. With 8 lanes a slice is about 74 um wide, which takes
 one scan flip-flop (at most 19.2 um) and the lane's logic beside it.
 
 Each lane has 65 sliced registers, placed one to a row from the south in the

@@ -242,7 +242,8 @@ a crossing of another mode after the trigger        raises its flag and times it
                                                     the trigger stays
 arming during a search                              SLVERR, nothing changes, the search completes
 AXI read and write pending in the same cycle        the write is done first, so a read of the same
-                                                    register returns the new value
+                                                    register returns the new value; a write that is
+                                                    kept pending holds reads back
 pre-trigger write outside 8 to 969                  SLVERR, the register keeps its value
 remote time giving a distance outside the line      distance clamped to 0 or the line length,
                                                     out-of-line bit set

@@ -238,13 +238,13 @@ The lanes work on groups of ``LANES`` consecutive lags. In cycle ``i`` (0 to
 sample. The record samples shift one lane toward lane 0 each cycle while the
 ring supplies one new sample at the last lane. The shift chain holds the
 first samples of the next group after ``LANES`` cycles, and a preload copy
-keeps them, so groups run back to back at 32 cycles each. At 12 lanes the lane
-work takes 256 groups of 32 cycles, 8,192 cycles.
+keeps them, so groups run back to back at 32 cycles each. At 8 lanes the lane
+work takes 384 groups of 32 cycles, 12,288 cycles.
 
 The search time is counted from the sample set that completes the records
 (its ``smp_valid`` cycle at the port) to the first word of the fault record
-on ``evt_data``. It must not exceed ``98,304 / LANES + 208`` cycles, 8,400 at
-12 lanes.
+on ``evt_data``. It must not exceed ``98,304 / LANES + 208`` cycles, 12,496 at
+8 lanes.
 
 4.4 Double-Ended Distance
 -------------------------
@@ -299,8 +299,12 @@ Module                   Instances  Work
 ``twfl_reset_sync``      2          two-stage reset synchronizer with test bypass
 ======================== ========== ==================================================
 
-``LANES`` is 12 by default and may be set from 8 to 16. A read-only register
-reports it.
+``LANES`` may be set from 8 to 16 and is 8 by default. The plan sized the block
+at about 31,000 placed cells with 12 lanes and named the lane count as the
+lever that brings the placed count nearest that figure. The first synthesis
+gave 46,506 cells at 12 lanes, with about 980 cells in each lane, so 8 lanes
+is the nearest (42,986 cells at synthesis). A read-only register reports the
+lane count.
 
 7. Memories
 ===========
