@@ -254,8 +254,8 @@ event FIFO full                                     the record waits, nothing is
 computation                                         completes, and one more starts after it
 a first crossing on the sample set that completes   ignored, because the block disarms as that
 the records                                         sample is written
-``LINE_LENGTH`` or ``VELOCITY`` written during a     the running computation uses the values it
-distance computation                                started with; the new ones apply to the next
+``LINE_LENGTH`` or ``VELOCITY`` written during a     a computation reads both in its first 3
+distance computation                                cycles; a later write applies to the next one
 =================================================== ==============================================
 
 6. Resets

@@ -130,6 +130,7 @@ module twfl_distance (
   reg signed [63:0] acc_q;
   reg signed [41:0] multiplicand_q;
   reg        [19:0] multiplier_q;
+  reg        [19:0] length_q;
 
   // The top byte of the arrival time drops out of tod 2^8 modulo 2^64
   wire        [7:0]  tod_unused   = local_tod[63:56];
@@ -172,6 +173,7 @@ module twfl_distance (
         acc_q          <= {36'd0, line_length, 8'd0};
         multiplicand_q <= delta_clamped;
         multiplier_q   <= velocity;
+        length_q       <= line_length;
       end
       ITERATE: begin
         acc_q        <= acc_step;
@@ -213,7 +215,9 @@ module twfl_distance (
   reg [41:0] de_delta_q;
 
   wire beyond_start = acc_q[63];
-  wire beyond_end   = !acc_q[63] && acc_q > $signed({44'd0, line_length});
+  // The clamp uses the line length that the job loaded, so that a write
+  // during the job applies to the next one only
+  wire beyond_end   = !acc_q[63] && acc_q > $signed({44'd0, length_q});
 
   always @(posedge se_clk or negedge rst_n) begin
     if (!rst_n)
@@ -228,7 +232,7 @@ module twfl_distance (
       de_out_q      <= 1'b0;
       de_delta_q    <= 42'd0;
     end else begin
-      de_distance_q <= beyond_start ? 20'd0 : beyond_end ? line_length : acc_q[19:0];
+      de_distance_q <= beyond_start ? 20'd0 : beyond_end ? length_q : acc_q[19:0];
       de_out_q      <= beyond_start | beyond_end;
       de_delta_q    <= multiplicand_q;
     end
