@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : twfl build from RTL to placed layout
+# Makefile : twfl build from RTL to routed layout and sign-off
 # ==============================================================================
 
 SHELL       := bash
@@ -80,11 +80,27 @@ $(PNR_DIR)/6_scan_stitch.odb $(PNR_DIR)/6_scan_stitch.v &: $(call stamp,$(FLOW_C
 $(PNR_DIR)/7_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/6_scan_stitch.odb)
 	$(call stage,detail_place,7_detail_place)
 
-.PHONY: floorplan power-grid place-global place
+$(PNR_DIR)/8_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(SDC) $(PNR_DIR)/7_detail_place.odb)
+	$(call stage,clock_tree,8_clock_tree)
+
+$(PNR_DIR)/9_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(SDC) $(PNR_DIR)/8_clock_tree.odb)
+	$(call stage,global_route,9_global_route)
+
+$(PNR_DIR)/10_detail_route.odb $(PNR_DIR)/10_detail_route.spef &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
+	$(call stage,detail_route,10_detail_route)
+
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.spef &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(PNR_DIR)/10_detail_route.spef)
+	$(call stage,eco,11_eco)
+
+.PHONY: floorplan power-grid place-global place clock-tree route-global route eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
 place-global: $(PNR_DIR)/6_scan_stitch.odb
 place:        $(PNR_DIR)/7_detail_place.odb
+clock-tree:   $(PNR_DIR)/8_clock_tree.odb
+route-global: $(PNR_DIR)/9_global_route.odb
+route:        $(PNR_DIR)/10_detail_route.odb
+eco:          $(PNR_DIR)/11_eco.odb
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -105,12 +121,57 @@ layout-image: $(PNR_DIR)/7_detail_place.odb
 	$(MAGICK) $(PNR_DIR)/7_detail_place.png -colors 16 PNG8:$(PNR_DIR)/7_detail_place.png
 
 # ------------------------------------------------------------------------------
+# Back end
+# ------------------------------------------------------------------------------
+
+FINAL_DIR   := build/$(TOP)/final
+FINAL_DEF   := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS   := $(FINAL_DIR)/$(TOP).gds
+HANDOFF_DIR := build/$(TOP)/handoff
+GDS_PYTHON  ?= python3
+KIT_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
+GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
+
+# The database and DEF are copied beside the GDS under the names that the
+# sign-off configuration reads.
+$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/11_eco.odb)
+	@mkdir -p $(FINAL_DIR)
+	cp $(PNR_DIR)/11_eco.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/11_eco.def $(FINAL_DEF)
+	$(GDS_PYTHON) scripts/merge_gds.py $(addprefix --lef ,$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)) \
+	    $(addprefix --gds ,$(KIT_GDS)) --map $(GDS_MAP) $(FINAL_DEF) $(FINAL_GDS)
+
+# Each corner's timing view is written in a session of its own, from an SDC
+# without the driving cells of the slow library.
+.PHONY: gds handoff routed-image
+gds: $(FINAL_GDS)
+
+handoff: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/11_eco.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/11_eco.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model.sdc
+	for corner in slow fast; do \
+	    CORNER=$$corner SDC=$(PNR_DIR)/model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(PNR_RUN) flow/handoff.tcl > $(PNR_DIR)/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
+
+routed-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+	$(MAGICK) $(FINAL_DIR)/routed.png -colors 16 PNG8:$(FINAL_DIR)/routed.png
+
+# ------------------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------------------
 
 .PHONY: clean-pnr
 clean-pnr:
-	rm -rf $(PNR_DIR) $(STAMPS)
+	rm -rf $(PNR_DIR) $(STAMPS) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -130,6 +191,15 @@ function:
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
+
+# The whole sign-off starts from synthesis, rebuilds the layout to GDS and the
+# hand-off views, and then proves that the lane slices survived routing.
+.PHONY: signoff
+signoff:
+	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST)
+	$(MAKE) handoff
+	$(MAKE) check-slices SLICE_DEF=$(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
 
 # The CI run: model, bench and mutants, the flow through placement with its
 # floorplan check, equivalence of the placed netlist, and the early sign-off.

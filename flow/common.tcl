@@ -20,6 +20,86 @@ proc load_stage {name} {
     set_routing_layers -signal $::fp_signal_layers
 }
 
+# Later stages time the slow and the fast corner together, so that repair sees
+# setup and hold where sign-off does.
+proc load_stage_corners {name} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::pnr_dir/$name.odb
+    read_constraints
+    source $::rc_script
+    set_extraction_rules_file $::rcx_rules
+    set_routing_layers -signal $::fp_signal_layers
+    set_dont_use $::repair_dont_use
+}
+
+# The SRAM clock pins take a larger hold uncertainty than the SDC gives, so
+# that hold repair leaves more margin on the paths into the macros.
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    set macros [get_cells -hierarchical -filter "ref_name == $::sram_master" *]
+    set_clock_uncertainty -hold $::sram_hold_uncertainty \
+        [get_pins -of_objects $macros -filter "name == A_CLK"]
+}
+
+proc report_corners {} {
+    puts "Corner   Setup WNS   Setup TNS    Hold WNS    Hold TNS (ns)"
+    foreach name {slow fast} {
+        set corner [sta::find_corner $name]
+        set figures {}
+        foreach check {max min} {
+            lappend figures [expr {1e9 * [sta::worst_slack_scene $corner $check]}]
+            lappend figures [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $check]}]
+        }
+        puts [format "%-6s %11.3f %11.3f %11.3f %11.3f" $name {*}$figures]
+    }
+}
+
+# Hold repair names its cells hold*. Their share of the standard cell area is
+# held to the limit of the specification.
+proc report_hold_cells {} {
+    set cell_area 0.0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        }
+    }
+    set share [expr {100.0 * $hold_area / $cell_area}]
+    puts [format "Hold cells: %d, %.1f um2, %.2f%% of %.1f um2 of cells" \
+        $hold_count $hold_area $share $cell_area]
+    if {$share >= $::hold_area_limit} {
+        error "hold cells take $share% of the cell area"
+    }
+}
+
+# The router checks the routed design again and writes what it finds.
+proc router_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
 proc save_stage {name} {
     write_db $::pnr_dir/$name.odb
     write_def $::pnr_dir/$name.def

@@ -15,6 +15,8 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef    $kit_dir/lef/$sram_master.lef
 set slow_libs   [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $kit_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs   [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $kit_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script   $kit_dir/setRC.tcl
 set site        CoreSite
 set top_module  twfl
@@ -100,3 +102,54 @@ set lane_count_range  {8 16}
 # ------------------------------------------------------------------------------
 
 set gp_density        0.62
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Clock gates, latches, tri-state drivers and physical cells stay out of every
+# repair. The delay cells remain free for hold repair.
+set repair_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
+    sg13g2_fill_* sg13g2_decap_*
+}
+set setup_margin          0.0
+set hold_margin           0.05
+set sram_hold_uncertainty 0.10
+set hold_area_limit       8.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too, so no cluster of
+# sinks may be larger.
+set cts_cluster_size  8
+set cts_max_skew      0.15
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Capacity held back on each layer. Metal2 carries the pin access of every
+# cell and crowding it slows detailed routing most.
+set grt_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 30
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break rule M1.b of the kit's deck.
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set drt_layers   {Metal2 Metal5}
+set rcx_rules    $kit_dir/IHP_rcx_patterns.rules
