@@ -77,8 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/twfl.sdc",
-      "constraints/twfl_shift.sdc"
+      "constraints/twfl.sdc"
     ]
   },
   "goal": {

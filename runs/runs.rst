@@ -11,4 +11,5 @@ pnr-03 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987, 3
 pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a                              n/a n/a
 pnr-05 later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
 pnr-06 latest, 46,506         detailed placement -0.460 -2.328 -0.355  0.0993                           n/a 1,780,343 (57%)
+pnr-07 8 lanes, 42,904        detailed placement -0.134 -0.134 -0.493  0.0992                           n/a 1,736,254 (57%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
