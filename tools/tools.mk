@@ -133,3 +133,16 @@ equiv-synth: $(SYNTH_NETLIST)
 .SECONDEXPANSION:
 equiv: $$(EQUIV_NETLIST)
 	$(call equivalence,$(EQUIV_NETLIST),$(notdir $(basename $(EQUIV_NETLIST))))
+
+# ------------------------------------------------------------------------------
+# Simulation of the own checks
+# ------------------------------------------------------------------------------
+
+# Scan shift and four-state benches. poppy runs in four states by default and
+# every register starts unknown, because no --two-state, -initreg or
+# --x-initial option is given. A bench that calls $error exits with 1.
+CHECK_SIM_FLAGS ?= -nospecify --seed 1 --threads 4
+
+# $(call simulate_check,SOURCES,TOP,INCLUDE_DIR,LOG)
+simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
+	|| { tail -n 20 $(4); exit 1; }
