@@ -38,7 +38,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 MAGICK    ?= convert
 
-export FLOW_HOME PNR_DIR
+export FLOW_HOME PNR_DIR PDK_ROOT
 export NETLIST := $(SYNTH_NETLIST)
 export SDC     := $(SDC_FUNC)
 
@@ -162,7 +162,7 @@ handoff: $(FINAL_GDS)
 
 routed-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+	    $(OPENROAD) -no_splash -exit scripts/routed_image.tcl
 	$(MAGICK) $(FINAL_DIR)/routed.png -colors 16 PNG8:$(FINAL_DIR)/routed.png
 
 # ------------------------------------------------------------------------------

@@ -12,14 +12,12 @@ read_spef $pnr_dir/10_detail_route.spef
 # Findings
 # ------------------------------------------------------------------------------
 
-# The SRAM Liberty gives its read data outputs a capacitance limit of
-# 6.4e-14 pF, a unit slip that no load can meet, so those pins are not counted.
 proc limit_violations {report} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
     set count 0
     set file [open $report]
     foreach line [split [read $file] \n] {
-        if {[string match *VIOLATED* $line] && ![string match */A_DOUT* $line]} {
+        if {[string match *VIOLATED* $line]} {
             incr count
         }
     }
@@ -38,10 +36,12 @@ puts [format "Before the change: setup %.3f ns, hold %.3f ns, %d limit violation
 # Change
 # ------------------------------------------------------------------------------
 
-# Only a routed design with something left to mend is changed. The repairs run
+# Only a routed design with something left to mend is changed, and setup
+# counts as such below its margin, since sign-off extracts the slow corner
+# with more capacitance than the flow's rules give. The repairs run
 # in an incremental global route, so that detailed routing redoes only the
 # nets whose pins moved or changed.
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design

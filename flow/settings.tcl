@@ -13,10 +13,15 @@ set tech_lef    $kit_dir/lef/sg13g2_tech.lef
 set cell_lef    $kit_dir/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef    $kit_dir/lef/$sram_master.lef
+
+# The SRAM timing views are the kit's own, whose read data outputs have a
+# capacitance limit of 0.064 pF. The flow platform's copies give 6.4e-14 pF,
+# and repair then put a weak buffer on every read data pin.
+set sram_libs   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set slow_libs   [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      $kit_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+                      $sram_libs/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs   [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                      $kit_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+                      $sram_libs/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script   $kit_dir/setRC.tcl
 set site        CoreSite
 set top_module  twfl
@@ -115,7 +120,7 @@ set repair_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
     sg13g2_fill_* sg13g2_decap_*
 }
-set setup_margin          0.0
+set setup_margin          0.10
 set hold_margin           0.05
 set sram_hold_uncertainty 0.10
 set hold_area_limit       8.0
