@@ -25,12 +25,10 @@ report_corners
 # ------------------------------------------------------------------------------
 
 # Repair works inside an incremental session, so that the routes of the nets
-# it changes are mended at its end. Setup is repaired without margin here,
-# because buffers added for margin on the SRAM read paths were rerouted
-# around the crowded ring channels and lost more than they gained.
+# it changes are mended at its end.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
