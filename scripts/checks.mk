@@ -1,0 +1,104 @@
+# ==============================================================================
+# checks.mk : make rules of the own sign-off checks
+# ==============================================================================
+
+CHECKS_DIR := build/checks
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# Each check reads the newest of the files that the flow has written for it,
+# and builds none of them, so that a check can run on a layout that another
+# run left. A missing input fails the check.
+latest = $(or $(firstword $(shell ls -t $(1) 2>/dev/null)),$(lastword $(1)))
+
+SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 7_detail_place.v 10_detail_route.v 11_eco.v))
+SCAN_CHAINS  ?= $(PNR_DIR)/6_scan_stitch.chains
+CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,8_clock_tree.def 9_global_route.def 10_detail_route.def 11_eco.def))
+CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_SDC    ?= $(SDC_FUNC)
+
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+
+# Hold cells as a share of standard cell area, from the specification
+HOLD_AREA_LIMIT ?= 8.0
+
+# Spread of the clock arrivals at the registers of one clock, at each corner.
+# 0.30 ns is twice the skew target that the tree is built to, and equals the
+# distance from the mean arrival that the sign-off allows a register at a port,
+# so a tree above it has lost its balance after it was built.
+CLOCK_SKEW_LIMIT ?= 0.30
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+CHECK_TARGETS := check-floorplan check-slices-routed check-scan-shift \
+                 check-xstate-rtl check-xstate-synth check-xstate-layout \
+                 check-hold-area check-clock-tree
+
+# Every check runs even after one has failed, each with a log of its own.
+.PHONY: checks
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	        failed="$$failed $$target"; \
+	    fi; \
+	    printf "%-4s  %-22s %s\n" $$result $$target $(CHECKS_DIR)/$$target.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks: all passed."
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+.PHONY: check-slices-routed check-hold-area check-clock-tree
+check-slices-routed:
+	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(CHECK_DEF)
+
+check-hold-area:
+	DEF=$(CHECK_DEF) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) \
+	    $(OPENROAD) -no_splash -exit scripts/check_hold_area.tcl
+
+# Each corner is timed in a session of its own, from the same parasitics.
+check-clock-tree:
+	for corner in slow fast; do \
+	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) CORNER=$$corner \
+	    SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl \
+	    || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+.PHONY: check-scan-shift check-xstate-rtl check-xstate-synth check-xstate-layout
+check-scan-shift:
+	@mkdir -p $(CHECKS_DIR)/scan
+	tclsh scripts/scan_chains.tcl $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_chains.svh
+	$(call simulate_check,tb/checks/scan_shift_tb.sv $(SCAN_NETLIST),scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan_shift.log)
+	@grep -A20 '^chain ' $(CHECKS_DIR)/scan_shift.log
+
+check-xstate-rtl:
+	@mkdir -p $(CHECKS_DIR)
+	$(call simulate_check,tb/checks/xstate_tb.sv $(RTL_FILES),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_rtl.log)
+	@tail -n 2 $(CHECKS_DIR)/xstate_rtl.log
+
+check-xstate-synth:
+	@mkdir -p $(CHECKS_DIR)
+	$(call simulate_check,tb/checks/xstate_tb.sv $(SYNTH_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_synth.log)
+	@tail -n 2 $(CHECKS_DIR)/xstate_synth.log
+
+check-xstate-layout:
+	@mkdir -p $(CHECKS_DIR)
+	$(call simulate_check,tb/checks/xstate_tb.sv $(SCAN_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_layout.log)
+	@tail -n 2 $(CHECKS_DIR)/xstate_layout.log
