@@ -105,6 +105,7 @@ class Scene:
     offsets: tuple = (0.0, 0.0, 0.0)     # converter offsets per phase, counts
     faults: list = field(default_factory=list)
     extra_alpha: list = field(default_factory=list)
+    levels: tuple = ()                   # (alpha, beta, zero) added per sample set, counts
 
 
 def phase_currents(scene, count, seed):
@@ -123,6 +124,10 @@ def phase_currents(scene, count, seed):
             beta += beta_share * transient
         alpha += sum(wave_value(wave, n) for wave in scene.extra_alpha)
         zero = sum(wave_value(wave, n) for wave in zero_waves)
+        if n < len(scene.levels):
+            alpha += scene.levels[n][0]
+            beta += scene.levels[n][1]
+            zero += scene.levels[n][2]
 
         # Inverse Clarke, so that a silent mode gets equal or opposite
         # changes in the phases that carry it.
@@ -140,6 +145,41 @@ def phase_currents(scene, count, seed):
 def with_time(currents, tod_start):
     return [(ia, ib, ic, tod_start + model.SAMPLE_NS * n)
             for n, (ia, ib, ic) in enumerate(currents)]
+
+
+# ------------------------------------------------------------------------------
+# Set levels
+# ------------------------------------------------------------------------------
+
+def level_of(s12):
+    # Middle of the 16 counts that share the top 12 bits, so that the
+    # rounding of the phase currents cannot move a sample to the next value.
+    return 16 * s12 + 8
+
+
+def negative_limit_levels():
+    # A one-set dip to -20,000 in a level of 20,000 gives d = -214 * 40,000
+    # two sets later, a magnitude of 33,438 before the limit.
+    alpha = [0] * 20 + [20000] * 6 + [-20000] + [20000] * 6 + [0] * 27
+    return tuple((value, 0, 0) for value in alpha)
+
+
+def scaled_tie_levels():
+    # The template is a step from 1,000 to 2,036 (s12) at the trigger. Lag 359
+    # holds it at half size and lag 1,000 at full size, so their scores tie
+    # exactly with different products of about 2^78. Two full-scale samples
+    # just before lag 359 give lag 357 a larger |c| than lag 359 but a lower
+    # score.
+    trigger = 100
+    template = [1000] * 8 + [2036] * 24
+    record = [0] * (model.LAST_LAG + model.TEMPLATE_LENGTH)
+    record[0:32] = template
+    record[357:359] = [2047, 2047]
+    record[359:391] = [value // 2 for value in template]
+    record[1000:1032] = template
+    start = trigger - model.TEMPLATE_LEAD
+    beta = [template[0]] * start + record + [0] * (model.RING_SAMPLES - len(record))
+    return tuple((0, level_of(value), 0) for value in beta)
 
 
 # ------------------------------------------------------------------------------
@@ -277,6 +317,17 @@ def cases():
              Scene(load_phase=0.7),
              config((600, 600, 600)),
              tod_start=0x0000_0123_4567_89AB, sets=300),
+        Case("filter_limit",
+             Scene(load=0.0, noise=0.0, levels=negative_limit_levels()),
+             config((32769, 0xFFFF, 0xFFFF), pretrigger=8),
+             tod_start=0x0000_0321_0000_0000, sets=len(negative_limit_levels()),
+             checks=("negative_limit",)),
+        Case("scaled_tie",
+             Scene(load=0.0, noise=0.0, levels=scaled_tie_levels()),
+             config((300, 1000, 300), line_length=40000),
+             tod_start=0x0000_0654_0000_0000,
+             crossed=0b010, trigger_mode=1, stronger=1, lag=359,
+             checks=("tie", "scaled_tie", "last_leaf")),
     ]
     table += [lane_case(index) for index in range(16)]
     return table
@@ -310,9 +361,11 @@ def remote_arrival(case, result, fault):
 def build(case):
     pretrigger = case.config.pretrigger
     count = case.sets
-    if count is None:
+    if count is None and case.scene.faults:
         first_arrival = min(fault.arrival for fault in case.scene.faults)
         count = int(first_arrival) + model.RING_SAMPLES + 64
+    elif count is None:
+        count = len(case.scene.levels)
 
     currents = phase_currents(case.scene, count, case.seed)
     samples = with_time(currents, case.tod_start)
@@ -347,6 +400,17 @@ def excursions(magnitudes, threshold, start, stop):
     return runs
 
 
+def unlimited_magnitudes(values):
+    history = [0, 0, 0]
+    magnitudes = []
+    for x in values:
+        taps = [x] + history
+        detail = sum(coefficient * value for coefficient, value in zip(model.HIGHPASS, taps))
+        magnitudes.append(abs(model.rnd(detail, 8)))
+        history = taps[:3]
+    return magnitudes
+
+
 def scores(result):
     return [(Fraction(c * c, e), model.FIRST_LAG + index)
             for index, (c, e) in enumerate(zip(result.correlations, result.energies)) if e]
@@ -362,6 +426,12 @@ def check(case, config, samples, result):
         for m in range(3):
             require(max(result.magnitudes[m][3:]) < thresholds[m], case,
                     f"{model.MODES[m]} reaches its threshold")
+        if "negative_limit" in case.checks:
+            alpha = [row[model.ALPHA] for row in result.modes]
+            require(max(result.magnitudes[model.ALPHA][3:]) == 32768, case,
+                    "alpha magnitude does not reach 32,768")
+            require(max(unlimited_magnitudes(alpha)[3:]) >= thresholds[0], case,
+                    "alpha would not reach its threshold without the limit")
         return
 
     require(result.trigger is not None, case, "no trigger")
@@ -390,6 +460,16 @@ def check(case, config, samples, result):
         tied = [lag for score, lag in ranked if score == ranked[0][0]]
         require(len(tied) >= 2 and result.lag == min(tied), case, "no tie at the best score")
         require(result.lag > model.FIRST_LAG, case, "tie starts at the first lag")
+    if "scaled_tie" in case.checks:
+        tied = [lag for score, lag in ranked if score == ranked[0][0]]
+        tied_c = {result.correlations[lag - model.FIRST_LAG] for lag in tied}
+        require(len(tied_c) == len(tied), case, "tied lags have the same c")
+    if "last_leaf" in case.checks:
+        # Bracket position at the default of 8 lanes
+        earlier = result.correlations[result.lag - 2 - model.FIRST_LAG]
+        require((result.lag - model.FIRST_LAG) % 8 == 7, case, "best lag not last in its group")
+        require(abs(earlier) > abs(result.best_correlation), case,
+                "the lag two before the best has the smaller |c|")
     if "no_candidate" in case.checks:
         require(not ranked and not result.found, case, "a window has energy")
     if "same_sample" in case.checks:
