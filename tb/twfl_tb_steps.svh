@@ -60,6 +60,36 @@
     aborted  = write_aborted;
   endtask
 
+  // Address and data raised on their own aclk edges, so that either may come
+  // first
+  static task axi_write_skewed(input logic [15:0] address, input logic [31:0] data,
+                               input int address_wait, input int data_wait,
+                               output logic [1:0] response, output bit aborted);
+    write_address      = address;
+    write_address_done = 1'b0;
+    write_data_done    = 1'b0;
+    write_waited       = 0;
+    write_aborted      = 1'b0;
+    write_result       = 2'bxx;
+    s_axi_awaddr <= address;
+    s_axi_wdata  <= data;
+    s_axi_wstrb  <= 4'hF;
+    write_state = 1;
+    fork
+      begin
+        repeat (address_wait) @(posedge aclk);
+        s_axi_awvalid <= 1'b1;
+      end
+      begin
+        repeat (data_wait) @(posedge aclk);
+        s_axi_wvalid <= 1'b1;
+      end
+    join
+    wait (write_state == 0);
+    response = write_result;
+    aborted  = write_aborted;
+  endtask
+
   static task axi_read(input logic [15:0] address, output logic [31:0] data,
                        output logic [1:0] response, output bit aborted);
     read_address  = address;
@@ -301,10 +331,11 @@
   // Double-ended distance, written from the arithmetic section of the
   // specification so that the bench can check remote times of its own.
   static function void double_ended_expect(input logic [63:0] remote,
+                                           input logic [19:0] length,
                                            output logic [63:0] word0,
                                            output logic [63:0] word1);
     longint     limit       = 64'sd1 <<< 40;
-    longint     line_length = longint'(config_words[5][19:0]);
+    longint     line_length = longint'(length);
     longint     velocity    = longint'(config_words[6][19:0]);
     longint     delta       = longint'(trigger_local_time() - remote);
     longint     position;
@@ -440,14 +471,15 @@
     check_register(ADDR_BEST_ENERGY, {4'd0, expect_words[13][59:32]}, case_name);
   endtask
 
-  static task check_double_ended_record(input logic [63:0] remote, input string what);
+  static task check_double_ended_record(input logic [63:0] remote, input string what,
+                                         input logic [19:0] line_length);
     logic [255:0] words;
     logic [63:0]  expected [4];
     int           length;
     longint       shown;
     bit           arrived;
 
-    double_ended_expect(remote, expected[0], expected[1]);
+    double_ended_expect(remote, line_length, expected[0], expected[1]);
     expected[2] = '0;
     expected[3] = '0;
     wait_record(20000, what, words, length, shown, arrived);
@@ -469,14 +501,15 @@
       return;
 
     // Bench arithmetic against the case file
-    double_ended_expect(remote, word0, word1);
+    double_ended_expect(remote, config_words[5][19:0], word0, word1);
     check_equal($sformatf("bench double-ended word 0 against %s.exp", case_name),
                 word0 & SEQUENCE_MASK, expect_words[6] & SEQUENCE_MASK);
     check_equal($sformatf("bench double-ended word 1 against %s.exp", case_name), word1,
                 expect_words[7]);
 
     write_remote(remote);
-    check_double_ended_record(remote, $sformatf("double-ended (%s)", case_name));
+    check_double_ended_record(remote, $sformatf("double-ended (%s)", case_name),
+                              config_words[5][19:0]);
     check_register(ADDR_STATUS, expected_status(1'b1), {case_name, " after REMOTE_HI"});
     check_register(ADDR_DE_DISTANCE,
                    {expect_words[12][54], 11'd0, expect_words[12][53:34]}, case_name);
@@ -513,6 +546,9 @@
   static task finish_case(input bit measure);
     if (trigger_sample() < 0) begin
       wait_sets(case_sets);
+      repeat (12) @(posedge clk);
+      check_register(ADDR_STATUS, 32'h1, {case_name, " without a trigger"});
+      disarm();
       return;
     end
     check_fault_record(measure);

@@ -165,14 +165,46 @@
     $display("FIGURE trigger_latency_cycles %0d", latency_max);
   endtask
 
+  // LINE_LENGTH written just after REMOTE_HI lands while the computation
+  // runs and must apply to the next computation only. The remote time puts
+  // the fault between the new and the old length, so that a clamp with the
+  // new length would show as an out-of-line result.
+  static task check_length_during_double_ended();
+    logic [19:0] old_length = config_words[5][19:0];
+    logic [19:0] new_length = old_length - old_length / 20'd4;
+    longint      travel     = (longint'(old_length) * 5 / 8) <<< 28;
+    logic [63:0] remote     = remote_for(travel / longint'(config_words[6][19:0]));
+    logic [63:0] word0;
+    logic [63:0] word1;
+
+    for (int wait_cycles = 0; wait_cycles < 4; wait_cycles++) begin
+      write_remote(remote);
+      repeat (wait_cycles) @(posedge aclk);
+      write_register(ADDR_LINE_LENGTH, 32'(new_length));
+      check_double_ended_record(remote, $sformatf("double-ended, LINE_LENGTH %0d aclk later",
+                                                  wait_cycles), old_length);
+      write_register(ADDR_LINE_LENGTH, 32'(old_length));
+    end
+
+    // The next computation takes the new length
+    write_register(ADDR_LINE_LENGTH, 32'(new_length));
+    write_register(ADDR_REMOTE_HI, remote[63:32]);
+    check_double_ended_record(remote, "double-ended, after the LINE_LENGTH write", new_length);
+    double_ended_expect(remote, new_length, word0, word1);
+    check_register(ADDR_DE_DISTANCE, {word0[32], 11'd0, word0[19:0]},
+                   "after the LINE_LENGTH write");
+    write_register(ADDR_LINE_LENGTH, 32'(old_length));
+  endtask
+
   static task test_faults();
     watchdog_cycles = 1200000;
-    run_cases('{"bc_fault", "second_crossing", "zero_trigger"});
+    run_cases('{"filter_limit", "bc_fault", "second_crossing", "zero_trigger"});
+    check_length_during_double_ended();
   endtask
 
   static task test_ties();
     watchdog_cycles = 1200000;
-    run_cases('{"tie_flat", "peak_neighbour", "no_reflection"});
+    run_cases('{"tie_flat", "peak_neighbour", "no_reflection", "scaled_tie"});
   endtask
 
   static task test_pretrigger();
@@ -253,7 +285,8 @@
     check_equal("words taken while evt_ready was low", 64'(stream_position), 64'(0));
     evt_ready_mode = READY_RANDOM;
     foreach (remotes[index])
-      check_double_ended_record(remotes[index], $sformatf("double-ended %0d", index));
+      check_double_ended_record(remotes[index], $sformatf("double-ended %0d", index),
+                                config_words[5][19:0]);
     check_fault_record(1'b0);
     wait_sets(case_sets);
     run_double_ended();
@@ -267,8 +300,10 @@
     write_register(ADDR_REMOTE_LO, remotes[0][31:0]);
     write_register(ADDR_REMOTE_HI, remotes[0][63:32]);
     write_register(ADDR_REMOTE_HI, remotes[1][63:32]);
-    check_double_ended_record(remotes[0], "double-ended, first of two");
-    check_double_ended_record(remotes[1], "double-ended, second of two");
+    check_double_ended_record(remotes[0], "double-ended, first of two",
+                              config_words[5][19:0]);
+    check_double_ended_record(remotes[1], "double-ended, second of two",
+                              config_words[5][19:0]);
     read_status(status);
     check_equal("STATUS DE_DONE after two computations", 64'(status[STATUS_DE_DONE]), 64'(1));
 
@@ -554,6 +589,51 @@
   // Registers
   // ==========================================================================
 
+  // Write address and write data apart by 1 to 6 aclk cycles, in both
+  // orders, and a read of the same register while the write waits for its
+  // second half
+  static task check_skewed_writes();
+    int          gaps [4] = '{1, 2, 3, 6};
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit          write_aborted;
+    bit          read_aborted;
+
+    foreach (gaps[index]) begin
+      value = random32();
+      axi_write_skewed(ADDR_REMOTE_LO, value, 0, gaps[index], write_response, write_aborted);
+      check_equal($sformatf("response, address %0d aclk cycles before the data", gaps[index]),
+                  64'({write_aborted, write_response}), 64'(OKAY));
+      check_register(ADDR_REMOTE_LO, value, "written with the address first");
+
+      value = random32();
+      axi_write_skewed(ADDR_REMOTE_LO, value, gaps[index], 0, write_response, write_aborted);
+      check_equal($sformatf("response, data %0d aclk cycles before the address", gaps[index]),
+                  64'({write_aborted, write_response}), 64'(OKAY));
+      check_register(ADDR_REMOTE_LO, value, "written with the data first");
+    end
+
+    for (int data_first = 0; data_first < 2; data_first++) begin
+      value = random32() & 32'h000F_FFFF;
+      fork
+        axi_write_skewed(ADDR_LINE_LENGTH, value, data_first ? 6 : 0, data_first ? 0 : 6,
+                         write_response, write_aborted);
+        begin
+          repeat (2) @(posedge aclk);
+          axi_read(ADDR_LINE_LENGTH, read_data, read_response, read_aborted);
+        end
+      join
+      check_equal("response of the write that a read waited for",
+                  64'({write_aborted, write_response}), 64'(OKAY));
+      check_equal("response of a read behind a waiting write",
+                  64'({read_aborted, read_response}), 64'(OKAY));
+      check_equal("read behind a write that waits for its second half", 64'(read_data),
+                  64'(value));
+    end
+  endtask
+
   static task test_registers();
     logic [15:0] read_only [$];
     logic [15:0] unmapped [$] = '{16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h004C, 16'h005C,
@@ -651,6 +731,7 @@
       check_write_then_read(ADDR_LINE_LENGTH, value, value);
     end
     set_axi_ready(READY_HIGH);
+    check_skewed_writes();
 
     // Arming, pre-trigger while armed, disarming
     load_case("quiet");
