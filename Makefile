@@ -86,10 +86,12 @@ $(PNR_DIR)/8_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(S
 $(PNR_DIR)/9_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(SDC) $(PNR_DIR)/8_clock_tree.odb)
 	$(call stage,global_route,9_global_route)
 
-$(PNR_DIR)/10_detail_route.odb $(PNR_DIR)/10_detail_route.spef &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
+ROUTED_SPEF = $(foreach corner,slow fast,$(PNR_DIR)/$(1)_$(corner).spef)
+
+$(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
 	$(call stage,detail_route,10_detail_route)
 
-$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.spef &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(PNR_DIR)/10_detail_route.spef)
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(call ROUTED_SPEF,11_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route))
 	$(call stage,eco,11_eco)
 
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco
@@ -150,7 +152,7 @@ handoff: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/11_eco.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(PNR_DIR)/11_eco.spef $(HANDOFF_DIR)/$(TOP).spef
+	for corner in slow fast; do cp $(PNR_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
 	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model.sdc
 	for corner in slow fast; do \
@@ -199,7 +201,7 @@ signoff:
 	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST)
 	$(MAKE) handoff
 	$(MAKE) check-slices SLICE_DEF=$(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/full
 
 # The CI run: model, bench and mutants, the flow through placement with its
 # floorplan check, equivalence of the placed netlist, and the early sign-off.

@@ -100,6 +100,27 @@ proc router_violations {report} {
     return $count
 }
 
+# Each corner reads its own copy of the extracted parasitics, with the unit
+# of capacitance scaled by the corner's spread.
+proc write_corner_parasitics {base} {
+    write_spef $base.spef
+    set file [open $base.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $::rc_spread {
+        set file [open ${base}_$corner.spef w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+}
+
+proc read_corner_parasitics {base} {
+    foreach {corner scale} $::rc_spread {
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+}
+
 proc save_stage {name} {
     write_db $::pnr_dir/$name.odb
     write_def $::pnr_dir/$name.def

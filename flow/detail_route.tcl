@@ -45,8 +45,7 @@ write_verilog $pnr_dir/10_detail_route.v
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/10_detail_route.spef
-read_spef $pnr_dir/10_detail_route.spef
+write_corner_parasitics $pnr_dir/10_detail_route
 
 report_design_area
 report_corners

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners 10_detail_route
-read_spef $pnr_dir/10_detail_route.spef
+read_corner_parasitics $pnr_dir/10_detail_route
 
 # ------------------------------------------------------------------------------
 # Findings
@@ -37,8 +37,7 @@ puts [format "Before the change: setup %.3f ns, hold %.3f ns, %d limit violation
 # ------------------------------------------------------------------------------
 
 # Only a routed design with something left to mend is changed, and setup
-# counts as such below its margin, since sign-off extracts the slow corner
-# with more capacitance than the flow's rules give. The repairs run
+# counts as such below its margin. The repairs run
 # in an incremental global route, so that detailed routing redoes only the
 # nets whose pins moved or changed.
 if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
@@ -74,8 +73,7 @@ save_stage 11_eco
 write_verilog $pnr_dir/11_eco.v
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/11_eco.spef
-read_spef $pnr_dir/11_eco.spef
+write_corner_parasitics $pnr_dir/11_eco
 
 report_design_area
 report_corners

@@ -17,7 +17,7 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $pnr_dir/11_eco.odb
 read_sdc $::env(SDC)
-read_spef $pnr_dir/11_eco.spef
+read_spef $pnr_dir/11_eco_$corner.spef
 
 write_timing_model -library_name ${top_module}_$corner $out/${top_module}_$corner.lib
 

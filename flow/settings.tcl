@@ -158,3 +158,8 @@ set antenna_margin 30
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set drt_layers   {Metal2 Metal5}
 set rcx_rules    $kit_dir/IHP_rcx_patterns.rules
+
+# The kit's extraction rules are nominal only. Sign-off times the slow corner
+# with their capacitance times 1.12 and the fast corner times 0.88, and the
+# flow reads its own extraction the same way.
+set rc_spread    {slow 1.12 fast 0.88}
