@@ -194,14 +194,17 @@ function:
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
-# The whole sign-off starts from synthesis, rebuilds the layout to GDS and the
-# hand-off views, and then proves that the lane slices survived routing.
+# The whole sign-off starts from synthesis and rebuilds the layout to GDS and
+# the hand-off views. The own checks and the sign-off command both run, and
+# the target fails if either does.
 .PHONY: signoff
 signoff:
 	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST)
 	$(MAKE) handoff
-	$(MAKE) check-slices SLICE_DEF=$(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/full
+	status=0; \
+	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/full || status=1; \
+	exit $$status
 
 # The CI run: model, bench and mutants, the flow through placement with its
 # floorplan check, equivalence of the placed netlist, and the early sign-off.

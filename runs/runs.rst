@@ -12,4 +12,7 @@ pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a      
 pnr-05 later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
 pnr-06 latest, 46,506         detailed placement -0.460 -2.328 -0.355  0.0993                           n/a 1,780,343 (57%)
 pnr-07 8 lanes, 42,904        detailed placement -0.134 -0.134 -0.493  0.0992                           n/a 1,736,254 (57%)
+pnr-08 8 lanes, 42,986        GDS, timing groups +0.482 0.000  +0.032  0, tightest gcell 100%             0   1,757,909 (57%)
+pnr-09 8 lanes, 42,904        GDS, timing groups +0.050 0.000  +0.048  0 over the real capacity            0   1,758,904 (57%)
+pnr-10 pnr-09, kit SRAM views whole sign-off     +0.733 0.000  +0.049  0, 0.1% of die at 100 to 110%    0   1,760,713 (57%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
