@@ -149,6 +149,7 @@ $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/11_eco.v $(HANDOFF_DIR)/$(TOP).v
