@@ -183,6 +183,7 @@ clean-pnr:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_DIR    := build/signoff-runs
+SIGNOFF_FLAGS  ?=
 PYTHON         ?= python3
 
 .PHONY: test-model function early ci
@@ -204,7 +205,7 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
 # The CI run: model, bench and mutants, the flow through placement with its

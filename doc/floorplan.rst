@@ -35,6 +35,22 @@ Die                    2,189.28 x 1,368.36 um
 Utilization            0.519
 ====================== ====================
 
+The outline proposed for RTL freeze comes from the synthesis of the 8-lane
+RTL (run pnr-07, commit ff85c86), as the next table shows. From RTL freeze on
+the floorplan stage takes this core size from the flow settings instead of
+deriving it, and the pin order of ``flow/pin_order.tcl`` is frozen with it.
+
+====================== ====================
+Quantity               Proposed for freeze
+====================== ====================
+Cell area              0.692 mm2
+Macro area             0.901 mm2
+Core area              3.064 mm2
+Core                   2,221.92 x 1,379.70 um
+Die                    2,231.52 x 1,394.82 um
+Utilization            0.520
+====================== ====================
+
 2. Macro Columns
 ================
 

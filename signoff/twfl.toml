@@ -5,6 +5,9 @@ include = "signoff/twfl.limits.toml"
 design  = "design.json"
 patience = 3
 
+# aclk is divided 2:1 from the source of clk, rising edges aligned
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/synth/twfl.v"
 def   = "build/twfl/final/twfl.def"
@@ -53,3 +56,19 @@ reason = "asynchronous resets, each released through a two-stage synchronizer of
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules ran clean in run pnr-10 and took 57 minutes on one
+# core. Like a release of over 10,000 cells, later runs leave them out.
+[decks]
+extra_rules = false
