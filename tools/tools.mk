@@ -22,12 +22,13 @@ PDK_ROOT ?= /opt/pdk
 KIT_REF  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM     ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Synthesis reads the same views as the layout and the sign-off: the flow
-# platform's copies, which differ slightly from the kit's own.
+# Synthesis reads the same views as the layout: the flow platform's cell views,
+# and the kit's own SRAM timing view, whose read data capacitance limit the
+# platform's copy gives in the wrong unit.
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 STD_SLOW_LIB  ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_SLOW_LIB ?= $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_SLOW_LIB ?= $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 TECH_LEF      ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 STD_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF      ?= $(PLATFORM_DIR)/lef/$(SRAM).lef
@@ -58,7 +59,7 @@ SYNTH_EFFORT       ?= medium
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
+$(SYNTH_NETLIST): $(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) $(STD_SLOW_LIB) $(SRAM_SLOW_LIB))
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
