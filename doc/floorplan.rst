@@ -184,3 +184,42 @@ Layers                            signals up to Metal5, supply up to TopMetal1, 
 Scan                              no flip-flop without scan, every enable on ``scan_en``
 Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop in one
 ================================= =================================================
+
+9. Clock Trees
+==============
+
+Both clocks enter on the north edge and get trees of their own after
+detailed placement. The tree builder clusters at most 8 sinks, because the
+Liberty fanout limit of 8 binds clock nets too, and bounds the skew at
+0.15 ns. The SRAM clock pins hang on the ``clk`` tree with the registers, so
+the macros are clocked inside the registers' spread. After the tree the
+constraints are read again with propagated clocks, and the port budgets then
+count from the mean arrival at the port registers. Setup is repaired with a
+margin of 0.10 ns and hold with 0.05 ns at the slow and fast corners; the
+SRAM clock pins carry a hold uncertainty of 0.10 ns in the flow, because hold
+into the macros needs that much at sign-off.
+
+The trees of run pnr-10 are summarized below, at the slow corner.
+
+======== ======= ======== =====================
+Clock    Sinks   Buffers  Insertion delay
+======== ======= ======== =====================
+``clk``  6,966   1,389    1.55 to 1.77 ns
+``aclk`` 136     36       0.83 to 0.85 ns
+======== ======= ======== =====================
+
+Every port has a buffer of its own beside its pin, and ``scan_en`` drives a
+buffer tree with a fanout of 8 at most (7,206 sinks in 16 levels in run
+pnr-10).
+
+10. Routing
+===========
+
+Signals route on Metal2 to Metal5. Global routing holds back 65% of Metal2,
+50% of Metal3 and 15% of Metal4 and Metal5, since Metal2 carries the pin
+access of every cell and crowding it slows detailed routing most. Antennas
+are repaired after global routing with a ratio margin of 30%. Plain fill
+cells close the rows, because the kit's decap cells break rule M1.b. A
+scripted ECO stage on the routed database repairs whatever setup, hold or
+electrical miss is left, with incremental routing, and passes the design on
+unchanged when nothing is.

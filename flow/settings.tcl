@@ -30,12 +30,14 @@ set top_module  twfl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Starting utilization counts cells and macros over the core. The outline is
-# derived from the netlist until RTL freeze, when fp_core_size takes the frozen
-# core width and height.
+# Starting utilization counts cells and macros over the core. The core size
+# below is the outline proposed for RTL freeze: derived by this stage from the
+# 8-lane synthesis of commit ff85c86 (692,616 um2 of cells and 900,614 um2 of
+# macros at 0.52, die 1.6 times as wide as tall). Emptied, the stage derives
+# the outline from the netlist again.
 set fp_utilization    0.52
 set fp_aspect         1.6
-set fp_core_size      {}
+set fp_core_size      {2221.92 1379.70}
 set fp_core_margin    {4.80 7.56}
 
 # Macro columns. Each row of the table gives the instance pattern, the column,
