@@ -12,7 +12,13 @@ pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a      
 pnr-05 later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
 pnr-06 latest, 46,506         detailed placement -0.460 -2.328 -0.355  0.0993                           n/a 1,780,343 (57%)
 pnr-07 8 lanes, 42,904        detailed placement -0.134 -0.134 -0.493  0.0992                           n/a 1,736,254 (57%)
-pnr-08 8 lanes, 42,986        GDS, timing groups +0.482 0.000  +0.032  0, tightest gcell 100%             0   1,757,909 (57%)
-pnr-09 8 lanes, 42,904        GDS, timing groups +0.050 0.000  +0.048  0 over the real capacity            0   1,758,904 (57%)
+pnr-08 8 lanes, 42,986        GDS, timing groups +0.482 0.000  +0.032  0, tightest gcell 100%           0   1,757,909 (57%)
+pnr-09 8 lanes, 42,904        GDS, timing groups +0.050 0.000  +0.048  0 over the real capacity         0   1,758,904 (57%)
 pnr-10 pnr-09, kit SRAM views whole sign-off     +0.733 0.000  +0.049  0, 0.1% of die at 100 to 110%    0   1,760,713 (57%)
+pnr-11 8 lanes, 42,927        SIGNOFF PASS       +0.777 0.000  +0.045  0 over the real capacity         0   1,762,688 (57%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
+
+Setup is at the slow corner and hold at the fast corner, both from the
+sign-off command's own extraction from run pnr-08 on. ``runs/signoff.csv``
+holds the main figures of run pnr-11, written by the sign-off command with
+``--record``; later sign-off runs are held within 2% of it.
