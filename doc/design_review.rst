@@ -56,6 +56,5 @@ R9   Setting the lane count to reach a cell       medium   No change. The requir
                                                            lanes come nearest the planned size
 ==== ============================================ ======== ============================================ ==========================================
 
-The testbench run names are those of the twfl testbench. A run name in this
-table is the cover that is planned. Which runs exist and pass is stated in
-the README and the run records.
+The run names are those of the twfl testbench. Every run named in this
+table passed in the sign-off run pnr-11, whose record is in the run records.
