@@ -99,7 +99,8 @@ Offset  Name                Access Reset       Content
 0x0020  ``LINE_LENGTH``     RW     0           [19:0] line length in m
 0x0024  ``VELOCITY``        RW     0           [19:0] velocity in 2^-20 m/ns
 0x0028  ``REMOTE_LO``       RW     0           remote arrival [31:0], 1/256 ns
-0x002C  ``REMOTE_HI``       RW     0           remote arrival [63:32]; a write starts the
+0x002C  ``REMOTE_HI``       RW     0           remote arrival [63:32], written after
+                                               ``REMOTE_LO``; a write starts the
                                                double-ended computation
 0x0040  ``ARRIVAL_LO_m``    RO     0           ``tod_ns`` [31:0] of mode m's arrival
 0x0044  ``ARRIVAL_HI_m``    RO     0           ``tod_ns`` [63:32]
@@ -123,13 +124,15 @@ Writing ``CTRL`` with ARM = 1 arms the block (specification, section 4.1),
 and writing it again while armed arms it afresh. The sample set that arrives
 in the cycle of the arming write is not captured, so sample set 0 is the first
 one after the write's response. Writing ARM = 0 while armed disarms it, and
-capture stops. Reading ARM gives 1
-from arming until the records freeze or the block is disarmed. A write to
-``CTRL`` while a search is pending or running is answered with SLVERR and
-changes nothing, so re-arming during a search is refused and the search
-completes. A write to ``PRETRIGGER`` while armed or searching, or with a
-value outside 8 to 969 (the whole 32-bit value is compared), is answered with
-SLVERR and changes nothing.
+capture stops. Reading ARM gives 1 from arming until the records freeze or
+the block is disarmed. Before the common trigger the host may arm afresh or
+disarm at any time. From the common trigger until the fault record of its
+search is queued (STATUS TRIGGERED set and DONE clear), a write to ``CTRL``
+is answered with SLVERR and changes nothing, so a captured fault is never
+discarded and its search always completes. A write to ``PRETRIGGER`` while
+armed or searching, or with a value outside 8 to 969 (the whole 32-bit value
+is compared), is answered with SLVERR and changes nothing, so the
+post-trigger count of a capture never changes.
 
 The search results (``RESULT_LAG``, ``SE_DISTANCE``, ``BEST_CORR``,
 ``BEST_ENERGY``, and the status bits FOUND and STRONGER) read 0 until DONE is
@@ -240,7 +243,12 @@ host write to an idle ring                          written, OKAY
 a second crossing of a mode after its first         ignored until the next arming
 a crossing of another mode after the trigger        raises its flag and times its arrival;
                                                     the trigger stays
-arming during a search                              SLVERR, nothing changes, the search completes
+``CTRL`` written from the common trigger until the   SLVERR, nothing changes, the capture and
+fault record is queued                              search complete
+``CTRL`` write reaching the core in the cycle in    SLVERR, the trigger is taken
+which the common trigger is taken
+``PRETRIGGER`` written during the post-trigger      SLVERR, the register and the post-trigger
+capture                                             count keep their values
 AXI read and write pending in the same cycle        the write is done first, so a read of the same
                                                     register returns the new value; a write that is
                                                     kept pending holds reads back
@@ -249,7 +257,14 @@ remote time giving a distance outside the line      distance clamped to 0 or the
                                                     out-of-line bit set
 event FIFO full                                     the record waits, nothing is lost; the search
                                                     and double-ended units hold their result
-``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY
+``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY; a remote
+(before the fault, or left from the previous one)   time written before the fault must be
+                                                    written again after it
+``REMOTE_LO`` written with a held arrival           value stored, no computation, OKAY
+a transfer accepted by the AXI slave in the cycle   SLVERR (read data 0), not passed to the core
+in which it first sees the core reset request
+a request passed to the core before the core reset  served normally; the internal reset waits
+request                                             for it
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
 computation                                         completes, and one more starts after it
 a first crossing on the sample set that completes   ignored, because the block disarms as that
@@ -267,12 +282,19 @@ its own two-stage synchronizer. Each reset alone does the following.
 ============= ====================================================================
 Reset         Effect
 ============= ====================================================================
-``rst_n``     every core register to its reset value: disarmed, flags low, FIFO
-              empty, ``evt_valid`` low, search stopped, registers at reset
-              values. Ring contents are kept. The AXI slave holds
-              ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while
-              the core is in reset, and a transaction already accepted is answered
-              with SLVERR (read data 0) at once.
+``rst_n``     the core raises its reset request 2 core cycles after the first
+              ``clk`` edge at which ``rst_n`` is low. From the next ``aclk`` edge
+              the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
+              ``s_axi_arready`` low, passes no new request to the core, and
+              answers a transfer that it has accepted but not passed on with
+              SLVERR (read data 0). A request already passed to the core is
+              served normally. The internal reset asserts 3 core cycles after the
+              request, or once that request is served, at most 32 core cycles
+              after the first edge at which ``rst_n`` is low. Every core register
+              then goes to its reset value: disarmed, flags low, FIFO empty,
+              ``evt_valid`` low, search stopped, registers at reset values. Ring
+              contents are kept. The readies stay low until the core has left
+              reset.
 ``aresetn``   the AXI slave returns to idle with every valid and ready output low.
               A request to the core that is withdrawn before its acknowledge is
               abandoned by the core, except a record write already granted to

@@ -43,6 +43,15 @@ domain, so the internal reset asserts and releases on that domain's clock
 edge. Both clocks must run while either reset is applied. In test mode the
 synchronizer is bypassed and the pin drives the flip-flops directly.
 
+The core reset is sequenced so that the AXI slave never accepts a transfer
+while the core is in reset. The synchronized ``rst_n`` first raises a reset
+request, which the AXI slave samples. From its next edge the slave holds its
+ready outputs low and passes no new request to the core. The core's internal
+reset asserts once the request has stood for three core cycles and no request
+of the slave is outstanding, and it holds until ``rst_n`` has been sampled
+high again. A request that the core has already been given is therefore
+served normally before the reset, and none can be left high across it.
+
 A reset of one domain leaves the other running. Section 6 of the Interface
 Specification gives what each port does while the logic behind it is in reset.
 Every transfer between the domains is a four-phase request and acknowledge
@@ -147,7 +156,10 @@ For each lag ``k`` from 32 to 3,103:
    c(k) = sum over j = 0..31 of T[j] * R[k + j]          (exact, 29-bit signed)
    E(k) = sum over j = 0..31 of R[k + j]^2               (exact, 28-bit unsigned)
 
-A lag with ``E(k)`` = 0 is no candidate. Among the candidates the best lag
+A lag with ``c(k)`` = 0 is no candidate, because a window that does not
+correlate with the template is no reflection. This includes every lag whose
+window has zero energy, and every lag of a template of zeros (a common-mode
+surge leaves both aerial modes at exactly zero). Among the candidates the best lag
 maximizes ``c(k)^2 / E(k)``. Two lags are compared exactly by
 cross-multiplication: lag ``k1`` beats lag ``k2`` when
 ``c(k1)^2 * E(k2) > c(k2)^2 * E(k1)`` (56-bit by 28-bit products, 84-bit
@@ -204,9 +216,13 @@ which counts modulo 4,096.
 A crossing counts only while the block is armed, its mode is enabled, its
 mode has not yet crossed since arming, and the crossing sample is sample set
 ``PRETRIGGER`` or later since arming (sample sets counted from 0). Earlier
-crossings are ignored. A counted
-crossing raises that mode's ``trig_flag``, which stays high until the next
-arming, and starts the mode's arrival fit.
+crossings are ignored and raise no flag, so every record sample before the
+trigger was captured after the arming, and no sample of an earlier record
+reaches the template or the upload. A counted crossing raises that mode's
+``trig_flag``, which stays high until the next arming, and starts the mode's
+arrival fit. The flags therefore show only counted crossings. A crossing
+while the block is disarmed, or in the first ``PRETRIGGER`` sample sets after
+arming, raises none.
 
 4.2 Common Trigger and Freeze
 -----------------------------
@@ -249,11 +265,21 @@ on ``evt_data``. It must not exceed ``98,304 / LANES + 208`` cycles, 12,496 at
 4.4 Double-Ended Distance
 -------------------------
 
-Writing ``REMOTE_HI`` starts the double-ended computation when a common
-trigger's arrival is held (``STATUS.ARRIVAL``), using the 64-bit value of
-``REMOTE_HI`` and ``REMOTE_LO``. The result is stored in ``DE_DISTANCE`` and
-sent as a double-ended record. Without a held arrival the write only stores
-the value.
+The remote arrival time reaches the host from the relay at the other end of
+the line, usually milliseconds after the local search has finished. The
+fault record is therefore sent as soon as the search finishes, without a
+double-ended distance, and the double-ended distance follows in a record of
+its own.
+
+The host writes ``REMOTE_LO`` first and then ``REMOTE_HI``. Only the write of
+``REMOTE_HI`` starts the double-ended computation, using the 64-bit value of
+``REMOTE_HI`` and ``REMOTE_LO``, so a time is never made of halves written
+for two faults. The computation starts only when the arrival of the current
+common trigger is held (``STATUS.ARRIVAL``). Arming clears that arrival, so a
+remote time written before the fault, or one left from the previous fault,
+starts nothing and is only stored. The host must write it after the fault.
+The result is stored in ``DE_DISTANCE`` and sent as a double-ended record.
+Each further write of ``REMOTE_HI`` computes and sends the distance again.
 
 5. Pipeline and Latency
 =======================
@@ -296,7 +322,8 @@ Module                   Instances  Work
 ``twfl_axi``             1          AXI4-Lite slave in ``aclk``
 ``twfl_regs``            1          registers, control sequence, record window
 ``twfl_clock_gate``      many       wrapper of the kit's clock gate with test enable
-``twfl_reset_sync``      2          two-stage reset synchronizer with test bypass
+``twfl_reset_sync``      1          AXI reset synchronizer with test bypass
+``twfl_core_reset``      1          core reset synchronizer, request and sequence
 ======================== ========== ==================================================
 
 ``LANES`` may be set from 8 to 16 and is 8 by default. The plan sized the block

@@ -202,7 +202,8 @@ def beats(c1, e1, c2, e2):
 def best_lag(correlations, energies):
     best = None
     for index, (c, e) in enumerate(zip(correlations, energies)):
-        if e == 0:
+        # A zero correlation is no candidate, whatever the window's energy
+        if c == 0:
             continue
         if best is None or beats(c, e, correlations[best], energies[best]):
             best = index

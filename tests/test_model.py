@@ -207,6 +207,15 @@ def test_no_candidate():
     assert best == (False, 0, 0, 0)
 
 
+def test_zero_correlation_is_no_candidate():
+    # A window with energy but no correlation is no reflection
+    assert model.best_lag([0, 0, 0], [9, 4, 1]) == (False, 0, 0, 0)
+    assert model.best_lag([0, -1, 0], [9, 4, 1]) == (True, model.FIRST_LAG + 1, -1, 4)
+    correlations, energies = model.correlation_energy([0] * 32, [7] * 3135)
+    assert set(correlations) == {0} and set(energies) == {32 * 49}
+    assert model.best_lag(correlations, energies) == (False, 0, 0, 0)
+
+
 def test_full_scale_sums_fit():
     correlations, energies = model.correlation_energy([-2048] * 32, [-2048] * 3135)
     assert correlations[0] == 1 << 27 and energies[0] == 1 << 27
