@@ -48,12 +48,16 @@ module twfl #(
 
   wire core_rst_n;
   wire axi_rst_n;
+  wire core_ready;
+  wire bus_req;
 
-  twfl_reset_sync u_reset_sync_core (
-    .clk         (clk),
-    .reset_pin_n (rst_n),
-    .test_mode   (test_mode),
-    .reset_n     (core_rst_n)
+  twfl_core_reset u_core_reset (
+    .clk          (clk),
+    .reset_pin_n  (rst_n),
+    .test_mode    (test_mode),
+    .host_request (bus_req),
+    .reset_n      (core_rst_n),
+    .host_ready   (core_ready)
   );
 
   twfl_reset_sync u_reset_sync_axi (
@@ -126,7 +130,6 @@ module twfl #(
   wire        de_rec_valid;
   wire        de_rec_ready;
 
-  wire        bus_req;
   wire        bus_write;
   wire [15:0] bus_addr;
   wire [31:0] bus_wdata;
@@ -134,7 +137,6 @@ module twfl #(
   wire        bus_ack;
   wire        bus_error;
   wire [31:0] bus_rdata;
-  wire        core_ready;
 
   wire [2:0]  ring_valid;
   wire        ring_write;
@@ -423,7 +425,6 @@ module twfl #(
     .bus_ack            (bus_ack),
     .bus_error          (bus_error),
     .bus_rdata          (bus_rdata),
-    .core_ready         (core_ready),
     .arm                (arm),
     .armed              (armed),
     .pretrigger         (pretrigger),

@@ -152,16 +152,18 @@ module twfl_axi (
   // data is valid or held, so a write and a read that meet are served write
   // first. The valids are seen a cycle late, and a read address taken in the
   // first cycle of a write is held back at the issue. While the core is in
-  // reset a waiting or running transaction ends at once with SLVERR.
+  // reset or about to enter it, a transaction not yet passed on ends with
+  // SLVERR. One already passed on is always answered, because the core's
+  // reset waits until the request has fallen.
   wire idle         = ~req_q & ~bus_ack;
   wire issue_write  = idle & core_ready & write_have;
   wire issue_read   = idle & core_ready & ar_have & ~write_pending;
-  wire complete     = req_q & (bus_ack | ~core_ready);
+  wire complete     = req_q & bus_ack;
   wire refuse_write = ~req_q & ~core_ready & write_have;
   wire refuse_read  = ~req_q & ~core_ready & ar_have & ~write_have;
   wire load_b       = (complete & req_write_q) | refuse_write;
   wire load_r       = (complete & ~req_write_q) | refuse_read;
-  wire response_ok  = complete & bus_ack & ~bus_error;
+  wire response_ok  = complete & ~bus_error;
 
   always @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin

@@ -218,7 +218,7 @@ module twfl_peak #(
     f1_lag_q       <= group_base_q + {8'd0, fetch_index};
     f2_lag_q       <= f1_lag_q;
     f3_lag_q       <= f2_lag_q;
-    f2_cand_q      <= energy_q != 28'd0 && f1_lag_q <= LAST_LAG;
+    f2_cand_q      <= corr_q != 29'd0 && f1_lag_q <= LAST_LAG;
     f3_cand_q      <= f2_cand_q;
     corr_q         <= lane_result[fetch_index];
     energy_q       <= energy;

@@ -16,7 +16,6 @@ module twfl_regs #(
   output wire        bus_ack,
   output wire        bus_error,
   output wire [31:0] bus_rdata,
-  output wire        core_ready,
   output wire        arm,
   output wire        armed,
   output wire [9:0]  pretrigger,
@@ -104,8 +103,6 @@ module twfl_regs #(
   // Request decode
   // ==========================================================================
 
-  reg        ready_q;
-  reg        fresh_q;
   reg        ring_wait_q;
   reg        ack_q;
   reg        error_q;
@@ -114,22 +111,26 @@ module twfl_regs #(
 
   reg        armed_q;
   reg        searching_q;
+  reg        triggered_q;
+  reg        done_q;
+  wire       trigger;
 
   wire [13:0] word_addr   = bus_addr[15:2];
   wire        aligned     = (bus_addr[1:0] == 2'b00);
   wire        window      = aligned & bus_addr[15] & ~(bus_addr[14] & bus_addr[13]);
   wire        full_strobe = &bus_strb;
 
-  // A request still high from before a core reset was accepted by the AXI
-  // side against the old state, so it is answered with SLVERR
   wire new_request = bus_req & ~ring_wait_q & ~ack_q;
-  wire accepted    = new_request & fresh_q;
+
+  // A captured fault is kept, so CTRL is refused from the trigger until the
+  // fault record is queued
+  wire fault_held = trigger | (triggered_q & ~done_q);
 
   reg write_allowed;
 
   always @(*) begin
     case (word_addr)
-      ADDR_CTRL:        write_allowed = ~searching_q;
+      ADDR_CTRL:        write_allowed = ~fault_held;
       ADDR_THR_ALPHA:   write_allowed = 1'b1;
       ADDR_THR_BETA:    write_allowed = 1'b1;
       ADDR_THR_ZERO:    write_allowed = 1'b1;
@@ -142,9 +143,9 @@ module twfl_regs #(
     endcase
   end
 
-  wire register_write = accepted & bus_write & aligned & full_strobe & write_allowed;
+  wire register_write = new_request & bus_write & aligned & full_strobe & write_allowed;
   wire rings_idle     = ~armed_q & ~searching_q;
-  wire window_start   = accepted & window & (~bus_write | (full_strobe & rings_idle));
+  wire window_start   = new_request & window & (~bus_write | (full_strobe & rings_idle));
 
   // ==========================================================================
   // Configuration registers
@@ -306,9 +307,7 @@ module twfl_regs #(
   // ==========================================================================
 
   reg        arm_q;
-  reg        triggered_q;
   reg        frozen_q;
-  reg        done_q;
   reg        de_done_q;
   reg        start_q;
   reg        de_start_q;
@@ -320,7 +319,7 @@ module twfl_regs #(
 
   // The flag of the trigger sample rises three cycles after its ring write,
   // when write_index already points one past it
-  wire        trigger      = ~arm_q & ~triggered_q & (|trig_flag);
+  assign      trigger      = ~arm_q & ~triggered_q & (|trig_flag);
   wire [1:0]  first_mode   = trig_flag[0] ? 2'd0 : (trig_flag[1] ? 2'd1 : 2'd2);
   wire [11:0] last_index   = trig_index_q - {2'b00, pretrigger_q} - 12'd1;
   wire        freeze       = capture & triggered_q & (write_index == last_index);
@@ -457,28 +456,17 @@ module twfl_regs #(
                             | ({32{ring_valid_q[1]}} & ring_rdata_beta)
                             | ({32{ring_valid_q[2]}} & ring_rdata_zero);
 
-  wire request_error = ~fresh_q
-                     | (window ? bus_write : ~aligned | (bus_write ? ~(full_strobe & write_allowed) : ~read_mapped));
+  wire request_error = window ? bus_write : ~aligned | (bus_write ? ~(full_strobe & write_allowed) : ~read_mapped);
 
   wire [2:0] ring_select = {bus_addr[14] & ~bus_addr[13], ~bus_addr[14] & bus_addr[13], ~bus_addr[14] & ~bus_addr[13]};
 
-  // The AXI side reads this flag rather than the reset net itself
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      ready_q <= 1'b0;
-    else
-      ready_q <= 1'b1;
-  end
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh_q      <= 1'b0;
       ring_wait_q  <= 1'b0;
       ring_valid_q <= 3'd0;
       ack_q        <= 1'b0;
       error_q      <= 1'b0;
     end else begin
-      fresh_q <= fresh_q | ~bus_req;
       if (ack_q) begin
         if (!bus_req)
           ack_q <= 1'b0;
@@ -518,7 +506,7 @@ module twfl_regs #(
       rdata_q <= 32'd0;
     else if (ring_complete)
       rdata_q <= ring_rdata;
-    else if (accepted & ~bus_write & aligned)
+    else if (new_request & ~bus_write & aligned)
       rdata_q <= read_value;
     else
       rdata_q <= 32'd0;
@@ -531,7 +519,6 @@ module twfl_regs #(
   assign bus_ack         = ack_q;
   assign bus_error       = error_q;
   assign bus_rdata       = rdata_q;
-  assign core_ready      = ready_q;
   assign arm             = arm_q;
   assign armed           = armed_q;
   assign pretrigger      = pretrigger_q;
