@@ -18,6 +18,16 @@ create_clock -name aclk -period $axi_period  [get_ports aclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The chip may bring clk and aclk to their pins up to 0.5 ns apart, either way.
+# That skew is added to the uncertainty of every path between the two clocks,
+# in both directions, because the crossings have no synchronizer and the
+# block's timing views do not show these internal paths to the chip.
+set pin_skew 0.50
+foreach {launch capture} {clk aclk aclk clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {0.25 + $pin_skew}]
+    set_clock_uncertainty -from $launch -to $capture -hold  [expr {0.05 + $pin_skew}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

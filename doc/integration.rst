@@ -28,7 +28,12 @@ SDC              constraints of the modes ``func`` and ``shift``
 
 ``clk`` and ``aclk`` must come from one source, with ``aclk`` divided 2:1 and
 its rising edges on rising edges of ``clk``. The block times every path
-between them as synchronous. Both clocks must run while ``rst_n`` or
+between them as synchronous, without a synchronizer. The rising edges of
+``clk`` and ``aclk`` must therefore reach the block's pins within 0.5 ns of
+each other, in either direction, at every corner. The block's constraints add
+this skew to the uncertainty of every path between the two clocks, for setup
+and hold. The chip's timing does not see these paths inside the block, so
+the chip must hold the pin skew within that limit. Both clocks must run while ``rst_n`` or
 ``aresetn`` is applied, because each reset is released through a synchronizer
 clocked by its own domain. A reset must be held low for at least three cycles
 of its domain's clock.
