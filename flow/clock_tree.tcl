@@ -73,6 +73,54 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tree may leave a macro's clock pin on a long leaf wire. Such a pin gets
+# a buffer just outside the macro edge that carries it.
+set macro_clock_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set reach [microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+        if {$reach <= $macro_clock_reach} {
+            continue
+        }
+        set x [microns $pin_x]
+        set y [microns $pin_y]
+        set step 3.0
+        if {$pin_y >= [$box yMax]} {
+            set y [expr {$y + $step}]
+        } elseif {$pin_y <= [$box yMin]} {
+            set y [expr {$y - $step}]
+        } elseif {$pin_x >= [$box xMax]} {
+            set x [expr {$x + $step}]
+        } else {
+            set x [expr {$x - $step}]
+        }
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+            -location [list $x $y] -buffer_name macro_clock
+        puts [format "Macro clock pin %s: leaf buffer %.0f um away, buffered at (%.1f, %.1f)" \
+            $pin_name $reach $x $y]
+        incr macro_clock_buffers
+    }
+}
+puts "Macro clock pins buffered: $macro_clock_buffers"
+detailed_placement
+estimate_parasitics -placement
+
 report_cts
 report_clock_latency -digits 3
 report_clock_skew -digits 3

@@ -137,6 +137,12 @@ set cts_cluster_size  8
 set cts_max_skew      0.15
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A macro clock pin whose leaf buffer stands further away than this gets a
+# buffer of its own beside the pin. A 400 um leaf wire gave the SRAM clock
+# pin a slew of 0.59 ns against its limit of 0.38 ns.
+set macro_clock_reach  100.0
+set macro_clock_buffer sg13g2_buf_8
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
