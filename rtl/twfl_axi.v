@@ -153,8 +153,9 @@ module twfl_axi (
   // first. The valids are seen a cycle late, and a read address taken in the
   // first cycle of a write is held back at the issue. While the core is in
   // reset or about to enter it, a transaction not yet passed on ends with
-  // SLVERR. One already passed on is always answered, because the core's
-  // reset waits until the request has fallen.
+  // SLVERR, and a write that has one half still takes the other so that it
+  // can be answered. One already passed on is always answered, because the
+  // core's reset waits until the request has fallen.
   wire idle         = ~req_q & ~bus_ack;
   wire issue_write  = idle & core_ready & write_have;
   wire issue_read   = idle & core_ready & ar_have & ~write_pending;
@@ -183,8 +184,8 @@ module twfl_axi (
       rvalid_q    <= 1'b0;
       rerror_q    <= 1'b0;
     end else begin
-      awready_q   <= core_ready & ~awready_q & ~aw_have & ~bvalid_q;
-      wready_q    <= core_ready & ~wready_q & ~w_have & ~bvalid_q;
+      awready_q   <= (core_ready | w_have) & ~awready_q & ~aw_have & ~bvalid_q;
+      wready_q    <= (core_ready | aw_have) & ~wready_q & ~w_have & ~bvalid_q;
       arready_q   <= core_ready & ~arready_q & ~ar_have & ~rvalid_q & ~write_pending;
       aw_window_q <= awready_q;
       w_window_q  <= wready_q;

@@ -122,9 +122,10 @@ module twfl_regs #(
 
   wire new_request = bus_req & ~ring_wait_q & ~ack_q;
 
-  // A captured fault is kept, so CTRL is refused from the trigger until the
-  // fault record is queued
-  wire fault_held = trigger | (triggered_q & ~done_q);
+  // A captured fault is kept, so arming is refused from the trigger until the
+  // fault record is queued. Disarming still ends a capture that waits for
+  // samples, and only a search that has started cannot be stopped.
+  wire fault_held = searching_q | (bus_wdata[0] & (trigger | (armed_q & triggered_q)));
 
   reg write_allowed;
 
