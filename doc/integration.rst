@@ -32,11 +32,17 @@ between them as synchronous, without a synchronizer. The rising edges of
 ``clk`` and ``aclk`` must therefore reach the block's pins within 0.5 ns of
 each other, in either direction, at every corner. The block's constraints add
 this skew to the uncertainty of every path between the two clocks, for setup
-and hold. The chip's timing does not see these paths inside the block, so
-the chip must hold the pin skew within that limit. Both clocks must run while ``rst_n`` or
+and hold, in the functional and the scan shift mode. The chip's timing does
+not see these paths inside the block, so the chip must hold the pin skew
+within that limit. Both clocks must run while ``rst_n`` or
 ``aresetn`` is applied, because each reset is released through a synchronizer
 clocked by its own domain. A reset must be held low for at least three cycles
-of its domain's clock.
+of its domain's clock. Each reset asserts on a clock edge of its own domain,
+so the outputs of a domain reach their reset values only from the second
+edge at which its reset pin is low (and the core's up to 32 cycles later, see
+the twfl Interface Specification, section 6). At power-up both resets must be
+applied together, with both clocks running, for at least 8 AXI cycles,
+because the core's reset waits for the AXI slave to be idle.
 
 3. Ports and Budgets
 ====================

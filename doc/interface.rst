@@ -126,17 +126,23 @@ in the cycle of the arming write is not captured, so sample set 0 is the first
 one after the write's response. Writing ARM = 0 while armed disarms it, and
 capture stops. Reading ARM gives 1 from arming until the records freeze or
 the block is disarmed. Before the common trigger the host may arm afresh or
-disarm at any time. From the common trigger until the fault record of its
-search is queued (STATUS TRIGGERED set and DONE clear), a write to ``CTRL``
-is answered with SLVERR and changes nothing, so a captured fault is never
-discarded and its search always completes. A write to ``PRETRIGGER`` while
+disarm at any time. From the common trigger until the records freeze, a
+write to ``CTRL`` with ARM = 1 is answered with SLVERR and changes nothing,
+so a captured fault is never discarded by arming again. A write with ARM = 0
+is accepted and abandons the capture, for example when the sample sets have
+stopped. The arrivals stay, and ``REMOTE_HI`` can still start a double-ended
+computation. From the freeze until the fault record of the search is queued
+(STATUS SEARCHING set), every write to ``CTRL`` is answered with SLVERR, so
+a search that has started always completes. A write to ``PRETRIGGER`` while
 armed or searching, or with a value outside 8 to 969 (the whole 32-bit value
 is compared), is answered with SLVERR and changes nothing, so the
 post-trigger count of a capture never changes.
 
 The search results (``RESULT_LAG``, ``SE_DISTANCE``, ``BEST_CORR``,
 ``BEST_ENERGY``, and the status bits FOUND and STRONGER) read 0 until DONE is
-set. ``DE_DISTANCE`` reads 0 until DE_DONE is set. A mode's arrival registers
+set. When no reflection was found, ``RESULT_LAG``, ``SE_DISTANCE``,
+``BEST_CORR`` and ``BEST_ENERGY`` read 0, as do the same fields of the fault
+record. ``DE_DISTANCE`` reads 0 until DE_DONE is set. A mode's arrival registers
 read 0 until that mode's fit has finished. Arming clears all of them.
 
 The status bits are listed below.
@@ -243,10 +249,15 @@ host write to an idle ring                          written, OKAY
 a second crossing of a mode after its first         ignored until the next arming
 a crossing of another mode after the trigger        raises its flag and times its arrival;
                                                     the trigger stays
-``CTRL`` written from the common trigger until the   SLVERR, nothing changes, the capture and
-fault record is queued                              search complete
-``CTRL`` write reaching the core in the cycle in    SLVERR, the trigger is taken
-which the common trigger is taken
+``CTRL`` with ARM = 1 written from the common       SLVERR, nothing changes, the capture and
+trigger until the fault record is queued            search complete
+``CTRL`` with ARM = 0 written after the trigger     OKAY, the capture is abandoned and no
+and before the freeze                               search starts; the arrivals stay
+``CTRL`` written during the search                  SLVERR, nothing changes
+``CTRL`` with ARM = 1 reaching the core in the      SLVERR, the trigger is taken
+cycle in which the common trigger is taken
+``CTRL`` reaching the core in the cycle in which    SLVERR, DONE is set
+the fault record is queued
 ``PRETRIGGER`` written during the post-trigger      SLVERR, the register and the post-trigger
 capture                                             count keep their values
 AXI read and write pending in the same cycle        the write is done first, so a read of the same
@@ -263,6 +274,8 @@ event FIFO full                                     the record waits, nothing is
 ``REMOTE_LO`` written with a held arrival           value stored, no computation, OKAY
 a transfer accepted by the AXI slave in the cycle   SLVERR (read data 0), not passed to the core
 in which it first sees the core reset request
+a write whose address or data alone was accepted    the other half is still accepted, and the
+before the core reset request                       write is answered with SLVERR
 a request passed to the core before the core reset  served normally; the internal reset waits
 request                                             for it
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
@@ -283,22 +296,30 @@ its own two-stage synchronizer. Each reset alone does the following.
 Reset         Effect
 ============= ====================================================================
 ``rst_n``     the core raises its reset request 2 core cycles after the first
-              ``clk`` edge at which ``rst_n`` is low. From the next ``aclk`` edge
-              the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
-              ``s_axi_arready`` low, passes no new request to the core, and
-              answers a transfer that it has accepted but not passed on with
-              SLVERR (read data 0). A request already passed to the core is
-              served normally. The internal reset asserts 3 core cycles after the
-              request, or once that request is served, at most 32 core cycles
-              after the first edge at which ``rst_n`` is low. Every core register
-              then goes to its reset value: disarmed, flags low, FIFO empty,
-              ``evt_valid`` low, search stopped, registers at reset values. Ring
-              contents are kept. The readies stay low until the core has left
-              reset.
-``aresetn``   the AXI slave returns to idle with every valid and ready output low.
-              A request to the core that is withdrawn before its acknowledge is
-              abandoned by the core, except a record write already granted to
-              its ring, which lands. The core keeps running.
+              ``clk`` edge at which ``rst_n`` is low, and holds it until the
+              internal reset asserts. From the next ``aclk`` edge the AXI slave
+              starts no new transfer and passes no new request to the core. A
+              write of which only the address or only the data was accepted
+              still takes its other half. A transfer that the slave has accepted
+              but not passed on is answered with SLVERR (read data 0). A request
+              already passed to the core is served normally. The internal reset
+              asserts 3 core cycles after the request, and not before the slave
+              has taken the answer to its last request, at most 32 core cycles
+              after the first edge at which ``rst_n`` is low. It lasts at least 2
+              core cycles. Every core register then goes to its reset value:
+              disarmed, flags low, FIFO empty, ``evt_valid`` low, search
+              stopped, registers at reset values. A record that was being sent
+              ends without ``evt_last``, and the sink must drop it. Ring contents
+              are kept. The internal reset releases 3 core cycles after the first
+              ``clk`` edge at which ``rst_n`` is high, and the readies rise again
+              at most 8 core cycles after that edge.
+``aresetn``   the AXI slave returns to idle with every valid and ready output low,
+              from the second ``aclk`` edge at which ``aresetn`` is low. A request
+              to the core that is withdrawn before its acknowledge is abandoned
+              by the core, except a record write already granted to its ring,
+              which lands. The core keeps running. When ``aresetn`` is released
+              while the core is in reset, the readies stay low until the core
+              has left reset.
 ============= ====================================================================
 
 The first access after a reset ends is served normally. The ring contents are

@@ -45,12 +45,17 @@ synchronizer is bypassed and the pin drives the flip-flops directly.
 
 The core reset is sequenced so that the AXI slave never accepts a transfer
 while the core is in reset. The synchronized ``rst_n`` first raises a reset
-request, which the AXI slave samples. From its next edge the slave holds its
-ready outputs low and passes no new request to the core. The core's internal
-reset asserts once the request has stood for three core cycles and no request
-of the slave is outstanding, and it holds until ``rst_n`` has been sampled
-high again. A request that the core has already been given is therefore
-served normally before the reset, and none can be left high across it.
+request, which stands until the internal reset has asserted, however short
+the pulse on the pin was. The AXI slave samples the request. From its next
+edge the slave starts no new transfer and passes no new request to the core.
+The core's internal reset asserts once the request has stood for three core
+cycles and the slave has taken the answer to its last request. It holds for
+at least two cycles and until ``rst_n`` has been sampled high again. A
+request that the core has already been given is therefore served normally
+before the reset, and none can be left high across it. The registers of this
+sequence have no reset of their own and take their values from the sampled
+pin, so at power-up both resets must be applied together (see the twfl
+Integration Notes, section 2).
 
 A reset of one domain leaves the other running. Section 6 of the Interface
 Specification gives what each port does while the logic behind it is in reset.
