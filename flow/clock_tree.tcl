@@ -67,6 +67,7 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew
 
 set ::clock_tree_built 1

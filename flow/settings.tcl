@@ -135,6 +135,11 @@ set hold_area_limit       8.0
 # sinks may be larger.
 set cts_cluster_size  8
 set cts_max_skew      0.15
+
+# Leaf clusters stay within this span. A gated clock whose registers sat in
+# two places 440 um apart got one leaf net across both, with a slew of 353 ps
+# at typical against the limit of 150 ps.
+set cts_cluster_diameter 100.0
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # A macro clock pin whose leaf buffer stands further away than this gets a
