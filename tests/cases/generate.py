@@ -182,6 +182,25 @@ def scaled_tie_levels():
     return tuple((0, level_of(value), 0) for value in beta)
 
 
+def switching_pulse_levels():
+    # A one-set alpha pulse at set 1 gives magnitudes of about 193 and 334 at
+    # sets 1 and 2 and 1,254 at set 3, so its first crossing is set 3. The
+    # case starts the alpha load at its zero crossing, so the zero filter
+    # history before set 0 adds no step of its own.
+    return ((0, 0, 0), (1500, 0, 0))
+
+
+def common_mode_levels():
+    # Equal currents in all three phases leave alpha and beta at exactly 0.
+    # The surge triggers zero at set 121, and alpha starts 100 samples after
+    # the template start.
+    surge = [Wave(120.4, 7000.0), Wave(820.4, -2500.0), Wave(1520.4, 900.0)]
+    alpha_wave = Wave(121 - model.TEMPLATE_LEAD + 100, 1200.0)
+    count = 121 + model.RING_SAMPLES + 64
+    return tuple((wave_value(alpha_wave, n), 0.0, sum(wave_value(wave, n) for wave in surge))
+                 for n in range(count))
+
+
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
@@ -328,6 +347,17 @@ def cases():
              tod_start=0x0000_0654_0000_0000,
              crossed=0b010, trigger_mode=1, stronger=1, lag=359,
              checks=("tie", "scaled_tie", "last_leaf")),
+        Case("early_after_arm",
+             Scene(load_phase=math.pi / 2.0, levels=switching_pulse_levels(),
+                   faults=[Fault("ag", 1100.3, 12000, 1350, gains=(0.5, 0.22))]),
+             config((500, 500, 250), pretrigger=969, line_length=70000),
+             tod_start=0x0000_0B00_0000_0000,
+             crossed=0b101, stronger=0, lag=1350, checks=("crossing_at_3",)),
+        Case("common_mode",
+             Scene(load=0.0, noise=0.0, levels=common_mode_levels()),
+             config((2000, 2000, 250), line_length=60000),
+             tod_start=0x0000_0C00_0000_0000,
+             crossed=0b100, trigger_mode=2, stronger=0, checks=("zero_template",)),
     ]
     table += [lane_case(index) for index in range(16)]
     return table
@@ -475,6 +505,21 @@ def check(case, config, samples, result):
     if "same_sample" in case.checks:
         require(result.crossings[0] == result.crossings[1], case, "aerial modes apart")
 
+    if "zero_template" in case.checks:
+        # Both aerial templates are exactly 0, so every c(k) is 0. A rule that
+        # dropped only the lags of zero energy would still find a lag once
+        # alpha becomes nonzero.
+        start = model.template_start(result.trigger)
+        for m in (model.ALPHA, model.BETA):
+            values = [row[m] for row in result.modes[start:start + model.TEMPLATE_LENGTH]]
+            require(not any(values), case, f"{model.MODES[m]} template not zero")
+        alpha_samples = [row[model.ALPHA] for row in result.modes]
+        onset = next(n for n, value in enumerate(alpha_samples) if value) - start
+        require(95 <= onset <= 105, case, f"alpha starts {onset} samples after the template")
+        require(any(energy > 0 for energy in result.energies), case,
+                "the rule of zero energy alone would find no candidate either")
+        require(not any(result.correlations) and not result.found, case, "a lag is a candidate")
+
     if "clarke_saturates" in case.checks:
         beta = [row[model.BETA] for row in result.modes]
         require(max(beta) == 32767 or min(beta) == -32768, case, "beta does not saturate")
@@ -483,6 +528,10 @@ def check(case, config, samples, result):
     if "early_crossing" in case.checks:
         early = excursions(alpha, thresholds[0], 3, config.pretrigger)
         require(early, case, "no early alpha crossing")
+    if "crossing_at_3" in case.checks:
+        early = excursions(alpha, thresholds[0], 0, config.pretrigger)
+        require(early and early[0] == 3, case, f"first alpha crossing at {early[:1]}")
+        require(result.trigger > config.pretrigger + 100, case, "trigger near the pre-trigger")
     if "second_crossing" in case.checks:
         later = excursions(alpha, thresholds[0], result.crossings[0], result.freeze + 1)
         require(len(later) >= 2, case, "alpha crosses once")
