@@ -201,11 +201,251 @@
   end
 
   // ==========================================================================
+  // Core reset against the slave
+  // ==========================================================================
+
+  // The slave sees the core's reset request at the latest on the fourth clk
+  // edge after edge S, the first at which rst_n is low, and may complete a
+  // handshake on that edge. After it, only the missing half of a write that
+  // is half accepted may be taken, until the core has left reset on edge
+  // R+3 (R is the first edge at which rst_n is high again). By edge R+8 the
+  // readies are back, which release_flood checks.
+  int     core_reset_edges   = 0;
+  int     core_release_edges = 0;
+  int     core_reset_length  = 0;
+  bit     core_reset_failed  = 1'b0;
+  int     monitor_addresses  = 0;
+  int     monitor_data       = 0;
+  longint reset_edge_cycle   = 0;
+  longint release_edge_cycle = 0;
+
+  // rst_n never changes on a clk edge, so cycle is then the index of the
+  // next edge
+  always @(negedge rst_n)
+    reset_edge_cycle = cycle;
+
+  always @(posedge rst_n)
+    release_edge_cycle = cycle;
+
+  always @(posedge clk) begin
+    string when;
+    bit    address_taken;
+    bit    data_taken;
+    bit    new_transfer;
+
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (core_reset_edges == 1)
+        core_reset_failed = 1'b0;
+    end else begin
+      if (core_reset_edges > 0)
+        core_reset_length = core_reset_edges;
+      core_reset_edges = 0;
+      core_release_edges++;
+    end
+
+    if (aclk) begin
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken    = s_axi_wvalid && s_axi_wready;
+      new_transfer  = (s_axi_arvalid && s_axi_arready) ||
+                      (address_taken && monitor_addresses >= monitor_data) ||
+                      (data_taken && monitor_data >= monitor_addresses);
+      if (!rst_n)
+        when = $sformatf("edge S+%0d of the core reset", core_reset_edges - 1);
+      else
+        when = $sformatf("edge R+%0d after the core reset", core_release_edges - 1);
+      if (aresetn && new_transfer && !core_reset_failed &&
+          ((!rst_n && core_reset_edges > 5) ||
+           (rst_n && core_release_edges <= 4 && core_reset_length > 0))) begin
+        fail({"AXI transfer started at ", when});
+        core_reset_failed = 1'b1;
+      end
+
+      if (!aresetn) begin
+        monitor_addresses = 0;
+        monitor_data      = 0;
+      end else begin
+        monitor_addresses += int'(address_taken);
+        monitor_data      += int'(data_taken);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Held valids
+  // ==========================================================================
+
+  // While flood_on is set, awvalid, wvalid and arvalid never fall: a new
+  // transfer is raised in the cycle of each handshake. The first
+  // flood_arm_writes writes store flood_arm_value in CTRL and the rest go to
+  // flood_write_address. Reads alternate between ID and CTRL. After
+  // flood_stop a channel lowers its valid at its next handshake.
+  bit          flood_on            = 1'b0;
+  bit          flood_stop          = 1'b0;
+  bit          flood_after_reset   = 1'b0;
+  longint      flood_start_cycle   = 0;
+  int          flood_arm_writes    = 0;
+  logic [31:0] flood_arm_value     = '0;
+  logic [15:0] flood_write_address = ADDR_THRESHOLD_ALPHA;
+  logic [31:0] flood_write_data    = 32'hFFFF;
+  logic [31:0] flood_ctrl_value    = '0;
+  int          flood_writes        = 0;
+  int          flood_reads         = 0;
+  int          flood_outstanding   = 0;
+  bit          flood_arm_late      = 1'b0;
+  longint      flood_first_late    = -1;
+  int          flood_okay          = 0;
+  int          flood_slverr        = 0;
+  bit          flood_address_done;
+  bit          flood_data_done;
+
+  // Accepted transfers in order: acceptance cycle, first in line (nothing
+  // outstanding when it was taken and no write taken just after a read),
+  // accepted after the reset
+  logic [15:0] flood_read_address [$];
+  longint      flood_read_cycle   [$];
+  bit          flood_read_first   [$];
+  bit          flood_read_late    [$];
+  longint      flood_write_cycle  [$];
+  bit          flood_write_first  [$];
+  bit          flood_write_late   [$];
+
+  function automatic void flood_raise_write();
+    bit arm = flood_writes < flood_arm_writes;
+
+    s_axi_awaddr  <= arm ? ADDR_CTRL : flood_write_address;
+    s_axi_wdata   <= arm ? flood_arm_value : flood_write_data;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid  <= 1'b1;
+    flood_address_done = 1'b0;
+    flood_data_done    = 1'b0;
+  endfunction
+
+  function automatic void flood_raise_read();
+    s_axi_araddr  <= flood_reads % 2 == 0 ? ADDR_ID : ADDR_CTRL;
+    s_axi_arvalid <= 1'b1;
+  endfunction
+
+  // Every held transfer gets one response, OKAY or SLVERR, and one accepted
+  // after the reset is served normally. flood_refused lists the acceptance
+  // edges of the refused ones.
+  string flood_refused = "";
+
+  function automatic void flood_response(input string what, input logic [1:0] response,
+                                         input longint accepted, input bit first,
+                                         input bit late);
+    bit    reset_seen = reset_edge_cycle >= flood_start_cycle;
+    string when;
+
+    if (late)
+      when = "after the core reset";
+    else if (!reset_seen)
+      when = "before the core reset";
+    else if (accepted < reset_edge_cycle)
+      when = $sformatf("S-%0d", reset_edge_cycle - accepted);
+    else
+      when = $sformatf("S+%0d", accepted - reset_edge_cycle);
+    when = {when, first ? "" : " behind another"};
+
+    if (response === OKAY) begin
+      flood_okay++;
+    end else if (response === SLVERR && !late && reset_seen) begin
+      flood_slverr++;
+      flood_refused = {flood_refused, flood_refused == "" ? "" : ", ", what, " at ", when};
+    end else begin
+      fail($sformatf("%s accepted %s: response %0d", what, when, response));
+    end
+  endfunction
+
+  always @(posedge aclk) begin
+    logic [15:0] address;
+
+    if (flood_on && aresetn) begin
+      if (flood_after_reset && flood_first_late < 0 &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
+           (s_axi_arvalid && s_axi_arready)))
+        flood_first_late = cycle;
+
+      // Responses
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (flood_write_cycle.size() == 0) begin
+          fail("write response without a held write");
+        end else begin
+          flood_response("write", s_axi_bresp, flood_write_cycle.pop_front(),
+                         flood_write_first.pop_front(), flood_write_late.pop_front());
+          flood_outstanding--;
+        end
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (flood_read_cycle.size() == 0) begin
+          fail("read response without a held read");
+        end else begin
+          address = flood_read_address.pop_front();
+          flood_response($sformatf("read of %s", register_name(address)), s_axi_rresp,
+                         flood_read_cycle.pop_front(), flood_read_first.pop_front(),
+                         flood_read_late.pop_front());
+          flood_outstanding--;
+          if (s_axi_rresp === SLVERR && s_axi_rdata !== 32'h0)
+            fail($sformatf("held read of %s: SLVERR with data 0x%08h", register_name(address),
+                           s_axi_rdata));
+          else if (s_axi_rresp === OKAY && address == ADDR_ID && s_axi_rdata !== ID_VALUE)
+            fail($sformatf("held read of ID: OKAY with data 0x%08h", s_axi_rdata));
+          else if (s_axi_rresp === OKAY && address == ADDR_CTRL && s_axi_rdata !== 32'h0 &&
+                   (flood_after_reset || s_axi_rdata !== flood_ctrl_value))
+            fail($sformatf("held read of CTRL: OKAY with data 0x%08h", s_axi_rdata));
+        end
+      end
+
+      // Write acceptance
+      if (s_axi_awvalid && s_axi_awready) begin
+        flood_address_done = 1'b1;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        flood_data_done = 1'b1;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (flood_address_done && flood_data_done) begin
+        // A read taken on the previous aclk edge may still wait, and the
+        // write then goes first
+        foreach (flood_read_cycle[index])
+          if (flood_read_cycle[index] >= cycle - 2)
+            flood_read_first[index] = 1'b0;
+        flood_write_cycle.push_back(cycle);
+        flood_write_first.push_back(flood_outstanding == 0);
+        flood_write_late.push_back(flood_after_reset);
+        if (flood_writes < flood_arm_writes)
+          flood_arm_late = flood_after_reset;
+        flood_outstanding++;
+        flood_writes++;
+        flood_address_done = 1'b0;
+        flood_data_done    = 1'b0;
+        if (!flood_stop)
+          flood_raise_write();
+      end
+
+      // Read acceptance, queued behind a write taken on the same edge
+      if (s_axi_arvalid && s_axi_arready) begin
+        flood_read_address.push_back(s_axi_araddr);
+        flood_read_cycle.push_back(cycle);
+        flood_read_first.push_back(flood_outstanding == 0);
+        flood_read_late.push_back(flood_after_reset);
+        flood_outstanding++;
+        flood_reads++;
+        s_axi_arvalid <= 1'b0;
+        if (!flood_stop)
+          flood_raise_read();
+      end
+    end
+  end
+
+  // ==========================================================================
   // Bus checks
   // ==========================================================================
 
   int axi_reset_age     = 0;
-  int core_reset_age_ax = 0;
   int aw_count          = 0;
   int w_count           = 0;
   int b_count           = 0;
@@ -222,8 +462,6 @@
   logic [31:0] last_rdata = '0;
 
   always @(posedge aclk) begin
-    core_reset_age_ax = rst_n ? 0 : core_reset_age_ax + 1;
-
     if (!aresetn) begin
       axi_reset_age++;
       aw_count = 0;
@@ -231,7 +469,7 @@
       b_count  = 0;
       ar_count = 0;
       r_count  = 0;
-      if (axi_reset_age >= 4 &&
+      if (axi_reset_age >= 3 &&
           (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
         fail("AXI valid or ready output high while aresetn is applied");
       last_bvalid <= 1'b0;
@@ -272,10 +510,6 @@
         if (r_count > ar_count)
           fail("read response without an outstanding read");
       end
-
-      // Core reset holds the request channels
-      if (core_reset_age_ax >= 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("AXI request ready high while the core is in reset");
 
       last_bvalid <= s_axi_bvalid;
       last_bready <= s_axi_bready;

@@ -48,6 +48,14 @@
   logic         last_evt_last  = 1'b0;
   logic [63:0]  last_evt_data  = '0;
 
+  // The internal reset asserts at most 32 clk cycles after edge S, the first
+  // edge at which rst_n is low, so the outputs must read low from edge S+33.
+  // reset_fall_cycles is the cycle after S in which they fell, when either
+  // was high at S.
+  bit           outputs_high_at_reset = 1'b0;
+  int           reset_fall_cycles     = -1;
+  bit           reset_outputs_failed  = 1'b0;
+
   always @(posedge clk) begin
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
 
@@ -56,8 +64,20 @@
       stream_position = 0;
       first_shown     = 1'b0;
       sequence_count  = 0;
-      if (core_reset_age >= 4 && (evt_valid || trig_flag != 3'b000))
-        fail("evt_valid or trig_flag high while the core is in reset");
+      if (core_reset_age == 1) begin
+        outputs_high_at_reset = evt_valid || trig_flag != 3'b000;
+        reset_fall_cycles     = -1;
+        reset_outputs_failed  = 1'b0;
+      end else if (outputs_high_at_reset && reset_fall_cycles < 0 && !evt_valid &&
+                   trig_flag == 3'b000) begin
+        reset_fall_cycles = core_reset_age - 2;
+      end
+      if (core_reset_age > 33 && (evt_valid || trig_flag != 3'b000) &&
+          !reset_outputs_failed) begin
+        fail($sformatf("evt_valid or trig_flag high at edge S+%0d of the core reset",
+                       core_reset_age - 1));
+        reset_outputs_failed = 1'b1;
+      end
     end else begin
       if (outputs_checked && $isunknown({trig_flag, evt_valid, evt_last, evt_data, scan_out}))
         fail("unknown value on a core output");

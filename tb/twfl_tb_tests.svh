@@ -31,14 +31,18 @@
   // Moves to a point of the aclk cycle: 0 just after an aclk edge, 1 just
   // before the clk edge inside the aclk cycle, 2 just after it, 3 just
   // before the next aclk edge.
+  static function real phase_delay(input int phase);
+    case (phase % 4)
+      0: return 0.2;
+      1: return period_ns - 0.2;
+      2: return period_ns + 0.2;
+      default: return 2.0 * period_ns - 0.2;
+    endcase
+  endfunction
+
   static task go_to_phase(input int phase);
     @(posedge aclk);
-    case (phase % 4)
-      0: #(0.2);
-      1: #(period_ns - 0.2);
-      2: #(period_ns + 0.2);
-      default: #(2.0 * period_ns - 0.2);
-    endcase
+    #(phase_delay(phase));
   endtask
 
   static task check_reset_values(input string context_text);
@@ -196,20 +200,130 @@
     write_register(ADDR_LINE_LENGTH, 32'(old_length));
   endtask
 
+  // A remote time stored before the fault starts nothing, and neither does
+  // REMOTE_LO alone after it. The stale time differs in both halves.
+  static task run_remote_before_fault(input string name);
+    logic [63:0] remote;
+    logic [63:0] stale;
+    logic [63:0] word0;
+    logic [63:0] word1;
+
+    load_case(name);
+    remote = {config_words[8], config_words[7]};
+    stale  = remote + 64'h0000_0007_0000_1000;
+    configure_case();
+    write_remote(stale);
+    expect_no_record(200, "after a remote time written before arming");
+    arm_case();
+    start_sets(0, case_sets - 1);
+    filler_on = 1'b1;
+    wait_sets(crossing_sample(trigger_mode()) / 2);
+    write_register(ADDR_REMOTE_HI, stale[63:32]);
+    check_register(ADDR_REMOTE_LO, stale[31:0], "while armed");
+    check_register(ADDR_REMOTE_HI, stale[63:32], "while armed");
+
+    check_fault_record(1'b1);
+    wait_sets(case_sets);
+    expect_no_record(2000, "after the fault with a remote time written before it");
+    check_results(1'b0);
+
+    write_register(ADDR_REMOTE_LO, remote[31:0]);
+    expect_no_record(1000, "after REMOTE_LO alone");
+    check_register(ADDR_STATUS, expected_status(1'b0), "after REMOTE_LO alone");
+    check_register(ADDR_DE_DISTANCE, 32'h0, "after REMOTE_LO alone");
+
+    double_ended_expect(remote, config_words[5][19:0], word0, word1);
+    check_equal($sformatf("bench double-ended word 0 against %s.exp", case_name),
+                word0 & SEQUENCE_MASK, expect_words[6] & SEQUENCE_MASK);
+    check_equal($sformatf("bench double-ended word 1 against %s.exp", case_name), word1,
+                expect_words[7]);
+    write_register(ADDR_REMOTE_HI, remote[63:32]);
+    check_double_ended_record(remote, $sformatf("double-ended after REMOTE_HI (%s)", case_name),
+                              config_words[5][19:0]);
+    check_register(ADDR_STATUS, expected_status(1'b1), {case_name, " after REMOTE_HI"});
+    check_register(ADDR_DE_DISTANCE,
+                   {expect_words[12][54], 11'd0, expect_words[12][53:34]}, case_name);
+  endtask
+
+  // Between the common trigger and the freeze, arming and PRETRIGGER writes
+  // are refused. During the search every CTRL write is refused. Arming
+  // afresh and disarming before the trigger are answered OKAY.
+  static task run_ctrl_after_trigger(input string name);
+    logic [31:0] armed;
+    logic [31:0] other;
+    bit          reached;
+    int          trigger;
+
+    load_case(name);
+    trigger = trigger_sample();
+    armed   = config_words[0] | 32'h1;
+    other   = (config_words[0] ^ 32'h30) | 32'h1;
+    configure_case();
+
+    // Before the trigger
+    arm_case();
+    start_sets(0, config_words[4] - 10);
+    wait_sets(config_words[4] - 9);
+    arm_case();
+    start_sets(0, 30);
+    wait_sets(31);
+    disarm();
+    check_register(ADDR_CTRL, config_words[0], "after disarming before the trigger");
+    check_register(ADDR_STATUS, 32'h0, "after disarming before the trigger");
+
+    // Post-trigger capture
+    arm_case();
+    start_sets(0, case_sets - 1);
+    filler_on = 1'b1;
+    wait_sets(trigger + 2);
+    write_register(ADDR_PRETRIGGER, 32'd8, SLVERR);
+    write_register(ADDR_PRETRIGGER, config_words[4] + 32'd1, SLVERR);
+    check_register(ADDR_PRETRIGGER, config_words[4], "after writes in the post-trigger capture");
+    write_register(ADDR_CTRL, armed, SLVERR);
+    write_register(ADDR_CTRL, other, SLVERR);
+    check_register(ADDR_CTRL, armed, "after writes in the post-trigger capture");
+    wait_sets(last_crossing() + 4);
+    check_register(ADDR_STATUS, armed_status(), "after writes in the post-trigger capture");
+    wait_sets(freeze_sample() - 3);
+    write_register(ADDR_CTRL, armed, SLVERR);
+    write_register(ADDR_PRETRIGGER, 32'd500, SLVERR);
+
+    // Search
+    wait_sets(freeze_sample() + 1);
+    wait_status_bit(STATUS_SEARCHING, 1'b1, 200, reached);
+    if (!reached)
+      fail("STATUS SEARCHING not seen after the freeze");
+    write_register(ADDR_CTRL, config_words[0], SLVERR);
+    write_register(ADDR_CTRL, other, SLVERR);
+    check_register(ADDR_CTRL, config_words[0], "after writes during the search");
+    finish_case(1'b1);
+    check_register(ADDR_PRETRIGGER, config_words[4], "after the case");
+  endtask
+
   static task test_faults();
     watchdog_cycles = 1200000;
-    run_cases('{"filter_limit", "bc_fault", "second_crossing", "zero_trigger"});
+    run_case("filter_limit");
+    run_remote_before_fault("bc_fault");
+    run_ctrl_after_trigger("second_crossing");
+    run_case("zero_trigger");
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
     check_length_during_double_ended();
   endtask
 
   static task test_ties();
-    watchdog_cycles = 1200000;
-    run_cases('{"tie_flat", "peak_neighbour", "no_reflection", "scaled_tie"});
+    watchdog_cycles = 1400000;
+    run_cases('{"tie_flat", "peak_neighbour", "no_reflection", "scaled_tie", "common_mode"});
   endtask
 
+  // early_after_arm follows pretrig_969, so the rings still hold that record
+  // when it is armed. Every ring word must then hold the new capture.
   static task test_pretrigger();
-    watchdog_cycles = 800000;
-    run_cases('{"pretrig_8", "pretrig_969"});
+    watchdog_cycles = 1200000;
+    run_cases('{"pretrig_8", "pretrig_969", "early_after_arm"});
+    check_equal("freeze sample of early_after_arm covers the ring",
+                64'(freeze_sample() >= RING_SAMPLES - 1), 64'(1));
+    for (int ring = 0; ring < 3; ring++)
+      check_ring_words(ring, 0, RING_SAMPLES / 4, 1, freeze_sample());
   endtask
 
   static task test_lanes();
@@ -394,10 +508,184 @@
     endcase
   endtask
 
+  // ==========================================================================
+  // Core reset against held AXI valids
+  // ==========================================================================
+
+  // The first arm_writes writes store ctrl_value in CTRL, the rest store data
+  // at address. CTRL may read 0 or ctrl_value until the reset. The caller
+  // sets flood_start_cycle before rst_n falls.
+  static task start_flood(input int arm_writes, input logic [31:0] ctrl_value,
+                          input logic [15:0] address, input logic [31:0] data);
+    set_axi_ready(READY_HIGH);
+    flood_arm_writes    = arm_writes;
+    flood_arm_value     = ctrl_value;
+    flood_ctrl_value    = ctrl_value;
+    flood_write_address = address;
+    flood_write_data    = data;
+    flood_writes        = 0;
+    flood_reads         = 0;
+    flood_outstanding   = 0;
+    flood_arm_late      = 1'b0;
+    flood_first_late    = -1;
+    flood_okay          = 0;
+    flood_slverr        = 0;
+    flood_refused       = "";
+    flood_stop          = 1'b0;
+    flood_after_reset   = 1'b0;
+    flood_raise_write();
+    flood_raise_read();
+    flood_on = 1'b1;
+  endtask
+
+  // Ends the core reset with the valids still high. The held transfers are
+  // the first accesses after the reset and must be served normally.
+  static task release_flood(input int phase, input string context_text);
+    longint deadline;
+
+    go_to_phase(phase);
+    flood_stop        = 1'b1;
+    flood_after_reset = 1'b1;
+    rst_n             = 1'b1;
+    deadline = cycle + 2000;
+    while ((s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || flood_outstanding != 0) &&
+           cycle < deadline)
+      @(posedge clk);
+    repeat (4) @(posedge aclk);
+    flood_on = 1'b0;
+    if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
+      fail($sformatf("held transfers not accepted after the core reset (%s)", context_text));
+    if (flood_first_late < 0 || flood_first_late - release_edge_cycle > 10)
+      fail($sformatf("no held transfer taken by edge R+10 after the core reset (%s)",
+                     context_text));
+    else
+      pass_check();
+    check_equal($sformatf("write address handshakes against responses (%s)", context_text),
+                64'(aw_count), 64'(b_count));
+    check_equal($sformatf("write data handshakes against responses (%s)", context_text),
+                64'(w_count), 64'(b_count));
+    check_equal($sformatf("read handshakes against responses (%s)", context_text),
+                64'(ar_count), 64'(r_count));
+    $display("core reset %s: %0d writes and %0d reads, %0d OKAY, %0d SLVERR (%s)",
+             context_text, flood_writes, flood_reads, flood_okay, flood_slverr, flood_refused);
+  endtask
+
+  // The held valids rise just after an aclk edge E, so an idle slave can
+  // take the ARM write on edge E+1 (counted in aclk edges). rst_n falls at
+  // one of 32 points from four aclk cycles before E+1 to four after it.
+  static task core_reset_around_arm_write(input int offset);
+    real   fall  = 2.0 * period_ns * real'(offset / 4) + phase_delay(offset % 4);
+    real   start = 6.0 * period_ns + 0.2;
+    string context_text = $sformatf("%0d aclk cycles and phase %0d from the ARM write",
+                                    offset / 4 - 4, offset % 4);
+
+    @(posedge aclk);
+    flood_start_cycle = cycle;
+    fork
+      begin
+        #(fall);
+        rst_n = 1'b0;
+      end
+      begin
+        #(start);
+        start_flood(1, 32'h71, ADDR_THRESHOLD_ALPHA, 32'hFFFF);
+      end
+    join
+    repeat (48) @(posedge clk);
+    release_flood(offset + 1, context_text);
+    check_equal($sformatf("trig_flag after a core reset %s", context_text), 64'(trig_flag),
+                64'(0));
+
+    // An ARM write held until after the reset arms the block
+    if (flood_arm_late) begin
+      check_register(ADDR_STATUS, 32'h1, {"after an ARM write held across a core reset ",
+                                         context_text});
+      arm_window = 1'b1;
+      write_register(ADDR_CTRL, 32'h0);
+      repeat (4) @(posedge clk);
+      arm_window = 1'b0;
+    end
+    check_reset_values($sformatf("after a core reset %s", context_text));
+  endtask
+
+  // A write with one half taken before the core reset takes its other half
+  // during the reset and is answered with SLVERR, and CTRL keeps its reset
+  // value.
+  static task core_reset_with_half_write(input bit data_first);
+    logic [1:0] response;
+    bit         aborted;
+    string      context_text = data_first ? "with only the write data taken" :
+                                            "with only the write address taken";
+
+    go_to_phase(0);
+    fork
+      axi_write_skewed(ADDR_CTRL, 32'h71, data_first ? 40 : 0, data_first ? 0 : 40, response,
+                       aborted);
+      begin
+        repeat (4) @(posedge aclk);
+        go_to_phase(1);
+        rst_n = 1'b0;
+        repeat (100) @(posedge clk);
+        go_to_phase(2);
+        rst_n = 1'b1;
+      end
+    join
+    check_equal($sformatf("response of a write across the core reset %s", context_text),
+                64'({aborted, response}), 64'(SLVERR));
+    check_reset_values($sformatf("after a core reset %s", context_text));
+  endtask
+
+  // Flags and a waiting double-ended record show when the internal reset
+  // asserts.
+  static task core_reset_with_outputs_high(input int phase);
+    string  context_text = $sformatf("at phase %0d with a record waiting", phase);
+    longint deadline;
+
+    load_case("pretrig_8");
+    configure_case();
+    arm_case();
+    start_sets(0, last_crossing() + 4);
+    wait_sets(last_crossing() + 5);
+    repeat (40) @(posedge clk);
+    evt_ready_mode = READY_LOW;
+    write_remote(remote_for(0));
+    deadline = cycle + 2000;
+    while (!evt_valid && cycle < deadline)
+      @(posedge clk);
+    check_equal("evt_valid before the core reset", 64'(evt_valid), 64'(1));
+
+    go_to_phase(0);
+    flood_start_cycle = cycle;
+    start_flood(0, config_words[0] | 32'h1, ADDR_THRESHOLD_ZERO, 32'hFFFF);
+    wait (flood_writes == 1);
+    go_to_phase(phase);
+    rst_n = 1'b0;
+    repeat (48) @(posedge clk);
+    release_flood(phase + 2, context_text);
+    check_internal_reset(context_text);
+    evt_ready_mode = READY_HIGH;
+    expect_no_record(200, {"after a core reset ", context_text});
+    check_reset_values({"after a core reset ", context_text});
+  endtask
+
+  static task check_internal_reset(input string context_text);
+    $display("core reset %s: outputs low %0d cycles after edge S", context_text,
+             reset_fall_cycles);
+    if (reset_fall_cycles < 0)
+      fail($sformatf("evt_valid and trig_flag never fell in the core reset %s", context_text));
+    else
+      pass_check();
+  endtask
+
   static task test_reset_core();
     logic [31:0] status;
+    logic [31:0] read_data;
+    logic [31:0] ring_sample;
+    logic [1:0]  read_response;
+    bit          read_aborted;
     bit          reached;
     int          trigger;
+    int          searched;
 
     watchdog_cycles = 1200000;
     spacing_min = 29;
@@ -412,6 +700,14 @@
       check_equal("trig_flag after a core reset", 64'(trig_flag), 64'(0));
       check_reset_values($sformatf("after core reset, phase %0d", phase));
     end
+
+    // Held valids
+    for (int offset = 0; offset < 32; offset++)
+      core_reset_around_arm_write(offset);
+    core_reset_with_half_write(1'b0);
+    core_reset_with_half_write(1'b1);
+    for (int phase = 0; phase < 4; phase++)
+      core_reset_with_outputs_high(phase);
 
     // Crossing set in the pipeline
     load_case("ag_fault");
@@ -441,12 +737,18 @@
     repeat (40) @(posedge clk);
     check_register(ADDR_STATUS, armed_status(), "ag_fault crossings after a core reset");
     check_arrivals();
-    disarm();
-    read_status(status);
-    check_equal("STATUS ARMED after disarming", 64'(status[STATUS_ARMED]), 64'(0));
 
-    // Search running
+    // Disarming after the trigger abandons the capture and keeps the arrivals
+    write_register(ADDR_CTRL, config_words[0]);
+    check_register(ADDR_STATUS, armed_status() & ~32'h1, "after disarming after the trigger");
+    check_arrivals();
+    write_remote(remote_for(0));
+    check_double_ended_record(remote_for(0), "double-ended after disarming",
+                              config_words[5][19:0]);
+
+    // Search running, with a read of the searched ring passed to the core
     load_case("pretrig_8");
+    searched = search_stronger();
     configure_case();
     arm_case();
     start_sets(0, case_sets - 1);
@@ -455,9 +757,27 @@
     read_status(status);
     check_equal("STATUS SEARCHING before the core reset", 64'(status[STATUS_SEARCHING]),
                 64'(1));
-    go_to_phase(3);
-    rst_n = 1'b0;
-    repeat (10) @(posedge clk);
+    // rst_n falls just after the aclk edge that takes the read, with nothing
+    // ahead of it, so the slave has passed it on before it can see the reset
+    // request and must serve it
+    fork
+      axi_read(record_address(searched, 100, 1), read_data, read_response, read_aborted);
+      begin
+        wait (read_state == 2);
+        #(0.2);
+        rst_n = 1'b0;
+      end
+    join
+    void'(ring_expect(searched, 402, freeze_sample(), ring_sample[15:0]));
+    void'(ring_expect(searched, 403, freeze_sample(), ring_sample[31:16]));
+    if (read_aborted || read_response !== OKAY)
+      fail($sformatf("ring read passed to the core before the reset request: response %0d",
+                     read_response));
+    else
+      check_equal("ring read passed to the core before the reset request", 64'(read_data),
+                  64'(ring_sample));
+    repeat (48) @(posedge clk);
+    check_internal_reset("with a ring read outstanding");
     go_to_phase(0);
     rst_n = 1'b1;
     check_first_access(0, 32'hFFFF, 32'h0);
