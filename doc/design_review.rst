@@ -54,7 +54,56 @@ R9   Setting the lane count to reach a cell       medium   No change. The requir
                                                            lanes. Each lane shortens the search. At     lanes, 42,986 at 8 (synthesis), so
                                                            46,506 synthesized cells for 12 lanes, 8     ``LANES`` is 8
                                                            lanes come nearest the planned size
+R10  The remote arrival reaches the host          medium   Already in the specification. The fault      ``test=faults``: a remote time written
+     milliseconds after the search. Started at             record leaves after the search without       before arming starts nothing, the fault
+     the search's end, the double-ended distance           waiting. Only a ``REMOTE_HI`` write, after   record comes at once, ``REMOTE_LO`` alone
+     uses the last fault's time. Waiting for a             ``REMOTE_LO``, starts the computation, and   starts nothing, and the next
+     new one can block forever, and two 32-bit             only while the current trigger's arrival     ``REMOTE_HI`` gives the right record
+     writes can mix halves of two times                    is held, which arming clears
+R11  A crossing at sample set 3 after arming      high     Already in the specification. A crossing     ``test=pretrigger``: case
+     with a pre-trigger length of 969 puts the             before sample set ``PRETRIGGER`` since       ``early_after_arm`` over the record of
+     old record into the template and upload               arming is ignored and raises no flag, so     ``pretrig_969``, with all three rings
+                                                           every pre-trigger sample is new. The flags   read back
+                                                           therefore show counted crossings only
+R12  ``aclk`` reaching its pin 0.4 ns after       high     The integration notes limit the pin skew     Sign-off timing of run pnr-12. Timed with
+     ``clk`` breaks hold on crossings that                 to 0.5 ns in either direction. The           this skew, the layout of run pnr-11 failed
+     were met with 0.1 ns, and no level of                 constraints add it to the setup and hold     hold by 0.32 ns (TNS -40.8 ns) on ``aclk``
+     sign-off sees it                                      uncertainty between the clocks, both ways    to ``clk`` paths
+R13  A pre-trigger length or an arming written    medium   The pre-trigger length was already refused   ``test=faults``: case
+     after the trigger misplaces or discards the           while armed or searching. Arming is now      ``second_crossing`` with writes before and
+     captured fault                                        refused from the trigger to the fault        after the trigger and during the search
+                                                           record, every ``CTRL`` write during the
+                                                           search
+R14  ``rst_n`` asserts between two AXI edges,     high     The core reset is sequenced: a held          ``test=reset_core``: 32 reset points
+     the slave still has a ready high and takes            request, seen by the slave, which starts     around an ARM write with every valid held,
+     a write while the core is in reset; an ARM            no new transfer, and an internal reset that  half-taken writes, a ring read outstanding,
+     request left high across the reset arms the           waits three cycles and for the slave's last  and the output timing of the reset
+     block with reset settings                             request to be answered
+R15  A common-mode surge leaves both aerial       high     A lag whose correlation is zero is no        ``test=ties``: case ``common_mode``
+     templates at zero. Every later lag with               candidate, in the specification, the model
+     energy scores zero, and the first is                  and the peak unit
+     reported as a reflection 2.5 km away
+R16  A write whose address alone is taken as the  medium   The slave takes the missing half of such a   ``test=reset_core``: a ``CTRL`` write
+     core reset request arrives cannot take its            write during the reset request and answers   with only its address taken, and one with
+     data, stalls through the reset and is then            it with SLVERR                               only its data taken
+     done on the reset core
+R17  With every ``CTRL`` write refused after the  medium   Only arming is refused after the trigger.    ``test=reset_core`` (disarm after the
+     trigger, a block whose sample sets stop               Disarming abandons the capture and keeps     trigger, then a double-ended record) and
+     before the freeze can be disarmed only by             the arrivals. Every ``CTRL`` write is        ``test=faults``
+     ``rst_n``                                             refused during the search alone
+R18  A ``rst_n`` pulse of 3 cycles ends before    high     The specification now states what the RTL    ``test=reset_core``, with ``rst_n`` held
+     the request has stood its three cycles, or            does: the request is held until the          for 48 cycles. Shorter pulses are listed
+     while a ring read is outstanding, and the             internal reset asserts, and the reset lasts  as not covered in the testbench document
+     core is never reset                                   at least two cycles
+R19  Each reset asserts on its own clock edge,    medium   No change. Asynchronous assertion would      Not covered by a run. The output timing is
+     so the slave's ``s_axi_bvalid`` and                   bring back the fault of R4. The interface    stated in the interface and integration
+     ``s_axi_rvalid`` stay high for up to two              and integration documents give the output    documents
+     ``aclk`` edges after ``aresetn`` falls, and           timing, and power-up needs both resets for
+     are unknown for them at power-up                      at least 8 AXI cycles
 ==== ============================================ ======== ============================================ ==========================================
 
+Findings R10 to R15 came from a second review of the plan, and R16 to R19
+from the review of the changes that R13 and R14 made.
+
 The run names are those of the twfl testbench. Every run named in this
-table passed in the sign-off run pnr-11, whose record is in the run records.
+table passed in the sign-off run pnr-12, whose record is in the run records.

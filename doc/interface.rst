@@ -276,6 +276,8 @@ a transfer accepted by the AXI slave in the cycle   SLVERR (read data 0), not pa
 in which it first sees the core reset request
 a write whose address or data alone was accepted    the other half is still accepted, and the
 before the core reset request                       write is answered with SLVERR
+a read accepted before the core reset request but   SLVERR (read data 0), because it is not
+still waiting behind a write                        passed to the core
 a request passed to the core before the core reset  served normally; the internal reset waits
 request                                             for it
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
