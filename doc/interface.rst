@@ -312,9 +312,10 @@ Reset         Effect
               disarmed, flags low, FIFO empty, ``evt_valid`` low, search
               stopped, registers at reset values. A record that was being sent
               ends without ``evt_last``, and the sink must drop it. Ring contents
-              are kept. The internal reset releases 3 core cycles after the first
-              ``clk`` edge at which ``rst_n`` is high, and the readies rise again
-              at most 8 core cycles after that edge.
+              are kept. The internal reset releases at the third ``clk`` edge
+              after the first one at which ``rst_n`` is high (edge R), and the
+              readies can be high again from the first ``aclk`` edge after edge
+              R+4, at most 6 core cycles after edge R.
 ``aresetn``   the AXI slave returns to idle with every valid and ready output low,
               from the second ``aclk`` edge at which ``aresetn`` is low. A request
               to the core that is withdrawn before its acknowledge is abandoned
