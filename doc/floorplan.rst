@@ -190,27 +190,34 @@ Chains                            8, each from ``scan_in`` to ``scan_out`` on on
 
 Both clocks enter on the north edge and get trees of their own after
 detailed placement. The tree builder clusters at most 8 sinks, because the
-Liberty fanout limit of 8 binds clock nets too, and bounds the skew at
-0.15 ns. The SRAM clock pins hang on the ``clk`` tree with the registers, so
-the macros are clocked inside the registers' spread. After the tree the
+Liberty fanout limit of 8 binds clock nets too, within a span of 100 um, and
+bounds the skew at 0.15 ns. Without the span limit a gated clock whose
+registers lay in two places 440 um apart got one leaf net across both, with
+a slew of 353 ps at typical against the limit of 150 ps. The SRAM clock pins
+hang on the ``clk`` tree with the registers, so the macros are clocked inside
+the registers' spread. A macro clock pin whose leaf buffer lies over 100 um
+away gets a buffer of its own beside the macro edge, because a 423 um leaf
+wire once gave an SRAM clock pin 0.59 ns of slew against its limit of
+0.38 ns. After the tree the
 constraints are read again with propagated clocks, and the port budgets then
 count from the mean arrival at the port registers. Setup is repaired with a
 margin of 0.10 ns and hold with 0.05 ns at the slow and fast corners; the
 SRAM clock pins carry a hold uncertainty of 0.10 ns in the flow, because hold
 into the macros needs that much at sign-off.
 
-The trees of run pnr-10 are summarized below, at the slow corner.
+The trees of run pnr-12 are summarized below, as the tree builder estimated
+them at the slow corner.
 
 ======== ======= ======== =====================
 Clock    Sinks   Buffers  Insertion delay
 ======== ======= ======== =====================
-``clk``  6,966   1,389    1.55 to 1.77 ns
-``aclk`` 136     36       0.83 to 0.85 ns
+``clk``  6,969   1,760    1.51 to 1.67 ns
+``aclk`` 136     44       0.89 to 0.91 ns
 ======== ======= ======== =====================
 
 Every port has a buffer of its own beside its pin, and ``scan_en`` drives a
-buffer tree with a fanout of 8 at most (7,206 sinks in 16 levels in run
-pnr-10).
+buffer tree with a fanout of 8 at most (7,209 sinks in 18 levels in run
+pnr-12).
 
 10. Routing
 ===========
