@@ -206,14 +206,17 @@
 
   // The slave sees the core's reset request at the latest on the fourth clk
   // edge after edge S, the first at which rst_n is low, and may complete a
-  // handshake on that edge. After it, only the missing half of a write that
-  // is half accepted may be taken, until the core has left reset on edge
-  // R+3 (R is the first edge at which rst_n is high again). By edge R+8 the
-  // readies are back, which release_flood checks.
+  // handshake on that edge. From edge S+5 every ready must be low, except
+  // the one that takes the missing half of a write that is half accepted.
+  // Edge R is the first at which rst_n is high again. The readies may rise
+  // on the first aclk edge after edge R+4 (E, which is R+5 or R+6 by the
+  // aclk phase of R), so up to edge E they must still be low when sampled,
+  // and release_flood checks that held valids are taken on edge E+2.
   int     core_reset_edges   = 0;
   int     core_release_edges = 0;
   int     core_reset_length  = 0;
   bit     core_reset_failed  = 1'b0;
+  bit     release_on_aclk    = 1'b0;
   int     monitor_addresses  = 0;
   int     monitor_data       = 0;
   longint reset_edge_cycle   = 0;
@@ -229,9 +232,8 @@
 
   always @(posedge clk) begin
     string when;
-    bit    address_taken;
-    bit    data_taken;
-    bit    new_transfer;
+    string high;
+    bit    readies_barred;
 
     if (!rst_n) begin
       core_reset_edges++;
@@ -243,22 +245,27 @@
         core_reset_length = core_reset_edges;
       core_reset_edges = 0;
       core_release_edges++;
+      if (core_release_edges == 1)
+        release_on_aclk = aclk;
     end
 
     if (aclk) begin
-      address_taken = s_axi_awvalid && s_axi_awready;
-      data_taken    = s_axi_wvalid && s_axi_wready;
-      new_transfer  = (s_axi_arvalid && s_axi_arready) ||
-                      (address_taken && monitor_addresses >= monitor_data) ||
-                      (data_taken && monitor_data >= monitor_addresses);
+      // Up to edge R+6 every aclk edge lies at or before edge E
+      readies_barred = (!rst_n && core_reset_edges > 5) ||
+                       (rst_n && core_release_edges <= 7 && core_reset_length > 0);
+      high = "";
+      if (s_axi_awready && monitor_addresses >= monitor_data)
+        high = "s_axi_awready";
+      if (s_axi_wready && monitor_data >= monitor_addresses)
+        high = {high, high == "" ? "" : " and ", "s_axi_wready"};
+      if (s_axi_arready)
+        high = {high, high == "" ? "" : " and ", "s_axi_arready"};
       if (!rst_n)
         when = $sformatf("edge S+%0d of the core reset", core_reset_edges - 1);
       else
         when = $sformatf("edge R+%0d after the core reset", core_release_edges - 1);
-      if (aresetn && new_transfer && !core_reset_failed &&
-          ((!rst_n && core_reset_edges > 5) ||
-           (rst_n && core_release_edges <= 4 && core_reset_length > 0))) begin
-        fail({"AXI transfer started at ", when});
+      if (aresetn && readies_barred && high != "" && !core_reset_failed) begin
+        fail({high, " high at ", when});
         core_reset_failed = 1'b1;
       end
 
@@ -266,8 +273,8 @@
         monitor_addresses = 0;
         monitor_data      = 0;
       end else begin
-        monitor_addresses += int'(address_taken);
-        monitor_data      += int'(data_taken);
+        monitor_addresses += int'(s_axi_awvalid && s_axi_awready);
+        monitor_data      += int'(s_axi_wvalid && s_axi_wready);
       end
     end
   end

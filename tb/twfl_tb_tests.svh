@@ -542,6 +542,7 @@
   // the first accesses after the reset and must be served normally.
   static task release_flood(input int phase, input string context_text);
     longint deadline;
+    int     take_edge;
 
     go_to_phase(phase);
     flood_stop        = 1'b1;
@@ -555,9 +556,14 @@
     flood_on = 1'b0;
     if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
       fail($sformatf("held transfers not accepted after the core reset (%s)", context_text));
-    if (flood_first_late < 0 || flood_first_late - release_edge_cycle > 10)
-      fail($sformatf("no held transfer taken by edge R+10 after the core reset (%s)",
-                     context_text));
+    // The readies rise on edge E, the first aclk edge after edge R+4, and the
+    // held valids meet them on the next aclk edge
+    take_edge = release_on_aclk ? 8 : 7;
+    if (flood_first_late < 0)
+      fail($sformatf("no held transfer taken after the core reset (%s)", context_text));
+    else if (flood_first_late - release_edge_cycle != take_edge)
+      fail($sformatf("first held transfer taken on edge R+%0d after the core reset, not R+%0d (%s)",
+                     flood_first_late - release_edge_cycle, take_edge, context_text));
     else
       pass_check();
     check_equal($sformatf("write address handshakes against responses (%s)", context_text),
@@ -566,13 +572,14 @@
                 64'(w_count), 64'(b_count));
     check_equal($sformatf("read handshakes against responses (%s)", context_text),
                 64'(ar_count), 64'(r_count));
-    $display("core reset %s: %0d writes and %0d reads, %0d OKAY, %0d SLVERR (%s)",
-             context_text, flood_writes, flood_reads, flood_okay, flood_slverr, flood_refused);
+    $display("core reset %s: %0d writes, %0d reads, %0d OKAY, %0d SLVERR (%s), first late at R+%0d",
+             context_text, flood_writes, flood_reads, flood_okay, flood_slverr, flood_refused,
+             flood_first_late - release_edge_cycle);
   endtask
 
-  // The held valids rise just after an aclk edge E, so an idle slave can
-  // take the ARM write on edge E+1 (counted in aclk edges). rst_n falls at
-  // one of 32 points from four aclk cycles before E+1 to four after it.
+  // The held valids rise just after an aclk edge A, so an idle slave can
+  // take the ARM write on edge A+1 (counted in aclk edges). rst_n falls at
+  // one of 32 points from four aclk cycles before A+1 to four after it.
   static task core_reset_around_arm_write(input int offset);
     real   fall  = 2.0 * period_ns * real'(offset / 4) + phase_delay(offset % 4);
     real   start = 6.0 * period_ns + 0.2;
