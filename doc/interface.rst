@@ -313,9 +313,11 @@ Reset         Effect
               stopped, registers at reset values. A record that was being sent
               ends without ``evt_last``, and the sink must drop it. Ring contents
               are kept. The internal reset releases at the third ``clk`` edge
-              after the first one at which ``rst_n`` is high (edge R), and the
-              readies can be high again from the first ``aclk`` edge after edge
-              R+4, at most 6 core cycles after edge R.
+              after the first one at which ``rst_n`` is high (edge R), or two
+              cycles after it asserted when that is later. The readies stay low
+              from the first ``aclk`` edge after the request until the first
+              ``aclk`` edge after the release plus one cycle (edge R+4 when the
+              reset asserted before R), at which an idle slave raises them.
 ``aresetn``   the AXI slave returns to idle with every valid and ready output low,
               from the second ``aclk`` edge at which ``aresetn`` is low. A request
               to the core that is withdrawn before its acknowledge is abandoned
