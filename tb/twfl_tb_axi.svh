@@ -122,6 +122,7 @@
   logic [15:0] write_address;
   logic [1:0]  write_result;
   bit          write_aborted;
+  longint      write_taken_cycle = -1;
 
   int          read_state     = 0;
   int          read_waited;
@@ -129,6 +130,7 @@
   logic [31:0] read_data;
   logic [1:0]  read_result;
   bit          read_aborted;
+  longint      read_taken_cycle = -1;
 
   always @(posedge aclk) begin
     if (write_state != 0 && !aresetn) begin
@@ -146,8 +148,9 @@
         s_axi_wvalid <= 1'b0;
       end
       if (write_address_done && write_data_done) begin
-        write_state  = 2;
-        write_waited = 0;
+        write_state       = 2;
+        write_waited      = 0;
+        write_taken_cycle = cycle;
       end else if (++write_waited > AXI_TIMEOUT) begin
         fail($sformatf("write to %s not accepted in %0d aclk cycles",
                        register_name(write_address), AXI_TIMEOUT));
@@ -177,8 +180,9 @@
     end else if (read_state == 1) begin
       if (s_axi_arvalid && s_axi_arready) begin
         s_axi_arvalid <= 1'b0;
-        read_state   = 2;
-        read_waited  = 0;
+        read_state       = 2;
+        read_waited      = 0;
+        read_taken_cycle = cycle;
       end else if (++read_waited > AXI_TIMEOUT) begin
         fail($sformatf("read of %s not accepted in %0d aclk cycles",
                        register_name(read_address), AXI_TIMEOUT));
@@ -208,10 +212,13 @@
   // edge after edge S, the first at which rst_n is low, and may complete a
   // handshake on that edge. From edge S+5 every ready must be low, except
   // the one that takes the missing half of a write that is half accepted.
-  // Edge R is the first at which rst_n is high again. The readies may rise
-  // on the first aclk edge after edge R+4 (E, which is R+5 or R+6 by the
-  // aclk phase of R), so up to edge E they must still be low when sampled,
-  // and release_flood checks that held valids are taken on edge E+2.
+  // Edge R is the first at which rst_n is high again. The internal reset
+  // asserts on edge S+5 at the earliest and releases on edge R+3, or two
+  // cycles after it asserted when that is later, which matters for pulses
+  // shorter than 4 cycles. The readies may rise on the first aclk edge after
+  // the release plus one cycle (E, which is R+5 or R+6 by the aclk phase of R
+  // when the reset asserted before R), so up to edge E they must still be low
+  // when sampled. settle_flood checks that held valids are taken on E+2.
   int     core_reset_edges   = 0;
   int     core_release_edges = 0;
   int     core_reset_length  = 0;
@@ -229,6 +236,26 @@
 
   always @(posedge rst_n)
     release_edge_cycle = cycle;
+
+  // Edge, counted from R, on which held valids are taken after the last
+  // core reset when its internal reset asserted on edge S+assert_offset
+  function automatic int held_take_edge(input int assert_offset);
+    int release_edge = assert_offset + 2 - core_reset_length;
+    int ready_edge;
+
+    if (release_edge < 3)
+      release_edge = 3;
+    ready_edge = release_edge + 2;
+    if ((ready_edge % 2 == 0) != release_on_aclk)
+      ready_edge++;
+    return ready_edge + 2;
+  endfunction
+
+  // The internal reset can assert up to edge S+32, after a short pulse has
+  // already ended, so the core outputs may still fall until then
+  function automatic bit core_reset_window();
+    return !rst_n || cycle - reset_edge_cycle <= 33;
+  endfunction
 
   always @(posedge clk) begin
     string when;
@@ -250,9 +277,11 @@
     end
 
     if (aclk) begin
-      // Up to edge R+6 every aclk edge lies at or before edge E
-      readies_barred = (!rst_n && core_reset_edges > 5) ||
-                       (rst_n && core_release_edges <= 7 && core_reset_length > 0);
+      if (!rst_n)
+        readies_barred = core_reset_edges > 5;
+      else
+        readies_barred = core_reset_length > 0 && core_reset_length + core_release_edges > 5 &&
+                         core_release_edges - 1 <= held_take_edge(5) - 2;
       high = "";
       if (s_axi_awready && monitor_addresses >= monitor_data)
         high = "s_axi_awready";

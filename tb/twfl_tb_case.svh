@@ -86,6 +86,7 @@
   bit         flag_risen  [0:2] = '{1'b0, 1'b0, 1'b0};
   bit         case_live   = 1'b0;
   bit         arm_window  = 1'b0;
+  bit         rise_open   = 1'b0;
   int         latency_max = 0;
   int         search_cycles_max = 0;
   logic [2:0] last_flags  = 3'b000;
@@ -116,10 +117,10 @@
         flag_risen[mode] = 1'b1;
       end
 
-      if (!trig_flag[mode] && last_flags[mode] && rst_n && !arm_window)
+      if (!trig_flag[mode] && last_flags[mode] && !core_reset_window() && !arm_window)
         fail($sformatf("trig_flag[%0d] fell while the block was not being armed", mode));
 
-      if (case_live && rst_n && !flag_risen[mode] && flag_sample[mode] >= 0 &&
+      if (case_live && rst_n && !rise_open && !flag_risen[mode] && flag_sample[mode] >= 0 &&
           flag_sample[mode] < sets_seen &&
           cycle - smp_seen_cycle[flag_sample[mode]] > 9) begin
         fail($sformatf("trig_flag[%0d] not high 9 cycles after sample set %0d", mode,

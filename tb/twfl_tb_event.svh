@@ -49,17 +49,24 @@
   logic [63:0]  last_evt_data  = '0;
 
   // The internal reset asserts at most 32 clk cycles after edge S, the first
-  // edge at which rst_n is low, so the outputs must read low from edge S+33.
+  // edge at which rst_n is low, so the outputs must read low from edge S+33,
+  // also after a pulse that ended before the reset asserted.
   // reset_fall_cycles is the cycle after S in which they fell, when either
   // was high at S.
   bit           outputs_high_at_reset = 1'b0;
   int           reset_fall_cycles     = -1;
   bit           reset_outputs_failed  = 1'b0;
+  bit           in_core_reset;
 
   always @(posedge clk) begin
-    core_reset_age = rst_n ? 0 : core_reset_age + 1;
+    in_core_reset  = core_reset_window();
+    core_reset_age = in_core_reset ? int'(cycle - reset_edge_cycle) + 1 : 0;
 
-    if (!rst_n) begin
+    if (rst_n && outputs_checked &&
+        $isunknown({trig_flag, evt_valid, evt_last, evt_data, scan_out}))
+      fail("unknown value on a core output");
+
+    if (in_core_reset) begin
       // A record that was half sent is lost with the FIFO
       stream_position = 0;
       first_shown     = 1'b0;
@@ -79,9 +86,6 @@
         reset_outputs_failed = 1'b1;
       end
     end else begin
-      if (outputs_checked && $isunknown({trig_flag, evt_valid, evt_last, evt_data, scan_out}))
-        fail("unknown value on a core output");
-
       if (last_evt_valid && !last_evt_ready) begin
         if (!evt_valid)
           fail("evt_valid fell before evt_ready");
@@ -129,7 +133,7 @@
       end
     end
 
-    last_evt_valid <= rst_n && evt_valid;
+    last_evt_valid <= !in_core_reset && evt_valid;
     last_evt_ready <= evt_ready;
     last_evt_last  <= evt_last;
     last_evt_data  <= evt_data;

@@ -6,6 +6,13 @@
   // Common steps
   // ==========================================================================
 
+  // Literals of unequal length in a conditional are padded with spaces, so
+  // text is chosen through string arguments
+  static function string choose(input bit condition, input string when_true,
+                                input string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   static task initial_reset();
     rst_n   = 1'b0;
     aresetn = 1'b0;
@@ -318,8 +325,9 @@
   // early_after_arm follows pretrig_969, so the rings still hold that record
   // when it is armed. Every ring word must then hold the new capture.
   static task test_pretrigger();
-    watchdog_cycles = 1200000;
-    run_cases('{"pretrig_8", "pretrig_969", "early_after_arm"});
+    watchdog_cycles = 1300000;
+    run_ctrl_at_trigger("pretrig_8");
+    run_cases('{"pretrig_969", "early_after_arm"});
     check_equal("freeze sample of early_after_arm covers the ring",
                 64'(freeze_sample() >= RING_SAMPLES - 1), 64'(1));
     for (int ring = 0; ring < 3; ring++)
@@ -338,7 +346,409 @@
     end
     for (int index = 8 * group; index < 8 * group + 8; index++)
       names.push_back($sformatf("lane_pos_%02d", index));
-    run_cases(names);
+    foreach (names[index])
+      run_case_at_queue(names[index], index);
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
+    check_queue_sweep();
+  endtask
+
+  // ==========================================================================
+  // Transfers placed against a core event
+  // ==========================================================================
+
+  // An offset is the number of cycles from the aclk edge that takes a
+  // transfer to a cycle seen at the ports: the first cycle of a flag, or the
+  // first cycle of a fault record on evt_data. A read and a write whose last
+  // handshake falls on the same edge pass the one request path of the slave
+  // alike and reach the core in the same cycle, so the STATUS reads of a
+  // sweep tell which core cycle a write at the same offset met.
+  static int sweep_offsets [$];
+  static int sweep_results [$];
+  static bit sweep_writes  [$];
+  static int queue_search  = -1;
+  static int queue_low     = -1000;
+  static int queue_high    = 1000;
+  static int queue_writes  = 0;
+
+  // Takes a CTRL write or a STATUS read offset cycles before a cycle that
+  // lies delay cycles after sample set index at the port. The set is sent 29
+  // to 32 cycles after the one before it, so that the transfer can meet an
+  // aclk edge on which the idle slave's ready is high. The slave may still
+  // take it elsewhere, so callers use taken.
+  static task place_transfer(input int index, input longint delay, input int offset,
+                             input bit write, input logic [31:0] data,
+                             output logic [1:0] response, output logic [31:0] read_data,
+                             output longint taken);
+    longint handshake;
+    longint ready_edge;
+    int     extra;
+    bit     aborted;
+
+    wait_sets(index);
+    @(posedge aclk);
+    #(0.2);
+    ready_edge   = (write ? s_axi_awready : s_axi_arready) ? cycle + 1 : cycle + 3;
+    handshake    = smp_seen_cycle[index - 1] + 29 + delay - longint'(offset);
+    extra        = int'(((ready_edge - handshake) % 4 + 4) % 4);
+    next_spacing = 29 + extra;
+    handshake   += longint'(extra);
+
+    while (cycle < handshake - 1) begin
+      @(posedge clk);
+      #(0.2);
+    end
+    if (write) begin
+      axi_write(ADDR_CTRL, data, 4'hF, response, aborted);
+      taken = write_taken_cycle;
+    end else begin
+      axi_read(ADDR_STATUS, read_data, response, aborted);
+      taken = read_taken_cycle;
+    end
+    if (aborted)
+      fail($sformatf("placed %s aborted", choose(write, "CTRL write", "STATUS read")));
+  endtask
+
+  static function void sweep_add(input bit write, input int offset, input int result,
+                                 input string event_name, input string result_name);
+    sweep_writes.push_back(write);
+    sweep_offsets.push_back(offset);
+    sweep_results.push_back(result);
+    $display("%s taken %0d cycles before the %s: %s", choose(write, "CTRL write", "STATUS read"),
+             offset, event_name, result_name);
+  endfunction
+
+  static function bit sweep_has(input bit write, input int offset);
+    foreach (sweep_offsets[index])
+      if (sweep_writes[index] == write && sweep_offsets[index] == offset)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // CTRL written in the cycle of the common trigger
+  // ==========================================================================
+
+  // Read classes: 0 nothing crossed, 1 a mode crossed but TRIGGERED is still
+  // clear, which is the cycle in which the trigger is taken, 2 triggered.
+  // Write results: 0 accepted, 1 refused.
+  static function int trigger_class(input logic [31:0] status);
+    if (status[STATUS_TRIGGERED])
+      return 2;
+    return status[13:11] != 3'b000 ? 1 : 0;
+  endfunction
+
+  static function string trigger_class_name(input int result);
+    case (result)
+      0:       return "nothing crossed";
+      1:       return "crossed, not yet triggered";
+      default: return "triggered";
+    endcase
+  endfunction
+
+  static task trigger_read(input int set, input int offset, output int result,
+                           output int taken_offset);
+    logic [1:0]  response;
+    logic [31:0] status;
+    longint      taken;
+
+    arm_case();
+    start_sets(0, set + 4);
+    place_transfer(set, 7, offset, 1'b0, 32'h0, response, status, taken);
+    wait_sets(set + 1);
+    taken_offset = int'(smp_seen_cycle[set] + 7 - taken);
+    result       = trigger_class(status);
+    check_equal($sformatf("response of a STATUS read %0d cycles before the flag", taken_offset),
+                64'(response), 64'(OKAY));
+    sweep_add(1'b0, taken_offset, result, "flag", trigger_class_name(result));
+    wait_sets(set + 5);
+    disarm();
+    case_live = 1'b0;
+  endtask
+
+  // An accepted write arms afresh. A refused one leaves the capture that took
+  // the trigger, with its flag and arrival. With whole_case the capture runs
+  // on and the case is checked to its end.
+  static task trigger_write(input int set, input int offset, input int trigger_offset,
+                            input bit whole_case);
+    logic [1:0]  response;
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic [31:0] armed;
+    logic [31:0] other;
+    longint      taken;
+    int          mode;
+    int          taken_offset;
+    string       context_text;
+
+    armed = config_words[0] | 32'h1;
+    other = (config_words[0] ^ 32'h30) | 32'h1;
+    mode  = trigger_mode();
+    arm_case();
+    if (whole_case) begin
+      start_sets(0, case_sets - 1);
+      filler_on = filler_after_case;
+    end else begin
+      start_sets(0, set + 4);
+      rise_open  = 1'b1;
+      arm_window = 1'b1;
+    end
+    place_transfer(set, 7, offset, 1'b1, other, response, unused, taken);
+    wait_sets(set + 1);
+    taken_offset = int'(smp_seen_cycle[set] + 7 - taken);
+    context_text = $sformatf("CTRL write %0d cycles before the flag", taken_offset);
+    sweep_add(1'b1, taken_offset, int'(response === SLVERR), "flag",
+              choose(response === SLVERR, "SLVERR", "OKAY"));
+    check_equal({"response of a ", context_text}, 64'(response),
+                64'(taken_offset <= trigger_offset ? SLVERR : OKAY));
+
+    if (whole_case) begin
+      check_equal("offset of the CTRL write in the trigger cycle", 64'(taken_offset),
+                  64'(trigger_offset));
+      check_register(ADDR_CTRL, armed, {"after a ", context_text});
+      finish_case(1'b1);
+      return;
+    end
+
+    wait_sets(set + 5);
+    repeat (40) @(posedge clk);
+    arm_window = 1'b0;
+    rise_open  = 1'b0;
+    case_live  = 1'b0;
+    if (response === OKAY) begin
+      check_equal({"trig_flag after an accepted ", context_text}, 64'(trig_flag), 64'(0));
+      check_register(ADDR_STATUS, 32'h1, {"after an accepted ", context_text});
+      check_register(ADDR_CTRL, other, {"after an accepted ", context_text});
+      check_results_cleared({"after an accepted ", context_text});
+    end else begin
+      status = '0;
+      status[STATUS_ARMED]     = 1'b1;
+      status[STATUS_TRIGGERED] = 1'b1;
+      status[STATUS_ARRIVAL]   = 1'b1;
+      status[11 + mode]        = 1'b1;
+      status[15:14]            = 2'(mode);
+      check_equal({"trig_flag after a refused ", context_text}, 64'(trig_flag),
+                  64'(1 << mode));
+      check_register(ADDR_STATUS, status, {"after a refused ", context_text});
+      check_register(ADDR_CTRL, armed, {"after a refused ", context_text});
+      check_register(arrival_address(mode, 0), expect_words[8 + mode][31:0], context_text);
+      check_register(arrival_address(mode, 1), expect_words[8 + mode][63:32], context_text);
+      check_register(arrival_address(mode, 2), frac_register(mode), context_text);
+    end
+    disarm();
+  endtask
+
+  // A stream of STATUS reads across the trigger bounds the trigger cycle,
+  // and single reads then find it. CTRL writes with ARM set and other mode
+  // enables follow, three cycles either side of it and last in it, and that
+  // last capture runs to the end of the case.
+  static task run_ctrl_at_trigger(input string name);
+    int          around [5] = '{3, 2, 1, -1, -2};
+    logic [31:0] status;
+    longint      flag_cycle;
+    longint      deadline;
+    longint      taken [$];
+    logic [31:0] seen [$];
+    int          set;
+    int          result;
+    int          offset;
+    int          expected;
+    int          low;
+    int          high;
+    int          trigger_offset;
+
+    load_case(name);
+    set            = trigger_sample();
+    low            = -1000;
+    high           = 1000;
+    trigger_offset = -1000;
+    sweep_offsets  = {};
+    sweep_results  = {};
+    sweep_writes   = {};
+    configure_case();
+
+    // Bounds from a stream of reads
+    arm_case();
+    start_sets(0, set + 4);
+    wait_sets(set - 1);
+    deadline = cycle + 200;
+    do begin
+      read_status(status);
+      taken.push_back(read_taken_cycle);
+      seen.push_back(status);
+    end while (!status[STATUS_TRIGGERED] && cycle < deadline);
+    wait_sets(set + 1);
+    flag_cycle = smp_seen_cycle[set] + 7;
+    foreach (taken[index]) begin
+      offset = int'(flag_cycle - taken[index]);
+      result = trigger_class(seen[index]);
+      sweep_add(1'b0, offset, result, "flag", trigger_class_name(result));
+      if (result == 0 && offset < high)
+        high = offset;
+      if (result != 0 && offset > low)
+        low = offset;
+      if (result == 1)
+        trigger_offset = offset;
+    end
+    wait_sets(set + 5);
+    disarm();
+    case_live = 1'b0;
+
+    // Trigger cycle
+    for (int planned = high - 1; planned > low && trigger_offset == -1000; planned--) begin
+      trigger_read(set, planned, result, offset);
+      if (result == 1)
+        trigger_offset = offset;
+    end
+    if (trigger_offset == -1000) begin
+      fail($sformatf("no STATUS read %0d to %0d cycles before the flag fell in the trigger cycle",
+                     low, high));
+      return;
+    end
+
+    // Writes around the trigger cycle, then in it
+    foreach (around[index])
+      trigger_write(set, trigger_offset + around[index], trigger_offset, 1'b0);
+    trigger_write(set, trigger_offset, trigger_offset, 1'b1);
+
+    // Whole sweep against the trigger cycle
+    foreach (sweep_offsets[index]) begin
+      offset = sweep_offsets[index];
+      if (sweep_writes[index])
+        expected = offset <= trigger_offset ? 1 : 0;
+      else
+        expected = offset > trigger_offset ? 0 : (offset == trigger_offset ? 1 : 2);
+      check_equal($sformatf("%s %0d cycles before the flag",
+                            choose(sweep_writes[index], "CTRL write", "STATUS read"), offset),
+                  64'(sweep_results[index]), 64'(expected));
+    end
+    check_equal("CTRL writes in the trigger cycle and in the one before",
+                64'({sweep_has(1'b1, trigger_offset), sweep_has(1'b1, trigger_offset + 1)}),
+                64'b11);
+  endtask
+
+  // ==========================================================================
+  // CTRL written in the cycle in which the fault record is queued
+  // ==========================================================================
+
+  // Each case of a lanes run takes one placed transfer at the end of its
+  // search. The first polls STATUS, which bounds the cycle in which
+  // SEARCHING clears and measures the search. Single STATUS reads then find
+  // the smallest offset that still sees SEARCHING (queue_high) and the
+  // largest that sees DONE (queue_low). CTRL writes with ARM clear and other
+  // mode enables follow at both and one cycle beyond each. A write up to the
+  // queueing cycle must be refused with nothing changed, and one after it
+  // accepted.
+  static task run_case_at_queue(input string name, input int step);
+    logic [1:0]  response;
+    logic [31:0] status;
+    logic [31:0] other;
+    longint      taken [$];
+    logic [31:0] seen [$];
+    longint      taken_one;
+    longint      shown;
+    longint      deadline;
+    int          freeze;
+    int          offset;
+    int          result;
+    int          planned;
+    longint      lane_work;
+    bit          polled;
+    bit          write;
+
+    load_case(name);
+    other  = (config_words[0] ^ 32'h30) & ~32'h1;
+    polled = step == 0 || queue_search < 0;
+    write  = 1'b0;
+    configure_case();
+    arm_case();
+    start_sets(0, case_sets - 1);
+    filler_on = filler_after_case;
+    freeze    = freeze_sample();
+
+    if (polled) begin
+      wait_sets(freeze + 1);
+      lane_work = 98304 / longint'(lanes);
+      while (cycle < smp_seen_cycle[freeze] + lane_work - 100)
+        @(posedge clk);
+      deadline = cycle + 2000;
+      do begin
+        read_status(status);
+        taken.push_back(read_taken_cycle);
+        seen.push_back(status);
+      end while (!status[STATUS_DONE] && cycle < deadline);
+    end else begin
+      // Reads halve the bounds, then writes go to them
+      write   = queue_high - queue_low <= 1;
+      planned = (queue_high + queue_low) / 2;
+      if (write)
+        case (queue_writes++ % 4)
+          0: planned = queue_high;
+          1: planned = queue_low;
+          2: planned = queue_high + 1;
+          default: planned = queue_low - 1;
+        endcase
+      place_transfer(freeze, longint'(queue_search), planned, write, other, response, status,
+                     taken_one);
+      check_equal($sformatf("response of a placed %s", choose(write, "CTRL write", "STATUS read")),
+                  64'(write ? response === OKAY || response === SLVERR : response === OKAY),
+                  64'(1));
+      taken.push_back(taken_one);
+      seen.push_back(status);
+    end
+
+    lane_work = 98304 / longint'(lanes);
+    deadline  = cycle + lane_work + 4000;
+    while (record_words.size() == 0 && cycle < deadline)
+      @(posedge clk);
+    if (record_words.size() == 0) begin
+      fail($sformatf("no fault record of case %s", name));
+      return;
+    end
+    shown = record_first_cycles[0];
+    if (polled)
+      queue_search = int'(shown - smp_seen_cycle[freeze]);
+
+    foreach (taken[index]) begin
+      offset = int'(shown - taken[index]);
+      if (write) begin
+        result = int'(response === SLVERR);
+        sweep_add(1'b1, offset, result, "fault record", choose(result != 0, "SLVERR", "OKAY"));
+        if (result == 1) begin
+          check_register(ADDR_CTRL, config_words[0], "after a refused write at the queueing");
+        end else begin
+          check_register(ADDR_CTRL, other, "after an accepted write at the queueing");
+          write_register(ADDR_CTRL, config_words[0]);
+        end
+      end else begin
+        status = seen[index];
+        result = int'(status[STATUS_SEARCHING]);
+        if (status[STATUS_SEARCHING] == status[STATUS_DONE])
+          fail($sformatf("STATUS 0x%04h %0d cycles before the fault record", status[15:0],
+                         offset));
+        sweep_add(1'b0, offset, result, "fault record", choose(result != 0, "SEARCHING", "DONE"));
+        if (result == 1 && offset < queue_high)
+          queue_high = offset;
+        if (result == 0 && offset > queue_low)
+          queue_low = offset;
+      end
+    end
+    finish_case(1'b1);
+  endtask
+
+  static task check_queue_sweep();
+    $display("STATUS shows SEARCHING to a read taken %0d cycles before the fault record",
+             queue_high);
+    if (queue_high - queue_low != 1)
+      fail($sformatf("STATUS reads did not find the queueing cycle (%0d to %0d cycles)",
+                     queue_low, queue_high));
+    foreach (sweep_offsets[index])
+      check_equal($sformatf("%s %0d cycles before the fault record",
+                            choose(sweep_writes[index], "refusal of a CTRL write",
+                                   "SEARCHING of a STATUS read"),
+                            sweep_offsets[index]),
+                  64'(sweep_results[index]), 64'(sweep_offsets[index] >= queue_high));
+    check_equal("CTRL writes in the queueing cycle and in the one after",
+                64'({sweep_has(1'b1, queue_high), sweep_has(1'b1, queue_low)}), 64'b11);
   endtask
 
   // ==========================================================================
@@ -541,14 +951,24 @@
   // Ends the core reset with the valids still high. The held transfers are
   // the first accesses after the reset and must be served normally.
   static task release_flood(input int phase, input string context_text);
-    longint deadline;
-    int     take_edge;
-
     go_to_phase(phase);
     flood_stop        = 1'b1;
     flood_after_reset = 1'b1;
     rst_n             = 1'b1;
-    deadline = cycle + 2000;
+    settle_flood(context_text, 5, 5);
+  endtask
+
+  // Waits for the held transfers after the reset. The first must be taken on
+  // the edge that held_take_edge gives for an internal reset asserted on
+  // edge S+first_assert to S+last_assert, or up to slack edges later.
+  static task settle_flood(input string context_text, input int first_assert,
+                           input int last_assert, input int slack = 0);
+    longint deadline = cycle + 2000;
+    int     take_edge;
+    int     latest_edge;
+    int     late_edge;
+    string  allowed;
+
     while ((s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || flood_outstanding != 0) &&
            cycle < deadline)
       @(posedge clk);
@@ -556,14 +976,18 @@
     flood_on = 1'b0;
     if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
       fail($sformatf("held transfers not accepted after the core reset (%s)", context_text));
-    // The readies rise on edge E, the first aclk edge after edge R+4, and the
-    // held valids meet them on the next aclk edge
-    take_edge = release_on_aclk ? 8 : 7;
+    // The readies rise on edge E, the first aclk edge after the release plus
+    // one cycle, and the held valids meet them on the next aclk edge
+    take_edge   = held_take_edge(first_assert);
+    latest_edge = held_take_edge(last_assert) + slack;
+    late_edge   = int'(flood_first_late - release_edge_cycle);
+    allowed     = take_edge == latest_edge ? $sformatf("R+%0d", take_edge) :
+                                             $sformatf("R+%0d to R+%0d", take_edge, latest_edge);
     if (flood_first_late < 0)
       fail($sformatf("no held transfer taken after the core reset (%s)", context_text));
-    else if (flood_first_late - release_edge_cycle != take_edge)
-      fail($sformatf("first held transfer taken on edge R+%0d after the core reset, not R+%0d (%s)",
-                     flood_first_late - release_edge_cycle, take_edge, context_text));
+    else if (late_edge < take_edge || late_edge > latest_edge)
+      fail($sformatf("first held transfer taken on edge R+%0d after the core reset, not %s (%s)",
+                     late_edge, allowed, context_text));
     else
       pass_check();
     check_equal($sformatf("write address handshakes against responses (%s)", context_text),
@@ -675,6 +1099,71 @@
     check_reset_values({"after a core reset ", context_text});
   endtask
 
+  // rst_n low on width clk edges only, with edge S on an aclk edge or between
+  // two. The request stands until the internal reset asserts, so the core is
+  // reset as after a long pulse. With held the valids stay high through the
+  // pulse. Otherwise the slave is idle at S, so the internal reset asserts on
+  // edge S+5, and a CTRL write with ARM set and a read raised after edge S+6
+  // must be taken exactly two aclk edges after the readies may rise.
+  static task core_reset_short(input int width, input bit on_aclk, input bit held);
+    string  context_text = $sformatf("pulse of %0d cycles from %s aclk edge%s, %s", width,
+                                     choose(on_aclk, "an", "between"), choose(on_aclk, "", "s"),
+                                     choose(held, "with valids held", "with the slave idle"));
+    longint deadline;
+
+    load_case("pretrig_8");
+    configure_case();
+    arm_case();
+    start_sets(0, last_crossing() + 4);
+    wait_sets(last_crossing() + 5);
+    repeat (40) @(posedge clk);
+    evt_ready_mode = READY_LOW;
+    write_remote(remote_for(0));
+    deadline = cycle + 2000;
+    while (!evt_valid && cycle < deadline)
+      @(posedge clk);
+    check_equal("evt_valid before the core reset", 64'(evt_valid), 64'(1));
+
+    go_to_phase(0);
+    flood_start_cycle = cycle;
+    if (held) begin
+      start_flood(0, config_words[0] | 32'h1, ADDR_THRESHOLD_ZERO, 32'hFFFF);
+      wait (flood_writes == 1);
+    end
+    go_to_phase(on_aclk ? 2 : 0);
+    rst_n = 1'b0;
+    repeat (width) @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+
+    // Transfers taken from edge S+6 on come after the reset
+    while (cycle < reset_edge_cycle + 7) begin
+      @(posedge clk);
+      #(0.2);
+    end
+    if (!held)
+      start_flood(1, 32'h71, ADDR_THRESHOLD_ALPHA, 32'hFFFF);
+    flood_stop        = 1'b1;
+    flood_after_reset = 1'b1;
+    @(posedge clk);
+    settle_flood(context_text, 5, held ? 32 : 5);
+    check_internal_reset(context_text);
+    check_equal({"trig_flag after a core reset ", context_text}, 64'(trig_flag), 64'(0));
+    evt_ready_mode = READY_HIGH;
+    expect_no_record(200, {"after a core reset ", context_text});
+
+    // An ARM write held until after the reset arms the block
+    if (flood_arm_late) begin
+      check_register(ADDR_STATUS, 32'h1, {"after an ARM write held across a core reset ",
+                                         context_text});
+      arm_window = 1'b1;
+      write_register(ADDR_CTRL, 32'h0);
+      repeat (4) @(posedge clk);
+      arm_window = 1'b0;
+    end
+    check_reset_values({"after a core reset ", context_text});
+  endtask
+
   static task check_internal_reset(input string context_text);
     $display("core reset %s: outputs low %0d cycles after edge S", context_text,
              reset_fall_cycles);
@@ -715,6 +1204,11 @@
     core_reset_with_half_write(1'b1);
     for (int phase = 0; phase < 4; phase++)
       core_reset_with_outputs_high(phase);
+
+    // Pulses shorter than the reset sequence
+    for (int width = 1; width <= 5; width++)
+      for (int variant = 0; variant < 4; variant++)
+        core_reset_short(width, variant % 2 == 1, variant >= 2);
 
     // Crossing set in the pipeline
     load_case("ag_fault");
@@ -863,7 +1357,68 @@
     check_register(ADDR_PRETRIGGER, config_words[4], "after an AXI reset");
   endtask
 
+  // aresetn applied during a core reset and released while the core is
+  // still in reset, release_gap core cycles before edge R (a negative gap
+  // lies after R, before the internal reset releases on R+3). The readies
+  // must stay low until edge E. A CTRL write with ARM set and a read raised
+  // on the first aclk edge after aresetn rises are the first accesses after
+  // both resets and must be served. When the AXI reset ends three aclk
+  // cycles or more before E, they must be taken on edge E+2 exactly.
+  static task axi_reset_in_core_reset(input int release_gap, input bit on_aclk);
+    string  context_text = $sformatf("with aresetn released on edge R%s%0d, R %s",
+                                     choose(release_gap > 0, "-", "+"),
+                                     release_gap < 0 ? -release_gap : release_gap,
+                                     choose(on_aclk, "on an aclk edge", "between aclk edges"));
+    longint release_edge;
+    int     aclk_parity;
+
+    go_to_phase(0);
+    aclk_parity       = int'((cycle - 1) % 2);
+    flood_start_cycle = cycle;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(0.2);
+    aresetn = 1'b0;
+
+    // Edge R 40 cycles after S, on the chosen aclk phase
+    release_edge = reset_edge_cycle + 40;
+    if ((int'(release_edge % 2) == aclk_parity) != on_aclk)
+      release_edge++;
+    fork
+      begin
+        while (cycle < release_edge) begin
+          @(posedge clk);
+          #(0.2);
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        while (cycle < release_edge - longint'(release_gap)) begin
+          @(posedge clk);
+          #(0.2);
+        end
+        aresetn = 1'b1;
+        @(posedge aclk);
+        #(0.2);
+        start_flood(1, 32'h71, ADDR_THRESHOLD_ALPHA, 32'hFFFF);
+        flood_stop        = 1'b1;
+        flood_after_reset = 1'b1;
+      end
+    join
+    @(posedge clk);
+    settle_flood(context_text, 5, 5, release_gap >= 1 ? 0 : 4);
+
+    check_register(ADDR_STATUS, 32'h1, {"after an ARM write held across both resets ",
+                                       context_text});
+    arm_window = 1'b1;
+    write_register(ADDR_CTRL, 32'h0);
+    repeat (4) @(posedge clk);
+    arm_window = 1'b0;
+    check_reset_values({"after both resets ", context_text});
+  endtask
+
   static task test_reset_axi();
+    int          gaps [4] = '{12, 1, 0, -2};
     logic [31:0] status;
     bit          reached;
 
@@ -910,6 +1465,11 @@
     wait_sets(case_sets);
     check_results(1'b0);
     run_double_ended();
+
+    // AXI reset released while the core is in reset
+    foreach (gaps[index])
+      for (int on_aclk = 0; on_aclk < 2; on_aclk++)
+        axi_reset_in_core_reset(gaps[index], on_aclk == 1);
   endtask
 
   // ==========================================================================
