@@ -136,7 +136,9 @@ computation. From the freeze until the fault record of the search is queued
 a search that has started always completes. A write to ``PRETRIGGER`` while
 armed or searching, or with a value outside 8 to 969 (the whole 32-bit value
 is compared), is answered with SLVERR and changes nothing, so the
-post-trigger count of a capture never changes.
+post-trigger count of a capture never changes. In the cycle in which the
+common trigger is taken, STATUS shows the crossed mode with TRIGGERED still
+clear, and TRIGGERED is set one cycle later.
 
 The search results (``RESULT_LAG``, ``SE_DISTANCE``, ``BEST_CORR``,
 ``BEST_ENERGY``, and the status bits FOUND and STRONGER) read 0 until DONE is
@@ -256,6 +258,8 @@ and before the freeze                               search starts; the arrivals 
 ``CTRL`` written during the search                  SLVERR, nothing changes
 ``CTRL`` with ARM = 1 reaching the core in the      SLVERR, the trigger is taken
 cycle in which the common trigger is taken
+``CTRL`` with ARM = 1 reaching the core one cycle   OKAY, the block is armed afresh; the flag of
+before the common trigger would be taken            the crossing shows for one cycle and falls
 ``CTRL`` reaching the core in the cycle in which    SLVERR, DONE is set
 the fault record is queued
 ``PRETRIGGER`` written during the post-trigger      SLVERR, the register and the post-trigger
@@ -322,9 +326,11 @@ Reset         Effect
               from the second ``aclk`` edge at which ``aresetn`` is low. A request
               to the core that is withdrawn before its acknowledge is abandoned
               by the core, except a record write already granted to its ring,
-              which lands. The core keeps running. When ``aresetn`` is released
-              while the core is in reset, the readies stay low until the core
-              has left reset.
+              which lands. The core keeps running. The slave raises its readies
+              again at the second ``aclk`` edge after the first one at which
+              ``aresetn`` is high, when the core is ready. When ``aresetn`` is
+              released while the core is in reset, the readies stay low until
+              the core has left reset.
 ============= ====================================================================
 
 The first access after a reset ends is served normally. The ring contents are
