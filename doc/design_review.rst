@@ -106,5 +106,5 @@ Findings R10 to R15 came from a second review of the plan, and R16 to R19
 from the review of the changes that R13 and R14 made.
 
 The run names are those of the twfl testbench. Every run named in this
-table passed in the sign-off runs pnr-12 and pnr-13, whose records are in the
-run records.
+table passed in the sign-off runs pnr-12 to pnr-14, whose records are in
+the run records.

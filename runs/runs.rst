@@ -18,6 +18,7 @@ pnr-10 pnr-09, kit SRAM views whole sign-off     +0.733 0.000  +0.049  0, 0.1% o
 pnr-11 8 lanes, 42,927        SIGNOFF PASS       +0.777 0.000  +0.045  0 over the real capacity         0   1,762,688 (57%)
 pnr-12 second review, 43,029  SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
 pnr-13 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
+pnr-14 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
