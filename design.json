@@ -3,6 +3,7 @@
   "files": [
     "rtl/twfl_clock_gate.v",
     "rtl/twfl_reset_sync.v",
+    "rtl/twfl_reset_async.v",
     "rtl/twfl_core_reset.v",
     "rtl/twfl_sram.v",
     "rtl/twfl_frontend.v",

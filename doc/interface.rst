@@ -322,8 +322,14 @@ Reset         Effect
               from the first ``aclk`` edge after the request until the first
               ``aclk`` edge after the release plus one cycle (edge R+4 when the
               reset asserted before R), at which an idle slave raises them.
-``aresetn``   the AXI slave returns to idle with every valid and ready output low,
-              from the second ``aclk`` edge at which ``aresetn`` is low. A request
+``aresetn``   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+              ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``aresetn``
+              falls, without waiting for an ``aclk`` edge, and are low at every
+              ``aclk`` edge at which ``aresetn`` is low. No beat is taken and no
+              response is presented during the reset, and a response that was
+              pending when ``aresetn`` fell is dropped. The slave's internal
+              state returns to idle from the second ``aclk`` edge at which
+              ``aresetn`` is low. A request
               to the core that is withdrawn before its acknowledge is abandoned
               by the core, except a record write already granted to its ring,
               which lands. The core keeps running. The slave raises its readies

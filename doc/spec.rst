@@ -43,6 +43,15 @@ domain, so the internal reset asserts and releases on that domain's clock
 edge. Both clocks must run while either reset is applied. In test mode the
 synchronizer is bypassed and the pin drives the flip-flops directly.
 
+The AXI protocol requires a slave to hold its response valids low while the
+reset is low, which a reset that waits for two ``aclk`` edges cannot do. A
+second synchronizer of ``aresetn``, whose two stages are cleared directly by
+the pin, therefore gates the three readies and the two response valids at
+the AXI ports. It falls with the pin and releases on the same ``aclk`` edge
+as the internal reset. It reaches no register but through those gates, and
+the slave's address windows take the gated readies, so a beat is taken
+exactly when the port shows its handshake.
+
 The core reset is sequenced so that the AXI slave never accepts a transfer
 while the core is in reset. The synchronized ``rst_n`` first raises a reset
 request, which stands until the internal reset has asserted, however short

@@ -48,6 +48,7 @@ module twfl #(
 
   wire core_rst_n;
   wire axi_rst_n;
+  wire axi_port_rst_n;
   wire core_ready;
   wire bus_req;
 
@@ -65,6 +66,13 @@ module twfl #(
     .reset_pin_n (aresetn),
     .test_mode   (test_mode),
     .reset_n     (axi_rst_n)
+  );
+
+  twfl_reset_async u_reset_async_axi (
+    .clk         (aclk),
+    .reset_pin_n (aresetn),
+    .test_mode   (test_mode),
+    .reset_n     (axi_port_rst_n)
   );
 
   // ==========================================================================
@@ -382,6 +390,7 @@ module twfl #(
   twfl_axi u_axi (
     .aclk          (aclk),
     .aresetn       (axi_rst_n),
+    .port_resetn   (axi_port_rst_n),
     .scan_en       (scan_en),
     .core_ready    (core_ready),
     .s_axi_awaddr  (s_axi_awaddr),

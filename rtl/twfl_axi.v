@@ -5,6 +5,7 @@
 module twfl_axi (
   input  wire        aclk,
   input  wire        aresetn,
+  input  wire        port_resetn,
   input  wire        scan_en,
   input  wire        core_ready,
   input  wire [15:0] s_axi_awaddr,
@@ -67,6 +68,14 @@ module twfl_axi (
   reg aw_window_q;
   reg w_window_q;
   reg ar_window_q;
+
+  // The port reset falls with the aresetn pin, two edges ahead of the
+  // internal reset, and gates the readies and response valids at the port.
+  // The windows take the gated readies, so that a beat is taken exactly when
+  // the port shows its handshake.
+  wire awready_port = awready_q & port_resetn;
+  wire wready_port  = wready_q & port_resetn;
+  wire arready_port = arready_q & port_resetn;
 
   wire awaddr_clk;
   wire wdata_clk;
@@ -187,9 +196,9 @@ module twfl_axi (
       awready_q   <= (core_ready | w_have) & ~awready_q & ~aw_have & ~bvalid_q;
       wready_q    <= (core_ready | aw_have) & ~wready_q & ~w_have & ~bvalid_q;
       arready_q   <= core_ready & ~arready_q & ~ar_have & ~rvalid_q & ~write_pending;
-      aw_window_q <= awready_q;
-      w_window_q  <= wready_q;
-      ar_window_q <= arready_q;
+      aw_window_q <= awready_port;
+      w_window_q  <= wready_port;
+      ar_window_q <= arready_port;
       aw_held_q   <= aw_have & ~load_b;
       w_held_q    <= w_have & ~load_b;
       ar_held_q   <= ar_have & ~load_r;
@@ -261,12 +270,12 @@ module twfl_axi (
   // Outputs
   // ==========================================================================
 
-  assign s_axi_awready = awready_q;
-  assign s_axi_wready  = wready_q;
-  assign s_axi_arready = arready_q;
-  assign s_axi_bvalid  = bvalid_q;
+  assign s_axi_awready = awready_port;
+  assign s_axi_wready  = wready_port;
+  assign s_axi_arready = arready_port;
+  assign s_axi_bvalid  = bvalid_q & port_resetn;
   assign s_axi_bresp   = {berror_q, 1'b0};
-  assign s_axi_rvalid  = rvalid_q;
+  assign s_axi_rvalid  = rvalid_q & port_resetn;
   assign s_axi_rresp   = {rerror_q, 1'b0};
   assign s_axi_rdata   = rdata_q;
   assign bus_req       = req_q;

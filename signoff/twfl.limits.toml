@@ -89,3 +89,10 @@ max = 16
 figure = "search_overhead_cycles"
 value = "bench_max_search_cycles - 98304 / bench_lanes"
 max = 208
+
+# Outline fixed at RTL freeze: die 2,231.52 x 1,394.82 um (1.6:1), the core
+# derived from the 8-lane synthesis at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3112000
+max = 3113000
