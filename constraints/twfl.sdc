@@ -129,9 +129,10 @@ set_output_delay {*}$axi  -min 0.00          [get_ports scan_out[7]]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# rst_n and aresetn are asynchronous and reach only their two-stage
-# synchronizers here. The zero input delays only name a clock, so that the
-# first stages count as constrained endpoints.
+# rst_n and aresetn are asynchronous and reach only two-stage synchronizers
+# here, rst_n at the first stage's data input and aresetn at the clear pins of
+# both stages of the AXI port reset. The zero input delays only name a clock,
+# so that those endpoints count as constrained.
 set_input_delay 0.00 -clock clk  [get_ports rst_n]
 set_input_delay 0.00 -clock aclk [get_ports aresetn]
 
@@ -140,7 +141,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes the reset edge at any time, so hold is not checked
 set_false_path -hold -from [get_ports rst_n]
 
-# Asynchronous reset wire, bounded to one AXI period
+# Asynchronous reset wire to the clear pins, bounded to one AXI period in the
+# recovery check
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports aresetn]
-# The synchronizer takes the reset edge at any time, so hold is not checked
+# The synchronizer takes the reset edge at any time, so removal is not checked
 set_false_path -hold -from [get_ports aresetn]

@@ -95,15 +95,31 @@ R18  A ``rst_n`` pulse of 3 cycles ends before    high     The specification now
      the request has stood its three cycles, or            does: the request is held until the          for 48 cycles. Shorter pulses are listed
      while a ring read is outstanding, and the             internal reset asserts, and the reset lasts  as not covered in the testbench document
      core is never reset                                   at least two cycles
-R19  Each reset asserts on its own clock edge,    medium   No change. Asynchronous assertion would      Not covered by a run. The output timing is
-     so the slave's ``s_axi_bvalid`` and                   bring back the fault of R4. The interface    stated in the interface and integration
-     ``s_axi_rvalid`` stay high for up to two              and integration documents give the output    documents
-     ``aclk`` edges after ``aresetn`` falls, and           timing, and power-up needs both resets for
-     are unknown for them at power-up                      at least 8 AXI cycles
+R19  Each reset asserts on its own clock edge,    medium   A port reset, whose two stages are cleared   ``test=reset_axi``: a write response, a
+     so a write response pending when ``aresetn``          by the pin, clears copies of the three       read response and both pending at four
+     falls is still shown on ``s_axi_bvalid`` at           readies and two response valids that drive   phases, and valids held through the reset.
+     the next two ``aclk`` edges, against the AXI          the ports. The internal reset samples it     They failed on the RTL before the fix
+     rule that a slave holds its response valids           and keeps its synchronous assertion
+     low during reset
+R20  The first fix gated the five outputs with    medium   Each of the five outputs comes from a        ``test=reset_axi`` (valids held through
+     the port reset. The outputs became gates,             register of its own that nothing inside      the reset), sign-off crossings (the pin
+     and the gated readies fed the address                 reads. The windows take the internal         reaches only the port reset's stages)
+     windows, so a fall 1 ns before an edge                readies again
+     reached a window register asynchronously
+R21  The first fix promised the outputs low "as   medium   The interface gives a bound of 2 ns and      Hand-off reports of each corner (run
+     soon as" ``aresetn`` falls, with no bound,            the first edge at which the outputs are      records)
+     while the path through the clear pins is              low. Each corner's hand-off timing report
+     about 1.4 ns at the slow corner and not               gives the path with the clear arcs timed
+     timed by default
+R22  A pulse on ``aresetn`` that spans no         low      The internal reset samples the port reset,   ``test=reset_axi``: a 3 ns pulse between
+     ``aclk`` edge cleared the port copies but             which holds for two edges after any pulse,   two ``aclk`` edges with a response
+     not the slave, so a pending response was              so every pulse resets the whole slave. Its   pending
+     lost and the master waited for it                     release follows two edges later
 ==== ============================================ ======== ============================================ ==========================================
 
-Findings R10 to R15 came from a second review of the plan, and R16 to R19
-from the review of the changes that R13 and R14 made.
+Findings R10 to R15 came from a second review of the plan, R16 to R19 from
+the review of the changes that R13 and R14 made, and R20 to R22 from the
+review of the first fix of R19, which touched the reset plan.
 
 The run names are those of the twfl testbench. Every run named in this
 table passed in the sign-off runs pnr-12 to pnr-14, whose records are in

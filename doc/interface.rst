@@ -323,17 +323,19 @@ Reset         Effect
               ``aclk`` edge after the release plus one cycle (edge R+4 when the
               reset asserted before R), at which an idle slave raises them.
 ``aresetn``   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-              ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``aresetn``
-              falls, without waiting for an ``aclk`` edge, and are low at every
-              ``aclk`` edge at which ``aresetn`` is low. No beat is taken and no
-              response is presented during the reset, and a response that was
-              pending when ``aresetn`` fell is dropped. The slave's internal
-              state returns to idle from the second ``aclk`` edge at which
-              ``aresetn`` is low. A request
+              ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 2 ns after
+              ``aresetn`` falls, without waiting for an ``aclk`` edge, and stay
+              low until the readies rise again. They are low at every ``aclk``
+              edge at which ``aresetn`` is low, from the first one that comes
+              at least 2 ns after the fall. A response that was pending when
+              ``aresetn`` fell is dropped, and a beat that the master holds
+              through the reset is taken only after the readies rise again. The slave's internal state returns
+              to idle from the second ``aclk`` edge at which ``aresetn`` is low,
+              also after a pulse that spans no ``aclk`` edge. A request
               to the core that is withdrawn before its acknowledge is abandoned
               by the core, except a record write already granted to its ring,
               which lands. The core keeps running. The slave raises its readies
-              again at the second ``aclk`` edge after the first one at which
+              again at the fourth ``aclk`` edge after the first one at which
               ``aresetn`` is high, when the core is ready. When ``aresetn`` is
               released while the core is in reset, the readies stay low until
               the core has left reset.

@@ -20,8 +20,9 @@ distance. Results leave on a 64-bit event stream, and the host reaches the
 registers and the records over AXI4-Lite.
 
 The block is hardened flat in IHP SG13G2 as one level named ``twfl``, with six
-512x64 single-port SRAM macros and about 31,000 placed cells. Ports, registers
-and event records are given in the twfl Interface Specification.
+512x64 single-port SRAM macros and about 51,000 placed cells at 8 lanes
+(section 6). Ports, registers and event records are given in the twfl
+Interface Specification.
 
 2. Clocks, Resets and Modes
 ===========================
@@ -44,13 +45,16 @@ edge. Both clocks must run while either reset is applied. In test mode the
 synchronizer is bypassed and the pin drives the flip-flops directly.
 
 The AXI protocol requires a slave to hold its response valids low while the
-reset is low, which a reset that waits for two ``aclk`` edges cannot do. A
-second synchronizer of ``aresetn``, whose two stages are cleared directly by
-the pin, therefore gates the three readies and the two response valids at
-the AXI ports. It falls with the pin and releases on the same ``aclk`` edge
-as the internal reset. It reaches no register but through those gates, and
-the slave's address windows take the gated readies, so a beat is taken
-exactly when the port shows its handshake.
+reset is low, which a reset that asserts on a clock edge cannot do. The AXI
+pin therefore first passes a synchronizer whose two stages are cleared
+directly by the pin (the port reset). It clears the registers that drive
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid``. These registers copy the slave's own ready and valid
+registers, and nothing inside the block reads them. The internal AXI reset
+samples the port reset through two more stages, so it asserts on the second
+``aclk`` edge after the pin falls, as before, and releases two edges after the
+port reset. The port registers therefore load 0 until the slave is idle, and a
+pulse on the pin that spans no ``aclk`` edge still resets the whole slave.
 
 The core reset is sequenced so that the AXI slave never accepts a transfer
 while the core is in reset. The synchronized ``rst_n`` first raises a reset
@@ -337,15 +341,49 @@ Module                   Instances  Work
 ``twfl_regs``            1          registers, control sequence, record window
 ``twfl_clock_gate``      many       wrapper of the kit's clock gate with test enable
 ``twfl_reset_sync``      1          AXI reset synchronizer with test bypass
+``twfl_reset_async``     1          AXI port reset, asserted by the pin, test bypass
 ``twfl_core_reset``      1          core reset synchronizer, request and sequence
 ======================== ========== ==================================================
 
-``LANES`` may be set from 8 to 16 and is 8 by default. The plan sized the block
-at about 31,000 placed cells with 12 lanes and named the lane count as the
-lever that brings the placed count nearest that figure. The first synthesis
-gave 46,506 cells at 12 lanes, with about 980 cells in each lane, so 8 lanes
-is the nearest (42,986 cells at synthesis). A read-only register reports the
-lane count.
+``LANES`` may be set from 8 to 16 and is 8 by default. A read-only register
+reports it. The requirements estimated about 31,000 placed cells with the lane
+count as the sizing parameter. The first synthesis gave 46,506 cells at 12
+lanes, with about 980 cells in each lane, so the lane count went to 8, the
+lower end of its range. The plan since RTL freeze is the measured one: about
+43,000 synthesized and 51,000 placed cells at 8 lanes, against the
+specification's ceiling of 62,000 placed cells. Layout adds the clock tree,
+the port, repair and hold buffers, the antenna diodes and the tap cells.
+
+The next table gives the cells and registers of each unit in the synthesized
+netlist (RTL freeze, 8 lanes). Registers, clock gates and macros are counted
+by their instance path. A gate is counted with the unit of the nearest
+register, macro or output port that it feeds, so logic that one unit computes
+for another is counted with the reader. The table is printed by
+``scripts/cells_by_unit.py`` from the netlist of ``make synth``.
+
+================================= ====== =========  ======
+Unit                               Cells Registers   Share
+================================= ====== =========  ======
+twfl_frontend                       1771       398    4.1%
+twfl_detector (3)                   6402       918   14.9%
+twfl_ring (3)                       1141       764    2.7%
+twfl_sram (6), with ties               7         0    0.0%
+twfl_search, control                3392       749    7.9%
+twfl_lane (8)                       6767       848   15.7%
+twfl_energy                         1306       502    3.0%
+twfl_peak                          15189      1237   35.3%
+twfl_distance                       2598       241    6.0%
+twfl_event                          2684      1073    6.2%
+twfl_axi                             264       134    0.6%
+twfl_regs                           1487       226    3.5%
+reset synchronizers                   19        11    0.0%
+not attributed (unread, constant)     10         0    0.0%
+total                              43037      7101  100.0%
+================================= ====== =========  ======
+
+The peak unit holds a third of the cells, in its squarer, its pipelined
+56 x 28-bit multiplier and the tournament compares, which the exact score
+compare of section 3.6 needs. A lane is about 850 cells and 106 registers.
 
 7. Memories
 ===========

@@ -61,18 +61,26 @@ module twfl #(
     .host_ready   (core_ready)
   );
 
-  twfl_reset_sync u_reset_sync_axi (
-    .clk         (aclk),
-    .reset_pin_n (aresetn),
-    .test_mode   (test_mode),
-    .reset_n     (axi_rst_n)
-  );
+  // The port reset follows the pin at once and gates the AXI outputs. The
+  // internal AXI reset samples the port reset, not the pin, so that it always
+  // releases after it and a pulse that misses every aclk edge still resets
+  // the slave.
+  wire axi_port_synced_n;
 
   twfl_reset_async u_reset_async_axi (
     .clk         (aclk),
     .reset_pin_n (aresetn),
     .test_mode   (test_mode),
+    .synced_n    (axi_port_synced_n),
     .reset_n     (axi_port_rst_n)
+  );
+
+  twfl_reset_sync u_reset_sync_axi (
+    .clk         (aclk),
+    .reset_in_n  (axi_port_synced_n),
+    .reset_pin_n (aresetn),
+    .test_mode   (test_mode),
+    .reset_n     (axi_rst_n)
   );
 
   // ==========================================================================

@@ -69,14 +69,6 @@ module twfl_axi (
   reg w_window_q;
   reg ar_window_q;
 
-  // The port reset falls with the aresetn pin, two edges ahead of the
-  // internal reset, and gates the readies and response valids at the port.
-  // The windows take the gated readies, so that a beat is taken exactly when
-  // the port shows its handshake.
-  wire awready_port = awready_q & port_resetn;
-  wire wready_port  = wready_q & port_resetn;
-  wire arready_port = arready_q & port_resetn;
-
   wire awaddr_clk;
   wire wdata_clk;
   wire araddr_clk;
@@ -175,6 +167,14 @@ module twfl_axi (
   wire load_r       = (complete & ~req_write_q) | refuse_read;
   wire response_ok  = complete & ~bus_error;
 
+  wire awready_next = (core_ready | w_have) & ~awready_q & ~aw_have & ~bvalid_q;
+  wire wready_next  = (core_ready | aw_have) & ~wready_q & ~w_have & ~bvalid_q;
+  wire arready_next = core_ready & ~arready_q & ~ar_have & ~rvalid_q & ~write_pending;
+
+  // Ready inputs act on the response valids directly
+  wire bvalid_next  = load_b | (bvalid_q & ~s_axi_bready);
+  wire rvalid_next  = load_r | (rvalid_q & ~s_axi_rready);
+
   always @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
       awready_q   <= 1'b0;
@@ -193,12 +193,12 @@ module twfl_axi (
       rvalid_q    <= 1'b0;
       rerror_q    <= 1'b0;
     end else begin
-      awready_q   <= (core_ready | w_have) & ~awready_q & ~aw_have & ~bvalid_q;
-      wready_q    <= (core_ready | aw_have) & ~wready_q & ~w_have & ~bvalid_q;
-      arready_q   <= core_ready & ~arready_q & ~ar_have & ~rvalid_q & ~write_pending;
-      aw_window_q <= awready_port;
-      w_window_q  <= wready_port;
-      ar_window_q <= arready_port;
+      awready_q   <= awready_next;
+      wready_q    <= wready_next;
+      arready_q   <= arready_next;
+      aw_window_q <= awready_q;
+      w_window_q  <= wready_q;
+      ar_window_q <= arready_q;
       aw_held_q   <= aw_have & ~load_b;
       w_held_q    <= w_have & ~load_b;
       ar_held_q   <= ar_have & ~load_r;
@@ -210,20 +210,45 @@ module twfl_axi (
         req_q <= 1'b0;
       end
 
-      // Ready inputs act on the response valids directly
-      if (load_b) begin
-        bvalid_q <= 1'b1;
-        berror_q <= ~response_ok;
-      end else if (s_axi_bready) begin
-        bvalid_q <= 1'b0;
-      end
+      bvalid_q    <= bvalid_next;
+      rvalid_q    <= rvalid_next;
 
-      if (load_r) begin
-        rvalid_q <= 1'b1;
+      if (load_b)
+        berror_q <= ~response_ok;
+
+      if (load_r)
         rerror_q <= ~response_ok;
-      end else if (s_axi_rready) begin
-        rvalid_q <= 1'b0;
-      end
+    end
+  end
+
+  // ==========================================================================
+  // Port copies of the readies and response valids
+  // ==========================================================================
+
+  // The AXI protocol wants the response valids low while aresetn is low, and
+  // the internal reset follows the pin only from its second aclk edge. These
+  // copies are cleared by the port reset, which falls with the pin, and
+  // nothing inside the slave reads them. Their port reset releases two edges
+  // before the internal reset, so they load 0 until the slave is idle.
+  reg awready_port_q;
+  reg wready_port_q;
+  reg arready_port_q;
+  reg bvalid_port_q;
+  reg rvalid_port_q;
+
+  always @(posedge aclk or negedge port_resetn) begin
+    if (!port_resetn) begin
+      awready_port_q <= 1'b0;
+      wready_port_q  <= 1'b0;
+      arready_port_q <= 1'b0;
+      bvalid_port_q  <= 1'b0;
+      rvalid_port_q  <= 1'b0;
+    end else begin
+      awready_port_q <= awready_next & aresetn;
+      wready_port_q  <= wready_next & aresetn;
+      arready_port_q <= arready_next & aresetn;
+      bvalid_port_q  <= bvalid_next & aresetn;
+      rvalid_port_q  <= rvalid_next & aresetn;
     end
   end
 
@@ -270,12 +295,12 @@ module twfl_axi (
   // Outputs
   // ==========================================================================
 
-  assign s_axi_awready = awready_port;
-  assign s_axi_wready  = wready_port;
-  assign s_axi_arready = arready_port;
-  assign s_axi_bvalid  = bvalid_q & port_resetn;
+  assign s_axi_awready = awready_port_q;
+  assign s_axi_wready  = wready_port_q;
+  assign s_axi_arready = arready_port_q;
+  assign s_axi_bvalid  = bvalid_port_q;
   assign s_axi_bresp   = {berror_q, 1'b0};
-  assign s_axi_rvalid  = rvalid_q & port_resetn;
+  assign s_axi_rvalid  = rvalid_port_q;
   assign s_axi_rresp   = {rerror_q, 1'b0};
   assign s_axi_rdata   = rdata_q;
   assign bus_req       = req_q;

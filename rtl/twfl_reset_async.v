@@ -6,11 +6,12 @@ module twfl_reset_async (
   input  wire clk,
   input  wire reset_pin_n,
   input  wire test_mode,
+  output wire synced_n,
   output wire reset_n
 );
 
-  // Only port gating may use this reset. It asserts as soon as the pin falls,
-  // so no register that another domain samples may be cleared by it.
+  // The stages clear as soon as the pin falls and release on clock edges.
+  // Only registers that no other domain samples may take this reset.
   reg [1:0] stage_q;
 
   always @(posedge clk or negedge reset_pin_n) begin
@@ -19,6 +20,8 @@ module twfl_reset_async (
     else
       stage_q <= {stage_q[0], 1'b1};
   end
+
+  assign synced_n = stage_q[1];
 
   sg13g2_mux2_1 u_bypass (
     .A0 (stage_q[1]),

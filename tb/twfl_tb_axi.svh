@@ -205,6 +205,25 @@
   end
 
   // ==========================================================================
+  // AXI reset release
+  // ==========================================================================
+
+  // Edge A is the first aclk edge at which aresetn is high after it fell,
+  // also after a pulse that spans no aclk edge. axi_release_age is 1 on A
+  // and counts up from there, and is 0 from the fall until A.
+  // axi_release_cycle is the clk edge index of A. The readies rise on A+4.
+  realtime axi_fall_time     = 0.0;
+  int      axi_release_age   = 0;
+  longint  axi_release_cycle = 0;
+  bit      axi_reset_failed  = 1'b0;
+
+  always @(negedge aresetn) begin
+    axi_fall_time    = $realtime;
+    axi_release_age  = 0;
+    axi_reset_failed = 1'b0;
+  end
+
+  // ==========================================================================
   // Core reset against the slave
   // ==========================================================================
 
@@ -240,7 +259,8 @@
   // Edge, counted from R, on which held valids are taken after the last
   // core reset when its internal reset asserted on edge S+assert_offset
   function automatic int held_take_edge(input int assert_offset);
-    int release_edge = assert_offset + 2 - core_reset_length;
+    int release_edge     = assert_offset + 2 - core_reset_length;
+    int axi_release_edge = int'(axi_release_cycle - release_edge_cycle);
     int ready_edge;
 
     if (release_edge < 3)
@@ -248,6 +268,10 @@
     ready_edge = release_edge + 2;
     if ((ready_edge % 2 == 0) != release_on_aclk)
       ready_edge++;
+
+    // An AXI reset that ends by edge E holds the readies low up to A+4
+    if (axi_release_edge <= ready_edge && axi_release_edge + 8 > ready_edge)
+      ready_edge = axi_release_edge + 8;
     return ready_edge + 2;
   endfunction
 
@@ -497,22 +521,73 @@
   logic [1:0] last_rresp  = '0;
   logic [31:0] last_rdata = '0;
 
+  // Names of the AXI valid and ready outputs that are high
+  function automatic string add_name(input string names, input string name);
+    return names == "" ? name : {names, ", ", name};
+  endfunction
+
+  function automatic string axi_outputs_high();
+    string high = "";
+
+    if (s_axi_awready)
+      high = add_name(high, "s_axi_awready");
+    if (s_axi_wready)
+      high = add_name(high, "s_axi_wready");
+    if (s_axi_arready)
+      high = add_name(high, "s_axi_arready");
+    if (s_axi_bvalid)
+      high = add_name(high, "s_axi_bvalid");
+    if (s_axi_rvalid)
+      high = add_name(high, "s_axi_rvalid");
+    return high;
+  endfunction
+
+  // The five outputs must be low 2 ns after aresetn falls, and on every
+  // aclk edge from the first that comes 2 ns or more after the fall up to
+  // edge A+4
+  always @(negedge aresetn) begin
+    string high;
+
+    #(2.0);
+    high = axi_outputs_high();
+    if (high != "")
+      fail({high, " high 2 ns after aresetn fell"});
+  end
+
   always @(posedge aclk) begin
+    string high;
+    string when;
+    bit    reset_seen;
+
+    reset_seen = !aresetn || axi_release_age == 0;
     if (!aresetn) begin
       axi_reset_age++;
+      axi_release_age = 0;
+      when = $sformatf("aclk edge %0d of the AXI reset", axi_reset_age);
+    end else begin
+      axi_reset_age = 0;
+      if (axi_release_age < 1000)
+        axi_release_age++;
+      if (axi_release_age == 1)
+        axi_release_cycle = cycle;
+      when = $sformatf("edge A+%0d after the AXI reset", axi_release_age - 1);
+    end
+    high = axi_outputs_high();
+    if ((!aresetn || axi_release_age <= 5) && $realtime - axi_fall_time >= 2.0 &&
+        high != "" && !axi_reset_failed) begin
+      fail({high, " high at ", when});
+      axi_reset_failed = 1'b1;
+    end
+
+    if (reset_seen) begin
       aw_count = 0;
       w_count  = 0;
       b_count  = 0;
       ar_count = 0;
       r_count  = 0;
-      if (axi_reset_age >= 3 &&
-          (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
-        fail("AXI valid or ready output high while aresetn is applied");
       last_bvalid <= 1'b0;
       last_rvalid <= 1'b0;
     end else begin
-      axi_reset_age = 0;
-
       if (outputs_checked &&
           $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
                       s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp}))

@@ -960,9 +960,9 @@
 
   // Waits for the held transfers after the reset. The first must be taken on
   // the edge that held_take_edge gives for an internal reset asserted on
-  // edge S+first_assert to S+last_assert, or up to slack edges later.
+  // edge S+first_assert to S+last_assert.
   static task settle_flood(input string context_text, input int first_assert,
-                           input int last_assert, input int slack = 0);
+                           input int last_assert);
     longint deadline = cycle + 2000;
     int     take_edge;
     int     latest_edge;
@@ -977,9 +977,10 @@
     if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
       fail($sformatf("held transfers not accepted after the core reset (%s)", context_text));
     // The readies rise on edge E, the first aclk edge after the release plus
-    // one cycle, and the held valids meet them on the next aclk edge
+    // one cycle, or on A+4 after an AXI reset that ends later, and the held
+    // valids meet them on the next aclk edge
     take_edge   = held_take_edge(first_assert);
-    latest_edge = held_take_edge(last_assert) + slack;
+    latest_edge = held_take_edge(last_assert);
     late_edge   = int'(flood_first_late - release_edge_cycle);
     allowed     = take_edge == latest_edge ? $sformatf("R+%0d", take_edge) :
                                              $sformatf("R+%0d to R+%0d", take_edge, latest_edge);
@@ -1357,13 +1358,292 @@
     check_register(ADDR_PRETRIGGER, config_words[4], "after an AXI reset");
   endtask
 
+  // ==========================================================================
+  // AXI reset at the ports
+  // ==========================================================================
+
+  static function string pending_name(input int kind);
+    case (kind)
+      0:       return "a write response";
+      1:       return "a read response";
+      default: return "a write and a read response";
+    endcase
+  endfunction
+
+  static function string taken_text(input int edge_count);
+    return edge_count < 0 ? "not taken" : $sformatf("taken on A+%0d", edge_count);
+  endfunction
+
+  // A write response (kind 0), a read response (1) or both (2) wait with
+  // their readies low when aresetn falls between two aclk edges. The valids
+  // must be low 2 ns after the pin, and the response is dropped.
+  static task axi_reset_with_response(input int kind, input int phase);
+    string       context_text = $sformatf("an AXI reset at phase %0d with %s pending", phase,
+                                          pending_name(kind));
+    bit          write_on     = kind != 1;
+    bit          read_on      = kind != 0;
+    logic [31:0] value        = 32'h3C00_0000 + 32'(16 * kind + phase);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    bit          write_aborted;
+    bit          read_aborted;
+    bit          pending      = 1'b0;
+
+    set_axi_ready(READY_LOW);
+    @(posedge aclk);
+    fork
+      begin
+        if (write_on)
+          axi_write(ADDR_REMOTE_LO, value, 4'hF, write_response, write_aborted);
+      end
+      begin
+        if (read_on)
+          axi_read(ADDR_ID, read_data, read_response, read_aborted);
+      end
+      begin
+        for (int edge_count = 0; edge_count < 200 && !pending; edge_count++) begin
+          @(posedge aclk);
+          pending = (s_axi_bvalid || !write_on) && (s_axi_rvalid || !read_on);
+        end
+        if (!pending)
+          fail($sformatf("no pending response for %s", context_text));
+        go_to_phase(phase);
+        aresetn = 1'b0;
+        fork
+          begin
+            #(2.0);
+            check_equal({"s_axi_bvalid and s_axi_rvalid 2 ns after ", context_text},
+                        64'({s_axi_bvalid, s_axi_rvalid}), 64'(0));
+            @(posedge aclk);
+            check_equal({"s_axi_bvalid and s_axi_rvalid on the first aclk edge 2 ns or more after ",
+                         context_text}, 64'({s_axi_bvalid, s_axi_rvalid}), 64'(0));
+          end
+          repeat (4) @(posedge aclk);
+        join
+        go_to_phase(phase + 2);
+        aresetn = 1'b1;
+        set_axi_ready(READY_HIGH);
+      end
+    join
+
+    // A new response can only follow a new beat, so until one is taken
+    // neither response valid may rise
+    fork
+      check_first_access(phase, 32'hFFFF, 32'h0);
+      begin
+        bit taken = 1'b0;
+        bit shown = 1'b0;
+
+        for (int edge_count = 0; edge_count < 20 && !taken && !shown; edge_count++) begin
+          @(posedge aclk);
+          shown = s_axi_bvalid || s_axi_rvalid;
+          taken = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
+                  (s_axi_arvalid && s_axi_arready);
+        end
+        if (shown)
+          fail($sformatf("response shown after %s before a new transfer was taken",
+                         context_text));
+        else
+          pass_check();
+      end
+    join
+
+    // The write was answered, so it was done
+    if (write_on)
+      check_register(ADDR_REMOTE_LO, value, {"after ", context_text});
+  endtask
+
+  // Follows held valids from edge A, the first aclk edge at which aresetn is
+  // high again. The readies rise on A+4, so a beat still held must be taken
+  // on A+5, and no response may come before its beat. With release_held set
+  // a write of held_value and a read of REMOTE_LO are held, and the read must
+  // return the new value because the write goes first. Otherwise nothing may
+  // be taken and REMOTE_LO keeps old_value.
+  static task check_held_release(input string context_text, input bit release_held,
+                                 input logic [31:0] old_value, input logic [31:0] held_value);
+    string       early           = "";
+    string       stale           = "";
+    int          taken_edge [3]  = '{-1, -1, -1};
+    int          write_responses = 0;
+    int          read_responses  = 0;
+    logic [1:0]  write_response  = 2'bxx;
+    logic [1:0]  read_response   = 2'bxx;
+    logic [31:0] read_data       = 'x;
+
+    for (int edge_count = 0; edge_count < 40; edge_count++) begin
+      @(posedge aclk);
+      if (edge_count < 5 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        early = add_name(early, $sformatf("A+%0d", edge_count));
+      if (s_axi_bvalid && (taken_edge[0] < 0 || taken_edge[1] < 0))
+        stale = add_name(stale, $sformatf("s_axi_bvalid on A+%0d", edge_count));
+      if (s_axi_rvalid && taken_edge[2] < 0)
+        stale = add_name(stale, $sformatf("s_axi_rvalid on A+%0d", edge_count));
+      if (s_axi_awvalid && s_axi_awready) begin
+        taken_edge[0] = edge_count;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        taken_edge[1] = edge_count;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        taken_edge[2] = edge_count;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_responses++;
+        write_response = s_axi_bresp;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_responses++;
+        read_data     = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+    end
+    if (early != "")
+      fail($sformatf("AXI ready high on edge %s after %s", early, context_text));
+    else
+      pass_check();
+    if (stale != "")
+      fail($sformatf("%s before a new transfer was taken after %s", stale, context_text));
+    else
+      pass_check();
+
+    $display("%s: write address %0s, write data %0s, read address %0s, responses %0d and %0d",
+             context_text, taken_text(taken_edge[0]), taken_text(taken_edge[1]),
+             taken_text(taken_edge[2]), write_responses, read_responses);
+    if (release_held) begin
+      check_equal({"write address, write data and read address taken on A+5 after ",
+                   context_text}, 64'({8'(taken_edge[0]), 8'(taken_edge[1]), 8'(taken_edge[2])}),
+                  64'({8'd5, 8'd5, 8'd5}));
+      check_equal({"write response after ", context_text},
+                  64'({4'(write_responses), write_response}), 64'({4'd1, OKAY}));
+      check_equal({"read response after ", context_text},
+                  64'({4'(read_responses), read_response}), 64'({4'd1, OKAY}));
+      check_equal({"REMOTE_LO read with the held write after ", context_text}, 64'(read_data),
+                  64'(held_value));
+      check_register(ADDR_REMOTE_LO, held_value, {"after ", context_text});
+    end else begin
+      check_equal({"responses after ", context_text}, 64'({write_responses, read_responses}),
+                  64'(0));
+      check_register(ADDR_REMOTE_LO, old_value, {"after ", context_text});
+    end
+  endtask
+
+  // awvalid, wvalid and arvalid rise as aresetn falls between two aclk edges
+  // and stay high, as from a master that ignores the reset. Nothing may be
+  // taken or answered while aresetn is low. An aclk edge less than 2 ns after
+  // the fall is left out, because the readies may still be falling. With
+  // release_held clear the valids fall before aresetn rises.
+  static task axi_reset_with_held_valids(input int phase, input bit release_held);
+    string       context_text = $sformatf("an AXI reset at phase %0d with held valids %s", phase,
+                                          choose(release_held, "released high",
+                                                 "dropped in the reset"));
+    logic [31:0] old_value    = 32'h5A00_0000 + 32'(phase);
+    logic [31:0] held_value   = 32'hA500_0000 + 32'(phase);
+    string       taken        = "";
+    realtime     fall_time;
+
+    write_register(ADDR_REMOTE_LO, old_value);
+    set_axi_ready(READY_HIGH);
+    go_to_phase(phase);
+    s_axi_awaddr  <= ADDR_REMOTE_LO;
+    s_axi_wdata   <= held_value;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_araddr  <= ADDR_REMOTE_LO;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    aresetn = 1'b0;
+    fall_time = $realtime;
+
+    // Nothing taken in the reset
+    fork
+      begin
+        #(2.0);
+        check_equal({"readies and response valids 2 ns after ", context_text},
+                    64'({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                         s_axi_rvalid}), 64'(0));
+      end
+      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+        @(posedge aclk);
+        if ($realtime - fall_time < 2.0)
+          continue;
+        if (s_axi_awready)
+          taken = add_name(taken, $sformatf("write address on edge %0d", edge_count));
+        if (s_axi_wready)
+          taken = add_name(taken, $sformatf("write data on edge %0d", edge_count));
+        if (s_axi_arready)
+          taken = add_name(taken, $sformatf("read address on edge %0d", edge_count));
+        if (s_axi_bvalid || s_axi_rvalid)
+          taken = add_name(taken, $sformatf("response on edge %0d", edge_count));
+      end
+    join
+    if (taken != "")
+      fail($sformatf("%s taken or shown in %s", taken, context_text));
+    else
+      pass_check();
+
+    if (!release_held) begin
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid  <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+    end
+    #(phase_delay(phase + 1));
+    aresetn = 1'b1;
+    check_held_release(context_text, release_held, old_value, held_value);
+  endtask
+
+  // aresetn low for 3 ns between two aclk edges, with a write response
+  // waiting for s_axi_bready. The pulse spans no aclk edge, yet the response
+  // must be dropped and the slave reset as by a long reset. A write and a
+  // read raised with the pulse are the first accesses after it.
+  static task axi_reset_pulse_with_response();
+    string       context_text  = "a 3 ns aresetn pulse with a write response pending";
+    logic [31:0] pending_value = 32'h3C5A_0003;
+    logic [31:0] held_value    = 32'hA55A_0003;
+
+    set_axi_ready(READY_LOW);
+    go_to_phase(0);
+    s_axi_awaddr  <= ADDR_REMOTE_LO;
+    s_axi_wdata   <= pending_value;
+    s_axi_wstrb   <= 4'hF;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid  <= 1'b1;
+    for (int edge_count = 0; edge_count < 200 && !s_axi_bvalid; edge_count++) begin
+      @(posedge aclk);
+      if (s_axi_awready)
+        s_axi_awvalid <= 1'b0;
+      if (s_axi_wready)
+        s_axi_wvalid <= 1'b0;
+    end
+    check_equal({"s_axi_bvalid before ", context_text}, 64'(s_axi_bvalid), 64'(1));
+
+    go_to_phase(2);
+    s_axi_wdata   <= held_value;
+    s_axi_araddr  <= ADDR_REMOTE_LO;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    aresetn = 1'b0;
+    #(2.0);
+    check_equal({"readies and response valids 2 ns into ", context_text},
+                64'({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
+                64'(0));
+    #(1.0);
+    aresetn = 1'b1;
+    set_axi_ready(READY_HIGH);
+    check_held_release(context_text, 1'b1, pending_value, held_value);
+  endtask
+
   // aresetn applied during a core reset and released while the core is
   // still in reset, release_gap core cycles before edge R (a negative gap
   // lies after R, before the internal reset releases on R+3). The readies
-  // must stay low until edge E. A CTRL write with ARM set and a read raised
-  // on the first aclk edge after aresetn rises are the first accesses after
-  // both resets and must be served. When the AXI reset ends three aclk
-  // cycles or more before E, they must be taken on edge E+2 exactly.
+  // must stay low until edge E and until edge A+4, whichever is later. A
+  // CTRL write with ARM set and a read raised on edge A are the first
+  // accesses after both resets. They must be served, and taken on the next
+  // aclk edge after the later of the two.
   static task axi_reset_in_core_reset(input int release_gap, input bit on_aclk);
     string  context_text = $sformatf("with aresetn released on edge R%s%0d, R %s",
                                      choose(release_gap > 0, "-", "+"),
@@ -1406,7 +1686,7 @@
       end
     join
     @(posedge clk);
-    settle_flood(context_text, 5, 5, release_gap >= 1 ? 0 : 4);
+    settle_flood(context_text, 5, 5);
 
     check_register(ADDR_STATUS, 32'h1, {"after an ARM write held across both resets ",
                                        context_text});
@@ -1423,6 +1703,16 @@
     bit          reached;
 
     watchdog_cycles = 800000;
+
+    // Responses and held valids at the reset
+    for (int phase = 0; phase < 4; phase++)
+      for (int kind = 0; kind < 3; kind++)
+        axi_reset_with_response(kind, phase);
+    for (int phase = 0; phase < 4; phase++) begin
+      axi_reset_with_held_valids(phase, 1'b0);
+      axi_reset_with_held_valids(phase, 1'b1);
+    end
+    axi_reset_pulse_with_response();
 
     // Register traffic while the core captures
     load_case("quiet");
