@@ -106,20 +106,39 @@ R20  The first fix gated the five outputs with    medium   Each of the five outp
      and the gated readies fed the address                 reads. The windows take the internal         reaches only the port reset's stages)
      windows, so a fall 1 ns before an edge                readies again
      reached a window register asynchronously
-R21  The first fix promised the outputs low "as   medium   The interface gives a bound of 2 ns and      Hand-off reports of each corner (run
-     soon as" ``aresetn`` falls, with no bound,            the first edge at which the outputs are      records)
-     while the path through the clear pins is              low. Each corner's hand-off timing report
-     about 1.4 ns at the slow corner and not               gives the path with the clear arcs timed
-     timed by default
+R21  The first fix promised the outputs low "as   medium   The interface gives a bound of 3 ns and      Own check ``check-reset-arcs``
+     soon as" ``aresetn`` falls, with no bound,            the first edge at which the outputs are
+     while the path through the clear pins is              low. An own check times the five paths
+     about 1.4 ns at the slow corner and not               with the clear arcs at both corners
+     timed by default. A later 2 ns bound left
+     0.12 ns
 R22  A pulse on ``aresetn`` that spans no         low      The internal reset samples the port reset,   ``test=reset_axi``: a 3 ns pulse between
      ``aclk`` edge cleared the port copies but             which holds for two edges after any pulse,   two ``aclk`` edges with a response
      not the slave, so a pending response was              so every pulse resets the whole slave. Its   pending
      lost and the master waited for it                     release follows two edges later
+R23  The internal AXI reset cleared the request,  high     The payload registers take the reset in      Own check ``check-reset-arcs``;
+     address, data and strobes, which the core             their data path and hold until the request   ``test=reset_axi`` (a write held through
+     samples, through clear pins. Those arcs               has fallen. The request keeps its clear      the reset must not land, which failed
+     are not timed by default, and with them               pin, so one issued on the reset edge falls   with a synchronous reset on the request)
+     timed 82 core endpoints failed by up to               before the core's next edge. An own check
+     1.94 ns at the slow corner                            times every clear arc between the domains
+R24  The interface counted the internal reset     low      The interface counts from the second edge    Not covered by a run, a document fault
+     from the second edge at which ``aresetn``             that comes at least 1 ns after the fall.
+     is low, but a fall less than about 1 ns               The integration notes give the new output
+     before an edge is first seen one edge                 timing and the reset pulse limits
+     later, and the integration notes still
+     gave the old output timing
+R25  The scan stitching could end a chain on      low      A flop whose D input comes from a            Not covered by a check. The stitching
+     the first stage of the internal AXI reset,            register that a reset pin clears counts as   stage moves such an end back
+     which samples a register that the pin                 a first stage, on which no chain ends
+     clears, so ``scan_out[7]`` would carry an
+     unsynchronized signal
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
 the review of the changes that R13 and R14 made, and R20 to R22 from the
-review of the first fix of R19, which touched the reset plan.
+review of the first fix of R19, which touched the reset plan, and R23 to R25
+from the review of the second fix.
 
 The run names are those of the twfl testbench. Every run named in this
 table passed in the sign-off runs pnr-12 to pnr-14, whose records are in

@@ -323,22 +323,22 @@ Reset         Effect
               ``aclk`` edge after the release plus one cycle (edge R+4 when the
               reset asserted before R), at which an idle slave raises them.
 ``aresetn``   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-              ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 2 ns after
+              ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 3 ns after
               ``aresetn`` falls, without waiting for an ``aclk`` edge, and stay
               low until the readies rise again. They are low at every ``aclk``
-              edge at which ``aresetn`` is low, from the first one that comes
-              at least 2 ns after the fall. A response that was pending when
+              edge at which ``aresetn`` is low, from the first one that comes at
+              least 3 ns after the fall. A response that was pending when
               ``aresetn`` fell is dropped, and a beat that the master holds
-              through the reset is taken only after the readies rise again. The slave's internal state returns
-              to idle from the second ``aclk`` edge at which ``aresetn`` is low,
-              also after a pulse that spans no ``aclk`` edge. A request
-              to the core that is withdrawn before its acknowledge is abandoned
-              by the core, except a record write already granted to its ring,
-              which lands. The core keeps running. The slave raises its readies
-              again at the fourth ``aclk`` edge after the first one at which
-              ``aresetn`` is high, when the core is ready. When ``aresetn`` is
-              released while the core is in reset, the readies stay low until
-              the core has left reset.
+              through the reset is taken only after the readies rise again. The
+              slave's internal state returns to idle from the second ``aclk`` edge
+              that comes at least 1 ns after ``aresetn`` falls, also after a pulse
+              of at least 1 ns that spans no ``aclk`` edge. A request to the core
+              that is withdrawn before its acknowledge is abandoned by the core,
+              except a record write already granted to its ring, which lands. The
+              core keeps running. The slave raises its readies again at the fourth
+              ``aclk`` edge after the first one at which ``aresetn`` is high, when
+              the core is ready. When ``aresetn`` is released while the core is in
+              reset, the readies stay low until the core has left reset.
 ============= ====================================================================
 
 The first access after a reset ends is served normally. The ring contents are

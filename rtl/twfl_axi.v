@@ -109,7 +109,9 @@ module twfl_axi (
       awaddr_q <= s_axi_awaddr;
   end
 
-  always @(posedge wdata_clk or negedge aresetn) begin
+  // The core samples the request's payload, so these registers take the reset
+  // in their data path and hold their value until the request has fallen.
+  always @(posedge wdata_clk) begin
     if (!aresetn) begin
       wdata_q <= 32'd0;
       wstrb_q <= 4'd0;
@@ -186,8 +188,6 @@ module twfl_axi (
       aw_held_q   <= 1'b0;
       w_held_q    <= 1'b0;
       ar_held_q   <= 1'b0;
-      req_q       <= 1'b0;
-      req_write_q <= 1'b0;
       bvalid_q    <= 1'b0;
       berror_q    <= 1'b0;
       rvalid_q    <= 1'b0;
@@ -203,13 +203,6 @@ module twfl_axi (
       w_held_q    <= w_have & ~load_b;
       ar_held_q   <= ar_have & ~load_r;
 
-      if (issue_write | issue_read) begin
-        req_q       <= 1'b1;
-        req_write_q <= issue_write;
-      end else if (complete) begin
-        req_q <= 1'b0;
-      end
-
       bvalid_q    <= bvalid_next;
       rvalid_q    <= rvalid_next;
 
@@ -219,6 +212,26 @@ module twfl_axi (
       if (load_r)
         rerror_q <= ~response_ok;
     end
+  end
+
+  // The request falls through its clear pin as soon as the internal reset
+  // asserts, so that a request issued on that edge is gone before the core's
+  // next edge. The path through the clear pin is timed by an own check.
+  always @(posedge aclk or negedge aresetn) begin
+    if (!aresetn)
+      req_q <= 1'b0;
+    else if (issue_write | issue_read)
+      req_q <= 1'b1;
+    else if (complete)
+      req_q <= 1'b0;
+  end
+
+  // Payload of the request, with the reset in the data path as above
+  always @(posedge aclk) begin
+    if (!aresetn)
+      req_write_q <= 1'b0;
+    else if (issue_write | issue_read)
+      req_write_q <= issue_write;
   end
 
   // ==========================================================================
@@ -277,7 +290,7 @@ module twfl_axi (
   reg [15:0] req_addr_q;
   reg [31:0] rdata_q;
 
-  always @(posedge req_addr_clk or negedge aresetn) begin
+  always @(posedge req_addr_clk) begin
     if (!aresetn)
       req_addr_q <= 16'd0;
     else

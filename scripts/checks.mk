@@ -32,13 +32,17 @@ HOLD_AREA_LIMIT ?= 8.0
 # so a tree above it has lost its balance after it was built.
 CLOCK_SKEW_LIMIT ?= 0.30
 
+# Fall of the AXI readies and response valids after aresetn falls, from the
+# interface specification
+RESET_OUTPUT_LIMIT ?= 3.0
+
 # ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
 CHECK_TARGETS := check-floorplan check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
-                 check-hold-area check-clock-tree
+                 check-hold-area check-clock-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
 .PHONY: checks
@@ -61,7 +65,7 @@ checks:
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: check-slices-routed check-hold-area check-clock-tree
+.PHONY: check-slices-routed check-hold-area check-clock-tree check-reset-arcs
 check-slices-routed:
 	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(CHECK_DEF)
 
@@ -74,6 +78,14 @@ check-clock-tree:
 	for corner in slow fast; do \
 	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) CORNER=$$corner \
 	    SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl \
+	    || exit 1; \
+	done
+
+# Each corner reads its own extracted parasitics.
+check-reset-arcs:
+	for corner in slow fast; do \
+	    DEF=$(CHECK_DEF) SPEF=$(basename $(CHECK_DEF))_$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
+	    RESET_OUTPUT_LIMIT=$(RESET_OUTPUT_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_reset_arcs.tcl \
 	    || exit 1; \
 	done
 
