@@ -56,6 +56,14 @@ samples the port reset through two more stages, so it asserts on the second
 port reset. The port registers therefore load 0 until the slave is idle, and a
 pulse on the pin that spans no ``aclk`` edge still resets the whole slave.
 
+The request to the core falls through its clear pin as soon as the internal
+AXI reset asserts, so that a request issued on that edge is gone before the
+core's next edge. Its address, data and strobes take the reset in their data
+path, so they never change while the core can still see the request. Static
+timing leaves arcs from clear pins out, so an own check times every such
+path between the two domains, and the fall of the five AXI outputs, at both
+corners.
+
 The core reset is sequenced so that the AXI slave never accepts a transfer
 while the core is in reset. The synchronized ``rst_n`` first raises a reset
 request, which stands until the internal reset has asserted, however short
