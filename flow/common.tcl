@@ -100,6 +100,50 @@ proc router_violations {report} {
     return $count
 }
 
+# The wire estimates set the cut layers to a tenth of their resistance in the
+# technology LEF, and the database keeps those values. The extraction gets
+# the LEF's values back for its run, since with the estimates' values a clock
+# net read half the resistance that sign-off extracts, and fast-corner hold
+# looked up to 0.11 ns better than it was.
+proc lef_cut_resistance {} {
+    set values {}
+    set layer ""
+    set cut 0
+    set file [open $::tech_lef]
+    foreach line [split [read $file] \n] {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $file
+    if {[dict size $values] == 0} {
+        error "no cut layer resistance in $::tech_lef"
+    }
+    return $values
+}
+
+proc extract_routed {} {
+    set tech [ord::get_db_tech]
+    set estimated {}
+    dict for {name ohms} [lef_cut_resistance] {
+        set layer [$tech findLayer $name]
+        dict set estimated $name [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    dict for {name ohms} $estimated {
+        [$tech findLayer $name] setResistance $ohms
+    }
+}
+
 # Each corner reads its own copy of the extracted parasitics, with the unit
 # of capacitance scaled by the corner's spread.
 proc write_corner_parasitics {base} {

@@ -44,7 +44,7 @@ write_verilog $pnr_dir/10_detail_route.v
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_corner_parasitics $pnr_dir/10_detail_route
 
 report_design_area

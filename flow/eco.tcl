@@ -36,11 +36,11 @@ puts [format "Before the change: setup %.3f ns, hold %.3f ns, %d limit violation
 # Change
 # ------------------------------------------------------------------------------
 
-# Only a routed design with something left to mend is changed, and setup
-# counts as such below its margin. The repairs run
-# in an incremental global route, so that detailed routing redoes only the
-# nets whose pins moved or changed.
-if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
+# Only a routed design with something left to mend is changed, and setup and
+# hold count as such below their margins. The repairs run in an incremental
+# global route, so that detailed routing redoes only the nets whose pins moved
+# or changed.
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -72,7 +72,7 @@ check_antennas -report_file $pnr_dir/11_eco.antenna.rpt
 save_stage 11_eco
 write_verilog $pnr_dir/11_eco.v
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_corner_parasitics $pnr_dir/11_eco
 
 report_design_area

@@ -77,15 +77,15 @@ foreach inst [$block getInsts] {
 
 # Flops are taken band by band from the south, west to east and back again,
 # and each domain's path is cut into its chains. A chain never ends on the
-# first stage of a reset synchronizer, whose D input comes straight from an
-# asynchronous reset pin or a tie cell, because the scan output would then
-# carry an unsynchronized signal.
-proc first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
+# first stage of a synchronizer, because the scan output would then carry an
+# unsynchronized signal. A first stage takes its D input, through buffers,
+# from an asynchronous reset pin, a tie cell, or a flop that such a pin
+# clears.
+proc source_of {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] in $::scan_async_ports} {
-                return 1
+                return [list port [$bterm getName]]
             }
         }
         set driver ""
@@ -95,18 +95,33 @@ proc first_stage {inst} {
             }
         }
         if {$driver eq ""} {
-            return 0
+            return {}
         }
         set master [[$driver getMaster] getName]
-        if {[string match sg13g2_tie* $master]} {
-            return 1
-        }
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-            return 0
+            return [list cell $driver]
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return {}
+}
+
+proc first_stage {inst} {
+    lassign [source_of [[$inst findITerm D] getNet]] kind driver
+    if {$kind eq "port"} {
+        return 1
+    }
+    if {$kind ne "cell"} {
+        return 0
+    }
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        return 1
+    }
+    set clear [$driver findITerm RESET_B]
+    if {$clear eq "NULL" || [$clear getNet] eq "NULL"} {
+        return 0
+    }
+    return [expr {[lindex [source_of [$clear getNet]] 0] eq "port"}]
 }
 
 set band [dbu $scan_band_height]

@@ -122,8 +122,10 @@ set repair_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
     sg13g2_fill_* sg13g2_decap_*
 }
+# Hold is repaired with 0.08 ns in hand, so that the fast corner keeps a
+# margin after the last extraction.
 set setup_margin          0.10
-set hold_margin           0.05
+set hold_margin           0.08
 set sram_hold_uncertainty 0.10
 set hold_area_limit       8.0
 
