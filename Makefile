@@ -91,7 +91,7 @@ ROUTED_SPEF = $(foreach corner,slow fast,$(PNR_DIR)/$(1)_$(corner).spef)
 $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
 	$(call stage,detail_route,10_detail_route)
 
-$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(call ROUTED_SPEF,11_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route))
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.spef $(call ROUTED_SPEF,11_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route))
 	$(call stage,eco,11_eco)
 
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco
@@ -144,7 +144,11 @@ $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_
 	    $(addprefix --gds ,$(KIT_GDS)) --map $(GDS_MAP) $(FINAL_DEF) $(FINAL_GDS)
 
 # Each corner's timing view is written in a session of its own, from an SDC
-# without the driving cells of the slow library.
+# without the driving cells of the slow library. The typical SPEF is the
+# nominal extraction, which the slow and fast files scale. The views are read
+# back last, and the target fails on any that is missing or disagrees.
+HANDOFF_CORNERS := slow typ fast
+
 .PHONY: gds handoff routed-image
 gds: $(FINAL_GDS)
 
@@ -154,13 +158,17 @@ handoff: $(FINAL_GDS)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/11_eco.v $(HANDOFF_DIR)/$(TOP).v
 	for corner in slow fast; do cp $(PNR_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp $(PNR_DIR)/11_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
 	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model.sdc
-	for corner in slow fast; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	    CORNER=$$corner SDC=$(PNR_DIR)/model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(PNR_RUN) flow/handoff.tcl > $(PNR_DIR)/logs/handoff_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/read_views.py --top $(TOP) --def $(FINAL_DEF) --pin-order flow/pin_order.tcl \
+	    --sdc $(notdir $(SDC_FUNC)) --sdc $(notdir $(SDC_SHIFT)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+	    $(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)
 
 routed-image: $(FINAL_DEF)
@@ -207,6 +215,16 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules are left out of the routine sign-off (the reason
+# stands in the configuration). This runs the DRC check alone with them, from
+# a copy of the configuration that differs in that one setting.
+.PHONY: drc-extra
+drc-extra: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_DIR)/drc-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(SIGNOFF_DIR)/drc-extra/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(SIGNOFF_DIR)/drc-extra/$(TOP).toml
+	$(SIGNOFF) run $(SIGNOFF_DIR)/drc-extra/$(TOP).toml --only drc --out $(SIGNOFF_DIR)/drc-extra/run
 
 # The CI run: model, bench and mutants, the flow through placement with its
 # floorplan check, equivalence of the placed netlist, and the early sign-off.

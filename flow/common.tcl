@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set pnr_dir $::env(PNR_DIR)
 
+# The typical corner is timed only for the hand-off views.
+set typ_libs [list $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $sram_libs/${sram_master}_typ_1p20V_25C.lib]
+
 # Scan paths stay timed in the functional SDC while the flow runs, so that
 # they get hold repair.
 set ::scan_enable_free 1
