@@ -149,7 +149,7 @@ $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_
 # back last, and the target fails on any that is missing or disagrees.
 HANDOFF_CORNERS := slow typ fast
 
-.PHONY: gds handoff routed-image
+.PHONY: gds handoff routed-image floorplan-image
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
@@ -159,7 +159,11 @@ handoff: $(FINAL_GDS)
 	cp $(PNR_DIR)/11_eco.v $(HANDOFF_DIR)/$(TOP).v
 	for corner in slow fast; do cp $(PNR_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(PNR_DIR)/11_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
 	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	    CORNER=$$corner SDC=$(PNR_DIR)/model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -170,6 +174,11 @@ handoff: $(FINAL_GDS)
 	    --sdc $(notdir $(SDC_FUNC)) --sdc $(notdir $(SDC_SHIFT)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
 	    $(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)
+
+floorplan-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/floorplan.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/floorplan_image.tcl
+	$(MAGICK) $(FINAL_DIR)/floorplan.png -colors 16 PNG8:$(FINAL_DIR)/floorplan.png
 
 routed-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
