@@ -6,78 +6,371 @@
 twfl Integration Notes
 =================================
 
+``twfl`` is the traveling-wave fault locator of the relay SoC, hardened flat
+in IHP SG13G2 as one block of 2,231.52 x 1,394.82 um. It contains six 512x64
+SRAM macros, runs on two synchronous clocks (``clk`` at 117.5 MHz and
+``aclk`` at 58.75 MHz) and has one supply pair. All 319 signal pins lie on
+the north edge, and the supply pins are TopMetal1 straps. Its function is
+given in the twfl Traveling-Wave Fault Locator specification, and its ports
+and registers in the twfl Interface Specification.
+
 1. Hand-Off Views
 =================
 
-``make handoff`` builds the views listed below from a clean checkout. They are
-written under ``build/twfl/handoff/`` and are not committed.
+``make handoff`` builds the views from the final layout, after the ECO stage,
+and writes them to ``build/twfl/handoff/``. They are not committed. The files
+are listed below.
 
-================ ==================================================
-View             Content
-================ ==================================================
-GDS              routed layout, merged with the kit's cell and SRAM layouts
-LEF              abstract with pins, obstructions and supply pins
-Liberty          timing views at the slow, typical and fast corners
-Netlist          final Verilog netlist with scan
-SPEF             extracted parasitics at each corner
-SDC              constraints of the modes ``func`` and ``shift``
-================ ==================================================
+========================= ======================================================
+File                      Content
+========================= ======================================================
+``twfl.gds``              routed layout merged with the kit's standard cell and
+                          SRAM layouts, top structure ``twfl``
+``twfl.lef``              abstract of the block
+``twfl_slow.lib``         timing model, library ``twfl_slow``, cell ``twfl``
+``twfl_typ.lib``          timing model, library ``twfl_typ``, cell ``twfl``
+``twfl_fast.lib``         timing model, library ``twfl_fast``, cell ``twfl``
+``twfl.v``                flat Verilog netlist with scan
+``twfl_slow.spef``        parasitics for the slow corner
+``twfl_typ.spef``         parasitics for the typical corner
+``twfl_fast.spef``        parasitics for the fast corner
+``twfl.sdc``              constraints of the functional mode ``func``
+``twfl_shift.sdc``        constraints of the scan shift mode ``shift``
+``clock_latency_*.rpt``   clock insertion delay at each corner (section 2.1)
+``views.txt``             result of the read-back
+========================= ======================================================
+
+1.1 Content of the Views
+------------------------
+
+The GDS is the routed DEF of the final layout with the drawn layouts of the
+kit's standard cells and of the SRAM macro placed in, on the layers of the
+kit's map. The merge fails if any placed master lacks a drawn layout. The GDS
+holds no metal fill (section 4).
+
+The LEF abstract is exactly the size of the die, 2,231.52 x 1,394.82 um, of
+class BLOCK. It has 319 signal pins, all on the north edge in the frozen
+order (section 3), and the supply pins ``VDD`` and ``VSS`` on TopMetal1
+(section 4). Obstructions cover the whole block on every layer from Metal1 to
+TopMetal1. The chip can therefore route over the block on TopMetal2 only.
+Each pin carries its antenna data: gate area, diffusion area, the partial
+metal and cut areas of the wiring inside, and the ratios that this wiring
+reaches.
+
+Each timing model is written from the final layout with the parasitics of
+its corner and the functional SDC, from which the driving cell is removed, so
+that the chip's own drivers set the input transitions. Each corner is written
+in a session of its own. Every model holds all 319 ports with their
+directions and marks ``clk`` and ``aclk`` as clocks. Each clock pin carries
+the insertion delay of its tree, without derates, as minimum and maximum
+clock tree path arcs.
+
+The netlist is the final netlist of the layout, flat, in one module. It holds
+the scan flip-flops, the SRAM macros, the antenna diodes and the fill cells,
+and has no supply connections.
+
+The typical SPEF is the nominal extraction of the final layout with the kit's
+extraction rules. The slow and fast files hold the same extraction with the
+capacitance scaled by 1.12 and 0.88 through the unit in their header
+(``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). Resistance is nominal in all
+three.
+
+The SDC files are the constraints of the two modes of the block, written
+back by the router from the loaded layout. The project's constraints take
+each port budget from the register whose clock arrival is nearest the mean,
+through a procedure of the sign-off installation. The written files name
+that register's clock pin as the reference pin of each port delay, and need
+no other file.
+
+1.2 Corners
+-----------
+
+The corner of each file is given below. The GDS, LEF, netlist and SDC files
+serve every corner. The kit's SRAM timing view for the fast corner is at
+-55 C, and the fast model uses it beside the standard cells at -40 C.
+
+========= ========= ============= ===================== ==========================
+Corner    Voltage   Temperature   Timing model          Parasitics
+========= ========= ============= ===================== ==========================
+slow      1.08 V    125 C         ``twfl_slow.lib``     ``twfl_slow.spef``, C x 1.12
+typical   1.20 V    25 C          ``twfl_typ.lib``      ``twfl_typ.spef``, nominal
+fast      1.32 V    -40 C         ``twfl_fast.lib``     ``twfl_fast.spef``, C x 0.88
+========= ========= ============= ===================== ==========================
+
+1.3 Read-Back
+-------------
+
+The target ends by reading every view back and comparing the views with each
+other, with the routed DEF and with the frozen pin order. It fails on a view
+that is missing, empty or not parsed, and on each condition in the last
+column below. ``make handoff`` therefore succeeds only when the read-back
+passes. The table gives what the read-back found in run pnr-15.
+
+================ ================================================ ===================================
+View             Read back in run pnr-15                          The target fails when
+================ ================================================ ===================================
+Netlist          157,251 instances (51,668 without fill), 7,106   it holds no scan flip-flop
+                 scan flip-flops, 6 macros, 201 antenna diodes,
+                 319 port bits (201 inputs, 118 outputs)
+SDC              ``clk`` 8.51 ns and ``aclk`` 17.02 ns in         a clock is not parsed
+                 ``func``, both 40.0 ns in ``shift``
+LEF size         2,231.52 x 1,394.82 um, equal to the die         the size differs from the die
+LEF pins         319 signal pins, all on the north edge, in the   a pin is off the north edge or out
+                 frozen order from ``smp_valid`` to               of order, or the pins differ from
+                 ``scan_out[7]``, equal to the netlist's ports    the netlist's ports
+LEF supply       ``VDD`` 29 shapes and ``VSS`` 30 shapes, on      a supply pin is missing or on
+                 TopMetal1 only                                   another layer
+LEF obstructions Metal1 to TopMetal1                              a layer of these is not obstructed
+LEF antenna      diffusion area on 201 of 201 input pins          an input pin has none
+Liberty          at each corner cell ``twfl``, 319 pins equal to  the cell, a pin, a direction or
+                 the netlist's ports, clocks ``clk`` and          the clocks differ
+                 ``aclk``, 632 timing arcs
+SPEF             at each corner design ``twfl``, 52,046 nets,     the design differs, a file has no
+                 unit 1.12, 1 and 0.88 pF                         net, or the net counts differ
+Clock latency    ``clk`` and ``aclk`` at each corner              a clock is missing
+GDS              63.6 MB, structure ``twfl`` present              the structure is missing
+================ ================================================ ===================================
+
+1.4 Antenna Diodes at the Inputs
+--------------------------------
+
+Every input port, clocks and resets included, has an antenna diode
+(``sg13g2_antennanp``) on its net beside the first gate that its pin reaches
+inside the block. The global routing stage of the layout places one for each
+input port, 201 in all, and stops if any input lacks one. In run pnr-15 the
+diodes stand 1.58 um from their gate pin on average and 10.57 um at most. A
+long wire of the chip to an input pin is therefore protected by that diode.
+The LEF gives the diffusion area of every pin for the chip's antenna check
+(2.02 um2 on each input and about 0.71 um2 on each output in run pnr-15).
 
 2. Clocks and Resets
 ====================
 
-``clk`` and ``aclk`` must come from one source, with ``aclk`` divided 2:1 and
-its rising edges on rising edges of ``clk``. The block times every path
-between them as synchronous, without a synchronizer. The rising edges of
-``clk`` and ``aclk`` must therefore reach the block's pins within 0.5 ns of
-each other, in either direction, at every corner. The block's constraints add
-this skew to the uncertainty of every path between the two clocks, for setup
-and hold, in the functional and the scan shift mode. The chip's timing does
-not see these paths inside the block, so the chip must hold the pin skew
-within that limit. Both clocks must run while ``rst_n`` or
-``aresetn`` is applied, because each reset is released through a synchronizer
-clocked by its own domain. A reset must be held low for at least three cycles
-of its domain's clock. Each reset asserts on a clock edge of its own domain,
-so the outputs of a domain reach their reset values only from the second
-edge at which its reset pin is low (and the core's up to 32 cycles later, see
-the twfl Interface Specification, section 6). At power-up both resets must be
-applied together, with both clocks running, for at least 8 AXI cycles,
-because the core's reset waits for the AXI slave to be idle.
+2.1 Clocks
+----------
 
-3. Ports and Budgets
-====================
+``clk`` and ``aclk`` come from one source. ``aclk`` is ``clk`` divided by 2,
+and each of its rising edges coincides with a rising edge of ``clk``. The
+block times every path between the two clocks as synchronous, without a
+synchronizer. The clocks are listed below.
 
-Every port sits on the north edge in the frozen order of the twfl Interface
-Specification, section 1. The block assumes the budgets below, counted from
-the mean clock arrival at the block's port registers. Each input is assumed
-to be driven by ``sg13g2_buf_4`` and each output to see at least 10 fF.
+=========== ========== =========== ========= ======================================
+Clock       Pin        Frequency   Period    Domain
+=========== ========== =========== ========= ======================================
+core        ``clk``    117.5 MHz   8.51 ns   everything except the AXI slave
+AXI         ``aclk``   58.75 MHz   17.02 ns  AXI4-Lite slave
+scan shift  both       25 MHz      40 ns     every scan chain, mode ``shift``
+=========== ========== =========== ========= ======================================
 
-=================================== ========= ==================
-Ports                               Clock     Budget outside
-=================================== ========= ==================
-``smp_*``                           ``clk``   input 3.4 ns
-``tod_ns``                          ``clk``   input 4.25 ns
-``trig_flag``, ``evt_*`` outputs    ``clk``   output 3.8 ns
-``evt_ready``                       ``clk``   input 3.8 ns
-``s_axi_*``                         ``aclk``  input and output 9.4 ns
-``scan_*``                          both      25% of the period
-=================================== ========= ==================
+The rising edges of ``clk`` and ``aclk`` must reach their pins within 0.5 ns
+of each other, in either direction, at every corner and in both modes. The
+constraints of the block add this skew to the setup and hold uncertainty of
+every path between the two clocks, on top of the 0.25 ns (setup) and 0.05 ns
+(hold) that every path carries. The limit holds at the pins. The chip must
+therefore balance its clock tree to the two pins and not to the registers
+inside, whose mean insertion delays differ by about 1.1 ns at the slow corner
+in run pnr-15. A tree balanced to the clock tree arcs of the timing models
+would bring ``aclk`` to its pin that much later than ``clk``.
+
+The insertion delay from each clock pin to the clock pins of the registers
+and SRAM macros of run pnr-15 is given below. The figures are for the rising
+edge and without derates, as the clock latency reports of the hand-off give
+them, and the timing models carry the same figures in their clock tree arcs.
+
+========= =============== ========== ========== ========== ==========
+Corner    Conditions      ``clk``    ``clk``    ``aclk``   ``aclk``
+                          min        max        min        max
+========= =============== ========== ========== ========== ==========
+slow      1.08 V, 125 C   1.431 ns   1.705 ns   0.423 ns   0.465 ns
+typical   1.20 V, 25 C    0.900 ns   1.112 ns   0.274 ns   0.305 ns
+fast      1.32 V, -40 C   0.601 ns   0.765 ns   0.187 ns   0.211 ns
+========= =============== ========== ========== ========== ==========
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Both are
+asynchronous and active low. Each reaches its domain through a two-stage
+synchronizer clocked by that domain, so both clocks must run while either
+reset is low. The requirements on the reset pins are listed below.
+
+================== ================================ ================================
+Requirement        ``rst_n``                        ``aresetn``
+================== ================================ ================================
+Clocks while low   ``clk`` and ``aclk`` running     ``clk`` and ``aclk`` running
+Shortest pulse     3 ``clk`` cycles (25.53 ns)      3 ``aclk`` cycles (51.06 ns)
+================== ================================ ================================
+
+The AXI slave also resets fully after a shorter ``aresetn`` pulse of at
+least 1 ns, even one that spans no ``aclk`` edge.
+
+At power-up both resets must be applied together, with both clocks running,
+for at least 8 AXI cycles (136.16 ns). The registers that sequence the core
+reset have no reset of their own and take their state from the sampled
+``rst_n``, and the core reset waits for the AXI slave to be idle.
+
+The AXI slave holds its response valids low while ``aresetn`` is low, as the
+AXI protocol requires of a slave (design review finding R19).
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall within 3 ns after ``aresetn`` falls, without waiting
+for an ``aclk`` edge. They stay low until the readies rise again at the
+fourth ``aclk`` edge after the first one at which ``aresetn`` is high, or
+later when the core is in reset. A response that was pending when
+``aresetn`` fell is dropped. The fall passes through clear pins, which static
+timing leaves out, and the own check ``check-reset-arcs`` times it. In run
+pnr-15 it took at most 1.72 ns at the slow corner and 0.67 ns at the fast
+corner (``s_axi_rvalid`` at both). The twfl Interface Specification,
+section 6 gives this behaviour in full.
+
+The core reset is sequenced with the AXI slave, so that the slave accepts no
+transfer while the core is in reset. The sequence and the outputs during it
+are given in the twfl Interface Specification, section 6.
+
+The timing models give ``rst_n`` and ``aresetn`` a setup arc to their own
+clock and no hold arc. The arc comes from the bound that the constraints set
+on the reset wire inside the block. Both pins end in synchronizers, and an
+edge that misses the arc takes effect at most one clock edge later.
+
+3. Ports
+========
+
+Every port sits on the north edge, from west to east in the frozen order of
+the twfl Interface Specification, section 1. The pins alternate between
+Metal2 (160 pins, starting with ``smp_valid``) and Metal4 (159 pins). Each
+pin is 0.20 x 1.00 um and touches the north edge, and the pins lie at a pitch
+of 6.72 to 7.20 um from x = 8.06 um to x = 2,223.46 um.
+
+Every output is driven by a register. The block was timed with every input
+driven by ``sg13g2_buf_4`` and every output loaded with 10 fF, and each
+output is assumed to see a load of at least 10 fF. The timing models take
+the input transition and the output load from the chip, up to 0.3 pF on each
+output.
+
+The block assumes the budgets outside it that are listed below. They count
+from the clock edge at the registers, taken at the register of that clock
+whose arrival is nearest the mean. The timing models hold the part of each
+path inside the block, clock tree included, and chip timing with them checks
+these paths directly.
+
+============ ========= ============================= ==================================================
+Group        Clock     Budget outside the block      Ports
+============ ========= ============================= ==================================================
+samples      ``clk``   input 3.4 ns                  ``smp_valid``, ``smp_ia``, ``smp_ib``, ``smp_ic``
+time of day  ``clk``   input 4.25 ns                 ``tod_ns``
+trip         ``clk``   output 3.8 ns                 ``trig_flag``
+event        ``clk``   output 3.8 ns                 ``evt_valid``, ``evt_last``, ``evt_data``
+event        ``clk``   input 3.8 ns                  ``evt_ready``
+AXI          ``aclk``  input and output 9.4 ns       ``s_axi_*``
+test, core   ``clk``   2.13 ns (25% of the period)   ``scan_en``, ``test_mode``, ``scan_in[6:0]``,
+                                                     ``scan_out[6:0]``
+test, AXI    ``aclk``  4.26 ns (25% of the period)   ``scan_in[7]``, ``scan_out[7]``
+resets       none      asynchronous (section 2.2)    ``rst_n``, ``aresetn``
+============ ========= ============================= ==================================================
+
+In the shift mode every port other than the clocks gets 10 ns (25% of the
+40 ns period) outside the block, against ``clk`` or ``aclk`` by domain.
 
 4. Power
 ========
 
-The block's supplies are ``VDD`` and ``VSS`` at 1.2 V. Their pins are the
-TopMetal1 straps of the block's grid, where the chip's TopMetal2 grid lands.
-TopMetal2 is not used inside the block. The block's own static drop is
-limited to 3% (36 mV) on each rail, and the chip's grid above it must keep
-its own share of the drop within the chip's budget, since the drops add.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal, and is
+timed from 1.08 V to 1.32 V (section 1.2). The supply stripes of the SRAM
+macros, the array supply included, are joined to ``VDD`` inside the block,
+so there is no second supply. The supply pins are the TopMetal1 straps of the
+grid of the block. They are listed below as the LEF of run pnr-15 gives
+them.
+
+======= ======== ========== ======= ========= ========= ============================
+Pin     Use      Layer      Shapes  Width     Pitch     Extent
+======= ======== ========== ======= ========= ========= ============================
+``VDD`` power    TopMetal1  29      5.00 um   75.60 um  y = 7.34 to 1,387.89 um
+``VSS`` ground   TopMetal1  30      5.00 um   75.60 um  y = 7.34 to 1,387.48 um
+======= ======== ========== ======= ========= ========= ============================
+
+The straps run from south to north over the full core height, with ``VDD``
+and ``VSS`` alternating 37.80 um apart. The chip's TopMetal2 grid lands on
+them. TopMetal2 is left to the chip and is not used inside the block.
+
+The power and the static drop of run pnr-15 are given below against their
+limits. The power is that of the testbench's sustained workload at the
+typical corner (1.2 V, 25 C).
+
+============================================ ====================== ==============
+Figure                                       Run pnr-15             Limit
+============================================ ====================== ==============
+Power, sustained workload                    7.5 mW
+Static drop on ``VDD``                       0.36 mV (0.03%)        36 mV (3%)
+Static drop on ``VSS``                       0.51 mV (0.04%)        36 mV (3%)
+Share of the 3% left to the chip             35.5 mV (2.96%)
+============================================ ====================== ==============
+
+The sign-off IR check feeds each rail over all of its TopMetal1 pins. The
+figure is therefore the drop inside the block alone, from those pins to the
+cells. The drops of the chip's grid and package add to it and must stay
+within the share left to the chip on each rail.
+
+Metal fill and density are left to the chip. The GDS of the block holds no
+metal fill, and the kit's density rules were not run on it. The SPEF files
+hold no fill capacitance.
 
 5. Test
 =======
 
-Every flip-flop is a scan flip-flop on one of eight chains, seven in the core
-domain (``scan_in[6:0]`` to ``scan_out[6:0]``) and one in the AXI domain
-(``scan_in[7]`` to ``scan_out[7]``). In scan shift, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the
-reset synchronizers. The SRAMs' BIST ports are tied inactive, and memory test
-goes through the record window.
+Every flip-flop is a scan flip-flop (7,106 in run pnr-15) on one of eight
+chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``aclk``, and no chain
+changes clock. The chains are stitched by location after global placement,
+and their lengths in run pnr-15 are listed below.
+
+====== ========= ================= ================== ========
+Chain  Clock     Input             Output             Length
+====== ========= ================= ================== ========
+0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    994
+1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    995
+2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    995
+3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    994
+4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    995
+5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    995
+6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    995
+7      ``aclk``  ``scan_in[7]``    ``scan_out[7]``    143
+====== ========= ================= ================== ========
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1, and both clocks run
+at 25 MHz from one source within the pin skew limit of section 2.1. The
+shift SDC gives this mode. While ``scan_en`` is 1 every clock gate passes its
+clock. ``test_mode`` bypasses the reset synchronizers, so the reset pins
+drive the clear pins of the flip-flops directly. ``rst_n`` and ``aresetn``
+must therefore be held high while the chains shift.
+
+The SRAM macros are in no chain. Their BIST ports are tied inactive, and
+memory test goes through the record window (twfl Interface Specification,
+section 3.2).
+
+6. What the Views Do Not Show
+=============================
+
+The following facts are not visible in the views, or easily missed in them.
+
+* The paths between ``clk`` and ``aclk`` inside the block are timed inside
+  it with the 0.5 ns pin skew and do not appear in the timing models. The
+  chip must hold the pin skew of section 2.1 and balance the two clocks at
+  the pins.
+* Static timing leaves out the arcs from a clear pin to the register output.
+  The own check ``check-reset-arcs`` times the paths through them, which are
+  the internal resets into the other domain and the fall of the five AXI
+  outputs after ``aresetn`` falls (section 2.2). The timing models hold no
+  arc from ``aresetn`` to these outputs.
+* The timing models hold the functional mode only, with ``scan_en`` and
+  ``test_mode`` at 0, and give those two pins no arcs. Chip timing of the
+  shift mode needs the netlist, the SPEF and the shift SDC.
+* Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timing mode
+  of the block and was not simulated. The shift is simulated without timing.
+  No test patterns and no chain order file are handed off, and the order of
+  each chain follows from the netlist.
+* The SDC files refer each port delay to the clock pin of one register of
+  the routed block, so they hold for this layout only. Chip timing uses the
+  timing models, and the SDC files record the budgets and exceptions of the
+  block.
+* The SRAM macros were black boxes to the DRC and LVS of the block. The
+  kit's extra DRC rules and its density rules are not part of the routine
+  sign-off of the block.
+* The netlist has no supply connections and contains fill cells.

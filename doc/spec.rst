@@ -24,6 +24,10 @@ The block is hardened flat in IHP SG13G2 as one level named ``twfl``, with six
 (section 6). Ports, registers and event records are given in the twfl
 Interface Specification.
 
+The RTL is frozen at commit 2e64563, together with the outline and the pin
+order. From there on an RTL change needs a reason from a report, a review or
+a failing test.
+
 2. Clocks, Resets and Modes
 ===========================
 
@@ -363,7 +367,7 @@ specification's ceiling of 62,000 placed cells. Layout adds the clock tree,
 the port, repair and hold buffers, the antenna diodes and the tap cells.
 
 The next table gives the cells and registers of each unit in the synthesized
-netlist (RTL freeze, 8 lanes). Registers, clock gates and macros are counted
+netlist of the frozen RTL at 8 lanes. Registers, clock gates and macros are counted
 by their instance path. A gate is counted with the unit of the nearest
 register, macro or output port that it feeds, so logic that one unit computes
 for another is counted with the reader. The table is printed by
@@ -372,26 +376,26 @@ for another is counted with the reader. The table is printed by
 ================================= ====== =========  ======
 Unit                               Cells Registers   Share
 ================================= ====== =========  ======
-twfl_frontend                       1771       398    4.1%
-twfl_detector (3)                   6402       918   14.9%
-twfl_ring (3)                       1141       764    2.7%
+twfl_frontend                       1783       398    4.1%
+twfl_detector (3)                   6372       918   14.8%
+twfl_ring (3)                       1137       764    2.6%
 twfl_sram (6), with ties               7         0    0.0%
-twfl_search, control                3392       749    7.9%
-twfl_lane (8)                       6767       848   15.7%
-twfl_energy                         1306       502    3.0%
-twfl_peak                          15189      1237   35.3%
-twfl_distance                       2598       241    6.0%
-twfl_event                          2684      1073    6.2%
-twfl_axi                             264       134    0.6%
-twfl_regs                           1487       226    3.5%
+twfl_search, control                3413       749    7.9%
+twfl_lane (8)                       6749       848   15.7%
+twfl_energy                         1304       502    3.0%
+twfl_peak                          15246      1237   35.4%
+twfl_distance                       2579       241    6.0%
+twfl_event                          2658      1073    6.2%
+twfl_axi                             312       139    0.7%
+twfl_regs                           1517       226    3.5%
 reset synchronizers                   19        11    0.0%
 not attributed (unread, constant)     10         0    0.0%
-total                              43037      7101  100.0%
+total                              43106      7106  100.0%
 ================================= ====== =========  ======
 
 The peak unit holds a third of the cells, in its squarer, its pipelined
 56 x 28-bit multiplier and the tournament compares, which the exact score
-compare of section 3.6 needs. A lane is about 850 cells and 106 registers.
+compare of section 3.6 needs. A lane is about 840 cells and 106 registers.
 
 7. Memories
 ===========
