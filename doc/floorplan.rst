@@ -35,13 +35,16 @@ Die                    2,189.28 x 1,368.36 um
 Utilization            0.519
 ====================== ====================
 
-The outline proposed for RTL freeze comes from the synthesis of the 8-lane
-RTL (run pnr-07, commit ff85c86), as the next table shows. From RTL freeze on
-the floorplan stage takes this core size from the flow settings instead of
-deriving it, and the pin order of ``flow/pin_order.tcl`` is frozen with it.
+The outline frozen at RTL freeze comes from the synthesis of the 8-lane RTL
+(run pnr-07, commit ff85c86), as the next table shows. The floorplan stage
+takes this core size from the flow settings instead of deriving it, and the
+pin order of ``flow/pin_order.tcl`` is frozen with it. The limits hold the
+die area between 3,112,000 and 3,113,000 um2 as a goal of the sign-off, and
+the frozen RTL (commit 2e64563) synthesizes to 0.693 mm2 of cells, which
+with the macros fill 52.0% of this core.
 
 ====================== ====================
-Quantity               Proposed for freeze
+Quantity               Frozen
 ====================== ====================
 Cell area              0.692 mm2
 Macro area             0.901 mm2
