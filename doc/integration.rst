@@ -104,10 +104,10 @@ The target ends by reading every view back and comparing the views with each
 other, with the routed DEF and with the frozen pin order. It fails on a view
 that is missing, empty or not parsed, and on each condition in the last
 column below. ``make handoff`` therefore succeeds only when the read-back
-passes. The table gives what the read-back found in run pnr-15.
+passes. The table gives what the read-back found in run pnr-16.
 
 ================ ================================================ ===================================
-View             Read back in run pnr-15                          The target fails when
+View             Read back in run pnr-16                          The target fails when
 ================ ================================================ ===================================
 Netlist          157,251 instances (51,668 without fill), 7,106   it holds no scan flip-flop
                  scan flip-flops, 6 macros, 201 antenna diodes,
@@ -137,11 +137,11 @@ GDS              63.6 MB, structure ``twfl`` present              the structure 
 Every input port, clocks and resets included, has an antenna diode
 (``sg13g2_antennanp``) on its net beside the first gate that its pin reaches
 inside the block. The global routing stage of the layout places one for each
-input port, 201 in all, and stops if any input lacks one. In run pnr-15 the
+input port, 201 in all, and stops if any input lacks one. In run pnr-16 the
 diodes stand 1.58 um from their gate pin on average and 10.57 um at most. A
 long wire of the chip to an input pin is therefore protected by that diode.
 The LEF gives the diffusion area of every pin for the chip's antenna check
-(2.02 um2 on each input and about 0.71 um2 on each output in run pnr-15).
+(2.02 um2 on each input and about 0.71 um2 on each output in run pnr-16).
 
 2. Clocks and Resets
 ====================
@@ -169,13 +169,17 @@ every path between the two clocks, on top of the 0.25 ns (setup) and 0.05 ns
 (hold) that every path carries. The limit holds at the pins. The chip must
 therefore balance its clock tree to the two pins and not to the registers
 inside, whose mean insertion delays differ by about 1.1 ns at the slow corner
-in run pnr-15. A tree balanced to the clock tree arcs of the timing models
+in run pnr-16. A tree balanced to the clock tree arcs of the timing models
 would bring ``aclk`` to its pin that much later than ``clk``.
 
 The insertion delay from each clock pin to the clock pins of the registers
-and SRAM macros of run pnr-15 is given below. The figures are for the rising
-edge and without derates, as the clock latency reports of the hand-off give
-them, and the timing models carry the same figures in their clock tree arcs.
+and SRAM macros of run pnr-16 is given below. The figures are for the rising
+edge, without derates and with a sharp edge at the pin, as the clock latency
+reports of the hand-off give them, and the timing models carry the same
+figures in their clock tree arcs, as a function of the edge at the pin. With
+``sg13g2_buf_4`` driving the pins and the derates of the constraints, the
+sign-off run gives a mean arrival at the registers of 1.656 ns for ``clk``
+and 0.621 ns for ``aclk`` at the slow corner.
 
 ========= =============== ========== ========== ========== ==========
 Corner    Conditions      ``clk``    ``clk``    ``aclk``   ``aclk``
@@ -218,7 +222,7 @@ fourth ``aclk`` edge after the first one at which ``aresetn`` is high, or
 later when the core is in reset. A response that was pending when
 ``aresetn`` fell is dropped. The fall passes through clear pins, which static
 timing leaves out, and the own check ``check-reset-arcs`` times it. In run
-pnr-15 it took at most 1.72 ns at the slow corner and 0.67 ns at the fast
+pnr-16 it took at most 1.72 ns at the slow corner and 0.67 ns at the fast
 corner (``s_axi_rvalid`` at both). The twfl Interface Specification,
 section 6 gives this behaviour in full.
 
@@ -277,7 +281,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal, and is
 timed from 1.08 V to 1.32 V (section 1.2). The supply stripes of the SRAM
 macros, the array supply included, are joined to ``VDD`` inside the block,
 so there is no second supply. The supply pins are the TopMetal1 straps of the
-grid of the block. They are listed below as the LEF of run pnr-15 gives
+grid of the block. They are listed below as the LEF of run pnr-16 gives
 them.
 
 ======= ======== ========== ======= ========= ========= ============================
@@ -291,17 +295,17 @@ The straps run from south to north over the full core height, with ``VDD``
 and ``VSS`` alternating 37.80 um apart. The chip's TopMetal2 grid lands on
 them. TopMetal2 is left to the chip and is not used inside the block.
 
-The power and the static drop of run pnr-15 are given below against their
+The power and the static drop of run pnr-16 are given below against their
 limits. The power is that of the testbench's sustained workload at the
 typical corner (1.2 V, 25 C).
 
 ============================================ ====================== ==============
-Figure                                       Run pnr-15             Limit
+Figure                                       Run pnr-16             Limit
 ============================================ ====================== ==============
-Power, sustained workload                    7.5 mW
-Static drop on ``VDD``                       0.36 mV (0.03%)        36 mV (3%)
-Static drop on ``VSS``                       0.51 mV (0.04%)        36 mV (3%)
-Share of the 3% left to the chip             35.5 mV (2.96%)
+Power, sustained workload                    7.28 mW
+Static drop on ``VDD``                       0.27 mV (0.02%)        36 mV (3%)
+Static drop on ``VSS``                       0.39 mV (0.03%)        36 mV (3%)
+Share of the 3% left to the chip             35.6 mV (2.97%)
 ============================================ ====================== ==============
 
 The sign-off IR check feeds each rail over all of its TopMetal1 pins. The
@@ -316,10 +320,10 @@ hold no fill capacitance.
 5. Test
 =======
 
-Every flip-flop is a scan flip-flop (7,106 in run pnr-15) on one of eight
+Every flip-flop is a scan flip-flop (7,106 in run pnr-16) on one of eight
 chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``aclk``, and no chain
 changes clock. The chains are stitched by location after global placement,
-and their lengths in run pnr-15 are listed below.
+and their lengths in run pnr-16 are listed below.
 
 ====== ========= ================= ================== ========
 Chain  Clock     Input             Output             Length

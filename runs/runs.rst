@@ -19,9 +19,13 @@ pnr-11 8 lanes, 42,927        SIGNOFF PASS       +0.777 0.000  +0.045  0 over th
 pnr-12 second review, 43,029  SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
 pnr-13 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
 pnr-14 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
+pnr-15 diodes, at a2c84f3     timing, hold fail  +0.392 0.000  -0.018  0 over the real capacity         n/a 1,767,974 (58%)
+pnr-16 frozen RTL, 43,100     SIGNOFF PASS       +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
 sign-off command's own extraction from run pnr-08 on. ``runs/signoff.csv``
-holds the main figures of run pnr-12, written by the sign-off command with
-``--record``; later sign-off runs are held within 2% of it.
+holds the main figures of run pnr-16, written by the sign-off command with
+``--record``; later sign-off runs are held within 2% of it. The pnr-15 row
+is the partial run whose hold miss the input diodes exposed, before the
+extraction was corrected (``runs/pnr_15_reset_and_views.rst``).
