@@ -133,13 +133,22 @@ R25  The scan stitching could end a chain on      low      A flop whose D input 
      which samples a register that the pin                 a first stage, on which no chain ends
      clears, so ``scan_out[7]`` would carry an
      unsynchronized signal
+R26  The kit's extra DRC rules last ran in run    medium   The extra rules run once on the closed       ``make drc-extra`` on the layout of runs
+     pnr-10, and the layout has changed since,             layout with ``make drc-extra``. Routine      pnr-16 and pnr-17 (run records)
+     so a rule that the routine runs leave out             runs leave them out for their run time, as
+     could fail unseen                                     the sign-off configuration says
+R27  The plan's estimate of 31,000 placed cells   low      The specification gives the measured plan    Sign-off size and placement checks;
+     stood against about 51,000 measured, with             and the synthesized cells and registers of   ``scripts/cells_by_unit.py``
+     no account of where the cells go                      each unit. The README gives the ceiling of
+                                                           62,000 against the measured count
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
 the review of the changes that R13 and R14 made, and R20 to R22 from the
-review of the first fix of R19, which touched the reset plan, and R23 to R25
-from the review of the second fix.
+review of the first fix of R19, which touched the reset plan, R23 to R25
+from the review of the second fix, and R26 and R27 from the review of what
+had landed at run pnr-14.
 
 The run names are those of the twfl testbench. Every run named in this
-table passed in the sign-off runs pnr-12 to pnr-14, whose records are in
-the run records.
+table, and the own check ``check-reset-arcs``, passed in the sign-off run
+pnr-16, whose record is in the run records.
