@@ -21,6 +21,8 @@ pnr-13 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over th
 pnr-14 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
 pnr-15 diodes, at a2c84f3     timing, hold fail  +0.392 0.000  -0.018  0 over the real capacity         n/a 1,767,974 (58%)
 pnr-16 frozen RTL, 43,100     SIGNOFF PASS       +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
+pnr-17 release 1.0, 43,100    SIGNOFF PASS,      +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
+                              release bars
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the

@@ -68,7 +68,8 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of eac
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The kit's extra rules ran clean in run pnr-10 and took 57 minutes on one
-# core. Like a release of over 10,000 cells, later runs leave them out.
+# The kit's extra rules take about an hour on one core. Like a release of
+# over 10,000 cells, routine runs leave them out, and make drc-extra runs them
+# alone on the closed layout (clean in runs pnr-10 and pnr-16, 862 rules).
 [decks]
 extra_rules = false
