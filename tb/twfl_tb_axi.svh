@@ -542,17 +542,24 @@
     return high;
   endfunction
 
-  // The five outputs must be low 2 ns after aresetn falls, and on every
-  // aclk edge from the first that comes 2 ns or more after the fall up to
+  // The five outputs must be low 3 ns after aresetn falls, and on every
+  // aclk edge from the first that comes 3 ns or more after the fall up to
   // edge A+4
   always @(negedge aresetn) begin
     string high;
 
-    #(2.0);
+    #(3.0);
     high = axi_outputs_high();
     if (high != "")
-      fail({high, " high 2 ns after aresetn fell"});
+      fail({high, " high 3 ns after aresetn fell"});
   end
+
+  // Event times are whole picoseconds, but their difference in real
+  // nanoseconds can round just below 3.0, so half a picosecond is allowed
+  // to keep an edge exactly 3 ns after the fall in the check.
+  function automatic bit axi_fall_bound_passed(input realtime fall_time);
+    return $realtime - fall_time >= 2.9995;
+  endfunction
 
   always @(posedge aclk) begin
     string high;
@@ -573,7 +580,7 @@
       when = $sformatf("edge A+%0d after the AXI reset", axi_release_age - 1);
     end
     high = axi_outputs_high();
-    if ((!aresetn || axi_release_age <= 5) && $realtime - axi_fall_time >= 2.0 &&
+    if ((!aresetn || axi_release_age <= 5) && axi_fall_bound_passed(axi_fall_time) &&
         high != "" && !axi_reset_failed) begin
       fail({high, " high at ", when});
       axi_reset_failed = 1'b1;

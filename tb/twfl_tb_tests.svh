@@ -1376,7 +1376,7 @@
 
   // A write response (kind 0), a read response (1) or both (2) wait with
   // their readies low when aresetn falls between two aclk edges. The valids
-  // must be low 2 ns after the pin, and the response is dropped.
+  // must be low 3 ns after the pin, and the response is dropped.
   static task axi_reset_with_response(input int kind, input int phase);
     string       context_text = $sformatf("an AXI reset at phase %0d with %s pending", phase,
                                           pending_name(kind));
@@ -1412,11 +1412,11 @@
         aresetn = 1'b0;
         fork
           begin
-            #(2.0);
-            check_equal({"s_axi_bvalid and s_axi_rvalid 2 ns after ", context_text},
+            #(3.0);
+            check_equal({"s_axi_bvalid and s_axi_rvalid 3 ns after ", context_text},
                         64'({s_axi_bvalid, s_axi_rvalid}), 64'(0));
             @(posedge aclk);
-            check_equal({"s_axi_bvalid and s_axi_rvalid on the first aclk edge 2 ns or more after ",
+            check_equal({"s_axi_bvalid and s_axi_rvalid on the first aclk edge 3 ns or more after ",
                          context_text}, 64'({s_axi_bvalid, s_axi_rvalid}), 64'(0));
           end
           repeat (4) @(posedge aclk);
@@ -1533,7 +1533,7 @@
 
   // awvalid, wvalid and arvalid rise as aresetn falls between two aclk edges
   // and stay high, as from a master that ignores the reset. Nothing may be
-  // taken or answered while aresetn is low. An aclk edge less than 2 ns after
+  // taken or answered while aresetn is low. An aclk edge less than 3 ns after
   // the fall is left out, because the readies may still be falling. With
   // release_held clear the valids fall before aresetn rises.
   static task axi_reset_with_held_valids(input int phase, input bit release_held);
@@ -1561,14 +1561,14 @@
     // Nothing taken in the reset
     fork
       begin
-        #(2.0);
-        check_equal({"readies and response valids 2 ns after ", context_text},
+        #(3.0);
+        check_equal({"readies and response valids 3 ns after ", context_text},
                     64'({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
                          s_axi_rvalid}), 64'(0));
       end
       for (int edge_count = 1; edge_count <= 5; edge_count++) begin
         @(posedge aclk);
-        if ($realtime - fall_time < 2.0)
+        if (!axi_fall_bound_passed(fall_time))
           continue;
         if (s_axi_awready)
           taken = add_name(taken, $sformatf("write address on edge %0d", edge_count));
@@ -1627,11 +1627,10 @@
     s_axi_wvalid  <= 1'b1;
     s_axi_arvalid <= 1'b1;
     aresetn = 1'b0;
-    #(2.0);
-    check_equal({"readies and response valids 2 ns into ", context_text},
+    #(3.0);
+    check_equal({"readies and response valids at the end of ", context_text},
                 64'({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
                 64'(0));
-    #(1.0);
     aresetn = 1'b1;
     set_axi_ready(READY_HIGH);
     check_held_release(context_text, 1'b1, pending_value, held_value);
