@@ -43,5 +43,5 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 
-save_stage 7_detail_place
-write_verilog $pnr_dir/7_detail_place.v
+save_stage 8_detail_place
+write_verilog $pnr_dir/8_detail_place.v

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 9_global_route
+load_stage_corners 10_global_route
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -21,7 +21,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 lassign $drt_layers bottom_layer top_layer
-set drc_report $pnr_dir/10_detail_route.drc.rpt
+set drc_report $pnr_dir/11_detail_route.drc.rpt
 detailed_route -output_drc $drc_report \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
@@ -29,7 +29,7 @@ detailed_route -output_drc $drc_report \
 
 set violations [router_violations $drc_report]
 puts "Router violations: $violations"
-check_antennas -report_file $pnr_dir/10_detail_route.antenna.rpt
+check_antennas -report_file $pnr_dir/11_detail_route.antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Routed views
@@ -37,15 +37,15 @@ check_antennas -report_file $pnr_dir/10_detail_route.antenna.rpt
 
 # The database is written ahead of extraction, which drops the router's
 # patches from the design in memory.
-save_stage 10_detail_route
-write_verilog $pnr_dir/10_detail_route.v
+save_stage 11_detail_route
+write_verilog $pnr_dir/11_detail_route.v
 
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
 extract_routed
-write_corner_parasitics $pnr_dir/10_detail_route
+write_corner_parasitics $pnr_dir/11_detail_route
 
 report_design_area
 report_corners

@@ -5,8 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 10_detail_route
-read_corner_parasitics $pnr_dir/10_detail_route
+load_stage_corners 11_detail_route
+read_corner_parasitics $pnr_dir/11_detail_route
 
 # ------------------------------------------------------------------------------
 # Findings
@@ -28,7 +28,7 @@ proc limit_violations {report} {
 report_corners
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-set limits [limit_violations $pnr_dir/11_eco.limits_before.rpt]
+set limits [limit_violations $pnr_dir/12_eco.limits_before.rpt]
 puts [format "Before the change: setup %.3f ns, hold %.3f ns, %d limit violations" \
     $setup_slack $hold_slack $limits]
 
@@ -50,7 +50,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0} {
     global_route -end_incremental
 
     lassign $drt_layers bottom_layer top_layer
-    detailed_route -output_drc $pnr_dir/11_eco.drc.rpt \
+    detailed_route -output_drc $pnr_dir/12_eco.drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
         -verbose 1
@@ -61,19 +61,19 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0} {
     puts "Nothing to change: the routed design is passed on as it is."
 }
 
-set violations [router_violations $pnr_dir/11_eco.drc.rpt]
+set violations [router_violations $pnr_dir/12_eco.drc.rpt]
 puts "Router violations: $violations"
-check_antennas -report_file $pnr_dir/11_eco.antenna.rpt
+check_antennas -report_file $pnr_dir/12_eco.antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 
-save_stage 11_eco
-write_verilog $pnr_dir/11_eco.v
+save_stage 12_eco
+write_verilog $pnr_dir/12_eco.v
 
 extract_routed
-write_corner_parasitics $pnr_dir/11_eco
+write_corner_parasitics $pnr_dir/12_eco
 
 report_design_area
 report_corners
@@ -81,7 +81,7 @@ report_hold_cells
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
-puts "Limit violations: [limit_violations $pnr_dir/11_eco.limits.rpt]"
+puts "Limit violations: [limit_violations $pnr_dir/12_eco.limits.rpt]"
 
 if {$violations > 0} {
     error "the router left $violations violations"

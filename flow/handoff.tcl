@@ -15,7 +15,7 @@ set out    $::env(HANDOFF_DIR)
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $pnr_dir/11_eco.odb
+read_db $pnr_dir/12_eco.odb
 read_sdc $::env(SDC)
 read_spef $out/${top_module}_$corner.spef
 

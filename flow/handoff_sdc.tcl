@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $pnr_dir/11_eco.odb
+read_db $pnr_dir/12_eco.odb
 read_spef $pnr_dir/11_eco_slow.spef
 read_sdc $::env(SDC)
 
