@@ -77,7 +77,10 @@ $(PNR_DIR)/5_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl
 $(PNR_DIR)/6_scan_stitch.odb $(PNR_DIR)/6_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/5_global_place.odb)
 	$(call stage,scan_stitch,6_scan_stitch)
 
-$(PNR_DIR)/8_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/6_scan_stitch.odb)
+$(PNR_DIR)/7_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl $(PNR_DIR)/6_scan_stitch.odb)
+	$(call stage,spare_cells,7_spare_cells)
+
+$(PNR_DIR)/8_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/7_spare_cells.odb)
 	$(call stage,detail_place,8_detail_place)
 
 $(PNR_DIR)/9_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(SDC) $(PNR_DIR)/8_detail_place.odb)
@@ -94,10 +97,11 @@ $(PNR_DIR)/11_detail_route.odb $(call ROUTED_SPEF,11_detail_route) &: $(call sta
 $(PNR_DIR)/12_eco.odb $(PNR_DIR)/12_eco.def $(PNR_DIR)/12_eco.v $(PNR_DIR)/12_eco.spef $(call ROUTED_SPEF,12_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/11_detail_route.odb $(call ROUTED_SPEF,11_detail_route))
 	$(call stage,eco,12_eco)
 
-.PHONY: floorplan power-grid place-global place clock-tree route-global route eco
+.PHONY: floorplan power-grid place-global spare-cells place clock-tree route-global route eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
 place-global: $(PNR_DIR)/6_scan_stitch.odb
+spare-cells:  $(PNR_DIR)/7_spare_cells.odb
 place:        $(PNR_DIR)/8_detail_place.odb
 clock-tree:   $(PNR_DIR)/9_clock_tree.odb
 route-global: $(PNR_DIR)/10_global_route.odb
@@ -157,7 +161,7 @@ handoff: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/12_eco.v $(HANDOFF_DIR)/$(TOP).v
-	for corner in slow fast; do cp $(PNR_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	for corner in slow fast; do cp $(PNR_DIR)/12_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(PNR_DIR)/12_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
@@ -184,6 +188,28 @@ routed-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/routed_image.tcl
 	$(MAGICK) $(FINAL_DIR)/routed.png -colors 16 PNG8:$(FINAL_DIR)/routed.png
+
+# ------------------------------------------------------------------------------
+# Release 1.0
+# ------------------------------------------------------------------------------
+
+# The layout of release 1.0 is rebuilt from its commit in a folder of its own,
+# with the same thread count, as the start of the sign-off's frozen check.
+# The folder is made anew, so that nothing of the current tree leaks in.
+RELEASE_1_0        := 75f2eb9db6ccb9bad138317878d04b46e3551669
+RELEASE_1_0_DIR    := build/release-1.0
+RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/$(TOP)/final/$(TOP).def
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_DEF)
+
+$(RELEASE_1_0_DEF):
+	rm -rf $(RELEASE_1_0_DIR)
+	@mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) gds TOOL_THREADS=$(TOOL_THREADS) > $(RELEASE_1_0_DIR).log 2>&1 \
+	    || { tail -n 20 $(RELEASE_1_0_DIR).log; exit 1; }
+	md5sum $(RELEASE_1_0_DEF)
 
 # ------------------------------------------------------------------------------
 # Cleaning
@@ -218,7 +244,8 @@ early: $(PLACE_DEF)
 # the target fails if either does.
 .PHONY: signoff
 signoff:
-	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST)
+	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(RELEASE_1_0_DIR)
+	$(MAKE) release-1.0
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) checks || status=1; \

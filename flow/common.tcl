@@ -49,6 +49,7 @@ proc read_constraints {} {
     set macros [get_cells -hierarchical -filter "ref_name == $::sram_master" *]
     set_clock_uncertainty -hold $::sram_hold_uncertainty \
         [get_pins -of_objects $macros -filter "name == A_CLK"]
+    reset_assertion_paths
 }
 
 proc report_corners {} {
@@ -169,9 +170,88 @@ proc read_corner_parasitics {base} {
     }
 }
 
+# Scan flip-flop masters, and the clock port of each clock net once traced.
+set scan_masters [dict values $scan_flop_map]
+set clock_roots  [dict create]
+
+# A clock pin is traced back through buffers, inverters and clock gates to its
+# port. A clock gate is followed through its clock input only, so that its
+# enable logic is never taken for a clock.
+proc clock_root {net} {
+    global clock_roots scan_chains scan_masters
+    if {[dict exists $clock_roots $net]} {
+        return [dict get $clock_roots $net]
+    }
+    dict set clock_roots $net ""
+    set root ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [dict exists $scan_chains [$bterm getName]]} {
+            set root [$bterm getName]
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$root eq "" && $driver ne "" && [[$driver getMaster] getName] ni $scan_masters} {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set inputs [list $iterm]
+                    break
+                }
+                lappend inputs $iterm
+            }
+        }
+        foreach iterm $inputs {
+            set root [clock_root [$iterm getNet]]
+            if {$root ne ""} {
+                break
+            }
+        }
+    }
+    dict set clock_roots $net $root
+    return $root
+}
+
 proc save_stage {name} {
     write_db $::pnr_dir/$name.odb
     write_def $::pnr_dir/$name.def
+}
+
+proc box_um {box {grow_x 0} {grow_y 0}} {
+    return [list [expr {[microns [$box xMin]] - $grow_x}] [expr {[microns [$box yMin]] - $grow_y}] \
+                 [expr {[microns [$box xMax]] + $grow_x}] [expr {[microns [$box yMax]] + $grow_y}]]
+}
+
+# A lane slice is the span of that lane's sliced registers, here in microns
+# and with a margin around it.
+proc lane_slice_boxes {margin} {
+    set slices [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $::lane_pattern [string map {\\ {}} [$inst getName]] -> lane]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {[dict exists $slices $lane]} {
+            lassign [dict get $slices $lane] sx0 sy0 sx1 sy1
+            set x0 [expr {min($x0, $sx0)}]
+            set y0 [expr {min($y0, $sy0)}]
+            set x1 [expr {max($x1, $sx1)}]
+            set y1 [expr {max($y1, $sy1)}]
+        }
+        dict set slices $lane [list $x0 $y0 $x1 $y1]
+    }
+    set boxes {}
+    dict for {lane box} $slices {
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    return $boxes
 }
 
 proc microns {value} {
@@ -180,4 +260,122 @@ proc microns {value} {
 
 proc dbu {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ------------------------------------------------------------------------------
+# Clear-pin arcs
+# ------------------------------------------------------------------------------
+
+# The flow times the arcs from a clear pin to the register output, which
+# sign-off leaves out, so that repair sees the paths of a reset assertion:
+# each internal reset into the other domain and into the outputs. The own
+# check check-reset-arcs times the same paths on the final layout.
+set sta_preset_clear_arcs_enabled 1
+
+# The trace of a reset pin stops at the first cell that is not a buffer or
+# an inverter, at a port, or at a tie cell.
+proc reset_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return tied
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Within its own domain, an internal reset reaches through clear arcs only
+# registers that it holds cleared, or that are cleared earlier by their
+# port's reset, or that have no reset. Each reset lasts at least two cycles
+# of its clock, so such a register is cleared, or takes settled data at the
+# second edge, and a register without reset holds nothing that the design
+# reads before writing it after a reset (the four-state check shows no
+# control output unknown after reset). The same holds for a clock gate
+# whose registers are of that kind. Those paths are therefore not timed,
+# and the stage stops if a register of the domain has a reset of another
+# kind.
+proc reset_assertion_paths {} {
+    set block [ord::get_db_block]
+    foreach {pattern clock} $::internal_resets {
+        set source [get_cells $pattern]
+        if {[llength $source] != 1} {
+            error "[llength $source] registers match the internal reset $pattern"
+        }
+        set source_name [get_full_name $source]
+
+        set checked [dict create tied 1]
+        foreach port $::scan_async_ports {
+            dict set checked $port 1
+        }
+        foreach inst [$block getInsts] {
+            set reset [$inst findITerm RESET_B]
+            set clock_pin [$inst findITerm CLK]
+            if {$reset eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || \
+                [clock_root [$clock_pin getNet]] ne $clock} {
+                continue
+            }
+            set root [reset_root [$reset getNet]]
+            if {![dict exists $checked $root]} {
+                dict set checked $root [reset_root_allowed $root $source_name]
+            }
+            if {![dict get $checked $root]} {
+                error "[$inst getName] on $clock is cleared by $root, neither by $source_name nor by a port's reset"
+            }
+        }
+
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match *lgcp* [[$inst getMaster] getName]] && \
+                [clock_root [[$inst findITerm CLK] getNet]] eq $clock} {
+                lappend gates [$inst getName]/GATE
+            }
+        }
+        set ends [concat [all_registers -clock [get_clocks $clock] -data_pins] [get_pins $gates]]
+        set_false_path -from [get_pins -of_objects $source -filter "name == CLK"] \
+            -through [all_registers -output_pins] -to $ends
+    }
+}
+
+# A reset root is allowed when one of its inputs is the internal reset's
+# register, or a register that a port clears.
+proc reset_root_allowed {root source_name} {
+    set inst [[ord::get_db_block] findInst $root]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set register [$driver getInst]
+            if {[string map {\\ {}} [$register getName]] eq $source_name} {
+                return 1
+            }
+            set clear [$register findITerm RESET_B]
+            if {$clear ne "NULL" && [reset_root [$clear getNet]] in $::scan_async_ports} {
+                return 1
+            }
+        }
+    }
+    return 0
 }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_scan_stitch
+load_stage 7_spare_cells
 
 # ------------------------------------------------------------------------------
 # Repair

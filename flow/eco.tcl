@@ -41,7 +41,13 @@ puts [format "Before the change: setup %.3f ns, hold %.3f ns, %d limit violation
 # global route, so that detailed routing redoes only the nets whose pins moved
 # or changed.
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0} {
-    remove_fillers
+    # The plain fill is taken out by name, because the decap cells are of the
+    # same class and stay.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
@@ -78,6 +84,58 @@ write_corner_parasitics $pnr_dir/12_eco
 report_design_area
 report_corners
 report_hold_cells
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Every spare cell and its tie cells are listed with their places, and a
+# spare flip-flop with the clock port of its tree. The stage stops if a spare
+# is missing or stands in a lane slice.
+set block [ord::get_db_block]
+set slice_boxes [lane_slice_boxes 0.0]
+set expected 0
+foreach {master_name count} $spare_cluster_cells {
+    incr expected [expr {$spare_clusters * $count}]
+}
+set spares 0
+set ties 0
+set in_slices {}
+set report [open $pnr_dir/12_eco.spares.rpt w]
+puts $report [format "%-24s %-16s %10s %10s %-6s %s" Instance Cell X Y Orient Clock]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set clock ""
+    if {$master in $scan_masters} {
+        set clock [clock_root [[$inst findITerm CLK] getNet]]
+    }
+    puts $report [format "%-24s %-16s %10.2f %10.2f %-6s %s" \
+        [$inst getName] $master $x0 $y0 [$inst getOrient] $clock]
+    if {$master eq $spare_tie} {
+        incr ties
+    } else {
+        incr spares
+    }
+    foreach box $slice_boxes {
+        lassign $box sx0 sy0 sx1 sy1
+        if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
+            lappend in_slices [$inst getName]
+        }
+    }
+}
+close $report
+puts "Spare cells: $spares of $expected, with $ties tie cells, listed in 12_eco.spares.rpt"
+if {$spares != $expected} {
+    error "$spares spare cells found, $expected placed"
+}
+if {[llength $in_slices]} {
+    error "spare cells inside a lane slice: $in_slices"
+}
+
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3

@@ -8,56 +8,10 @@ load_stage 5_global_place
 
 set block [ord::get_db_block]
 set db    [$block getDb]
-set scan_masters [dict values $scan_flop_map]
 
 # ------------------------------------------------------------------------------
 # Clock of each flop
 # ------------------------------------------------------------------------------
-
-# A clock pin is traced back through buffers, inverters and clock gates to its
-# port. A clock gate is followed through its clock input only, so that its
-# enable logic is never taken for a clock.
-set clock_roots [dict create]
-
-proc clock_root {net} {
-    global clock_roots scan_chains scan_masters
-    if {[dict exists $clock_roots $net]} {
-        return [dict get $clock_roots $net]
-    }
-    dict set clock_roots $net ""
-    set root ""
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && [dict exists $scan_chains [$bterm getName]]} {
-            set root [$bterm getName]
-        }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$root eq "" && $driver ne "" && [[$driver getMaster] getName] ni $scan_masters} {
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    set inputs [list $iterm]
-                    break
-                }
-                lappend inputs $iterm
-            }
-        }
-        foreach iterm $inputs {
-            set root [clock_root [$iterm getNet]]
-            if {$root ne ""} {
-                break
-            }
-        }
-    }
-    dict set clock_roots $net $root
-    return $root
-}
 
 set domains [dict create]
 foreach inst [$block getInsts] {

@@ -20,7 +20,6 @@ if {$enable_net eq "NULL"} {
 
 # A scan flop from synthesis would use its scan mux as a functional enable,
 # which stitching would break.
-set scan_masters [dict values $scan_flop_map]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
         error "[$inst getName] is a [[$inst getMaster] getName] in the netlist"
