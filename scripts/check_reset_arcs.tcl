@@ -59,14 +59,20 @@ proc reset_register {pattern} {
     return [sta::find_pin "[lindex $found 0]/CLK"]
 }
 
+# The core reset also clears the registers of the trip flags and the event
+# stream, whose outputs must settle within the budget of their clock.
+set axi_reset  [reset_register {u_reset_sync_axi.stage_q\[1\]*}]
+set core_reset [reset_register {u_core_reset.internal_n_q*}]
+set core_outputs [get_ports {trig_flag[*] evt_valid evt_last evt_data[*]}]
 set crossings [list \
-    "AXI reset into the core" [reset_register {u_reset_sync_axi.stage_q\[1\]*}] clk \
-    "core reset into AXI"     [reset_register {u_core_reset.internal_n_q*}]    aclk]
+    "AXI reset into the core"  $axi_reset  [get_clocks clk] \
+    "core reset into AXI"      $core_reset [get_clocks aclk] \
+    "core reset into outputs"  $core_reset $core_outputs]
 
 puts [format "%-24s %-5s %10s %10s  %s" path check slack paths endpoint]
-foreach {label start capture} $crossings {
+foreach {label start ends_at} $crossings {
     foreach check {max min} {
-        set ends [find_timing_paths -from $start -to [get_clocks $capture] \
+        set ends [find_timing_paths -from $start -to $ends_at \
             -path_delay $check -group_path_count 1000 -endpoint_path_count 1]
         if {[llength $ends] == 0} {
             puts [format "%-24s %-5s no path found" $label $check]

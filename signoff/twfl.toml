@@ -73,3 +73,22 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of eac
 # alone on the closed layout (clean in runs pnr-10 and pnr-16, 862 rules).
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+# Release 1.1 adds spare cells, decap and a slew limit to the layout of
+# release 1.0, whose logic, pins, pin order and outline it keeps. make
+# release-1.0 rebuilds that layout from its commit.
+[frozen]
+start  = "build/release-1.0/build/twfl/final/twfl.def"
+keep   = ["logic", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare cells and their tie cells are new in release 1.1, with inputs tied low and outputs open, and the spare flip-flops join the clock tree"
+
+# ----------------------------------------------------------------------------
+# Transition limit
+# ----------------------------------------------------------------------------
+# The SDC of each mode sets 1.0 ns on data and 0.30 ns on clock nets
+[timing]
+max_slew_ns = 1.0
