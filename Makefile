@@ -148,6 +148,12 @@ $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_
 # nominal extraction, which the slow and fast files scale. The views are read
 # back last, and the target fails on any that is missing or disagrees.
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func test
+
+# The test view leaves scan_en free, so that it carries the setup and hold of
+# scan_en as well as the shift paths. Its SDC is the shift SDC less that case
+# line, and the recipe stops if the line was never there or is still there.
+SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 
 .PHONY: gds handoff routed-image floorplan-image
 gds: $(FINAL_GDS)
@@ -157,22 +163,33 @@ handoff: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/12_eco.v $(HANDOFF_DIR)/$(TOP).v
-	for corner in slow fast; do cp $(PNR_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	for corner in slow fast; do cp $(PNR_DIR)/12_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(PNR_DIR)/12_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    CORNER=$$corner SDC=$(PNR_DIR)/model.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(PNR_RUN) flow/handoff.tcl > $(PNR_DIR)/logs/handoff_$$corner.log 2>&1 \
-	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model_func.sdc
+	grep -Fqx '$(SCAN_EN_CASE)' $(SDC_SHIFT) \
+	    || { echo "$(SDC_SHIFT) has no line '$(SCAN_EN_CASE)'"; exit 1; }
+	sed -e '/set_driving_cell/d' -e '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' \
+	    $(SDC_SHIFT) > $(PNR_DIR)/model_test.sdc
+	if grep -n 'set_case_analysis.*scan_en' $(PNR_DIR)/model_test.sdc; then \
+	    echo "$(PNR_DIR)/model_test.sdc still holds scan_en by case analysis"; exit 1; \
+	fi
+	grep -Fqx 'set_case_analysis 1 [get_ports test_mode]' $(PNR_DIR)/model_test.sdc \
+	    || { echo "$(PNR_DIR)/model_test.sdc does not hold test_mode at 1"; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        log=$(PNR_DIR)/logs/handoff_$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner SDC=$(PNR_DIR)/model_$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(PNR_RUN) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    done; \
 	done
 	$(PYTHON) scripts/read_views.py --top $(TOP) --def $(FINAL_DEF) --pin-order flow/pin_order.tcl \
-	    --sdc $(notdir $(SDC_FUNC)) --sdc $(notdir $(SDC_SHIFT)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
-	    $(HANDOFF_DIR)
+	    --scan-chains flow/settings.tcl --sdc $(notdir $(SDC_FUNC)) --sdc $(notdir $(SDC_SHIFT)) \
+	    $(addprefix --corner ,$(HANDOFF_CORNERS)) $(addprefix --mode ,$(HANDOFF_MODES)) $(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)
 
 floorplan-image: $(FINAL_DEF)

@@ -27,9 +27,18 @@ File                      Content
 ``twfl.gds``              routed layout merged with the kit's standard cell and
                           SRAM layouts, top structure ``twfl``
 ``twfl.lef``              abstract of the block
-``twfl_slow.lib``         timing model, library ``twfl_slow``, cell ``twfl``
-``twfl_typ.lib``          timing model, library ``twfl_typ``, cell ``twfl``
-``twfl_fast.lib``         timing model, library ``twfl_fast``, cell ``twfl``
+``twfl_slow.lib``         timing model of the functional mode, library
+                          ``twfl_slow``, cell ``twfl``
+``twfl_typ.lib``          timing model of the functional mode, library
+                          ``twfl_typ``, cell ``twfl``
+``twfl_fast.lib``         timing model of the functional mode, library
+                          ``twfl_fast``, cell ``twfl``
+``twfl_test_slow.lib``    timing model of the test mode, library
+                          ``twfl_test_slow``, cell ``twfl``
+``twfl_test_typ.lib``     timing model of the test mode, library
+                          ``twfl_test_typ``, cell ``twfl``
+``twfl_test_fast.lib``    timing model of the test mode, library
+                          ``twfl_test_fast``, cell ``twfl``
 ``twfl.v``                flat Verilog netlist with scan
 ``twfl_slow.spef``        parasitics for the slow corner
 ``twfl_typ.spef``         parasitics for the typical corner
@@ -57,13 +66,58 @@ Each pin carries its antenna data: gate area, diffusion area, the partial
 metal and cut areas of the wiring inside, and the ratios that this wiring
 reaches.
 
-Each timing model is written from the final layout with the parasitics of
-its corner and the functional SDC, from which the driving cell is removed, so
-that the chip's own drivers set the input transitions. Each corner is written
-in a session of its own. Every model holds all 319 ports with their
-directions and marks ``clk`` and ``aclk`` as clocks. Each clock pin carries
-the insertion delay of its tree, without derates, as minimum and maximum
-clock tree path arcs.
+There are two timing models at each corner, one for the functional mode and
+one for the test mode. Each is written from the final layout with the
+parasitics of its corner, in a session of its own, and from the SDC of its
+mode with the driving cell removed, so that the chip's own drivers set the
+input transitions. The models differ in the case analysis that they were
+written under, as the table below gives.
+
+============================ ============================= ================== ==============================
+Model                        SDC                           Case analysis      Chip timing of
+============================ ============================= ================== ==============================
+``twfl_<corner>.lib``        ``twfl.sdc``                  ``scan_en`` 0,     the functional mode
+                                                           ``test_mode`` 0
+``twfl_test_<corner>.lib``   ``twfl_shift.sdc`` without    ``test_mode`` 1,   a test, shift and capture
+                             its ``scan_en`` case line     ``scan_en`` free   cycles alike
+============================ ============================= ================== ==============================
+
+Every model holds all 319 ports with their directions and marks ``clk`` and
+``aclk`` as clocks. Each clock pin carries the insertion delay of its tree,
+without derates, as minimum and maximum clock tree path arcs. Every
+``scan_in[i]`` has setup and hold arcs and every ``scan_out[i]`` a
+clock-to-output arc, against the clock of its chain (section 5), with the
+same values in both models. The functional models give ``scan_en`` and
+``test_mode`` no arc.
+
+The test models add setup and hold arcs from ``scan_en`` to ``clk`` and to
+``aclk``, so that the chip times the switching of ``scan_en`` between shift
+and capture. ``test_mode`` has no arc, because it is static. The reset
+synchronizers are bypassed, so ``rst_n`` and ``aresetn`` have setup and hold
+arcs to their own clocks (the recovery and removal of the flip-flops' clear
+pins). The other port arcs equal those of the functional model to within
+1 ps. The main arcs of the test pins, from the layout of release 1.0 (run
+pnr-17), are listed below. They are the worse of the rising and falling edge, with a sharp edge
+at both pins, and the outputs drive 10 fF.
+
+=========================================== ================ ================ ================
+Arc                                         Slow             Typical          Fast
+=========================================== ================ ================ ================
+``scan_en`` setup to ``clk``                3.279 ns         1.912 ns         1.162 ns
+``scan_en`` hold to ``clk``                 0.575 ns         0.410 ns         0.295 ns
+``scan_en`` setup to ``aclk``               1.661 ns         1.018 ns         0.643 ns
+``scan_en`` hold to ``aclk``                -0.427 ns        -0.235 ns        -0.134 ns
+``scan_in[6:0]`` setup to ``clk``           0.009 ns         -0.065 ns        -0.103 ns
+``scan_in[6:0]`` hold to ``clk``            0.852 ns         0.591 ns         0.424 ns
+``scan_in[7]`` setup to ``aclk``            0.537 ns         0.274 ns         0.143 ns
+``scan_in[7]`` hold to ``aclk``             -0.277 ns        -0.119 ns        -0.047 ns
+``clk`` to ``scan_out[6:0]``                2.739 to 3.747   1.693 to 2.289   1.097 to 1.464
+                                            ns               ns               ns
+``aclk`` to ``scan_out[7]``                 1.692 ns         1.025 ns         0.648 ns
+=========================================== ================ ================ ================
+
+The models are written without the arcs from the clear pins of the
+flip-flops to their outputs (section 6).
 
 The netlist is the final netlist of the layout, flat, in one module. It holds
 the scan flip-flops, the SRAM macros, the antenna diodes and the fill cells,
@@ -87,15 +141,18 @@ no other file.
 
 The corner of each file is given below. The GDS, LEF, netlist and SDC files
 serve every corner. The kit's SRAM timing view for the fast corner is at
--55 C, and the fast model uses it beside the standard cells at -40 C.
+-55 C, and the fast models use it beside the standard cells at -40 C.
 
-========= ========= ============= ===================== ==========================
-Corner    Voltage   Temperature   Timing model          Parasitics
-========= ========= ============= ===================== ==========================
-slow      1.08 V    125 C         ``twfl_slow.lib``     ``twfl_slow.spef``, C x 1.12
-typical   1.20 V    25 C          ``twfl_typ.lib``      ``twfl_typ.spef``, nominal
-fast      1.32 V    -40 C         ``twfl_fast.lib``     ``twfl_fast.spef``, C x 0.88
-========= ========= ============= ===================== ==========================
+========= ========= ============= ========================= ==========================
+Corner    Voltage   Temperature   Timing models             Parasitics
+========= ========= ============= ========================= ==========================
+slow      1.08 V    125 C         ``twfl_slow.lib``,        ``twfl_slow.spef``, C x 1.12
+                                  ``twfl_test_slow.lib``
+typical   1.20 V    25 C          ``twfl_typ.lib``,         ``twfl_typ.spef``, nominal
+                                  ``twfl_test_typ.lib``
+fast      1.32 V    -40 C         ``twfl_fast.lib``,        ``twfl_fast.spef``, C x 0.88
+                                  ``twfl_test_fast.lib``
+========= ========= ============= ========================= ==========================
 
 1.3 Read-Back
 -------------
@@ -104,10 +161,11 @@ The target ends by reading every view back and comparing the views with each
 other, with the routed DEF and with the frozen pin order. It fails on a view
 that is missing, empty or not parsed, and on each condition in the last
 column below. ``make handoff`` therefore succeeds only when the read-back
-passes. The table gives what the read-back found in run pnr-16.
+passes. The table gives what the read-back found in run pnr-16, and for the
+test models what it found on the layout of release 1.0 (run pnr-17).
 
 ================ ================================================ ===================================
-View             Read back in run pnr-16                          The target fails when
+View             Read back                                        The target fails when
 ================ ================================================ ===================================
 Netlist          157,251 instances (51,668 without fill), 7,106   it holds no scan flip-flop
                  scan flip-flops, 6 macros, 201 antenna diodes,
@@ -122,9 +180,18 @@ LEF supply       ``VDD`` 29 shapes and ``VSS`` 30 shapes, on      a supply pin i
                  TopMetal1 only                                   another layer
 LEF obstructions Metal1 to TopMetal1                              a layer of these is not obstructed
 LEF antenna      diffusion area on 201 of 201 input pins          an input pin has none
-Liberty          at each corner cell ``twfl``, 319 pins equal to  the cell, a pin, a direction or
-                 the netlist's ports, clocks ``clk`` and          the clocks differ
-                 ``aclk``, 632 timing arcs
+Liberty, func    at each corner cell ``twfl``, 319 pins equal to  the library, the cell, a pin, a
+                 the netlist's ports, clocks ``clk`` and          direction or the clocks differ, a
+                 ``aclk`` with clock tree arcs, 632 timing arcs,  clock lacks its clock tree arcs, or
+                 no arc on ``scan_en`` and ``test_mode``          ``scan_en`` or ``test_mode`` has an
+                                                                  arc
+Liberty, test    at each corner as the functional model, 638      as for the functional model, or
+                 timing arcs, ``scan_en`` setup and hold to       ``scan_en`` lacks a setup or hold
+                 both clocks, setup on each ``scan_in`` and       arc to a clock, a ``scan_in`` its
+                 clock-to-output on each ``scan_out`` to the      setup arc or a ``scan_out`` its
+                 clock of its chain, no arc on ``test_mode``      clock-to-output arc to the clock of
+                                                                  its chain, or ``test_mode`` has an
+                                                                  arc
 SPEF             at each corner design ``twfl``, 52,046 nets,     the design differs, a file has no
                  unit 1.12, 1 and 0.88 pF                         net, or the net counts differ
 Clock latency    ``clk`` and ``aclk`` at each corner              a clock is missing
@@ -230,10 +297,12 @@ The core reset is sequenced with the AXI slave, so that the slave accepts no
 transfer while the core is in reset. The sequence and the outputs during it
 are given in the twfl Interface Specification, section 6.
 
-The timing models give ``rst_n`` and ``aresetn`` a setup arc to their own
-clock and no hold arc. The arc comes from the bound that the constraints set
-on the reset wire inside the block. Both pins end in synchronizers, and an
-edge that misses the arc takes effect at most one clock edge later.
+The functional timing models give ``rst_n`` and ``aresetn`` a setup arc to
+their own clock and no hold arc. The arc comes from the bound that the
+constraints set on the reset wire inside the block. Both pins end in
+synchronizers, and an edge that misses the arc takes effect at most one clock
+edge later. The test models, in which the synchronizers are bypassed, give
+both pins a hold arc as well (section 1.1).
 
 3. Ports
 ========
@@ -361,15 +430,36 @@ The following facts are not visible in the views, or easily missed in them.
 * Static timing leaves out the arcs from a clear pin to the register output.
   The own check ``check-reset-arcs`` times the paths through them, which are
   the internal resets into the other domain and the fall of the five AXI
-  outputs after ``aresetn`` falls (section 2.2). The timing models hold no
-  arc from ``aresetn`` to these outputs.
-* The timing models hold the functional mode only, with ``scan_en`` and
-  ``test_mode`` at 0, and give those two pins no arcs. Chip timing of the
-  shift mode needs the netlist, the SPEF and the shift SDC.
-* Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timing mode
-  of the block and was not simulated. The shift is simulated without timing.
-  No test patterns and no chain order file are handed off, and the order of
-  each chain follows from the netlist.
+  outputs after ``aresetn`` falls (section 2.2). The timing models are
+  written without these arcs and hold no arc from ``aresetn`` to these
+  outputs. With them, the functional models of the layout of release 1.0
+  (run pnr-17) also took the assertion of the internal resets for a late
+  clock-to-output arc of every output that they clear, 6.99 ns on
+  ``evt_data`` at the slow corner against 2.30 ns without.
+* Each mode is timed at the chip with its own models: the functional mode
+  with ``twfl_<corner>.lib``, written with ``scan_en`` and ``test_mode`` at
+  0, and a test with ``twfl_test_<corner>.lib``, written with ``test_mode``
+  at 1 and ``scan_en`` free. Both name the cell ``twfl``, so one timing
+  session reads the models of one mode only. In functional operation the
+  chip must hold ``scan_en`` and ``test_mode`` at 0. In a test it must hold
+  the following:
+
+  - ``test_mode`` is static and has no arc in either model. It must be set
+    to 1 before a test starts and held until the test ends.
+  - ``scan_en`` switches between shift and capture, and the test model
+    times it against ``clk`` and ``aclk`` at the shift frequency.
+  - ``rst_n`` and ``aresetn`` must be held high while the chains shift
+    (section 5).
+
+* Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the
+  block's own sign-off, which times ``func`` and ``shift``. The test models
+  hold its arcs at the ports. Inside the block, the slow test model of the
+  layout of release 1.0 (run pnr-17) gives a minimum period of 8.36 ns for
+  ``clk`` and 3.40 ns for ``aclk`` with ``scan_en`` free, against the 40 ns
+  of the shift clock. Hold inside the block was not checked for capture, and
+  capture was not simulated. The shift is simulated without timing. No test
+  patterns and no chain order file are handed off, and the order of each
+  chain follows from the netlist.
 * The SDC files refer each port delay to the clock pin of one register of
   the routed block, so they hold for this layout only. Chip timing uses the
   timing models, and the SDC files record the budgets and exceptions of the

@@ -4,12 +4,21 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# The views are timed as sign-off times the functional mode, with the scan
-# enable held low.
+# The functional view is timed as sign-off times the functional mode, with the
+# scan enable held low. The flag is read by the functional SDC alone, and the
+# test view's SDC has lost its scan enable case, which leaves that pin free.
 set ::scan_enable_free 0
 set ::clock_tree_built 1
 
+# The arcs from clear pins to register outputs stay off. With them the views
+# of release 1.0 gained aresetn to the five AXI outputs, but the assertion of
+# the internal resets also became a late clock-to-output arc of every output
+# that they clear (evt_data 6.99 ns at slow, against 2.30 ns) and a clk
+# minimum period of 12.55 ns, over the 8.51 ns period.
+set sta_preset_clear_arcs_enabled 0
+
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 set out    $::env(HANDOFF_DIR)
 
 foreach lib [set ${corner}_libs] {
@@ -23,7 +32,18 @@ read_spef $out/${top_module}_$corner.spef
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name ${top_module}_$corner $out/${top_module}_$corner.lib
+if {$mode eq "func"} {
+    set library ${top_module}_$corner
+} else {
+    set library ${top_module}_${mode}_$corner
+}
+write_timing_model -library_name $library $out/$library.lib
+
+# The abstract and the latency reports serve both modes and come from the
+# functional session alone.
+if {$mode ne "func"} {
+    exit
+}
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$top_module.lef

@@ -15,7 +15,7 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $pnr_dir/12_eco.odb
-read_spef $pnr_dir/11_eco_slow.spef
+read_spef $pnr_dir/12_eco_slow.spef
 read_sdc $::env(SDC)
 
 write_sdc -no_timestamp $::env(OUT)

@@ -11,8 +11,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--pin-order", required=True)
+parser.add_argument("--scan-chains", required=True)
 parser.add_argument("--sdc", action="append", required=True)
 parser.add_argument("--corner", action="append", required=True)
+parser.add_argument("--mode", action="append", choices=("func", "test"), required=True)
 parser.add_argument("handoff")
 args = parser.parse_args()
 
@@ -191,6 +193,20 @@ def read_pin_order(path):
     return match.group(1).split()
 
 
+# Chains are numbered in the order of the list, each clock taking its count
+def read_scan_chains(path):
+    match = re.search(r"set\s+scan_chains\s*\{([^}]*)\}", path.read_text())
+    if not match:
+        raise Unparsed("no scan_chains list")
+    words = match.group(1).split()
+    clocks = []
+    for clock, count in zip(words[0::2], words[1::2]):
+        clocks += [clock] * int(count)
+    if not clocks or len(words) % 2:
+        raise Unparsed(f"scan_chains '{match.group(1).strip()}'")
+    return clocks
+
+
 # ------------------------------------------------------------------------------
 # Liberty reader
 # ------------------------------------------------------------------------------
@@ -264,15 +280,11 @@ def read_liberty(path):
 
     ports = {}
     clocks = []
-    arcs = 0
+    arcs = {}
     for name, arguments, children in cell:
         if children is None or name not in ("pin", "bus"):
             continue
         attributes = {key: value for key, value, sub in children if sub is None}
-        arcs += sum(1 for key, value, sub in children if key == "timing" and sub is not None)
-        for key, value, sub in children:
-            if key == "pin" and sub is not None:
-                arcs += sum(1 for inner, _, group in sub if inner == "timing" and group is not None)
         if name == "pin":
             bits = [arguments[0]]
         else:
@@ -280,9 +292,25 @@ def read_liberty(path):
             bits = [f"{arguments[0]}[{bit}]" for bit in range(min(bit_from, bit_to), max(bit_from, bit_to) + 1)]
         for bit in bits:
             ports[bit] = attributes.get("direction")
+            arcs.setdefault(bit, [])
         if attributes.get("clock") == "true":
             clocks.append(arguments[0])
+
+        # A timing group of a bus holds for each of its bits
+        for key, value, sub in children:
+            if key == "timing" and sub is not None:
+                for bit in bits:
+                    arcs[bit].append(timing_arc(sub))
+            elif key == "pin" and sub is not None:
+                arcs.setdefault(value[0], [])
+                arcs[value[0]] += [timing_arc(group) for inner, _, group in sub
+                                   if inner == "timing" and group is not None]
     return library_name, cell_name, ports, clocks, arcs
+
+
+def timing_arc(group):
+    attributes = {key: value for key, value, sub in group if sub is None}
+    return attributes.get("related_pin"), attributes.get("timing_type", "combinational")
 
 
 # ------------------------------------------------------------------------------
@@ -462,29 +490,77 @@ if path:
 # Timing views
 # ------------------------------------------------------------------------------
 
+def has_arc(arcs, related, kinds):
+    return any(pin == related and kind.startswith(kinds) for pin, kind in arcs)
+
+
+def check_scan_arcs(name, arcs, chain_clocks, clock_ports):
+    for clock in sorted(clock_ports):
+        for check in ("setup", "hold"):
+            if not has_arc(arcs["scan_en"], clock, check):
+                fail(f"{name}: scan_en has no {check} arc to {clock}")
+    for chain, clock in enumerate(chain_clocks):
+        if not has_arc(arcs.get(f"scan_in[{chain}]", []), clock, "setup"):
+            fail(f"{name}: scan_in[{chain}] has no setup arc to {clock}")
+        if not has_arc(arcs.get(f"scan_out[{chain}]", []), clock, ("rising_edge", "falling_edge")):
+            fail(f"{name}: scan_out[{chain}] has no clock-to-output arc from {clock}")
+    if arcs["test_mode"]:
+        fail(f"{name}: timing arcs on test_mode, which must have none")
+
+
+chain_clocks = []
+try:
+    chain_clocks = read_scan_chains(Path(args.scan_chains))
+except (Unparsed, ValueError, OSError) as error:
+    fail(f"{args.scan_chains}: unparsed, {error}")
+
+# The functional views hold scan_en and test_mode by case analysis, so these
+# pins carry no arc there. The test view holds test_mode alone.
 say()
-for corner in args.corner:
-    path = view(f"{args.top}_{corner}.lib")
-    if not path:
-        continue
-    try:
-        library, cell, ports, clocks, arcs = read_liberty(path)
-        say(f"Liberty {path.name}: library {library}, cell {cell}, {len(ports)} pins, "
-            f"clocks {' '.join(sorted(clocks))}, {arcs} timing arcs")
-        if cell != args.top:
-            fail(f"{path.name}: cell {cell}, not {args.top}")
-        if netlist_ports and ports != netlist_ports:
-            missing = sorted(set(netlist_ports) - set(ports))
-            extra = sorted(set(ports) - set(netlist_ports))
-            turned = sorted(name for name in set(ports) & set(netlist_ports) if ports[name] != netlist_ports[name])
-            fail(f"{path.name}: ports differ from the netlist's, missing {missing[:5]}, "
-                 f"extra {extra[:5]}, other direction {turned[:5]}")
-        else:
-            say("  ports equal to the netlist's")
-        if set(clocks) != sdc_clock_ports:
-            fail(f"{path.name}: clocks {sorted(clocks)}, the SDC defines {sorted(sdc_clock_ports)}")
-    except (Unparsed, ValueError, IndexError, KeyError) as error:
-        fail(f"{path.name}: unparsed, {error}")
+for mode in args.mode:
+    for corner in args.corner:
+        library_wanted = f"{args.top}_{corner}" if mode == "func" else f"{args.top}_{mode}_{corner}"
+        path = view(f"{library_wanted}.lib")
+        if not path:
+            continue
+        try:
+            library, cell, ports, clocks, arcs = read_liberty(path)
+            count = sum(len(pin_arcs) for pin_arcs in arcs.values())
+            say(f"Liberty {path.name}: library {library}, cell {cell}, {len(ports)} pins, "
+                f"clocks {' '.join(sorted(clocks))}, {count} timing arcs")
+            if library != library_wanted:
+                fail(f"{path.name}: library {library}, not {library_wanted}")
+            if cell != args.top:
+                fail(f"{path.name}: cell {cell}, not {args.top}")
+            if netlist_ports and ports != netlist_ports:
+                missing = sorted(set(netlist_ports) - set(ports))
+                extra = sorted(set(ports) - set(netlist_ports))
+                turned = sorted(name for name in set(ports) & set(netlist_ports) if ports[name] != netlist_ports[name])
+                fail(f"{path.name}: ports differ from the netlist's, missing {missing[:5]}, "
+                     f"extra {extra[:5]}, other direction {turned[:5]}")
+            else:
+                say("  ports equal to the netlist's")
+            if set(clocks) != sdc_clock_ports:
+                fail(f"{path.name}: clocks {sorted(clocks)}, the SDC defines {sorted(sdc_clock_ports)}")
+            for clock in sorted(clocks):
+                kinds = {kind for pin, kind in arcs[clock]}
+                if not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds:
+                    fail(f"{path.name}: clock {clock} lacks its clock tree arcs")
+            if mode == "func":
+                held = [pin for pin in ("scan_en", "test_mode") if arcs[pin]]
+                if held:
+                    fail(f"{path.name}: arcs on {' '.join(held)}, which case analysis holds")
+                continue
+
+            before = len(failures)
+            check_scan_arcs(path.name, arcs, chain_clocks, sdc_clock_ports)
+            if len(failures) == before:
+                clocks_of_chains = " ".join(f"{clock} {chain_clocks.count(clock)}" for clock in dict.fromkeys(chain_clocks))
+                say(f"  scan_en setup and hold to {' and '.join(sorted(sdc_clock_ports))}, "
+                    f"scan_in setup and scan_out clock-to-output arcs on {len(chain_clocks)} chains "
+                    f"({clocks_of_chains}), test_mode without arcs")
+        except (Unparsed, ValueError, IndexError, KeyError) as error:
+            fail(f"{path.name}: unparsed, {error}")
 
 # ------------------------------------------------------------------------------
 # Parasitics and clock latency
