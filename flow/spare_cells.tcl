@@ -274,7 +274,7 @@ foreach site $sites {
     set tie_index 0
     for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
         set tie [odb::dbInst_create $block $tie_master ${name}_tie_$tie_index]
-        set net [odb::dbNet_create $block ${name}_tie_$tie_index]
+        set net [odb::dbNet_create $block ${name}_low_$tie_index]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $tied $first [expr {$first + $spare_tie_fanout - 1}]] {
             $iterm connect $net
