@@ -12,8 +12,8 @@ SHELL       := bash
 TOP           := twfl
 PNR_DIR       := build/$(TOP)/pnr
 STAMPS        := build/$(TOP)/stamps
-PLACE_NETLIST := $(PNR_DIR)/8_detail_place.v
-PLACE_DEF     := $(PNR_DIR)/8_detail_place.def
+PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
+PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
 SLICE_DEF     ?= $(PLACE_DEF)
 
 # A stamp holds the checksum of one input and is rewritten only when that
@@ -77,36 +77,45 @@ $(PNR_DIR)/5_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl
 $(PNR_DIR)/6_scan_stitch.odb $(PNR_DIR)/6_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/5_global_place.odb)
 	$(call stage,scan_stitch,6_scan_stitch)
 
-$(PNR_DIR)/7_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl $(PNR_DIR)/6_scan_stitch.odb)
-	$(call stage,spare_cells,7_spare_cells)
+$(PNR_DIR)/7_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/6_scan_stitch.odb)
+	$(call stage,detail_place,7_detail_place)
 
-$(PNR_DIR)/8_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/7_spare_cells.odb)
-	$(call stage,detail_place,8_detail_place)
+$(PNR_DIR)/8_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(SDC) $(PNR_DIR)/7_detail_place.odb)
+	$(call stage,clock_tree,8_clock_tree)
 
-$(PNR_DIR)/9_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(SDC) $(PNR_DIR)/8_detail_place.odb)
-	$(call stage,clock_tree,9_clock_tree)
-
-$(PNR_DIR)/10_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(SDC) $(PNR_DIR)/9_clock_tree.odb)
-	$(call stage,global_route,10_global_route)
+$(PNR_DIR)/9_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(SDC) $(PNR_DIR)/8_clock_tree.odb)
+	$(call stage,global_route,9_global_route)
 
 ROUTED_SPEF = $(foreach corner,slow fast,$(PNR_DIR)/$(1)_$(corner).spef)
 
-$(PNR_DIR)/11_detail_route.odb $(call ROUTED_SPEF,11_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/10_global_route.odb)
-	$(call stage,detail_route,11_detail_route)
+$(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
+	$(call stage,detail_route,10_detail_route)
 
-$(PNR_DIR)/12_eco.odb $(PNR_DIR)/12_eco.def $(PNR_DIR)/12_eco.v $(PNR_DIR)/12_eco.spef $(call ROUTED_SPEF,12_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/11_detail_route.odb $(call ROUTED_SPEF,11_detail_route))
-	$(call stage,eco,12_eco)
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.spef $(call ROUTED_SPEF,11_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route))
+	$(call stage,eco,11_eco)
 
-.PHONY: floorplan power-grid place-global spare-cells place clock-tree route-global route eco
+# Release 1.1 changes the routed layout of release 1.0, which the stages above
+# rebuild as it was released: spare cells, then repair to the transition
+# limits and of the reset assertion paths, decap and routing.
+export LIMITS_SDC := constraints/twfl_limits.sdc
+
+$(PNR_DIR)/12_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl $(PNR_DIR)/11_eco.odb)
+	$(call stage,spare_cells,12_spare_cells)
+
+$(PNR_DIR)/13_base_layer.odb $(PNR_DIR)/13_base_layer.def $(PNR_DIR)/13_base_layer.v $(PNR_DIR)/13_base_layer.spef $(call ROUTED_SPEF,13_base_layer) &: $(call stamp,$(FLOW_COMMON) flow/base_layer.tcl $(SDC) $(LIMITS_SDC) $(PNR_DIR)/12_spare_cells.odb $(call ROUTED_SPEF,11_eco))
+	$(call stage,base_layer,13_base_layer)
+
+.PHONY: floorplan power-grid place-global place clock-tree route-global route eco spare-cells base-layer
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
 place-global: $(PNR_DIR)/6_scan_stitch.odb
-spare-cells:  $(PNR_DIR)/7_spare_cells.odb
-place:        $(PNR_DIR)/8_detail_place.odb
-clock-tree:   $(PNR_DIR)/9_clock_tree.odb
-route-global: $(PNR_DIR)/10_global_route.odb
-route:        $(PNR_DIR)/11_detail_route.odb
-eco:          $(PNR_DIR)/12_eco.odb
+place:        $(PNR_DIR)/7_detail_place.odb
+clock-tree:   $(PNR_DIR)/8_clock_tree.odb
+route-global: $(PNR_DIR)/9_global_route.odb
+route:        $(PNR_DIR)/10_detail_route.odb
+eco:          $(PNR_DIR)/11_eco.odb
+spare-cells:  $(PNR_DIR)/12_spare_cells.odb
+base-layer:   $(PNR_DIR)/13_base_layer.odb
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -114,17 +123,17 @@ eco:          $(PNR_DIR)/12_eco.odb
 
 # These read the DEF in the open tool, so they hold whatever tool placed it.
 .PHONY: check-floorplan check-slices layout-image
-check-floorplan: $(PNR_DIR)/8_detail_place.odb
+check-floorplan: $(PNR_DIR)/7_detail_place.odb
 	DEF=$(PLACE_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 check-slices:
 	DEF=$(SLICE_DEF) $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
 # The picture is cut to 16 colours, which keeps it near 100 kB.
-layout-image: $(PNR_DIR)/8_detail_place.odb
-	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/8_detail_place.png QT_QPA_PLATFORM=offscreen \
+layout-image: $(PNR_DIR)/7_detail_place.odb
+	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/7_detail_place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
-	$(MAGICK) $(PNR_DIR)/8_detail_place.png -colors 16 PNG8:$(PNR_DIR)/8_detail_place.png
+	$(MAGICK) $(PNR_DIR)/7_detail_place.png -colors 16 PNG8:$(PNR_DIR)/7_detail_place.png
 
 # ------------------------------------------------------------------------------
 # Back end
@@ -140,10 +149,10 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 
 # The database and DEF are copied beside the GDS under the names that the
 # sign-off configuration reads.
-$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/12_eco.odb)
+$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/13_base_layer.odb)
 	@mkdir -p $(FINAL_DIR)
-	cp $(PNR_DIR)/12_eco.odb $(FINAL_DIR)/$(TOP).odb
-	cp $(PNR_DIR)/12_eco.def $(FINAL_DEF)
+	cp $(PNR_DIR)/13_base_layer.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/13_base_layer.def $(FINAL_DEF)
 	$(GDS_PYTHON) scripts/merge_gds.py $(addprefix --lef ,$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)) \
 	    $(addprefix --gds ,$(KIT_GDS)) --map $(GDS_MAP) $(FINAL_DEF) $(FINAL_GDS)
 
@@ -166,9 +175,10 @@ handoff: $(FINAL_GDS)
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/12_eco.v $(HANDOFF_DIR)/$(TOP).v
-	for corner in slow fast; do cp $(PNR_DIR)/12_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	cp $(PNR_DIR)/12_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
+	cp $(PNR_DIR)/13_base_layer.v $(HANDOFF_DIR)/$(TOP).v
+	for corner in slow fast; do cp $(PNR_DIR)/13_base_layer_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp $(PNR_DIR)/13_base_layer.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
+	cp $(PNR_DIR)/13_base_layer.spares.rpt $(HANDOFF_DIR)/$(TOP)_spares.txt
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \

@@ -40,17 +40,6 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # ------------------------------------------------------------------------------
-# Transition limits
-# ------------------------------------------------------------------------------
-
-# Data transitions are held to 1.0 ns, about an eighth of the core period at
-# the slow corner, so that a stage's delay depends on its cell more than on
-# its wire. Clock nets are held to 0.30 ns, below the 0.38 ns that the SRAM
-# clock pins allow at the slow corner.
-set_max_transition 1.00 [current_design]
-set_max_transition 0.30 -clock_path [all_clocks]
-
-# ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners 8_detail_place
+load_stage_corners 7_detail_place
 
 set block [ord::get_db_block]
 
@@ -151,4 +151,4 @@ report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 9_clock_tree
+save_stage 8_clock_tree

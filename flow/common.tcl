@@ -49,7 +49,6 @@ proc read_constraints {} {
     set macros [get_cells -hierarchical -filter "ref_name == $::sram_master" *]
     set_clock_uncertainty -hold $::sram_hold_uncertainty \
         [get_pins -of_objects $macros -filter "name == A_CLK"]
-    reset_assertion_paths
 }
 
 proc report_corners {} {
@@ -266,11 +265,16 @@ proc dbu {value} {
 # Clear-pin arcs
 # ------------------------------------------------------------------------------
 
-# The flow times the arcs from a clear pin to the register output, which
-# sign-off leaves out, so that repair sees the paths of a reset assertion:
-# each internal reset into the other domain and into the outputs. The own
-# check check-reset-arcs times the same paths on the final layout.
-set sta_preset_clear_arcs_enabled 1
+# The stages of release 1.1 read the transition limits as well, and time the
+# arcs from a clear pin to the register output, which sign-off leaves out, so
+# that repair sees the paths of a reset assertion: each internal reset into
+# the other domain and into the outputs. The own check check-reset-arcs times
+# the same paths on the final layout.
+proc add_release_constraints {} {
+    read_sdc $::env(LIMITS_SDC)
+    set ::sta_preset_clear_arcs_enabled 1
+    reset_assertion_paths
+}
 
 # The trace of a reset pin stops at the first cell that is not a buffer or
 # an inverter, at a port, or at a tie cell.
@@ -352,10 +356,11 @@ proc reset_assertion_paths {} {
     }
 }
 
-# A reset root is allowed when one of its inputs is the internal reset's
-# register, or a register that a port clears.
+# A reset root is allowed when one of its inputs comes, through buffers, from
+# the internal reset's register, or from a register that a port clears.
 proc reset_root_allowed {root source_name} {
-    set inst [[ord::get_db_block] findInst $root]
+    set block [ord::get_db_block]
+    set inst [$block findInst $root]
     if {$inst eq "NULL"} {
         return 0
     }
@@ -363,18 +368,17 @@ proc reset_root_allowed {root source_name} {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            set register [$driver getInst]
-            if {[string map {\\ {}} [$register getName]] eq $source_name} {
-                return 1
-            }
-            set clear [$register findITerm RESET_B]
-            if {$clear ne "NULL" && [reset_root [$clear getNet]] in $::scan_async_ports} {
-                return 1
-            }
+        set driver_name [reset_root [$iterm getNet]]
+        if {[string map {\\ {}} $driver_name] eq $source_name} {
+            return 1
+        }
+        set driver [$block findInst $driver_name]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set clear [$driver findITerm RESET_B]
+        if {$clear ne "NULL" && [reset_root [$clear getNet]] in $::scan_async_ports} {
+            return 1
         }
     }
     return 0

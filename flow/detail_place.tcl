@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_spare_cells
+load_stage 6_scan_stitch
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -43,5 +43,5 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 
-save_stage 8_detail_place
-write_verilog $pnr_dir/8_detail_place.v
+save_stage 7_detail_place
+write_verilog $pnr_dir/7_detail_place.v

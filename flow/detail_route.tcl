@@ -5,139 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 10_global_route
-
-# ------------------------------------------------------------------------------
-# Decap
-# ------------------------------------------------------------------------------
-
-# The decap target is shared out over bins in proportion to the logic cell
-# area of each. In a bin, each gap between cells keeps a reserve at every
-# cell edge for later buffers, and decap takes at most a set share of the
-# rest, spread evenly over the gaps. Gaps in the empty parts of the core
-# therefore get none, and every gap near logic keeps room.
-set block [ord::get_db_block]
-set site_width [microns [[lindex [$block getRows] 0] getSpacing]]
-lassign $decap_cells large_name large_cap small_name small_cap
-set large [[ord::get_db] findMaster $large_name]
-set small [[ord::get_db] findMaster $small_name]
-set large_width [microns [$large getWidth]]
-set small_width [microns [$small getWidth]]
-
-proc bin_of {x y} {
-    return [list [expr {int($x / $::decap_bin)}] [expr {int($y / $::decap_bin)}]]
-}
-
-set logic_area [dict create]
-set logic_total 0.0
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match CORE* [$master getType]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set x0 [microns $x]
-    set x1 [expr {$x0 + [microns [$master getWidth]]}]
-    dict lappend row_cells $y [list $x0 $x1]
-    if {[$master getType] eq "CORE"} {
-        set area [expr {($x1 - $x0) * [microns [$master getHeight]]}]
-        dict set logic_area [bin_of $x0 [microns $y]] \
-            [expr {([dict exists $logic_area [bin_of $x0 [microns $y]]] ? [dict get $logic_area [bin_of $x0 [microns $y]]] : 0.0) + $area}]
-        set logic_total [expr {$logic_total + $area}]
-    }
-}
-
-# Gaps of each row, cut at bin edges, with the reserve taken off where a
-# cell stands next to the gap
-set gaps [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [$box yMin]
-    set row_x0 [microns [$box xMin]]
-    set row_x1 [microns [$box xMax]]
-    set cells {}
-    foreach cell [expr {[dict exists $row_cells $y] ? [dict get $row_cells $y] : {}}] {
-        if {[lindex $cell 0] >= $row_x0 && [lindex $cell 0] < $row_x1} {
-            lappend cells $cell
-        }
-    }
-    set cells [lsort -real -index 0 $cells]
-    lappend cells [list $row_x1 $row_x1]
-    set left $row_x0
-    set left_cell 0
-    foreach cell $cells {
-        lassign $cell cell_x0 cell_x1
-        set start [expr {$left + ($left_cell ? $decap_reserve : 0.0)}]
-        set end   [expr {$cell_x0 - ($cell_x0 < $row_x1 ? $decap_reserve : 0.0)}]
-        for {set from $start} {$from + $small_width <= $end} {} {
-            set bin_end [expr {(floor($from / $decap_bin) + 1) * $decap_bin}]
-            set to [expr {min($end, $bin_end)}]
-            if {$to - $from >= $small_width} {
-                dict lappend gaps [bin_of $from [microns $y]] [list $y $from $to $row_x0 [$row getOrient]]
-            }
-            set from $to
-        }
-        set left [expr {max($left, $cell_x1)}]
-        set left_cell 1
-    }
-}
-
-set target_area [expr {$decap_target / $large_cap * [microns [$large getWidth]] * [microns [$large getHeight]]}]
-set placed 0
-set placed_cap 0.0
-set placed_area 0.0
-set free_area 0.0
-dict for {bin bin_gaps} $gaps {
-    set usable 0.0
-    foreach gap $bin_gaps {
-        set usable [expr {$usable + [lindex $gap 2] - [lindex $gap 1]}]
-    }
-    set height [microns [$large getHeight]]
-    set logic [expr {[dict exists $logic_area $bin] ? [dict get $logic_area $bin] : 0.0}]
-    set budget [expr {min($target_area * $logic / $logic_total, $decap_share * $usable * $height)}]
-    set fraction [expr {$usable > 0 ? $budget / ($usable * $height) : 0.0}]
-    set carry 0.0
-    foreach gap $bin_gaps {
-        lassign $gap y from to origin orient
-        set want [expr {($to - $from) * $fraction + $carry}]
-        set x [expr {$origin + $site_width * ceil(($from + (($to - $from) - $want) / 2.0 - $origin) / $site_width)}]
-        set filled 0.0
-        foreach {master width cap} [list $large $large_width $large_cap $small $small_width $small_cap] {
-            while {$filled + $width <= $want + 1e-6 && $x + $width <= $to + 1e-6} {
-                set inst [odb::dbInst_create $block $master decap_$placed]
-                $inst setOrient $orient
-                $inst setLocation [dbu $x] $y
-                $inst setPlacementStatus PLACED
-                set x [expr {$x + $width}]
-                set filled [expr {$filled + $width}]
-                set placed_cap [expr {$placed_cap + $cap}]
-                incr placed
-            }
-        }
-        set carry [expr {$want - $filled}]
-        set placed_area [expr {$placed_area + $filled * $height}]
-    }
-    set free_area [expr {$free_area + $usable * $height}]
-}
-global_connect
-
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match CORE* [$master getType]]} {
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-}
-puts [format "Decap: %d cells, %.0f um2, %.0f pF of a target of %.0f pF, %.1f%% of the free sites outside the reserves" \
-    $placed $placed_area $placed_cap $decap_target [expr {100.0 * $placed_area / $free_area}]]
-puts [format "Free sites left for fill: %.0f um2, %.1f%% of the rows" \
-    [expr {$row_area - $cell_area}] [expr {100.0 * ($row_area - $cell_area) / $row_area}]]
+load_stage_corners 9_global_route
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -153,7 +21,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 lassign $drt_layers bottom_layer top_layer
-set drc_report $pnr_dir/11_detail_route.drc.rpt
+set drc_report $pnr_dir/10_detail_route.drc.rpt
 detailed_route -output_drc $drc_report \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
@@ -161,7 +29,7 @@ detailed_route -output_drc $drc_report \
 
 set violations [router_violations $drc_report]
 puts "Router violations: $violations"
-check_antennas -report_file $pnr_dir/11_detail_route.antenna.rpt
+check_antennas -report_file $pnr_dir/10_detail_route.antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Routed views
@@ -169,15 +37,15 @@ check_antennas -report_file $pnr_dir/11_detail_route.antenna.rpt
 
 # The database is written ahead of extraction, which drops the router's
 # patches from the design in memory.
-save_stage 11_detail_route
-write_verilog $pnr_dir/11_detail_route.v
+save_stage 10_detail_route
+write_verilog $pnr_dir/10_detail_route.v
 
 # ------------------------------------------------------------------------------
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
 extract_routed
-write_corner_parasitics $pnr_dir/11_detail_route
+write_corner_parasitics $pnr_dir/10_detail_route
 
 report_design_area
 report_corners

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 9_clock_tree
+load_stage_corners 8_clock_tree
 
 # ------------------------------------------------------------------------------
 # Input port diodes
@@ -117,7 +117,7 @@ proc check_port_diodes {file} {
 puts "Input port diodes placed: [place_port_diodes]"
 global_connect
 detailed_placement
-check_port_diodes $pnr_dir/10_global_route.port_diodes.rpt
+check_port_diodes $pnr_dir/9_global_route.port_diodes.rpt
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -127,7 +127,7 @@ foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $pnr_dir/10_global_route.congestion.rpt -verbose
+global_route -congestion_report_file $pnr_dir/9_global_route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners
@@ -161,7 +161,7 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
-check_antennas -report_file $pnr_dir/10_global_route.antenna.rpt
+check_antennas -report_file $pnr_dir/9_global_route.antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -169,10 +169,10 @@ check_antennas -report_file $pnr_dir/10_global_route.antenna.rpt
 
 check_placement -verbose
 global_connect
-check_port_diodes $pnr_dir/10_global_route.port_diodes.rpt
+check_port_diodes $pnr_dir/9_global_route.port_diodes.rpt
 estimate_parasitics -global_routing
 report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 
-save_stage 10_global_route
+save_stage 9_global_route

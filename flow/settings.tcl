@@ -111,36 +111,6 @@ set lane_count_range  {8 16}
 set gp_density        0.62
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# 64 clusters of 12 cells give 768 spares, 1.5% of the 51,662 placed cells of
-# release 1.0. Each cluster holds the gates of a small fix and one scan
-# flip-flop with reset.
-set spare_cluster_cells {
-    sg13g2_inv_2      2
-    sg13g2_buf_4      1
-    sg13g2_nand2_2    2
-    sg13g2_nor2_2     2
-    sg13g2_a21oi_2    1
-    sg13g2_a22oi_1    1
-    sg13g2_xor2_1     1
-    sg13g2_mux2_2     1
-    sg13g2_sdfrbp_1   1
-}
-set spare_clusters     64
-set spare_cluster_rows 4
-set spare_bin          150.0
-
-# A cluster's site keeps this much room from a macro halo or a lane slice, so
-# that legalization does not push its cells into either.
-set spare_slice_margin 4.0
-set spare_clearance    16.0
-set spare_clock_vote   16
-set spare_tie          sg13g2_tielo
-set spare_tie_fanout   8
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -152,13 +122,6 @@ set repair_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
     sg13g2_fill_* sg13g2_decap_*
 }
-
-# Internal resets, each by the register that asserts it and its clock
-set internal_resets {
-    u_core_reset.internal_n_q*        clk
-    u_reset_sync_axi.stage_q\[1\]*    aclk
-}
-
 # Hold is repaired with 0.08 ns in hand, so that the fast corner keeps a
 # margin after the last extraction.
 set setup_margin          0.10
@@ -206,6 +169,57 @@ set antenna_margin 30
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Plain fill, as released in release 1.0. Decap goes in with the base-layer
+# changes of release 1.1, ahead of their routing.
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set drt_layers   {Metal2 Metal5}
+set rcx_rules    $kit_dir/IHP_rcx_patterns.rules
+
+# The kit's extraction rules are nominal only. Sign-off times the slow corner
+# with their capacitance times 1.12 and the fast corner times 0.88, and the
+# flow reads its own extraction the same way.
+set rc_spread    {slow 1.12 fast 0.88}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare cells join the routed layout of release 1.0. 64 clusters of 12 cells
+# give 768 spares, 1.5% of its 51,662 placed cells. Each cluster holds the
+# gates of a small fix and one scan flip-flop with reset.
+set spare_cluster_cells {
+    sg13g2_inv_2      2
+    sg13g2_buf_4      1
+    sg13g2_nand2_2    2
+    sg13g2_nor2_2     2
+    sg13g2_a21oi_2    1
+    sg13g2_a22oi_1    1
+    sg13g2_xor2_1     1
+    sg13g2_mux2_2     1
+    sg13g2_sdfrbp_1   1
+}
+set spare_clusters     64
+set spare_cluster_rows 4
+set spare_bin          150.0
+
+# A cluster's site keeps this much room from a macro halo or a lane slice, so
+# that legalization does not push its cells into either.
+set spare_slice_margin 4.0
+set spare_clearance    16.0
+set spare_clock_vote   16
+set spare_tie          sg13g2_tielo
+set spare_tie_fanout   8
+
+# ------------------------------------------------------------------------------
+# Base-layer repair and decap
+# ------------------------------------------------------------------------------
+
+# Internal resets, each by the register that asserts it and its clock
+set internal_resets {
+    u_core_reset.internal_n_q*        clk
+    u_reset_sync_axi.stage_q\[1\]*    aclk
+}
+
 # Decap capacitance per cell, measured by an AC simulation of each cell's
 # devices with the kit's typical models at 1.2 V (scripts/decap_capacitance.sh).
 # The target is ten times the 43 pF that the block switches in a core cycle
@@ -216,11 +230,3 @@ set decap_target  430.0
 set decap_bin     150.0
 set decap_share   0.50
 set decap_reserve 3.84
-set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set drt_layers   {Metal2 Metal5}
-set rcx_rules    $kit_dir/IHP_rcx_patterns.rules
-
-# The kit's extraction rules are nominal only. Sign-off times the slow corner
-# with their capacitance times 1.12 and the fast corner times 0.88, and the
-# flow reads its own extraction the same way.
-set rc_spread    {slow 1.12 fast 0.88}

@@ -4,11 +4,19 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_scan_stitch
+set ::clock_tree_built 1
+load_stage 11_eco
 
 set block [ord::get_db_block]
 set db    [$block getDb]
 set core  [$block getCoreArea]
+
+# The plain fill of release 1.0 is taken out, so that its sites are free
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 
 # A cluster stands in a few rows, each about as wide as its share of the
 # cells, the tie cells included
@@ -43,12 +51,17 @@ foreach inst [$block getInsts] {
 set slice_boxes [lane_slice_boxes $spare_slice_margin]
 puts "Lane slices kept free: [llength $slice_boxes]"
 
-# A site whose cluster, with its clearance, would reach into a kept box is
-# moved clear of a side of that box: the nearest side from which no other
-# box is reached, or else the nearest side, and again from there.
+# A site whose cluster, with its clearance, would reach into a kept box or
+# out of the core is moved clear of a side of that box: the nearest side from
+# which no other box is reached, or else the nearest side, and again from
+# there, always inside the core.
 proc reaches {x y} {
     set reach_x [expr {$::cluster_width / 2.0 + $::spare_clearance}]
     set reach_y [expr {$::spare_cluster_rows * $::row_height / 2.0 + $::spare_clearance}]
+    if {$x < $::core_x0 + $reach_x || $x > $::core_x1 - $reach_x || \
+        $y < $::core_y0 + $reach_y || $y > $::core_y1 - $reach_y} {
+        return [list $::core_x0 $::core_y0 $::core_x1 $::core_y1 $reach_x $reach_y]
+    }
     foreach box [concat $::macro_boxes $::slice_boxes] {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $reach_x && $x < $x1 + $reach_x && $y > $y0 - $reach_y && $y < $y1 + $reach_y} {
@@ -59,7 +72,11 @@ proc reaches {x y} {
 }
 
 proc free_point {x y} {
+    set reach_x [expr {$::cluster_width / 2.0 + $::spare_clearance}]
+    set reach_y [expr {$::spare_cluster_rows * $::row_height / 2.0 + $::spare_clearance}]
     for {set round 0} {$round < 8} {incr round} {
+        set x [expr {min(max($x, $::core_x0 + $reach_x), $::core_x1 - $reach_x)}]
+        set y [expr {min(max($y, $::core_y0 + $reach_y), $::core_y1 - $reach_y)}]
         set box [reaches $x $y]
         if {![llength $box]} {
             return [list $x $y]
@@ -174,15 +191,38 @@ foreach site [lsort -integer -index 0 [lsort -real -index 1 $numbered]] {
 # ------------------------------------------------------------------------------
 
 # A spare flip-flop takes the clock port of the most flip-flops among the
-# nearest ones, so that it joins the tree of the logic around it.
+# nearest ones, and joins the nearest leaf net of that tree that no other
+# spare has taken and whose buffer drives fewer sinks than the Liberty fanout
+# limit allows. Most leaves lie behind a clock gate, and the nearest one is
+# taken all the same, so that the leaf wire stays short.
 set flops {}
+set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
-    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm CLK] getNet]
+    set root [clock_root $net]
     lassign [$inst getLocation] x y
     lappend flops [list [microns $x] [microns $y] $root]
+    lappend leaves $net
+}
+set leaf_nets [dict create]
+set leaf_used [dict create]
+foreach net [lsort -unique $leaves] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr sinks
+        }
+    }
+    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lassign [$driver getAvgXY] found x y
+        dict set leaf_nets $net [list [microns $x] [microns $y] [clock_root $net] $sinks]
+    }
 }
 
 proc site_clock {x y} {
@@ -202,6 +242,26 @@ proc site_clock {x y} {
         }
     }
     return $best
+}
+
+proc site_leaf {x y clock} {
+    set best ""
+    set best_distance 0
+    dict for {net leaf} $::leaf_nets {
+        lassign $leaf lx ly root sinks
+        if {$root ne $clock || $sinks >= $::cts_cluster_size || [dict exists $::leaf_used $net]} {
+            continue
+        }
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        dict set ::leaf_used $best 1
+    }
+    return [list $best $best_distance]
 }
 
 # ------------------------------------------------------------------------------
@@ -245,8 +305,9 @@ foreach site $sites {
     lassign $site site_x site_y
     set name [format "spare_%02d" $cluster]
     set clock [site_clock $site_x $site_y]
-    if {$clock eq ""} {
-        error "no clock for $name at ($site_x, $site_y)"
+    lassign [site_leaf $site_x $site_y $clock] leaf leaf_distance
+    if {$leaf eq ""} {
+        error "no clock leaf with room for $name at ($site_x, $site_y)"
     }
 
     set tied {}
@@ -262,7 +323,7 @@ foreach site $sites {
                     continue
                 }
                 if {[$mterm getName] eq "CLK"} {
-                    [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+                    [$inst findITerm CLK] connect $leaf
                 } else {
                     lappend tied [$inst findITerm [$mterm getName]]
                 }
@@ -304,8 +365,8 @@ foreach site $sites {
     } elseif {$site_y > $macro_top} {
         dict incr region_count north_band
     }
-    puts [format "%-9s at (%8.2f, %8.2f), clock %-4s, %d cells, %d tie cells" \
-        $name $site_x $site_y $clock [llength $cells] $tie_index]
+    puts [format "%-9s at (%8.2f, %8.2f), %d cells, %d tie cells, clock %s leaf %s %.0f um away" \
+        $name $site_x $site_y [llength $cells] $tie_index $clock [$leaf getName] $leaf_distance]
     incr cluster
 }
 
@@ -318,20 +379,38 @@ dict for {region count} $region_count {
 }
 
 # ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# Every cell of release 1.0 is locked while the spare cells are legalized,
+# so that only the spares move onto free sites, and gets its status back
+# after.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        dict set statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 # Protection
 # ------------------------------------------------------------------------------
 
-# Repair and the legalizer leave the gates and tie cells as they are. The
-# flip-flops stay free, because the tree builder stops on a sink that it may
-# not touch.
+# Repair and the legalizer leave every spare cell as it is
 global_connect
 set kept 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ni $scan_masters} {
+    if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr kept
     }
 }
 puts "Spare cells kept from repair: $kept"
 
-save_stage 7_spare_cells
+save_stage 12_spare_cells

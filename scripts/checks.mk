@@ -13,9 +13,9 @@ CHECKS_DIR := build/checks
 # run left. A missing input fails the check.
 latest = $(or $(firstword $(shell ls -t $(1) 2>/dev/null)),$(lastword $(1)))
 
-SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 8_detail_place.v 11_detail_route.v 12_eco.v))
+SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 7_detail_place.v 10_detail_route.v 11_eco.v 13_base_layer.v))
 SCAN_CHAINS  ?= $(PNR_DIR)/6_scan_stitch.chains
-CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,9_clock_tree.def 10_global_route.def 11_detail_route.def 12_eco.def))
+CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,8_clock_tree.def 9_global_route.def 10_detail_route.def 11_eco.def 13_base_layer.def))
 CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_SDC    ?= $(SDC_FUNC)
 

@@ -21,11 +21,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/twfl.sdc"]
+sdc  = ["constraints/twfl.sdc", "constraints/twfl_limits.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/twfl_shift.sdc"]
+sdc  = ["constraints/twfl_shift.sdc", "constraints/twfl_limits.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan added by the flow
@@ -77,9 +77,9 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 # Release 1.0
 # ----------------------------------------------------------------------------
-# Release 1.1 adds spare cells, decap and a slew limit to the layout of
-# release 1.0, whose logic, pins, pin order and outline it keeps. make
-# release-1.0 rebuilds that layout from its commit.
+# Release 1.1 adds spare cells, decap and repair to the transition limits to
+# the layout of release 1.0, whose logic, pins, pin order and outline it
+# keeps. make release-1.0 rebuilds that layout from its commit.
 [frozen]
 start  = "build/release-1.0/build/twfl/final/twfl.def"
 keep   = ["logic", "pins", "pin_order", "outline"]
@@ -89,6 +89,6 @@ reason = "the spare cells and their tie cells are new in release 1.1, with input
 # ----------------------------------------------------------------------------
 # Transition limit
 # ----------------------------------------------------------------------------
-# The SDC of each mode sets 1.0 ns on data and 0.30 ns on clock nets
+# The transition limits of every mode: 1.0 ns on data and 0.30 ns on clock nets
 [timing]
 max_slew_ns = 1.0
