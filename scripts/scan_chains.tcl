@@ -41,13 +41,18 @@ foreach index [dict keys $chains] {
 }
 
 # A scan flop that a later stage added, by cloning for instance, would be in
-# no chain that the bench shifts.
+# no chain that the bench shifts. The spare flip-flops are the only scan
+# flops outside the chains, since their inputs are tied until a change uses
+# them.
 set file [open $netlist]
-set scan_flops [regexp -all -line {^\s*sg13g2_sdf\w*\s} [read $file]]
+set text [read $file]
 close $file
-puts "Chains [dict size $chains], $chained flops listed, $scan_flops scan flops in [file tail $netlist]."
-if {$scan_flops != $chained} {
-    puts stderr "the netlist has $scan_flops scan flops and the chains list $chained"
+set scan_flops [regexp -all -line {^\s*sg13g2_sdf\w*\s} $text]
+set spare_flops [regexp -all -line {^\s*sg13g2_sdf\w*\s+spare_\S+\s} $text]
+puts "Chains [dict size $chains], $chained flops listed, $scan_flops scan flops in [file tail $netlist],\
+    $spare_flops of them spares outside the chains."
+if {$scan_flops - $spare_flops != $chained} {
+    puts stderr "the netlist has [expr {$scan_flops - $spare_flops}] scan flops besides the spares and the chains list $chained"
     exit 1
 }
 
