@@ -168,7 +168,7 @@ HANDOFF_MODES   := func test
 # line, and the recipe stops if the line was never there or is still there.
 SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 
-.PHONY: gds handoff routed-image floorplan-image
+.PHONY: gds handoff routed-image floorplan-image spares-image
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
@@ -210,6 +210,11 @@ floorplan-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/floorplan.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/floorplan_image.tcl
 	$(MAGICK) $(FINAL_DIR)/floorplan.png -colors 16 PNG8:$(FINAL_DIR)/floorplan.png
+
+spares-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/spares_image.tcl
+	$(MAGICK) $(FINAL_DIR)/spares.png -colors 16 PNG8:$(FINAL_DIR)/spares.png
 
 routed-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/routed.png QT_QPA_PLATFORM=offscreen \

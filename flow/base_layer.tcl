@@ -62,6 +62,60 @@ foreach inst [$block getInsts] {
 }
 puts "Nets of the spare cells to route again: $rerouted"
 
+# ------------------------------------------------------------------------------
+# Constant nets
+# ------------------------------------------------------------------------------
+
+# The repair of release 1.0 buffered the nets of the tie cells, mostly with
+# cells of the smallest drive. The router's timer takes these nets for
+# constants and checks no transition on them, but sign-off does, and at the
+# new limit 383 of their pins were over it, by up to 0.61 ns. Every buffer
+# and inverter that a tie cell feeds is therefore sized up to a drive of 4,
+# and its nets are routed again.
+set tie_sizes {
+    sg13g2_buf_1 sg13g2_buf_4
+    sg13g2_buf_2 sg13g2_buf_4
+    sg13g2_inv_1 sg13g2_inv_4
+    sg13g2_inv_2 sg13g2_inv_4
+}
+set queue {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend queue $inst
+    }
+}
+set visited [dict create]
+set resized 0
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[$load isOutputSignal] || [dict exists $visited $cell] || \
+                ![regexp {^sg13g2_(buf|inv)_} $master]} {
+                continue
+            }
+            dict set visited $cell 1
+            lappend queue $cell
+            if {[dict exists $tie_sizes $master]} {
+                $cell swapMaster [[ord::get_db] findMaster [dict get $tie_sizes $master]]
+                foreach pin [$cell getITerms] {
+                    set net [$pin getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+                incr resized
+            }
+        }
+    }
+}
+puts "Buffers and inverters on constant nets: [dict size $visited], sized up: $resized"
+
 proc repair_round {} {
     global_route -start_incremental
     repair_design

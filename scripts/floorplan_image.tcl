@@ -18,8 +18,6 @@ set groups {
     3 {u_search.branch* u_search.template* u_search.*_q* u_distance.* u_event.*}
     4 {u_axi.* u_regs.* u_core_reset.* u_reset_*}
     5 {u_ring_*}
-    6 {spare_*}
-    7 {decap_*}
 }
 
 set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 500}]
