@@ -236,6 +236,8 @@ RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/$(TOP)/final/$(TOP).def
 release-1.0: $(RELEASE_1_0_DEF)
 
 $(RELEASE_1_0_DEF):
+	git cat-file -e $(RELEASE_1_0)^{commit} \
+	    || { echo "commit $(RELEASE_1_0) of release 1.0 is not in this clone; a full clone is needed"; exit 1; }
 	rm -rf $(RELEASE_1_0_DIR)
 	@mkdir -p $(RELEASE_1_0_DIR)
 	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)

@@ -304,6 +304,8 @@ if {[report_findings "After the first round" $pnr_dir/13_base_layer.limits_round
 write_verilog $pnr_dir/13_base_layer.v
 report_design_area
 report_findings "Release 1.1" $pnr_dir/13_base_layer.limits.rpt
+set final_misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || \
+    [limit_violations $pnr_dir/13_base_layer.limits.rpt] > 0}]
 report_hold_cells
 report_clock_latency -digits 3
 report_clock_skew -digits 3
@@ -321,11 +323,35 @@ set expected 0
 foreach {master_name count} $spare_cluster_cells {
     incr expected [expr {$spare_clusters * $count}]
 }
+# The gate ahead of a clock leaf, or free where the leaf comes from the port
+# through buffers alone
+proc clock_gate_of {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return free
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return undriven
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return undriven
+}
+
 set spares 0
 set ties 0
 set in_slices {}
 set report [open $pnr_dir/13_base_layer.spares.rpt w]
-puts $report [format "%-24s %-16s %10s %10s %-6s %s" Instance Cell X Y Orient Clock]
+puts $report [format "%-24s %-16s %10s %10s %-6s %s" Instance Cell X Y Orient "Clock, leaf net and its gate"]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![string match spare_* [$inst getName]]} {
         continue
@@ -334,7 +360,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set clock ""
     if {$master in $scan_masters} {
-        set clock [clock_root [[$inst findITerm CLK] getNet]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock "[clock_root $clock_net] [$clock_net getName] [clock_gate_of $clock_net]"
     }
     puts $report [format "%-24s %-16s %10.2f %10.2f %-6s %s" \
         [$inst getName] $master $x0 $y0 [$inst getOrient] $clock]
@@ -361,4 +388,10 @@ if {[llength $in_slices]} {
 
 if {$violations > 0} {
     error "the router left $violations violations"
+}
+if {$final_misses} {
+    error "the layout misses setup, hold or a limit, see 13_base_layer.limits.rpt"
+}
+if {$placed_cap < $decap_floor} {
+    error "decap reached $placed_cap pF, under the floor of $decap_floor pF"
 }

@@ -305,60 +305,73 @@ proc reset_root {net} {
 }
 
 # Within its own domain, an internal reset reaches through clear arcs only
-# registers that it holds cleared, or that are cleared earlier by their
-# port's reset, or that have no reset. Each reset lasts at least two cycles
-# of its clock, so such a register is cleared, or takes settled data at the
-# second edge, and a register without reset holds nothing that the design
-# reads before writing it after a reset (the four-state check shows no
-# control output unknown after reset). The same holds for a clock gate
-# whose registers are of that kind. Those paths are therefore not timed,
-# and the stage stops if a register of the domain has a reset of another
-# kind.
+# registers that it holds cleared, or that its port's reset clears earlier,
+# or that have no reset. Each reset lasts at least two cycles of its clock,
+# so such a register is cleared, or takes settled data at the second edge.
+# A register without reset holds nothing that the design reads after a reset
+# before writing it again, which is argued, not proved (design review R35).
+# The same holds for a clock gate of the domain. Those paths, from the
+# reset's register through a clear pin and a register output to a data pin
+# or clock gate enable of the domain, are not timed. The SRAM macros keep
+# their contents through a reset, so paths into them stay timed, as do the
+# recovery and removal checks at the clear pins. The stage stops if a
+# register of the domain has a reset of any other kind.
 proc reset_assertion_paths {} {
     set block [ord::get_db_block]
-    foreach {pattern clock} $::internal_resets {
+    foreach {pattern clock port} $::internal_resets {
         set source [get_cells $pattern]
         if {[llength $source] != 1} {
             error "[llength $source] registers match the internal reset $pattern"
         }
         set source_name [get_full_name $source]
 
-        set checked [dict create tied 1]
-        foreach port $::scan_async_ports {
-            dict set checked $port 1
-        }
+        set checked [dict create tied 1 $port 1]
+        set clears {}
+        set ends {}
         foreach inst [$block getInsts] {
-            set reset [$inst findITerm RESET_B]
             set clock_pin [$inst findITerm CLK]
-            if {$reset eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || \
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || \
                 [clock_root [$clock_pin getNet]] ne $clock} {
                 continue
             }
+            set master [[$inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                lappend ends [$inst getName]/GATE
+                continue
+            }
+            set reset [$inst findITerm RESET_B]
+            if {$reset eq "NULL"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && $pin ni {CLK RESET_B} && [$iterm getNet] ne "NULL"} {
+                    lappend ends [$inst getName]/$pin
+                }
+            }
             set root [reset_root [$reset getNet]]
             if {![dict exists $checked $root]} {
-                dict set checked $root [reset_root_allowed $root $source_name]
+                dict set checked $root [reset_root_allowed $root $source_name $port]
             }
             if {![dict get $checked $root]} {
-                error "[$inst getName] on $clock is cleared by $root, neither by $source_name nor by a port's reset"
+                error "[$inst getName] on $clock is cleared by $root, neither by $source_name nor by $port"
+            }
+            if {$root ni [list tied $port]} {
+                lappend clears [$inst getName]/RESET_B
             }
         }
 
-        set gates {}
-        foreach inst [$block getInsts] {
-            if {[string match *lgcp* [[$inst getMaster] getName]] && \
-                [clock_root [[$inst findITerm CLK] getNet]] eq $clock} {
-                lappend gates [$inst getName]/GATE
-            }
-        }
-        set ends [concat [all_registers -clock [get_clocks $clock] -data_pins] [get_pins $gates]]
         set_false_path -from [get_pins -of_objects $source -filter "name == CLK"] \
-            -through [all_registers -output_pins] -to $ends
+            -through [get_pins $clears] -through [all_registers -output_pins] -to [get_pins $ends]
+        puts [format "Reset assertion paths of %s not timed: through %d clear pins to %d pins of %s" \
+            $source_name [llength $clears] [llength $ends] $clock]
     }
 }
 
 # A reset root is allowed when one of its inputs comes, through buffers, from
-# the internal reset's register, or from a register that a port clears.
-proc reset_root_allowed {root source_name} {
+# the internal reset's register, or from a register that the domain's port
+# clears.
+proc reset_root_allowed {root source_name port} {
     set block [ord::get_db_block]
     set inst [$block findInst $root]
     if {$inst eq "NULL"} {
@@ -377,7 +390,7 @@ proc reset_root_allowed {root source_name} {
             continue
         }
         set clear [$driver findITerm RESET_B]
-        if {$clear ne "NULL" && [reset_root [$clear getNet]] in $::scan_async_ports} {
+        if {$clear ne "NULL" && [reset_root [$clear getNet]] eq $port} {
             return 1
         }
     }

@@ -202,8 +202,9 @@ set spare_clusters     64
 set spare_cluster_rows 4
 set spare_bin          150.0
 
-# A cluster's site keeps this much room from a macro halo or a lane slice, so
-# that legalization does not push its cells into either.
+# A cluster's site keeps this much room from a macro halo or a lane slice
+# with its margin, so that legalization does not push its cells into either.
+# The spare list stops the flow on a spare inside a slice's own span.
 set spare_slice_margin 4.0
 set spare_clearance    16.0
 set spare_clock_vote   16
@@ -214,10 +215,11 @@ set spare_tie_fanout   8
 # Base-layer repair and decap
 # ------------------------------------------------------------------------------
 
-# Internal resets, each by the register that asserts it and its clock
+# Internal resets, each by the register that asserts it, its clock and its
+# port
 set internal_resets {
-    u_core_reset.internal_n_q*        clk
-    u_reset_sync_axi.stage_q\[1\]*    aclk
+    u_core_reset.internal_n_q*        clk   rst_n
+    u_reset_sync_axi.stage_q\[1\]*    aclk  aresetn
 }
 
 # Decap capacitance per cell, measured by an AC simulation of each cell's
@@ -230,3 +232,7 @@ set decap_target  430.0
 set decap_bin     150.0
 set decap_share   0.50
 set decap_reserve 3.84
+
+# The stage stops if decap falls under this, which keeps 300 pF, seven times
+# the switched capacitance, as the least that a layout carries.
+set decap_floor   300.0

@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 set slice_boxes [lane_slice_boxes $spare_slice_margin]
 puts "Lane slices kept free: [llength $slice_boxes]"
 
-# A site whose cluster, with its clearance, would reach into a kept box or
-# out of the core is moved clear of a side of that box: the nearest side from
+# A site whose cluster, with its clearance, would reach into a kept box, an
+# earlier cluster or out of the core is moved clear of a side of that box: the nearest side from
 # which no other box is reached, or else the nearest side, and again from
 # there, always inside the core.
 proc reaches {x y} {
@@ -62,7 +62,7 @@ proc reaches {x y} {
         $y < $::core_y0 + $reach_y || $y > $::core_y1 - $reach_y} {
         return [list $::core_x0 $::core_y0 $::core_x1 $::core_y1 $reach_x $reach_y]
     }
-    foreach box [concat $::macro_boxes $::slice_boxes] {
+    foreach box [concat $::macro_boxes $::slice_boxes $::site_boxes] {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $reach_x && $x < $x1 + $reach_x && $y > $y0 - $reach_y && $y < $y1 + $reach_y} {
             return [list $x0 $y0 $x1 $y1 $reach_x $reach_y]
@@ -154,7 +154,9 @@ for {set index 0} {$given < $spare_clusters} {incr index} {
 
 # A bin with several clusters is cut into equal parts of its logic along x,
 # and each cluster goes to the centre of its part.
+# Each site placed becomes a kept box for the sites after it
 set sites {}
+set site_boxes {}
 foreach share [lsort -index 0 $shares] {
     lassign $share bin count
     if {$count == 0} {
@@ -170,7 +172,12 @@ foreach share [lsort -index 0 $shares] {
             set sum_x [expr {$sum_x + [lindex $cell 0]}]
             set sum_y [expr {$sum_y + [lindex $cell 1]}]
         }
-        lappend sites [free_point [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set site [free_point [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        lappend sites $site
+        lassign $site x y
+        set half_y [expr {$spare_cluster_rows * $row_height / 2.0}]
+        lappend site_boxes [list [expr {$x - $cluster_width / 2.0}] [expr {$y - $half_y}] \
+                                 [expr {$x + $cluster_width / 2.0}] [expr {$y + $half_y}]]
     }
 }
 puts "Logic cells: $logic_count in [dict size $bin_cells] bins of $spare_bin um, clusters: [llength $sites]"
@@ -402,12 +409,14 @@ check_placement -verbose
 # Protection
 # ------------------------------------------------------------------------------
 
-# Repair and the legalizer leave every spare cell as it is
+# Repair leaves every spare cell as it is, and the legalizer of later stages
+# moves none of them.
 global_connect
 set kept 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
         incr kept
     }
 }

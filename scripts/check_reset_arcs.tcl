@@ -64,10 +64,17 @@ proc reset_register {pattern} {
 set axi_reset  [reset_register {u_reset_sync_axi.stage_q\[1\]*}]
 set core_reset [reset_register {u_core_reset.internal_n_q*}]
 set core_outputs [get_ports {trig_flag[*] evt_valid evt_last evt_data[*]}]
+
+# The ring macros keep their contents through a core reset, so their enables
+# must settle before the macro's clock edge after the reset clears the
+# registers that drive them.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] \
+    -filter "direction == input"]
 set crossings [list \
     "AXI reset into the core"  $axi_reset  [get_clocks clk] \
     "core reset into AXI"      $core_reset [get_clocks aclk] \
-    "core reset into outputs"  $core_reset $core_outputs]
+    "core reset into outputs"  $core_reset $core_outputs \
+    "core reset into macros"   $core_reset $macro_inputs]
 
 puts [format "%-24s %-5s %10s %10s  %s" path check slack paths endpoint]
 foreach {label start ends_at} $crossings {

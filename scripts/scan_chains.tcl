@@ -42,13 +42,22 @@ foreach index [dict keys $chains] {
 
 # A scan flop that a later stage added, by cloning for instance, would be in
 # no chain that the bench shifts. The spare flip-flops are the only scan
-# flops outside the chains, since their inputs are tied until a change uses
-# them.
+# flops outside the chains, and only while their data, scan and reset inputs
+# are still on their tie nets.
 set file [open $netlist]
 set text [read $file]
 close $file
 set scan_flops [regexp -all -line {^\s*sg13g2_sdf\w*\s} $text]
-set spare_flops [regexp -all -line {^\s*sg13g2_sdf\w*\s+spare_\S+\s} $text]
+set spare_flops 0
+foreach {match body} [regexp -all -inline {sg13g2_sdf\w*\s+spare_\S+\s*\(([^;]*)\);} $text] {
+    set tied 1
+    foreach pin {D SCD SCE RESET_B} {
+        if {![regexp "\\.$pin\\(spare_\\d+_low_\\d+\\)" $body]} {
+            set tied 0
+        }
+    }
+    incr spare_flops $tied
+}
 puts "Chains [dict size $chains], $chained flops listed, $scan_flops scan flops in [file tail $netlist],\
     $spare_flops of them spares outside the chains."
 if {$scan_flops - $spare_flops != $chained} {
