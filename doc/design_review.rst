@@ -141,13 +141,90 @@ R27  The plan's estimate of 31,000 placed cells   low      The specification giv
      stood against about 51,000 measured, with             and the synthesized cells and registers of   ``scripts/cells_by_unit.py``
      no account of where the cells go                      each unit. The README gives the ceiling of
                                                            62,000 against the measured count
+R28  No decap in the layout. Plain fill took      medium   Decap goes in after the base-layer repair    ``13_base_layer`` log; sign-off DRC and
+     every free site because decap placed as               and before routing, shared out over 150 um   LVS of runs pnr-18 and pnr-19
+     fill after routing had broken rule M1.b,              bins by logic area, 50% of the free sites
+     while the clock tree and 520 sliced                   outside a 3.84 um reserve at every cell
+     registers switch on one edge                          edge at most. About 340 pF of a 430 pF
+                                                           target, so that every gap near logic
+                                                           keeps room
+R29  No spare cells, so a functional fix after    medium   64 clusters of 12 spare gates and one scan   ``12_spare_cells`` and ``13_base_layer``
+     tape-out needs every layer again                      flip-flop with reset, by logic density,      logs (spare list, slices);
+                                                           clear of macros and lane slices, inputs      ``make spares-image``; frozen check
+                                                           tied low, kept from repair. The flip-flops   of runs pnr-18 and pnr-19
+                                                           hang on the nearest clock leaf with room
+R30  No transition limit below the kit's 2.5 ns.  medium   1.0 ns on data and 0.30 ns on clock nets     Sign-off electrical check with
+     On the worst setup path of release 1.0 a              in ``constraints/twfl_limits.sdc``, read     ``max_slew_ns`` = 1.0 in runs pnr-18 and
+     ``sg13g2_nand4_1`` and a ``sg13g2_o21ai_1``           by sign-off in every mode and repaired to    pnr-19
+     drove about 100 fF with 1.91 and 1.75 ns              in the base-layer stage (700 pins over it
+     slews, 3.96 ns of the 8.51 ns period                  on release 1.0, none after)
+R31  The flow timed no clear-pin arcs, so no      medium   The base-layer stage times them. Paths that  Own check ``check-reset-arcs``, which
+     repair saw the AXI reset into the core                a reset takes to registers of its own        also fails on the release 1.0 layout
+     (+0.122 ns, pnr-16)                                   domain are not timed there, because each     (R34)
+                                                           such register is held cleared by it,
+                                                           cleared earlier by its port's reset, or
+                                                           has no reset; the stage stops on any other
+R32  The timing models gave ``scan_en`` and       medium   A test-mode model at each corner, written    Read-back of ``make handoff``, which
+     ``test_mode`` no arcs, so the chip could not          with ``test_mode`` held and ``scan_en``      fails on cut ``scan_en`` or
+     time scan into the block from the hand-off            free, read back with the other views         ``scan_out`` arcs
+R33  The README gave the mutant bars as 85% and   low      The README gives the bars as the sign-off    Not covered by a run, a document fault
+     70%, where the sign-off command draws 30              command states them
+     mutants over all modules and needs 26, and
+     20 in control logic and needs 14
+R34  A core reset clears the trip and event       medium   The base-layer stage times and repairs       Own check ``check-reset-arcs``, core
+     output registers through their clear pins,            these paths with the clear-pin arcs          reset into the outputs: -1.298 ns on the
+     and on release 1.0 ``evt_data[15]`` fell              (R31)                                        release 1.0 layout, passing on release
+     1.30 ns after its 3.8 ns budget at the                                                             1.1
+     slow corner, so a sink could sample it
+     while it changes
+R35  The flow-only exception of R31 removed,      medium   The exception runs from the reset register   Stage 13 log (1,165 and 86 clear pins);
+     besides assertion paths, the recovery and             through the domain's clear pins and a        sign-off slack, which times recovery and
+     removal of all 1,246 clear pins of both               register output to data pins and clock       removal at every clear pin
+     internal resets and data paths from the               gate enables only, never to a clear pin
+     reset registers, so repair no longer saw
+     them
+R36  The same exception dropped the core reset's  medium   Paths into the macros stay timed in the      Own check ``check-reset-arcs``, core reset
+     paths through the ring enables into the               flow, and the own check times the core       into the macros
+     SRAM pins (18 endpoints), whose contents              reset into the macros
+     must survive a core reset
+R37  The exception takes registers without reset  low      No change. Registers without reset hold      Not proved. ``test=reset_core`` resets in
+     for harmless, which the four-state check              data that the design writes again before     mid-search and checks the next search
+     does not prove for a reset in mid-run                 use (accumulators cleared at a lag group,    bit-exact, in simulation without timing
+     (-3.48 ns into the lane accumulators with             arrival and fit registers on a crossing)
+     the clear arcs timed)
+R38  62 of the 64 spare flip-flops hang on gated  medium   Kept on the nearest leaf: the free-running   Spare list of stage 13 (leaf net and
+     leaves, so a fix clocked by one runs only             leaves lie a median 235 um away, and         gate of each flip-flop)
+     while an unrelated gate is open                       hanging the spares there broke the 0.30 ns
+                                                           clock limit (0.51 ns). The spare list
+                                                           names each leaf and its gate, and the
+                                                           integration notes say how to move a clock
+                                                           pin
+R39  The scan check exempted any scan flop        low      A spare is exempt only while its data,       ``check-scan-shift``, which fails on a
+     named ``spare_*``, so a spare taken into              scan and reset inputs are on its tie nets    netlist with one spare's ``D`` moved
+     use and left out of the chains passed
+R40  Two clusters were given almost the same      low      Each site placed is a kept box for the       Spare list of stage 13 (slices)
+     site, and one spare flip-flop ended                   next. The spare list stops the flow on a
+     against a lane slice                                  spare inside a slice
+R41  Later legalization moved spare cells,        low      Spares are held in place after stage 12      Stage 13 log
+     which their stage said stayed put
+R42  The decap target was missed without a word,  low      The documents give target and figure, and    Stage 13 log
+     and a document still said that decap                  the stage stops under 300 pF
+     breaks rule M1.b
+R43  Stage 13 passed a layout that missed setup,  low      The stage stops on any of them               Stage 13 log
+     hold or a limit after its second round
+R44  ``make release-1.0`` fails without a clear   low      It says that a full clone is needed          Not covered by a run
+     message in a clone without the history of
+     release 1.0
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
 the review of the changes that R13 and R14 made, and R20 to R22 from the
 review of the first fix of R19, which touched the reset plan, R23 to R25
-from the review of the second fix, and R26 and R27 from the review of what
-had landed at run pnr-14.
+from the review of the second fix, R26 and R27 from the review of what
+had landed at run pnr-14, and R28 to R33 from the review of release 1.0.
+R34 was found by the own check ``check-reset-arcs`` once it timed the core
+reset into the outputs, and R35 to R44 by a review of the changes of release
+1.1.
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run
