@@ -185,7 +185,7 @@ Keep-outs                         no cell in a macro halo, ring channels at most
 Pins                              every signal port, north edge only, Metal2 or Metal4, in order
 Layers                            signals up to Metal5, supply up to TopMetal1, supply pins on TopMetal1
 Scan                              no flip-flop without scan, every enable on ``scan_en``
-Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop in one
+Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop but the spares in one
 ================================= =================================================
 
 9. Clock Trees
@@ -229,7 +229,58 @@ Signals route on Metal2 to Metal5. Global routing holds back 65% of Metal2,
 50% of Metal3 and 15% of Metal4 and Metal5, since Metal2 carries the pin
 access of every cell and crowding it slows detailed routing most. Antennas
 are repaired after global routing with a ratio margin of 30%. Plain fill
-cells close the rows, because the kit's decap cells break rule M1.b. A
-scripted ECO stage on the routed database repairs whatever setup, hold or
-electrical miss is left, with incremental routing, and passes the design on
-unchanged when nothing is.
+cells close the rows of release 1.0. A scripted ECO stage on the routed
+database repairs whatever setup, hold or electrical miss is left, with
+incremental routing, and passes the design on unchanged when nothing is.
+
+11. Base-Layer Changes of Release 1.1
+=====================================
+
+Release 1.1 keeps the logic, pins, pin order and outline of release 1.0.
+Stages 1 to 11 rebuild the routed layout of release 1.0 exactly, and two
+more stages change it in its base layers. A full new run of placement and
+repair was tried first. Repair then restructured gates differently, and the
+sign-off's frozen check found the cones of 1,480 registers changed.
+
+Stage 12 places the spare cells on the routed layout, in 64 clusters of 12
+cells and 4 tie cells. The core is cut into 150 um bins, and each bin gets a
+share of the clusters in proportion to its logic cells, by largest
+remainder. A bin with several clusters is cut into equal parts of its logic
+along x, and each cluster goes to the centre of its part. A site whose
+cluster, with 16 um of clearance, would reach into a macro halo, a lane slice
+with a 4 um margin or the core edge is moved clear of the nearest side from
+which nothing else is reached. The cells of a cluster stand in four rows
+around the site, and the legalizer moves them onto free sites while every
+cell of release 1.0 is locked. Every input is tied low through tie cells of
+at most 8 loads, and the spare flip-flop takes the nearest leaf of the
+``clk`` tree that has room below the fanout limit of 8 and no other spare.
+
+Stage 13 reads the transition limits of ``constraints/twfl_limits.sdc``
+(1.0 ns on data, 0.30 ns on clock nets) and times the arcs from the clear
+pins to the register outputs. Within one domain, a path that an internal
+reset takes through such an arc ends at a register that the same reset holds
+cleared, at one that its port's reset clears earlier, or at one without
+reset, and the stage leaves those paths out and stops if a register of the
+domain has a reset of any other kind. The buffers and inverters on the tie
+cells' nets are sized up to a drive of 4, because the router's timer leaves
+constant nets out while sign-off times them. Repair then sizes and buffers
+only, without swapping pins or gates, inside an incremental global route.
+Decap follows, by logic area over 150 um bins, at most half of the free
+sites outside a reserve of 3.84 um at every cell edge. Detailed routing,
+fill and extraction end the stage, and a second round of repair and routing
+runs when the extracted layout misses a margin or a limit.
+
+The figures of run pnr-19 are given below against those of release 1.0.
+
+=================================== ================== ==================
+Figure                              Release 1.0        Release 1.1
+=================================== ================== ==================
+Starting utilization, cells         52.0%              52.0%
+With spare and tie cells                               52.5%
+With decap                                             56.5%
+Spare and tie cells                                    768 and 256
+Decap cells                                            10,879, 340 pF
+Transition limit misses (flow)      700                0
+Hold cells, share of cell area      1.65%              1.77%
+=================================== ================== ==================
+

@@ -17,8 +17,8 @@ and registers in the twfl Interface Specification.
 1. Hand-Off Views
 =================
 
-``make handoff`` builds the views from the final layout, after the ECO stage,
-and writes them to ``build/twfl/handoff/``. They are not committed. The files
+``make handoff`` builds the views from the final layout, after the
+base-layer stage of release 1.1, and writes them to ``build/twfl/handoff/``. They are not committed. The files
 are listed below.
 
 ========================= ======================================================
@@ -46,6 +46,7 @@ File                      Content
 ``twfl.sdc``              constraints of the functional mode ``func``
 ``twfl_shift.sdc``        constraints of the scan shift mode ``shift``
 ``clock_latency_*.rpt``   clock insertion delay at each corner (section 2.1)
+``twfl_spares.txt``       spare and tie cells with their places (section 6)
 ``views.txt``             result of the read-back
 ========================= ======================================================
 
@@ -96,28 +97,28 @@ and capture. ``test_mode`` has no arc, because it is static. The reset
 synchronizers are bypassed, so ``rst_n`` and ``aresetn`` have setup and hold
 arcs to their own clocks (the recovery and removal of the flip-flops' clear
 pins). The other port arcs equal those of the functional model to within
-1 ps. The main arcs of the test pins, from the layout of release 1.0 (run
-pnr-17), are listed below. They are the worse of the rising and falling edge, with a sharp edge
-at both pins, and the outputs drive 10 fF.
+1 ps. The main arcs of the test pins of run pnr-19 are listed below. They
+are the worse of the rising and falling edge, with a sharp edge at both pins,
+and the outputs drive 10 fF.
 
 =========================================== ================ ================ ================
 Arc                                         Slow             Typical          Fast
 =========================================== ================ ================ ================
-``scan_en`` setup to ``clk``                3.279 ns         1.912 ns         1.162 ns
-``scan_en`` hold to ``clk``                 0.575 ns         0.410 ns         0.295 ns
-``scan_en`` setup to ``aclk``               1.661 ns         1.018 ns         0.643 ns
-``scan_en`` hold to ``aclk``                -0.427 ns        -0.235 ns        -0.134 ns
-``scan_in[6:0]`` setup to ``clk``           0.009 ns         -0.065 ns        -0.103 ns
-``scan_in[6:0]`` hold to ``clk``            0.852 ns         0.591 ns         0.424 ns
-``scan_in[7]`` setup to ``aclk``            0.537 ns         0.274 ns         0.143 ns
+``scan_en`` setup to ``clk``                3.043 ns         1.844 ns         1.160 ns
+``scan_en`` hold to ``clk``                 0.579 ns         0.412 ns         0.296 ns
+``scan_en`` setup to ``aclk``               1.664 ns         1.019 ns         0.644 ns
+``scan_en`` hold to ``aclk``                -0.427 ns        -0.236 ns        -0.134 ns
+``scan_in[6:0]`` setup to ``clk``           -0.129 ns        -0.108 ns        -0.109 ns
+``scan_in[6:0]`` hold to ``clk``            0.857 ns         0.591 ns         0.424 ns
+``scan_in[7]`` setup to ``aclk``            0.536 ns         0.274 ns         0.143 ns
 ``scan_in[7]`` hold to ``aclk``             -0.277 ns        -0.119 ns        -0.047 ns
-``clk`` to ``scan_out[6:0]``                2.739 to 3.747   1.693 to 2.289   1.097 to 1.464
+``clk`` to ``scan_out[6:0]``                2.746 to 3.351   1.697 to 2.079   1.099 to 1.365
                                             ns               ns               ns
 ``aclk`` to ``scan_out[7]``                 1.692 ns         1.025 ns         0.648 ns
 =========================================== ================ ================ ================
 
 The models are written without the arcs from the clear pins of the
-flip-flops to their outputs (section 6).
+flip-flops to their outputs (section 7).
 
 The netlist is the final netlist of the layout, flat, in one module. It holds
 the scan flip-flops, the SRAM macros, the antenna diodes and the fill cells,
@@ -161,14 +162,14 @@ The target ends by reading every view back and comparing the views with each
 other, with the routed DEF and with the frozen pin order. It fails on a view
 that is missing, empty or not parsed, and on each condition in the last
 column below. ``make handoff`` therefore succeeds only when the read-back
-passes. The table gives what the read-back found in run pnr-16, and for the
-test models what it found on the layout of release 1.0 (run pnr-17).
+passes. The table gives what the read-back found in run pnr-19.
 
 ================ ================================================ ===================================
 View             Read back                                        The target fails when
 ================ ================================================ ===================================
-Netlist          157,251 instances (51,668 without fill), 7,106   it holds no scan flip-flop
-                 scan flip-flops, 6 macros, 201 antenna diodes,
+Netlist          164,297 instances (53,034 without fill and       it holds no scan flip-flop
+                 decap), 7,170 scan flip-flops (64 of them
+                 spares), 6 macros, 201 antenna diodes,
                  319 port bits (201 inputs, 118 outputs)
 SDC              ``clk`` 8.51 ns and ``aclk`` 17.02 ns in         a clock is not parsed
                  ``func``, both 40.0 ns in ``shift``
@@ -192,10 +193,10 @@ Liberty, test    at each corner as the functional model, 638      as for the fun
                  clock of its chain, no arc on ``test_mode``      clock-to-output arc to the clock of
                                                                   its chain, or ``test_mode`` has an
                                                                   arc
-SPEF             at each corner design ``twfl``, 52,046 nets,     the design differs, a file has no
+SPEF             at each corner design ``twfl``, 52,644 nets,     the design differs, a file has no
                  unit 1.12, 1 and 0.88 pF                         net, or the net counts differ
 Clock latency    ``clk`` and ``aclk`` at each corner              a clock is missing
-GDS              63.6 MB, structure ``twfl`` present              the structure is missing
+GDS              65.0 MB, structure ``twfl`` present              the structure is missing
 ================ ================================================ ===================================
 
 1.4 Antenna Diodes at the Inputs
@@ -236,24 +237,24 @@ every path between the two clocks, on top of the 0.25 ns (setup) and 0.05 ns
 (hold) that every path carries. The limit holds at the pins. The chip must
 therefore balance its clock tree to the two pins and not to the registers
 inside, whose mean insertion delays differ by about 1.1 ns at the slow corner
-in run pnr-16. A tree balanced to the clock tree arcs of the timing models
+in run pnr-19. A tree balanced to the clock tree arcs of the timing models
 would bring ``aclk`` to its pin that much later than ``clk``.
 
 The insertion delay from each clock pin to the clock pins of the registers
-and SRAM macros of run pnr-16 is given below. The figures are for the rising
+and SRAM macros of run pnr-19 is given below, the spare flip-flops included. The figures are for the rising
 edge, without derates and with a sharp edge at the pin, as the clock latency
 reports of the hand-off give them, and the timing models carry the same
 figures in their clock tree arcs, as a function of the edge at the pin. With
 ``sg13g2_buf_4`` driving the pins and the derates of the constraints, the
-sign-off run gives a mean arrival at the registers of 1.656 ns for ``clk``
+sign-off run gives a mean arrival at the registers of 1.658 ns for ``clk``
 and 0.621 ns for ``aclk`` at the slow corner.
 
 ========= =============== ========== ========== ========== ==========
 Corner    Conditions      ``clk``    ``clk``    ``aclk``   ``aclk``
                           min        max        min        max
 ========= =============== ========== ========== ========== ==========
-slow      1.08 V, 125 C   1.431 ns   1.705 ns   0.423 ns   0.465 ns
-typical   1.20 V, 25 C    0.900 ns   1.112 ns   0.274 ns   0.305 ns
+slow      1.08 V, 125 C   1.432 ns   1.717 ns   0.423 ns   0.465 ns
+typical   1.20 V, 25 C    0.901 ns   1.112 ns   0.274 ns   0.305 ns
 fast      1.32 V, -40 C   0.601 ns   0.765 ns   0.187 ns   0.211 ns
 ========= =============== ========== ========== ========== ==========
 
@@ -289,7 +290,7 @@ fourth ``aclk`` edge after the first one at which ``aresetn`` is high, or
 later when the core is in reset. A response that was pending when
 ``aresetn`` fell is dropped. The fall passes through clear pins, which static
 timing leaves out, and the own check ``check-reset-arcs`` times it. In run
-pnr-16 it took at most 1.72 ns at the slow corner and 0.67 ns at the fast
+pnr-19 it took at most 1.72 ns at the slow corner and 0.67 ns at the fast
 corner (``s_axi_rvalid`` at both). The twfl Interface Specification,
 section 6 gives this behaviour in full.
 
@@ -343,6 +344,17 @@ resets       none      asynchronous (section 2.2)    ``rst_n``, ``aresetn``
 In the shift mode every port other than the clocks gets 10 ns (25% of the
 40 ns period) outside the block, against ``clk`` or ``aclk`` by domain.
 
+3.1 Transition Limits
+---------------------
+
+From release 1.1 the block holds every data transition to 1.0 ns, about an
+eighth of the core period at the slow corner, and every clock transition to
+0.30 ns, below the 0.38 ns that the SRAM clock pins allow. The limits apply
+in both modes and are set in ``twfl_limits.sdc``, which the written-back SDC
+files of section 1 include. They hold at the ports too, so the chip must
+bring every input to its pin within 1.0 ns and ``clk`` and ``aclk`` within
+0.30 ns at the slow corner.
+
 4. Power
 ========
 
@@ -364,23 +376,41 @@ The straps run from south to north over the full core height, with ``VDD``
 and ``VSS`` alternating 37.80 um apart. The chip's TopMetal2 grid lands on
 them. TopMetal2 is left to the chip and is not used inside the block.
 
-The power and the static drop of run pnr-16 are given below against their
+The power and the static drop of run pnr-19 are given below against their
 limits. The power is that of the testbench's sustained workload at the
 typical corner (1.2 V, 25 C).
 
 ============================================ ====================== ==============
-Figure                                       Run pnr-16             Limit
+Figure                                       Run pnr-19             Limit
 ============================================ ====================== ==============
-Power, sustained workload                    7.28 mW
-Static drop on ``VDD``                       0.27 mV (0.02%)        36 mV (3%)
-Static drop on ``VSS``                       0.39 mV (0.03%)        36 mV (3%)
-Share of the 3% left to the chip             35.6 mV (2.97%)
+Power, sustained workload                    7.32 mW
+Static drop on ``VDD``                       0.22 mV (0.02%)        36 mV (3%)
+Static drop on ``VSS``                       0.43 mV (0.04%)        36 mV (3%)
+Share of the 3% left to the chip             35.6 mV (2.96%)
 ============================================ ====================== ==============
 
 The sign-off IR check feeds each rail over all of its TopMetal1 pins. The
 figure is therefore the drop inside the block alone, from those pins to the
 cells. The drops of the chip's grid and package add to it and must stay
 within the share left to the chip on each rail.
+
+4.1 Decap
+---------
+
+From release 1.1 the block carries 10,879 decap cells (``sg13g2_decap_8``
+and ``sg13g2_decap_4``) with 123,911 um2 and about 340 pF, placed before
+detailed routing. Each cell's capacitance comes from an AC simulation of its
+devices with the kit's typical models at 1.2 V (35.5 fF for
+``sg13g2_decap_8``, 17.9 fF for ``sg13g2_decap_4``). The target of 430 pF is
+ten times the 43 pF that the block switches in a core cycle at 7.28 mW. It
+is shared out over 150 um bins by logic area, and in each bin decap takes at
+most half of the free sites outside a reserve of 3.84 um at every cell edge,
+so that dense bins reach their share of the target only in part. The free
+sites left, 1,061,021 um2 or 51.0% of the rows, hold plain fill, which a
+later change can replace with buffers. The figures are those of run pnr-19.
+
+4.2 Fill
+--------
 
 Metal fill and density are left to the chip. The GDS of the block holds no
 metal fill, and the kit's density rules were not run on it. The SPEF files
@@ -389,10 +419,11 @@ hold no fill capacitance.
 5. Test
 =======
 
-Every flip-flop is a scan flip-flop (7,106 in run pnr-16) on one of eight
-chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``aclk``, and no chain
-changes clock. The chains are stitched by location after global placement,
-and their lengths in run pnr-16 are listed below.
+Every flip-flop is a scan flip-flop, and all but the 64 spares (section 6)
+lie on one of eight chains, 7,106 in all as in release 1.0. Chains 0 to 6
+shift on ``clk`` and chain 7 on ``aclk``, and no chain changes clock. The
+chains are stitched by location after global placement, and release 1.1
+keeps those of release 1.0, whose lengths (run pnr-16) are listed below.
 
 ====== ========= ================= ================== ========
 Chain  Clock     Input             Output             Length
@@ -418,7 +449,70 @@ The SRAM macros are in no chain. Their BIST ports are tied inactive, and
 memory test goes through the record window (twfl Interface Specification,
 section 3.2).
 
-6. What the Views Do Not Show
+6. Spare Cells
+==============
+
+From release 1.1 the block holds 768 spare cells in 64 clusters for a
+metal-only change after tape-out. Each cluster holds the cells listed below,
+with four ``sg13g2_tielo`` cells that tie its inputs (256 in all).
+
+==================== ====== ===========================================
+Cell                 Count  Use
+==================== ====== ===========================================
+``sg13g2_inv_2``     2      inverter
+``sg13g2_buf_4``     1      buffer, or a clock or reset branch
+``sg13g2_nand2_2``   2      NAND2
+``sg13g2_nor2_2``    2      NOR2
+``sg13g2_a21oi_2``   1      AND-OR-invert, 2-1
+``sg13g2_a22oi_1``   1      AND-OR-invert, 2-2
+``sg13g2_xor2_1``    1      XOR2
+``sg13g2_mux2_2``    1      MUX2
+``sg13g2_sdfrbp_1``  1      scan flip-flop with reset
+==================== ====== ===========================================
+
+The clusters are shared out over 150 um bins by the number of logic cells in
+each, so that their density follows the logic. 16 stand in the lane column
+and 48 in the north band, none within 4 um of a lane slice or inside a macro
+halo. The clusters were placed on free sites of the routed layout of release
+1.0, with every other cell held in place. ``twfl_spares.txt`` in the
+hand-off lists every spare and tie cell with its cell, place and
+orientation, and the clock of each spare flip-flop. ``make spares-image``
+draws them (``runs/spares.png``).
+
+Every input of a spare is tied low and every output is left open. The spares
+and their tie nets are kept from repair, so the flow neither sizes nor
+removes them. Each spare flip-flop has its clock pin on the nearest leaf net
+of the ``clk`` tree whose buffer drives fewer than 8 sinks, one flip-flop a
+leaf, 3 to 159 um from its leaf buffer in run pnr-19. Most of these leaves
+lie behind a clock gate, so the flip-flop's clock runs only while that
+gate's enable is high. Its reset, data and scan inputs are tied low, so it
+is held in reset with ``Q`` at 0, and it is in no scan chain.
+
+A metal-only change uses a spare as follows.
+
+* A gate is cut from its tie net and its inputs and output are joined to the
+  nets of the fix. The tie cells stay on the inputs that the fix leaves
+  tied.
+* A flip-flop gets its clock from the leaf it hangs on when that leaf's
+  gate suits the fix. Otherwise its clock pin moves to a leaf of the right
+  clock, gated or free, with fewer than 8 sinks, or to the cluster's
+  ``sg13g2_buf_4`` fed from such a leaf's input net. The tree's insertion
+  delay at the new leaf must then be checked against the registers that the
+  fix talks to.
+* Its ``RESET_B`` moves from the tie net to a net of its domain's reset
+  tree, a branch of the core reset for ``clk``, whose nets also drive at most
+  8 loads. A flip-flop that needs no reset takes the output of a spare
+  inverter fed from the tie net.
+* Its ``D`` and ``Q`` join the fix. For scan, ``SCE`` joins the nearest net
+  of the ``scan_en`` tree and the flip-flop is spliced into the chain of its
+  clock between two neighbours (their ``Q`` to its ``SCD``, its ``Q`` to the
+  next ``SCD``), which lengthens that chain by one. Left out of the chains,
+  it is untested by scan.
+
+A change is signed off again as an ECO of this layout, with its own timing,
+DRC and LVS.
+
+7. What the Views Do Not Show
 =============================
 
 The following facts are not visible in the views, or easily missed in them.
@@ -467,4 +561,5 @@ The following facts are not visible in the views, or easily missed in them.
 * The SRAM macros were black boxes to the DRC and LVS of the block. The
   kit's extra DRC rules and its density rules are not part of the routine
   sign-off of the block.
-* The netlist has no supply connections and contains fill cells.
+* The netlist has no supply connections and contains fill, decap, spare
+  and tie cells.
