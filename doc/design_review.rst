@@ -228,4 +228,5 @@ reset into the outputs, and R35 to R44 by a review of the changes of release
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run
-pnr-16, whose record is in the run records.
+pnr-16, and again, with the checks named in rows R28 to R44, in run pnr-19,
+whose records are in the run records.

@@ -23,11 +23,19 @@ pnr-15 diodes, at a2c84f3     timing, hold fail  +0.392 0.000  -0.018  0 over th
 pnr-16 frozen RTL, 43,100     SIGNOFF PASS       +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
 pnr-17 release 1.0, 43,100    SIGNOFF PASS,      +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
                               release bars
+pnr-18 base layer, c16fd9d    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,532 (59%)
+                              record
+pnr-19 base layer, 4f32fc0    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
+                              record
+pnr-20 release 1.1, c2f5131   RELEASE_RESULT     +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
 sign-off command's own extraction from run pnr-08 on. ``runs/signoff.csv``
-holds the main figures of run pnr-16, written by the sign-off command with
-``--record``; later sign-off runs are held within 2% of it. The pnr-15 row
-is the partial run whose hold miss the input diodes exposed, before the
-extraction was corrected (``runs/pnr_15_reset_and_views.rst``).
+holds the main figures of run pnr-19, written by the sign-off command with
+``--record``, and later sign-off runs are held within 2% of it. Runs pnr-16
+and pnr-18 wrote it before. From run pnr-18 on the area column leaves out
+the decap. The pnr-15 row is the partial run whose hold miss the input
+diodes exposed, before the extraction was corrected
+(``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20 are described
+in ``runs/pnr_18_base_layer.rst`` and ``runs/pnr_19_release_1_1.rst``.
