@@ -26,7 +26,7 @@ wrote ``runs/signoff.csv``, in 39 minutes. The last lines of its output:
 
 Run pnr-20 is the release run, ``make signoff TOOL_THREADS=8
 SIGNOFF_FLAGS=--release`` from a fresh clone at commit c2f5131 with an empty
-``build/``. Section 4 gives its result.
+``build/``, in 37 minutes. Section 4 gives its result.
 
 1. What Changed
 ===============
@@ -96,7 +96,29 @@ The clock slew at typical rose from 66 to 89 ps and the ``clk`` spread
 approaches its bound, because the 64 spare flip-flops hang on leaves of the
 tree. The slew stays under the sign-off limit of 150 ps.
 
-3. Not Checked
+3. Release Run
+==============
+
+Run pnr-20 gave SIGNOFF PASS with the release bars, with every own check
+passed and every hand-off view built and read back. The last lines of its
+output:
+
+.. code-block:: text
+
+    All views read and consistent
+    Own checks: all passed.
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS twfl: 30 passed; not applicable: lock, rebuilt, levels,
+    faults
+
+``report.json`` gives the verdict PASS with ``release`` true and no check
+left out. Nothing stands in ``signoff/pending``. ``lock`` was not applicable
+because a clone has no locked files beside it. The record check held every
+main figure within 2% of run pnr-19, whose figures it repeated, and the final
+DEF equals that of run pnr-19 byte for byte (md5 ``414cce43``).
+
+4. Not Checked
 ==============
 
 Density rules and the kit's extra DRC rules were not run on release 1.1.

@@ -27,7 +27,8 @@ pnr-18 base layer, c16fd9d    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over th
                               record
 pnr-19 base layer, 4f32fc0    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
                               record
-pnr-20 release 1.1, c2f5131   RELEASE_RESULT     +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
+pnr-20 release 1.1, c2f5131   SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
+                              release bars
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
