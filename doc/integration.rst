@@ -472,12 +472,12 @@ Cell                 Count  Use
 
 The clusters are shared out over 150 um bins by the number of logic cells in
 each, so that their density follows the logic. 16 stand in the lane column
-and 48 in the north band, none within 4 um of a lane slice or inside a macro
-halo. The clusters were placed on free sites of the routed layout of release
-1.0, with every other cell held in place. ``twfl_spares.txt`` in the
-hand-off lists every spare and tie cell with its cell, place and
-orientation, and the clock of each spare flip-flop. ``make spares-image``
-draws them (``runs/spares.png``).
+and 48 in the north band, none inside a lane slice or a macro halo. The
+clusters were placed on free sites of the routed layout of release 1.0, with
+every other cell held in place. ``twfl_spares.txt`` in the hand-off lists
+every spare and tie cell with its cell, place and orientation, and for each
+spare flip-flop its clock, leaf net and the clock gate ahead of that leaf.
+``make spares-image`` draws them (``runs/spares.png``).
 
 Every input of a spare is tied low and every output is left open. The spares
 and their tie nets are kept from repair, so the flow neither sizes nor
