@@ -118,10 +118,18 @@ because a clone has no locked files beside it. The record check held every
 main figure within 2% of run pnr-19, whose figures it repeated, and the final
 DEF equals that of run pnr-19 byte for byte (md5 ``414cce43``).
 
+``make drc-extra`` then ran the kit's extra DRC rules alone on the GDS of
+run pnr-20: 862 rules, clean, in 65 minutes.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3896 s
+            note: density was not checked
+
 4. Not Checked
 ==============
 
-Density rules and the kit's extra DRC rules were not run on release 1.1.
+Density rules were not run on release 1.1.
 The registers without reset that the flow-only exception leaves untimed are
 argued, not proved (design review R37). A metal-only change with the spares
 was not tried.
