@@ -21,7 +21,8 @@ No.   Port               Width Dir    Clock    Function
 3     ``smp_ib``         16    in     clk      phase B current
 4     ``smp_ic``         16    in     clk      phase C current
 5     ``tod_ns``         64    in     clk      time of day in ns, valid with ``smp_valid``
-6     ``trig_flag``      3     out    clk      per-mode trigger (bit 0 alpha, 1 beta, 2 zero)
+6     ``trig_flag``      3     out    clk      per-mode trigger (bit 0 alpha, 1 beta, 2 zero),
+                                               masked by ``FLAG_MASK``
 7     ``clk``            1     in              core clock, 117.5 MHz
 8     ``rst_n``          1     in              core reset, asynchronous, active low
 9     ``evt_valid``      1     out    clk      event word valid
@@ -53,12 +54,16 @@ No.   Port               Width Dir    Clock    Function
 35    ``scan_out``       8     out    both     chain outputs
 ===== ================== ===== ====== ======== ==========================================
 
-Every output is driven by a register. Every input is registered before any
-logic, except ``evt_ready``, ``s_axi_bready`` and ``s_axi_rready``. Those
-three drive the load enables of their own registered output stage, because a
-ready seen one cycle late would repeat or drop a beat. ``scan_out`` is driven
-by the last scan flip-flop of each chain and reads 0 in the RTL, where the
-chains are not yet stitched.
+Every output is driven by a register, except ``trig_flag``. Each bit of
+``trig_flag`` is its mode's flag register gated by the mode's bit of
+``FLAG_MASK`` (section 3.3), and both are registers of ``clk``, so
+``trig_flag`` is settled within its output budget and must be sampled with
+``clk``. Every input is registered before any logic, except ``evt_ready``,
+``s_axi_bready`` and ``s_axi_rready``. Those three drive the load enables
+of their own registered output stage, because a ready seen one cycle late
+would repeat or drop a beat. ``scan_out`` is driven by the last scan
+flip-flop of each chain and reads 0 in the RTL, where the chains are not yet
+stitched.
 
 2. Sample Port
 ==============
@@ -70,7 +75,7 @@ while the core is in reset.
 
 ``trig_flag[m]`` rises 7 cycles after the sample set whose crossing counts
 (see the specification, section 5) and stays high until the block is armed
-again.
+again, unless ``FLAG_MASK[m]`` is set (section 3.3).
 
 3. Registers
 ============
@@ -102,6 +107,8 @@ Offset  Name                Access Reset       Content
 0x002C  ``REMOTE_HI``       RW     0           remote arrival [63:32], written after
                                                ``REMOTE_LO``; a write starts the
                                                double-ended computation
+0x0030  ``FLAG_MASK``       RW     0           [2:0] mask of ``trig_flag`` (alpha, beta,
+                                               zero), see section 3.3
 0x0040  ``ARRIVAL_LO_m``    RO     0           ``tod_ns`` [31:0] of mode m's arrival
 0x0044  ``ARRIVAL_HI_m``    RO     0           ``tod_ns`` [63:32]
 0x0048  ``ARRIVAL_FRAC_m``  RO     0           [8:0] frac, sign-extended to 32 bits
@@ -186,6 +193,30 @@ A record write reaches a ring only while the block is idle: not armed, and no
 search pending or running. At any other time it is answered at once with
 SLVERR and writes nothing. This holds for the zero ring too. Memory test is done by writing and reading back
 idle rings through this window.
+
+3.3 Trip Flag Mask
+------------------
+
+``FLAG_MASK`` keeps a mode's flag from the trip logic while the mode still
+takes part in everything else. While ``FLAG_MASK[m]`` is set,
+``trig_flag[m]`` is low. The mode's flag inside its detector is not changed,
+so the mode still counts its crossings, can be the common trigger, starts
+capture, times its arrival, and shows in STATUS (CROSSED, TRIGGER_MODE), in
+the search and in every record as before. Clearing the bit shows the flag at
+the port again if it is still set. Bits 31 to 3 are reserved and read 0.
+
+``FLAG_MASK`` can be written at any time, armed or not, during a capture and
+during a search, and a write with all four strobes is answered with OKAY. A
+write with any strobe clear is answered with SLVERR and changes nothing, as
+for the other registers. The register is cleared by a core reset and not by
+arming.
+
+A write takes effect in the core cycle in which the core acknowledges it to
+the AXI slave. The new mask is at ``trig_flag`` from the next ``clk`` edge
+on, which comes before the write response. ``trig_flag`` therefore shows the
+new mask at every ``clk`` edge from the first one at which ``s_axi_bvalid``
+is high for that write. Releases before 1.2 answer an access to 0x0030 with
+SLVERR, which is how software tells them apart.
 
 4. Event Stream
 ===============
@@ -288,6 +319,14 @@ request                                             for it
 computation                                         completes, and one more starts after it
 a first crossing on the sample set that completes   ignored, because the block disarms as that
 the records                                         sample is written
+``FLAG_MASK`` bit set while its flag is high        ``trig_flag`` falls at the edge after the write
+                                                    is acknowledged; STATUS, capture and search
+                                                    are unchanged
+``FLAG_MASK`` bit cleared while its flag is high    ``trig_flag`` rises at the edge after the write
+                                                    is acknowledged
+``FLAG_MASK`` bit set by a write that is            the flag is never seen at the port; the
+acknowledged at the ``clk`` edge at which its flag  trigger is taken as usual
+rises
 ``LINE_LENGTH`` or ``VELOCITY`` written during a     a computation reads both in its first 3
 distance computation                                cycles; a later write applies to the next one
 =================================================== ==============================================
@@ -343,3 +382,13 @@ Reset         Effect
 
 The first access after a reset ends is served normally. The ring contents are
 not reset, so a record read after a core reset returns what the SRAM holds.
+
+7. Changes in Release 1.2
+=========================
+
+Release 1.2 adds the register ``FLAG_MASK`` at 0x0030 (section 3.3), which
+was unmapped before. ``trig_flag`` is now gated by it after its register,
+so section 1 no longer holds that every output is driven by a register. The
+trigger latency stays 7 cycles. With ``FLAG_MASK`` at its reset value the
+block behaves as release 1.1 at every port, except that an access to 0x0030
+is answered with OKAY. Every other register, record and timing is unchanged.

@@ -331,6 +331,10 @@ The trigger latency is the number of core cycles from the cycle in which
 ``smp_valid`` is high at the port to the first cycle in which the flag is
 high at the port.
 
+From release 1.2 the flag register of cycle 7 reaches ``trig_flag`` through
+the gate of its mask bit (section 8), in the same cycle, so the latency stays
+7 cycles.
+
 6. Units
 ========
 
@@ -411,3 +415,45 @@ search read port has a latency of 3 core cycles.
 Each macro is 784.48 x 191.34 um, with every signal pin on Metal2 along one
 long edge and its supply stripes upright on Metal4. The BIST inputs are tied
 inactive. Memory test goes through the record window of the register map.
+
+8. Changes in Release 1.2
+=========================
+
+8.1 Requirement
+---------------
+
+The host can keep a mode's trip flag from the trip logic while the mode
+still triggers capture, times its arrival and takes part in the location.
+This serves a line on which one mode's flag is not trusted for tripping, for
+example the zero mode where the ground return varies, while its records are
+still wanted. The register ``FLAG_MASK`` at 0x0030 (twfl Interface,
+section 3.3) holds one mask bit for each mode; while a bit is set, the
+mode's ``trig_flag`` is low. The flag inside the detector, the common
+trigger, STATUS, capture, the arrival fit, the search and every record are
+unchanged. With ``FLAG_MASK`` at its reset value 0 the block behaves as
+release 1.1, except that 0x0030 now answers OKAY.
+
+8.2 Gate after the Register
+---------------------------
+
+Each bit of ``trig_flag`` is the mode's flag register gated by its mask bit,
+``trig_flag[m] = flag[m] & ~FLAG_MASK[m]``. The other way, a new output
+register after the gate, was not taken, for these reasons:
+
+- The trigger latency stays 7 cycles of the 9 allowed. An output register
+  would make it 8, one cycle closer to the limit for no gain in function.
+- Both inputs of the gate are registers of ``clk``, so the output stays a
+  ``clk`` output without combinational paths from any input. Its output
+  budget of 3.8 ns is timed through the gate in every corner and mode,
+  like that of every other output.
+- The change is made on the spare cells of release 1.1 without a change of
+  the base layers. A gate needs three spare flip-flops (the mask) and
+  combinational spares. An output register would need three more spare
+  flip-flops near the outputs, where every spare flip-flop hangs on a gated
+  clock leaf whose gate is not open when the flag changes.
+
+A glitch on ``trig_flag`` can occur only just after a ``clk`` edge at which
+both the flag and its mask bit change, which the output budget covers; a
+receiver samples ``trig_flag`` with ``clk``, as twfl Interface, section 1
+states. A change of the mask reaches ``trig_flag`` at the ``clk`` edge at
+which the core acknowledges the write, before the write response.
