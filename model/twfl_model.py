@@ -267,11 +267,30 @@ class Config:
     velocity: int
     remote: int = 0
     remote_write: bool = False
+    flag_mask: int = 0
 
     def enables(self):
         # CTRL bit 4 is alpha, bit 5 beta and bit 6 zero, the same order as
         # trig_flag and the crossed-modes fields.
         return [bool((self.ctrl >> (4 + m)) & 1) for m in range(3)]
+
+
+# ------------------------------------------------------------------------------
+# Trip flag mask (release 1.2)
+# ------------------------------------------------------------------------------
+
+FLAG_MASK_BITS = 0x7
+
+
+def flag_mask_write(value):
+    # FLAG_MASK keeps bits [2:0] of a full-strobe write; reserved bits read 0.
+    return value & FLAG_MASK_BITS
+
+
+def port_flags(flags, flag_mask):
+    # trig_flag: each mode's flag, bit 0 alpha, 1 beta, 2 zero, low while its
+    # mask bit is set. Nothing else of a case depends on the mask.
+    return flags & ~flag_mask & FLAG_MASK_BITS
 
 
 @dataclass
@@ -292,6 +311,7 @@ class Result:
     trigger_mode: int = 0
     freeze: object = None
     crossed: int = 0
+    trip_flags: int = 0
     arrivals: list = field(default_factory=lambda: [None, None, None])
     template_energies: tuple = (0, 0)
     stronger: int = 0
@@ -330,6 +350,7 @@ def run(config, samples):
     result.trigger_mode = trigger_mode
     result.freeze = freeze
     result.crossed = sum(1 << m for m in range(3) if crossings[m] is not None)
+    result.trip_flags = port_flags(result.crossed, flag_mask_write(config.flag_mask))
 
     # Arrivals
     for m in range(3):

@@ -314,6 +314,46 @@ def test_expected_word_layout():
 
 
 # ------------------------------------------------------------------------------
+# Trip flag mask (release 1.2)
+# ------------------------------------------------------------------------------
+
+def test_flag_mask_register_keeps_three_bits():
+    assert model.flag_mask_write(0xFFFFFFFF) == 0b111
+    assert model.flag_mask_write(0b1010) == 0b010
+    assert model.Config(0x70, (0, 0, 0), 64, 0, 0).flag_mask == 0
+
+
+@pytest.mark.parametrize("flags, mask, expected", [
+    (0b111, 0b000, 0b111),
+    (0b111, 0b100, 0b011),
+    (0b101, 0b001, 0b100),
+    (0b010, 0b101, 0b010),
+    (0b111, 0b111, 0b000),
+    (0b000, 0b111, 0b000),
+])
+def test_port_flags(flags, mask, expected):
+    assert model.port_flags(flags, mask) == expected
+
+
+def test_mask_changes_only_the_port_flags():
+    # Every mask value gives the records of the unmasked case; only the
+    # flags at the port follow the mask.
+    path = sorted(CASES.glob("*.cfg"))[0]
+    words = read_words(path)
+    samples = [(signed16(w >> 96), signed16(w >> 80), signed16(w >> 64), w & model.MASK64)
+               for w in read_words(path.with_suffix(".stim"))]
+    reference = None
+    for mask in range(8):
+        config = model.Config(words[0], tuple(words[1:4]), words[4], words[5], words[6],
+                              words[7] | (words[8] << 32), bool(words[9] & 1), mask)
+        result = model.run(config, samples)
+        if reference is None:
+            reference = result
+        assert model.expected_words(result) == model.expected_words(reference)
+        assert result.trip_flags == result.crossed & ~mask & 0b111
+
+
+# ------------------------------------------------------------------------------
 # Committed cases against the model
 # ------------------------------------------------------------------------------
 
