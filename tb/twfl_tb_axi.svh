@@ -18,6 +18,7 @@
   localparam logic [15:0] ADDR_VELOCITY        = 16'h0024;
   localparam logic [15:0] ADDR_REMOTE_LO       = 16'h0028;
   localparam logic [15:0] ADDR_REMOTE_HI       = 16'h002C;
+  localparam logic [15:0] ADDR_FLAG_MASK       = 16'h0030;
   localparam logic [15:0] ADDR_ARRIVAL         = 16'h0040;
   localparam logic [15:0] ADDR_RESULT_LAG      = 16'h0070;
   localparam logic [15:0] ADDR_SE_DISTANCE     = 16'h0074;
@@ -67,6 +68,7 @@
       ADDR_VELOCITY:        return "VELOCITY";
       ADDR_REMOTE_LO:       return "REMOTE_LO";
       ADDR_REMOTE_HI:       return "REMOTE_HI";
+      ADDR_FLAG_MASK:       return "FLAG_MASK";
       ADDR_RESULT_LAG:      return "RESULT_LAG";
       ADDR_SE_DISTANCE:     return "SE_DISTANCE";
       ADDR_DE_DISTANCE:     return "DE_DISTANCE";

@@ -1812,15 +1812,16 @@
 
   static task test_registers();
     logic [15:0] read_only [$];
-    logic [15:0] unmapped [$] = '{16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h004C, 16'h005C,
-                                  16'h006C, 16'h0084, 16'h0088, 16'h00FC, 16'h0100, 16'h1000,
-                                  16'h4000, 16'h7FFC, 16'hE000, 16'hE008, 16'hFFFC};
+    logic [15:0] unmapped [$] = '{16'h0034, 16'h0038, 16'h003C, 16'h004C, 16'h005C, 16'h006C,
+                                  16'h0084, 16'h0088, 16'h00FC, 16'h0100, 16'h1000, 16'h4000,
+                                  16'h7FFC, 16'hE000, 16'hE008, 16'hFFFC};
     logic [3:0]  strobes [$] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h7, 4'hE, 4'hB};
     logic [31:0] data;
     logic [31:0] status;
 
     watchdog_cycles = 400000;
     check_reset_values("at reset");
+    check_register(ADDR_FLAG_MASK, 32'h0, "at reset");
 
     // Read-write fields and reserved bits
     write_register(ADDR_THRESHOLD_ALPHA, 32'hFFFF_1234);
@@ -1841,6 +1842,10 @@
     check_register(ADDR_CTRL, 32'h0000_0070);
     write_register(ADDR_CTRL, 32'h0000_0020);
     check_register(ADDR_CTRL, 32'h0000_0020);
+    write_register(ADDR_FLAG_MASK, 32'hFFFF_FFFF);
+    check_register(ADDR_FLAG_MASK, 32'h0000_0007);
+    write_register(ADDR_FLAG_MASK, 32'h0000_0000);
+    check_register(ADDR_FLAG_MASK, 32'h0000_0000);
 
     // REMOTE_HI without a held arrival only stores its value
     write_register(ADDR_REMOTE_HI, 32'hC3C3_3C3C);
