@@ -79,6 +79,152 @@
   end
 
   // ==========================================================================
+  // Trip flag mask
+  // ==========================================================================
+
+  // FLAG_MASK as the bus shows it. A write is taken on the clk edge of its
+  // last handshake, edge T. The core registers every input before any logic,
+  // so the new value cannot reach trig_flag before edge T+2, and it must be
+  // there from edge B, the first at which s_axi_bvalid is high for the write.
+  // From T+2 to B either value may show, but the port changes over only once,
+  // and a refused write must not move it at all.
+  logic [15:0] bus_write_addresses [$];
+  logic [35:0] bus_write_payloads  [$];
+  logic [15:0] bus_taken_addresses [$];
+  logic [35:0] bus_taken_payloads  [$];
+  bit          bus_response_seen = 1'b0;
+
+  logic [2:0]  mask_value    = 3'b000;
+  logic [2:0]  mask_loose    = 3'b000;
+  bit          mask_pending  = 1'b0;
+  logic [2:0]  mask_new      = 3'b000;
+  bit          mask_switched = 1'b0;
+  longint      mask_taken    = -1;
+  longint      mask_answer   = -1;
+  longint      mask_old_seen = -1;
+  longint      mask_new_seen = -1;
+  bit          mask_failed [0:2] = '{1'b0, 1'b0, 1'b0};
+
+  // Set while the bench holds a mode's flag high in the core and the mask
+  // keeps it from the port
+  bit          flag_hidden [0:2] = '{1'b0, 1'b0, 1'b0};
+
+  // A write that the core may or may not have taken before an AXI reset
+  // leaves the bits that it would change open until the next write
+  always @(negedge aresetn) begin
+    if (mask_pending)
+      mask_loose |= mask_value ^ mask_new;
+    mask_pending      = 1'b0;
+    bus_response_seen = 1'b0;
+    bus_write_addresses.delete();
+    bus_write_payloads.delete();
+    bus_taken_addresses.delete();
+    bus_taken_payloads.delete();
+  end
+
+  function automatic bit mask_may(input int mode, input bit value);
+    if (mask_loose[mode])
+      return 1'b1;
+    if (mask_pending && cycle >= mask_taken + 2 && mask_new[mode] != mask_value[mode])
+      return !mask_switched || value == mask_new[mode];
+    return value == mask_value[mode];
+  endfunction
+
+  // Response to the oldest write, then the handshakes of this edge
+  function automatic void track_mask();
+    logic [15:0] address;
+    logic [35:0] payload;
+
+    // The core reset clears the register, and an OKAY given before the
+    // internal reset asserted is undone by it. One given later in the
+    // window may stand or not.
+    if (!rst_n) begin
+      mask_value  = 3'b000;
+      mask_loose  = 3'b000;
+      flag_hidden = '{1'b0, 1'b0, 1'b0};
+    end
+
+    if (s_axi_bvalid && aresetn && !bus_response_seen && bus_taken_addresses.size() != 0) begin
+      bus_response_seen = 1'b1;
+      address = bus_taken_addresses[0];
+      payload = bus_taken_payloads[0];
+      if (address == ADDR_FLAG_MASK && mask_pending) begin
+        mask_answer = cycle;
+        if (s_axi_bresp !== OKAY) begin
+          if (mask_switched)
+            fail($sformatf("trig_flag followed FLAG_MASK 0x%0h of a refused write", mask_new));
+        end else if (!rst_n) begin
+          mask_value = 3'b000;
+        end else if (core_reset_window()) begin
+          mask_loose |= mask_new;
+        end else begin
+          mask_value = mask_new;
+          mask_loose = 3'b000;
+        end
+        mask_pending = 1'b0;
+      end else if (address == ADDR_CTRL && payload[0] && s_axi_bresp === OKAY) begin
+        flag_hidden = '{1'b0, 1'b0, 1'b0};
+      end
+    end
+
+    if (!aclk || !aresetn)
+      return;
+
+    if (s_axi_bvalid && s_axi_bready && bus_taken_addresses.size() != 0) begin
+      void'(bus_taken_addresses.pop_front());
+      void'(bus_taken_payloads.pop_front());
+      bus_response_seen = 1'b0;
+    end
+
+    if (s_axi_awvalid && s_axi_awready)
+      bus_write_addresses.push_back(s_axi_awaddr);
+    if (s_axi_wvalid && s_axi_wready)
+      bus_write_payloads.push_back({s_axi_wstrb, s_axi_wdata});
+    while (bus_write_addresses.size() != 0 && bus_write_payloads.size() != 0) begin
+      address = bus_write_addresses.pop_front();
+      payload = bus_write_payloads.pop_front();
+      bus_taken_addresses.push_back(address);
+      bus_taken_payloads.push_back(payload);
+      if (address != ADDR_FLAG_MASK)
+        continue;
+      if (mask_pending)
+        fail("flag monitor: a second FLAG_MASK write taken while one is unanswered");
+      mask_pending  = 1'b1;
+      mask_new      = payload[2:0];
+      mask_taken    = cycle;
+      mask_switched = 1'b0;
+      mask_old_seen = -1;
+      mask_new_seen = -1;
+    end
+  endfunction
+
+  // What the port shows of the mask while the flag is known to be high
+  function automatic void observe_mask(input int mode, input bit value);
+    if (!mask_may(mode, value)) begin
+      if (!mask_failed[mode]) begin
+        if (value)
+          fail($sformatf("trig_flag[%0d] low while its flag is set and FLAG_MASK[%0d] is clear",
+                         mode, mode));
+        else
+          fail($sformatf("trig_flag[%0d] high while FLAG_MASK[%0d] is set", mode, mode));
+      end
+      mask_failed[mode] = 1'b1;
+      return;
+    end
+    mask_failed[mode] = 1'b0;
+    if (!mask_pending || mask_loose[mode] || mask_new[mode] == mask_value[mode] ||
+        cycle < mask_taken + 2)
+      return;
+    if (value == mask_new[mode]) begin
+      if (!mask_switched)
+        mask_new_seen = cycle;
+      mask_switched = 1'b1;
+    end else begin
+      mask_old_seen = cycle;
+    end
+  endfunction
+
+  // ==========================================================================
   // Trigger flags
   // ==========================================================================
 
@@ -91,13 +237,29 @@
   int         search_cycles_max = 0;
   logic [2:0] last_flags  = 3'b000;
   longint     latency     = 0;
+  longint     flag_shown_cycle [0:2] = '{-1, -1, -1};
 
+  // The flag of a counted crossing is set in the core exactly 7 cycles after
+  // its set. The port shows it through the mask, so a rise may also come from
+  // a mask bit cleared while the flag is set, and a fall from one set.
   always @(posedge clk) begin
+    bit rose;
+    bit fell;
+
     if (!rst_n)
       case_live = 1'b0;
+    track_mask();
 
     for (int mode = 0; mode < 3; mode++) begin
-      if (trig_flag[mode] && !last_flags[mode] && rst_n) begin
+      rose = trig_flag[mode] && !last_flags[mode];
+      fell = !trig_flag[mode] && last_flags[mode];
+
+      if (rose && rst_n)
+        flag_shown_cycle[mode] = cycle;
+
+      if (rose && rst_n && flag_hidden[mode]) begin
+        flag_hidden[mode] = 1'b0;
+      end else if (rose && rst_n) begin
         if (!case_live || flag_sample[mode] < 0)
           fail($sformatf("trig_flag[%0d] rose with no counted crossing (case %s)", mode,
                          case_name));
@@ -117,8 +279,21 @@
         flag_risen[mode] = 1'b1;
       end
 
-      if (!trig_flag[mode] && last_flags[mode] && !core_reset_window() && !arm_window)
-        fail($sformatf("trig_flag[%0d] fell while the block was not being armed", mode));
+      if (fell && !core_reset_window() && !arm_window) begin
+        if (mask_may(mode, 1'b1))
+          flag_hidden[mode] = 1'b1;
+        else
+          fail($sformatf("trig_flag[%0d] fell while the block was not being armed", mode));
+      end
+
+      // Set in the core behind the mask
+      if (case_live && rst_n && !rise_open && !flag_risen[mode] && !trig_flag[mode] &&
+          flag_sample[mode] >= 0 && flag_sample[mode] < sets_seen &&
+          cycle - smp_seen_cycle[flag_sample[mode]] == 7 && mask_may(mode, 1'b1)) begin
+        flag_risen[mode]  = 1'b1;
+        flag_hidden[mode] = 1'b1;
+        pass_check();
+      end
 
       if (case_live && rst_n && !rise_open && !flag_risen[mode] && flag_sample[mode] >= 0 &&
           flag_sample[mode] < sets_seen &&
@@ -127,6 +302,11 @@
                        flag_sample[mode]));
         flag_risen[mode] = 1'b1;
       end
+
+      if (rst_n && trig_flag[mode])
+        observe_mask(mode, 1'b0);
+      else if (rst_n && flag_hidden[mode])
+        observe_mask(mode, 1'b1);
     end
 
     last_flags <= trig_flag;

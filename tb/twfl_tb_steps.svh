@@ -544,6 +544,8 @@
   // ==========================================================================
 
   static task finish_case(input bit measure);
+    logic [2:0] shown;
+
     if (trigger_sample() < 0) begin
       wait_sets(case_sets);
       repeat (12) @(posedge clk);
@@ -553,8 +555,9 @@
     end
     check_fault_record(measure);
     wait_sets(case_sets);
+    shown = crossed_modes() & ~mask_value;
     check_equal($sformatf("trig_flag after the search (%s)", case_name), 64'(trig_flag),
-                64'(crossed_modes()));
+                64'(shown));
     check_results(1'b0);
     run_double_ended();
   endtask
