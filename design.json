@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=registers",
-      "+test=upload"
+      "+test=upload",
+      "+test=flag_mask"
     ]
   },
   "spec": "doc/spec.rst",

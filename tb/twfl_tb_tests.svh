@@ -370,15 +370,17 @@
   static int queue_high    = 1000;
   static int queue_writes  = 0;
 
-  // Takes a CTRL write or a STATUS read offset cycles before a cycle that
-  // lies delay cycles after sample set index at the port. The set is sent 29
-  // to 32 cycles after the one before it, so that the transfer can meet an
-  // aclk edge on which the idle slave's ready is high. The slave may still
-  // take it elsewhere, so callers use taken.
+  // Takes a write (of CTRL unless write_address names another register) or a
+  // STATUS read offset cycles before a cycle that lies delay cycles after
+  // sample set index at the port. The set is sent 29 to 32 cycles after the
+  // one before it, so that the transfer can meet an aclk edge on which the
+  // idle slave's ready is high. The slave may still take it elsewhere, so
+  // callers use taken.
   static task place_transfer(input int index, input longint delay, input int offset,
                              input bit write, input logic [31:0] data,
                              output logic [1:0] response, output logic [31:0] read_data,
-                             output longint taken);
+                             output longint taken,
+                             input logic [15:0] write_address = ADDR_CTRL);
     longint handshake;
     longint ready_edge;
     int     extra;
@@ -398,14 +400,15 @@
       #(0.2);
     end
     if (write) begin
-      axi_write(ADDR_CTRL, data, 4'hF, response, aborted);
+      axi_write(write_address, data, 4'hF, response, aborted);
       taken = write_taken_cycle;
     end else begin
       axi_read(ADDR_STATUS, read_data, response, aborted);
       taken = read_taken_cycle;
     end
     if (aborted)
-      fail($sformatf("placed %s aborted", choose(write, "CTRL write", "STATUS read")));
+      fail($sformatf("placed %s aborted",
+                     choose(write, {register_name(write_address), " write"}, "STATUS read")));
   endtask
 
   static function void sweep_add(input bit write, input int offset, input int result,
@@ -2028,6 +2031,249 @@
   endtask
 
   // ==========================================================================
+  // Trip flag mask
+  // ==========================================================================
+
+  // Flags that the loaded case has set in the core by now
+  static function logic [2:0] flags_set();
+    logic [2:0] flags = '0;
+
+    for (int mode = 0; mode < 3; mode++)
+      if (crossing_sample(mode) >= 0 && crossing_sample(mode) < sets_seen &&
+          cycle - smp_seen_cycle[crossing_sample(mode)] >= 7)
+        flags[mode] = 1'b1;
+    return flags;
+  endfunction
+
+  // From the response on, trig_flag must show core_flags through the new mask
+  static task write_mask(input logic [2:0] value, input logic [2:0] core_flags,
+                         input string context_text);
+    logic [2:0] shown = core_flags & ~value;
+
+    write_register(ADDR_FLAG_MASK, 32'(value));
+    check_equal($sformatf("trig_flag after FLAG_MASK 0x%0h %s", value, context_text),
+                64'(trig_flag), 64'(shown));
+  endtask
+
+  static task check_mask_register();
+    logic [3:0] strobes [$] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h7, 4'hE, 4'hB};
+
+    check_register(ADDR_FLAG_MASK, 32'h0, "at reset");
+    write_register(ADDR_FLAG_MASK, 32'hFFFF_FFFF);
+    check_register(ADDR_FLAG_MASK, 32'h7, "after writing all ones");
+    write_register(ADDR_FLAG_MASK, 32'hFFFF_FFF8);
+    check_register(ADDR_FLAG_MASK, 32'h0, "after writing the reserved bits");
+    write_register(ADDR_FLAG_MASK, 32'h5);
+    foreach (strobes[index])
+      write_register(ADDR_FLAG_MASK, 32'h2, SLVERR, strobes[index]);
+    check_register(ADDR_FLAG_MASK, 32'h5, "after writes with a strobe clear");
+    check_write_then_read(ADDR_FLAG_MASK, 32'h3, 32'h3);
+    write_register(ADDR_FLAG_MASK, 32'h0);
+  endtask
+
+  // The trigger mode is masked before arming, cleared and masked again while
+  // armed, and shown and hidden while its flag is set, in the capture, in
+  // the search and after the case. It must still trigger, and every record
+  // and result must match the case files.
+  static task run_masked_case(input string name);
+    logic [2:0]  left = flags_set();
+    logic [2:0]  own;
+    logic [2:0]  shown;
+    logic [31:0] status;
+    int          mode;
+    int          crossing;
+    bit          reached;
+
+    load_case(name);
+    mode     = trigger_mode();
+    own      = 3'(1 << mode);
+    crossing = crossing_sample(mode);
+    configure_case();
+
+    // Before arming
+    write_mask(3'b000, left, {"before arming for ", name});
+    write_mask(own, left, {"before arming for ", name});
+    arm_case();
+    check_register(ADDR_FLAG_MASK, 32'(own), {"after arming for ", name});
+
+    // Armed, before the crossing
+    start_sets(0, case_sets - 1);
+    filler_on = 1'b1;
+    wait_sets(crossing / 2);
+    write_mask(3'b000, 3'b000, {"while armed for ", name});
+    write_mask(own, 3'b000, {"while armed for ", name});
+
+    // Crossing behind the mask
+    wait_sets(crossing + 2);
+    check_equal($sformatf("trig_flag[%0d] after its crossing behind the mask (%s)", mode, name),
+                64'(trig_flag[mode]), 64'(0));
+    read_status(status);
+    check_equal($sformatf("STATUS ARMED, TRIGGERED and CROSSED of the masked mode (%s)", name),
+                64'({status[11 + mode], status[STATUS_TRIGGERED], status[STATUS_ARMED]}),
+                64'b111);
+    check_equal($sformatf("STATUS TRIGGER_MODE with the mode masked (%s)", name),
+                64'(status[15:14]), 64'(mode));
+
+    // Capture with the flag set
+    write_mask(3'b000, flags_set(), {"in the capture of ", name});
+    write_mask(own, flags_set(), {"in the capture of ", name});
+    write_register(ADDR_FLAG_MASK, 32'h0, SLVERR, 4'h7);
+    shown = flags_set() & ~own;
+    check_equal($sformatf("trig_flag after a refused FLAG_MASK write (%s)", name),
+                64'(trig_flag), 64'(shown));
+    write_mask(3'b000, flags_set(), {"in the capture of ", name});
+    write_mask(own, flags_set(), {"in the capture of ", name});
+
+    // Search
+    wait_sets(freeze_sample() + 1);
+    wait_status_bit(STATUS_SEARCHING, 1'b1, 200, reached);
+    if (!reached)
+      fail($sformatf("STATUS SEARCHING not seen after the freeze (%s)", name));
+    write_mask(3'b111, flags_set(), {"during the search of ", name});
+    write_mask(own, flags_set(), {"during the search of ", name});
+    check_register(ADDR_FLAG_MASK, 32'(own), {"during the search of ", name});
+    finish_case(1'b1);
+
+    // The flag stays set until the next arming
+    write_mask(3'b000, crossed_modes(), {"after ", name});
+  endtask
+
+  // A write that sets the trigger mode's mask is placed against the rise of
+  // its flag. One taken after the rise gives the delay from the taking edge
+  // to the port. The next are placed so that the mask changes one cycle
+  // before the rise, with it and one cycle after it, and the flag must show
+  // for 0, 0 and 1 cycles. The trigger is taken as usual every time.
+  static task run_mask_at_flag(input string name);
+    logic [1:0]  response;
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic [2:0]  own;
+    longint      taken;
+    longint      flag_cycle;
+    int          set;
+    int          mode;
+    int          delay;
+    int          offset;
+    int          shown;
+    int          expected_shown;
+    bit          met;
+
+    load_case(name);
+    set   = trigger_sample();
+    mode  = trigger_mode();
+    own   = 3'(1 << mode);
+    delay = 0;
+    met   = 1'b0;
+    configure_case();
+
+    for (int step = 0; step < 4; step++) begin
+      arm_case();
+      start_sets(0, set + 4);
+      place_transfer(set, 7, step == 0 ? -4 : delay + 2 - step, 1'b1, 32'(own), response, unused,
+                     taken, ADDR_FLAG_MASK);
+      wait_sets(set + 5);
+      flag_cycle = smp_seen_cycle[set] + 7;
+      offset     = int'(flag_cycle - taken);
+      shown      = flag_shown_cycle[mode] >= flag_cycle ? int'(mask_new_seen - flag_cycle) : 0;
+      $display("FLAG_MASK write taken %0d cycles before the flag, answered after %0d cycles, %s",
+               offset, mask_answer - taken, $sformatf("flag shown for %0d cycles", shown));
+      check_equal($sformatf("response of FLAG_MASK written %0d cycles before the flag", offset),
+                  64'(response), 64'(OKAY));
+
+      if (step == 0) begin
+        delay = int'(mask_new_seen - taken);
+        check_equal("flag shown up to the mask change after it",
+                    64'({flag_shown_cycle[mode] == flag_cycle, mask_old_seen == mask_new_seen - 1}),
+                    64'b11);
+        $display("FLAG_MASK reaches trig_flag %0d cycles after the edge that takes the write",
+                 delay);
+        if (mask_new_seen < taken || delay > 40) begin
+          fail("no change of trig_flag seen after a FLAG_MASK write, so no write can be placed");
+          disarm();
+          return;
+        end
+      end else begin
+        expected_shown = offset < delay ? delay - offset : 0;
+        check_equal($sformatf("cycles of the flag with FLAG_MASK written %0d cycles before it",
+                              offset), 64'(shown), 64'(expected_shown));
+        met |= offset == delay;
+      end
+
+      status = '0;
+      status[STATUS_ARMED]     = 1'b1;
+      status[STATUS_TRIGGERED] = 1'b1;
+      status[STATUS_ARRIVAL]   = 1'b1;
+      status[11 + mode]        = 1'b1;
+      status[15:14]            = 2'(mode);
+      check_register(ADDR_STATUS, status,
+                     $sformatf("with FLAG_MASK written %0d cycles before the flag", offset));
+      check_register(arrival_address(mode, 0), expect_words[8 + mode][31:0], case_name);
+      check_register(arrival_address(mode, 1), expect_words[8 + mode][63:32], case_name);
+      check_register(arrival_address(mode, 2), frac_register(mode), case_name);
+      disarm();
+      write_mask(3'b000, own, "after disarming");
+    end
+    check_equal("FLAG_MASK write that changes the mask with the rise of the flag", 64'(met),
+                64'(1));
+  endtask
+
+  // A core reset clears FLAG_MASK with the flags, and the next crossings
+  // show at the port again. An AXI reset leaves the mask as it is.
+  static task run_mask_over_resets(input string name);
+    logic [2:0] shown;
+    int         last;
+
+    load_case(name);
+    configure_case();
+    arm_case();
+    start_sets(0, trigger_sample() + 4);
+    wait_sets(trigger_sample() + 5);
+    write_mask(3'b111, flags_set(), "before a core reset");
+
+    go_to_phase(0);
+    rst_n = 1'b0;
+    repeat (24) @(posedge aclk);
+    go_to_phase(2);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    check_equal("trig_flag after a core reset with the flags masked", 64'(trig_flag), 64'(0));
+    check_register(ADDR_FLAG_MASK, 32'h0, "after a core reset");
+    check_register(ADDR_STATUS, 32'h0, "after a core reset with the flags masked");
+
+    configure_case();
+    arm_case();
+    last = last_crossing();
+    start_sets(0, last + 4);
+    wait_sets(last + 5);
+    check_equal("trig_flag at the crossings after a core reset", 64'(trig_flag),
+                64'(crossed_modes()));
+
+    write_mask(3'b010, crossed_modes(), "before an AXI reset");
+    go_to_phase(0);
+    aresetn = 1'b0;
+    repeat (5) @(posedge aclk);
+    go_to_phase(1);
+    aresetn = 1'b1;
+    repeat (8) @(posedge aclk);
+    check_register(ADDR_FLAG_MASK, 32'h2, "after an AXI reset");
+    shown = crossed_modes() & 3'b101;
+    check_equal("trig_flag after an AXI reset", 64'(trig_flag), 64'(shown));
+    write_mask(3'b000, crossed_modes(), "after an AXI reset");
+    disarm();
+  endtask
+
+  static task test_flag_mask();
+    watchdog_cycles = 700000;
+    check_mask_register();
+    run_masked_case("ag_fault");
+    run_masked_case("bc_fault");
+    run_masked_case("zero_trigger");
+    run_mask_at_flag("pretrig_8");
+    run_mask_over_resets("pretrig_8");
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2049,6 +2295,7 @@
       "reset_axi":    test_reset_axi();
       "registers":    test_registers();
       "upload":       test_upload();
+      "flag_mask":    test_flag_mask();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
