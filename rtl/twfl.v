@@ -105,6 +105,7 @@ module twfl #(
   wire        eligible;
 
   wire [2:0]  flags;
+  wire [2:0]  flag_mask;
   wire [2:0]  fit_done;
   wire [63:0] arrival_tod_alpha;
   wire [63:0] arrival_tod_beta;
@@ -487,7 +488,8 @@ module twfl #(
     .ring_done          (ring_done),
     .ring_rdata_alpha   (ring_rdata_alpha),
     .ring_rdata_beta    (ring_rdata_beta),
-    .ring_rdata_zero    (ring_rdata_zero)
+    .ring_rdata_zero    (ring_rdata_zero),
+    .flag_mask          (flag_mask)
   );
 
   // ==========================================================================
@@ -495,7 +497,9 @@ module twfl #(
   // ==========================================================================
 
   // The chains are stitched after placement
-  assign trig_flag = flags;
+  // Each mode's trip flag leaves through the mask of FLAG_MASK (release 1.2):
+  // the flag register gated by the mask register, both clocked by clk.
+  assign trig_flag = flags & ~flag_mask;
   assign scan_out  = 8'd0;
 
 endmodule

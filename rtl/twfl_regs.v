@@ -61,7 +61,8 @@ module twfl_regs #(
   input  wire [2:0]  ring_done,
   input  wire [31:0] ring_rdata_alpha,
   input  wire [31:0] ring_rdata_beta,
-  input  wire [31:0] ring_rdata_zero
+  input  wire [31:0] ring_rdata_zero,
+  output wire [2:0]  flag_mask
 );
 
   // ==========================================================================
@@ -80,6 +81,7 @@ module twfl_regs #(
   localparam [13:0] ADDR_VELOCITY    = 14'h09;
   localparam [13:0] ADDR_REMOTE_LO   = 14'h0a;
   localparam [13:0] ADDR_REMOTE_HI   = 14'h0b;
+  localparam [13:0] ADDR_FLAG_MASK   = 14'h0c;
   localparam [13:0] ADDR_ALPHA_LO    = 14'h10;
   localparam [13:0] ADDR_ALPHA_HI    = 14'h11;
   localparam [13:0] ADDR_ALPHA_FRAC  = 14'h12;
@@ -140,6 +142,7 @@ module twfl_regs #(
       ADDR_VELOCITY:    write_allowed = 1'b1;
       ADDR_REMOTE_LO:   write_allowed = 1'b1;
       ADDR_REMOTE_HI:   write_allowed = 1'b1;
+      ADDR_FLAG_MASK:   write_allowed = 1'b1;
       default:          write_allowed = 1'b0;
     endcase
   end
@@ -161,6 +164,7 @@ module twfl_regs #(
   wire write_remote_lo   = register_write & (word_addr == ADDR_REMOTE_LO);
   wire write_remote_hi   = register_write & (word_addr == ADDR_REMOTE_HI);
   wire write_ctrl        = register_write & (word_addr == ADDR_CTRL);
+  wire write_flag_mask   = register_write & (word_addr == ADDR_FLAG_MASK);
 
   wire thr_alpha_clk;
   wire thr_beta_clk;
@@ -239,6 +243,7 @@ module twfl_regs #(
   reg [31:0] remote_lo_q;
   reg [31:0] remote_hi_q;
   reg [2:0]  enable_q;
+  reg [2:0]  flag_mask_q;
 
   always @(posedge thr_alpha_clk or negedge rst_n) begin
     if (!rst_n)
@@ -301,6 +306,15 @@ module twfl_regs #(
       enable_q <= 3'd0;
     else if (write_ctrl)
       enable_q <= bus_wdata[6:4];
+  end
+
+  // Trip flag mask (release 1.2). It acts on the trig_flag port only, in
+  // twfl; the flags that reach the trigger and STATUS here stay unmasked.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flag_mask_q <= 3'd0;
+    else if (write_flag_mask)
+      flag_mask_q <= bus_wdata[2:0];
   end
 
   // ==========================================================================
@@ -427,6 +441,7 @@ module twfl_regs #(
       ADDR_VELOCITY:    read_value = {12'd0, velocity_q};
       ADDR_REMOTE_LO:   read_value = remote_lo_q;
       ADDR_REMOTE_HI:   read_value = remote_hi_q;
+      ADDR_FLAG_MASK:   read_value = {29'd0, flag_mask_q};
       ADDR_ALPHA_LO:    read_value = fit_done[0] ? arrival_tod_alpha[31:0] : 32'd0;
       ADDR_ALPHA_HI:    read_value = fit_done[0] ? arrival_tod_alpha[63:32] : 32'd0;
       ADDR_ALPHA_FRAC:  read_value = {{23{arrival_frac_alpha[8]}}, arrival_frac_alpha};
@@ -520,6 +535,7 @@ module twfl_regs #(
   assign bus_ack         = ack_q;
   assign bus_error       = error_q;
   assign bus_rdata       = rdata_q;
+  assign flag_mask       = flag_mask_q;
   assign arm             = arm_q;
   assign armed           = armed_q;
   assign pretrigger      = pretrigger_q;
