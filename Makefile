@@ -246,6 +246,35 @@ $(RELEASE_1_0_DEF):
 	md5sum $(RELEASE_1_0_DEF)
 
 # ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.2 is a metal-only change of the routed layout of release 1.1. That
+# layout is rebuilt from its commit in the same way as release 1.0; its DEF
+# must match the one of the release runs of 1.1 (md5 below), or the change
+# would not start from the base layers that were released.
+RELEASE_1_1        := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
+RELEASE_1_1_DIR    := build/release-1.1
+RELEASE_1_1_DEF    := $(RELEASE_1_1_DIR)/build/$(TOP)/final/$(TOP).def
+RELEASE_1_1_ODB    := $(RELEASE_1_1_DIR)/build/$(TOP)/pnr/13_base_layer.odb
+RELEASE_1_1_MD5    := 414cce43
+
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1_DEF)
+
+$(RELEASE_1_1_DEF):
+	git cat-file -e $(RELEASE_1_1)^{commit} \
+	    || { echo "commit $(RELEASE_1_1) of release 1.1 is not in this clone; a full clone is needed"; exit 1; }
+	rm -rf $(RELEASE_1_1_DIR)
+	@mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) -C $(RELEASE_1_1_DIR) gds TOOL_THREADS=$(TOOL_THREADS) > $(RELEASE_1_1_DIR).log 2>&1 \
+	    || { tail -n 20 $(RELEASE_1_1_DIR).log; exit 1; }
+	md5sum $(RELEASE_1_1_DEF) | grep -q '^$(RELEASE_1_1_MD5)' \
+	    || { md5sum $(RELEASE_1_1_DEF); echo "the rebuilt layout of release 1.1 differs from its release run"; exit 1; }
+	md5sum $(RELEASE_1_1_DEF)
+
+# ------------------------------------------------------------------------------
 # Cleaning
 # ------------------------------------------------------------------------------
 
