@@ -105,7 +105,23 @@ $(PNR_DIR)/12_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl 
 $(PNR_DIR)/13_base_layer.odb $(PNR_DIR)/13_base_layer.def $(PNR_DIR)/13_base_layer.v $(PNR_DIR)/13_base_layer.spef $(call ROUTED_SPEF,13_base_layer) &: $(call stamp,$(FLOW_COMMON) flow/base_layer.tcl $(SDC) $(LIMITS_SDC) $(PNR_DIR)/12_spare_cells.odb $(call ROUTED_SPEF,11_eco))
 	$(call stage,base_layer,13_base_layer)
 
-.PHONY: floorplan power-grid place-global place clock-tree route-global route eco spare-cells base-layer
+# Release 1.2 is a metal-only change of the routed layout of release 1.1,
+# which make release-1.1 rebuilds from its commit. The patch maps the change
+# of the RTL onto spare cells, and the stage routes only the nets it touches.
+RELEASE_1_1     := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
+RELEASE_1_1_DIR := build/release-1.1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/$(TOP)/final/$(TOP).def
+RELEASE_1_1_PNR := $(RELEASE_1_1_DIR)/build/$(TOP)/pnr
+RELEASE_1_1_MD5 := 414cce43
+ECO_PATCH       := eco/flag_mask.tcl
+export ECO_PATCH
+export START_DB     := $(RELEASE_1_1_PNR)/13_base_layer.odb
+export START_CHAINS := $(RELEASE_1_1_PNR)/6_scan_stitch.chains
+
+$(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.v $(PNR_DIR)/14_metal_eco.spef $(PNR_DIR)/14_metal_eco.chains $(call ROUTED_SPEF,14_metal_eco) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl $(ECO_PATCH) $(SDC) $(LIMITS_SDC) $(RELEASE_1_1_DEF))
+	$(call stage,metal_eco,14_metal_eco)
+
+.PHONY: floorplan power-grid place-global place clock-tree route-global route eco spare-cells base-layer metal-eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
 place-global: $(PNR_DIR)/6_scan_stitch.odb
@@ -116,6 +132,7 @@ route:        $(PNR_DIR)/10_detail_route.odb
 eco:          $(PNR_DIR)/11_eco.odb
 spare-cells:  $(PNR_DIR)/12_spare_cells.odb
 base-layer:   $(PNR_DIR)/13_base_layer.odb
+metal-eco:    $(PNR_DIR)/14_metal_eco.odb
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -149,10 +166,10 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 
 # The database and DEF are copied beside the GDS under the names that the
 # sign-off configuration reads.
-$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/13_base_layer.odb)
+$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/14_metal_eco.odb)
 	@mkdir -p $(FINAL_DIR)
-	cp $(PNR_DIR)/13_base_layer.odb $(FINAL_DIR)/$(TOP).odb
-	cp $(PNR_DIR)/13_base_layer.def $(FINAL_DEF)
+	cp $(PNR_DIR)/14_metal_eco.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/14_metal_eco.def $(FINAL_DEF)
 	$(GDS_PYTHON) scripts/merge_gds.py $(addprefix --lef ,$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)) \
 	    $(addprefix --gds ,$(KIT_GDS)) --map $(GDS_MAP) $(FINAL_DEF) $(FINAL_GDS)
 
@@ -168,17 +185,17 @@ HANDOFF_MODES   := func test
 # line, and the recipe stops if the line was never there or is still there.
 SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 
-.PHONY: gds handoff routed-image floorplan-image spares-image
+.PHONY: gds handoff routed-image floorplan-image spares-image patch-image
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/13_base_layer.v $(HANDOFF_DIR)/$(TOP).v
-	for corner in slow fast; do cp $(PNR_DIR)/13_base_layer_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	cp $(PNR_DIR)/13_base_layer.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
-	cp $(PNR_DIR)/13_base_layer.spares.rpt $(HANDOFF_DIR)/$(TOP)_spares.txt
+	cp $(PNR_DIR)/14_metal_eco.v $(HANDOFF_DIR)/$(TOP).v
+	for corner in slow fast; do cp $(PNR_DIR)/14_metal_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp $(PNR_DIR)/14_metal_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
+	cp $(PNR_DIR)/14_metal_eco.spares.rpt $(HANDOFF_DIR)/$(TOP)_spares.txt
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \
@@ -210,6 +227,14 @@ floorplan-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/floorplan.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/floorplan_image.tcl
 	$(MAGICK) $(FINAL_DIR)/floorplan.png -colors 16 PNG8:$(FINAL_DIR)/floorplan.png
+
+patch-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) SPARES=$(PNR_DIR)/14_metal_eco.spares.rpt IMAGE=$(FINAL_DIR)/patch.png \
+	    DETAIL_IMAGE=$(FINAL_DIR)/patch_detail.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/patch_image.tcl
+	for image in patch patch_detail; do \
+	    $(MAGICK) $(FINAL_DIR)/$$image.png -colors 16 PNG8:$(FINAL_DIR)/$$image.png; \
+	done
 
 spares-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
@@ -249,15 +274,9 @@ $(RELEASE_1_0_DEF):
 # Release 1.1
 # ------------------------------------------------------------------------------
 
-# Release 1.2 is a metal-only change of the routed layout of release 1.1. That
-# layout is rebuilt from its commit in the same way as release 1.0; its DEF
-# must match the one of the release runs of 1.1 (md5 below), or the change
-# would not start from the base layers that were released.
-RELEASE_1_1        := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
-RELEASE_1_1_DIR    := build/release-1.1
-RELEASE_1_1_DEF    := $(RELEASE_1_1_DIR)/build/$(TOP)/final/$(TOP).def
-RELEASE_1_1_ODB    := $(RELEASE_1_1_DIR)/build/$(TOP)/pnr/13_base_layer.odb
-RELEASE_1_1_MD5    := 414cce43
+# The layout of release 1.1 is rebuilt from its commit in the same way as
+# release 1.0. Its DEF must match the one of the release runs of 1.1, or the
+# metal-only change would not start from the base layers that were released.
 
 .PHONY: release-1.1
 release-1.1: $(RELEASE_1_1_DEF)
@@ -307,8 +326,8 @@ early: $(PLACE_DEF)
 # the target fails if either does.
 .PHONY: signoff
 signoff:
-	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(RELEASE_1_0_DIR)
-	$(MAKE) release-1.0
+	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(RELEASE_1_1_DIR)
+	$(MAKE) release-1.1
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) checks || status=1; \

@@ -24,7 +24,7 @@ set out    $::env(HANDOFF_DIR)
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $pnr_dir/13_base_layer.odb
+read_db $pnr_dir/14_metal_eco.odb
 read_sdc $::env(SDC)
 read_spef $out/${top_module}_$corner.spef
 

@@ -14,8 +14,8 @@ set ::clock_tree_built 1
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $pnr_dir/13_base_layer.odb
-read_spef $pnr_dir/13_base_layer_slow.spef
+read_db $pnr_dir/14_metal_eco.odb
+read_spef $pnr_dir/14_metal_eco_slow.spef
 read_sdc $::env(SDC)
 read_sdc $::env(LIMITS_SDC)
 
