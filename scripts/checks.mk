@@ -8,15 +8,19 @@ CHECKS_DIR := build/checks
 # Inputs
 # ------------------------------------------------------------------------------
 
-# Each check reads the newest of the files that the flow has written for it,
-# and builds none of them, so that a check can run on a layout that another
-# run left. A missing input fails the check.
-latest = $(or $(firstword $(shell ls -t $(1) 2>/dev/null)),$(lastword $(1)))
+# Each check reads the file of the latest stage that the flow has written for
+# it, and builds none of them, so that a check can run on a layout that
+# another run left. A missing input fails the check.
+latest = $(or $(lastword $(wildcard $(1))),$(lastword $(1)))
 
-SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 7_detail_place.v 10_detail_route.v 11_eco.v 13_base_layer.v))
-SCAN_CHAINS  ?= $(PNR_DIR)/6_scan_stitch.chains
-CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,8_clock_tree.def 9_global_route.def 10_detail_route.def 11_eco.def 13_base_layer.def))
+SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 7_detail_place.v 10_detail_route.v 11_eco.v 13_base_layer.v 14_metal_eco.v))
+SCAN_CHAINS  ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.chains 14_metal_eco.chains))
+CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,8_clock_tree.def 9_global_route.def 10_detail_route.def 11_eco.def 13_base_layer.def 14_metal_eco.def))
 CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+
+# Release 1.2 keeps every cell of release 1.1 in place, so its floorplan is
+# checked on the placement of release 1.1, as rebuilt by make release-1.1.
+FLOORPLAN_DEF ?= $(RELEASE_1_1_PNR)/7_detail_place.def
 CHECK_SDC    ?= $(SDC_FUNC)
 
 # ------------------------------------------------------------------------------
@@ -40,7 +44,7 @@ RESET_OUTPUT_LIMIT ?= 3.0
 # All checks
 # ------------------------------------------------------------------------------
 
-CHECK_TARGETS := check-floorplan check-slices-routed check-scan-shift \
+CHECK_TARGETS := check-floorplan-release check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
                  check-hold-area check-clock-tree check-reset-arcs
 
@@ -65,7 +69,11 @@ checks:
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: check-slices-routed check-hold-area check-clock-tree check-reset-arcs
+.PHONY: check-floorplan-release check-slices-routed check-hold-area check-clock-tree check-reset-arcs
+check-floorplan-release:
+	test -f $(FLOORPLAN_DEF)
+	DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
 check-slices-routed:
 	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(CHECK_DEF)
 
