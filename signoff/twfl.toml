@@ -75,16 +75,16 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of eac
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Release 1.0
+# Release 1.1
 # ----------------------------------------------------------------------------
-# Release 1.1 adds spare cells, decap and repair to the transition limits to
-# the layout of release 1.0, whose logic, pins, pin order and outline it
-# keeps. make release-1.0 rebuilds that layout from its commit.
+# Release 1.2 is a metal-only change of the layout of release 1.1, which
+# make release-1.1 rebuilds from its commit. It keeps every cell, fill
+# included, in place, the pins and the outline, and the power grid's
+# TopMetal1 straps and the vias to them.
 [frozen]
-start  = "build/release-1.0/build/twfl/final/twfl.def"
-keep   = ["logic", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "the spare cells and their tie cells are new in release 1.1, with inputs tied low and outputs open, and the spare flip-flops join the clock tree"
+start  = "build/release-1.1/build/twfl/final/twfl.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
 
 # ----------------------------------------------------------------------------
 # Transition limit
