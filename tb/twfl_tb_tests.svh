@@ -2299,5 +2299,12 @@
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // The reset scramble check ends the reset runs with a whole case
+    begin : final_case
+      string name;
+      if ($value$plusargs("final_case=%s", name))
+        run_case(name);
+    end
+
     finish_run();
   endtask
