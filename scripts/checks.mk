@@ -46,6 +46,7 @@ RESET_OUTPUT_LIMIT ?= 3.0
 
 CHECK_TARGETS := check-floorplan-release check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
+                 check-reset-scramble \
                  check-hold-area check-clock-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
@@ -122,3 +123,47 @@ check-xstate-layout:
 	@mkdir -p $(CHECKS_DIR)
 	$(call simulate_check,tb/checks/xstate_tb.sv $(SCAN_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_layout.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_layout.log
+
+# ------------------------------------------------------------------------------
+# Reset scramble
+# ------------------------------------------------------------------------------
+
+# The reset runs of the testbench, with every register without reset made
+# unknown in one pass and random in the other at each internal reset, and a
+# whole case after the last reset. The runs include the register list
+# generated from the RTL under test, whose folder is searched ahead of the
+# bench's own, and the committed copy must match it.
+SCRAMBLE_DIR     := $(CHECKS_DIR)/scramble
+SCRAMBLE_LIST    := tb/checks/reset_scramble_registers.svh
+SCRAMBLE_RUNS    := reset_core reset_axi
+SCRAMBLE_MODES   := x random
+SCRAMBLE_CASE    := ag_fault
+SCRAMBLE_SOURCES := -I $(SCRAMBLE_DIR) tb/twfl_tb.sv tb/checks/reset_scramble.sv $(RTL_FILES)
+
+.PHONY: check-reset-scramble
+check-reset-scramble:
+	@mkdir -p $(SCRAMBLE_DIR)
+	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
+	@failed=""; \
+	if ! cmp -s $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST)) $(SCRAMBLE_LIST); then \
+	    echo "$(SCRAMBLE_LIST) differs from the RTL, see $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))"; \
+	    failed="$$failed list"; \
+	fi; \
+	for run in $(SCRAMBLE_RUNS); do \
+	    for mode in $(SCRAMBLE_MODES); do \
+	        log=$(SCRAMBLE_DIR)/$${run}_$${mode}.log; \
+	        start=$$(date +%s%N); \
+	        ( $(call simulate_check,$(SCRAMBLE_SOURCES) +test=$$run +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
+	        seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	        if grep -q -E 'BENCH FAIL|SCRAMBLE FAIL|^ERROR' $$log || ! grep -q '^BENCH PASS' $$log || \
+	           ! grep -q '^SCRAMBLE PASS' $$log; then \
+	            result=FAIL; failed="$$failed $${run}_$${mode}"; \
+	            grep -E 'BENCH FAIL|SCRAMBLE FAIL|^ERROR' $$log | head -n 10 || true; \
+	        else \
+	            result=PASS; \
+	        fi; \
+	        printf "%-4s  %-10s %-6s %3d.%d s  %s\n" $$result $$run $$mode $$((seconds / 10)) $$((seconds % 10)) \
+	            "$$(grep '^scramble ' $$log)"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Reset scramble failed:$$failed"; exit 1; fi
