@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set start_db $::env(START_DB)
 set patch_file $::env(ECO_PATCH)
-set stage 14_metal_eco
+# A later change names its own stage and starts from this one's database
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "14_metal_eco"}]
 
 define_corners slow fast
 foreach lib $slow_libs {
