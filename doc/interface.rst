@@ -211,12 +211,15 @@ write with any strobe clear is answered with SLVERR and changes nothing, as
 for the other registers. The register is cleared by a core reset and not by
 arming.
 
-A write takes effect in the core cycle in which the core acknowledges it to
-the AXI slave. The new mask is at ``trig_flag`` from the next ``clk`` edge
-on, which comes before the write response. ``trig_flag`` therefore shows the
-new mask at every ``clk`` edge from the first one at which ``s_axi_bvalid``
-is high for that write. Releases before 1.2 answer an access to 0x0030 with
-SLVERR, which is how software tells them apart.
+The mask register loads at the ``clk`` edge at which the core acknowledges
+the write to the AXI slave, and ``trig_flag`` shows the new mask from that
+edge on. That edge comes at least one ``clk`` cycle before ``s_axi_bvalid``
+rises for the write, so ``trig_flag`` shows the new mask at every ``clk``
+edge from the first one at which ``s_axi_bvalid`` is high for that write.
+Until the write's last handshake has been registered by the slave, one
+``clk`` edge after it, ``trig_flag`` shows the old mask. Releases before 1.2
+answer an access to 0x0030 with SLVERR, which is how software tells them
+apart.
 
 4. Event Stream
 ===============
@@ -319,11 +322,11 @@ request                                             for it
 computation                                         completes, and one more starts after it
 a first crossing on the sample set that completes   ignored, because the block disarms as that
 the records                                         sample is written
-``FLAG_MASK`` bit set while its flag is high        ``trig_flag`` falls at the edge after the write
-                                                    is acknowledged; STATUS, capture and search
-                                                    are unchanged
-``FLAG_MASK`` bit cleared while its flag is high    ``trig_flag`` rises at the edge after the write
-                                                    is acknowledged
+``FLAG_MASK`` bit set while its flag is high        ``trig_flag`` falls at the edge at which the
+                                                    core acknowledges the write; STATUS, capture
+                                                    and search are unchanged
+``FLAG_MASK`` bit cleared while its flag is high    ``trig_flag`` rises at the edge at which the
+                                                    core acknowledges the write
 ``FLAG_MASK`` bit set by a write that is            the flag is never seen at the port; the
 acknowledged at the ``clk`` edge at which its flag  trigger is taken as usual
 rises

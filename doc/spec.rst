@@ -456,4 +456,6 @@ A glitch on ``trig_flag`` can occur only just after a ``clk`` edge at which
 both the flag and its mask bit change, which the output budget covers; a
 receiver samples ``trig_flag`` with ``clk``, as twfl Interface, section 1
 states. A change of the mask reaches ``trig_flag`` at the ``clk`` edge at
-which the core acknowledges the write, before the write response.
+which the core acknowledges the write, at least one ``clk`` cycle before
+``s_axi_bvalid`` rises for it (twfl Interface, section 3.3). Software that
+has seen the write response can rely on the new mask.
