@@ -284,3 +284,102 @@ Transition limit misses (flow)      700                0
 Hold cells, share of cell area      1.65%              1.77%
 =================================== ================== ==================
 
+
+12. Metal-Only Change of Release 1.2
+====================================
+
+Release 1.2 adds the register ``FLAG_MASK`` (twfl Specification, section 8)
+to the routed layout of release 1.1 with its spare cells, and keeps every
+cell, fill included, where it was. ``make release-1.1`` rebuilds that layout
+from its commit c2f5131 and stops unless its DEF matches the release run
+(md5 414cce43). Stage 14 (``flow/metal_eco.tcl``) reads its routed database
+and applies the patch ``eco/flag_mask.tcl``. No tool computes the patch. It
+was made and checked in the steps of the table below.
+
+==== =========================================== =============================================
+Step Work                                        Check
+==== =========================================== =============================================
+1    Change the RTL and synthesize it. The new   The testbench on the RTL and on the new
+     netlist is the reference of the change.     netlist, ``flag_mask`` run included
+2    Find the logic that differs: the RTL diff   The equivalence checker run on the netlist of
+     gives the changed points, and the netlist   release 1.1 against the new RTL names the
+     of release 1.1 is compared with the new     differing outputs and the registers without
+     RTL.                                        partner
+3    Write each changed point as its release     Each net that the patch reads is traced back
+     1.1 function combined with new logic of     to its driver, with the count of inverters on
+     existing nets, in spare kinds only, with    the way (patch report of stage 14)
+     a clock, reset and scan place for each
+     new register
+4    Apply the patch: each spare is the free     The stage stops on a spare of another kind, a
+     one of its kind nearest a named cell,       net with several drivers or over 8 loads, a
+     its pins leave their tie nets, the wires    used flip-flop with a tied input or another
+     of every touched net are removed and        clock, a new or moved cell, added fill, or a
+     routed again                                router violation
+5    Time the extracted layout                   The stage stops on a setup, hold or
+                                                 transition miss. It reports the worst paths
+                                                 through the patch
+6    Prove and sign off                          Sign-off ``equiv`` against the new netlist,
+                                                 ``rtl`` against the RTL, ``frozen`` against
+                                                 release 1.1, the own checks (scan shift finds
+                                                 the new flip-flops in their chains) and the
+                                                 testbench on the final netlist
+==== =========================================== =============================================
+
+The changed points are the three ``trig_flag`` outputs, the next states of
+``error_q`` and of ``rdata_q`` bits 2 to 0, and the three new registers. The
+patch maps them as follows.
+
+* **Register.** Three spare flip-flops hold the mask. Each holds its value
+  through a spare mux whose select is the write strobe. Bit 0
+  (``spare_47``) hangs on a free-running leaf. Bits 1 and 2 (``spare_50``,
+  ``spare_61``) stay on their leaves of the read data gate
+  ``u_regs.u_gate_read``, whose enable contains ``new_request``. Every write
+  of the mask needs ``new_request``, so the gate is open whenever the bits
+  must load, and sign-off ``equiv`` proves the gated registers equal to the
+  enabled registers of the RTL. The resets come from early nets of the core
+  reset tree, since a mask bit's clear arc reaches ``trig_flag``. Each bit
+  is spliced into a chain right after a register of its own leaf, and its
+  output net takes the register's name in the new netlist, so that sign-off
+  pairs the registers by name.
+* **Decode.** The address, strobes and write bit come from the ``aclk``
+  side, whose paths into ``clk`` registers carry a hold uncertainty of
+  0.55 ns. Decoded from the address registers, the strobes missed hold by
+  0.46 ns at the fast corner. The decode for the mask and read data
+  registers therefore reads each address bit after the hold delay cells of
+  the existing decode, and three exclusive-or spares with one input tied act
+  as buffers on the decoded address and three more on the write term. The error register has its own hold delay
+  cells after the patch, so it takes a second decode of the address
+  registers themselves.
+* **Response.** ``error_q`` takes 0 for a read and a full write of
+  ``FLAG_MASK`` through a mux in front of its hold delay cells. One of the
+  three delay cells is bypassed and its input tied low, because the path
+  through the mux had no room for it (-0.16 ns). The read data bits take the
+  mask through muxes at their ``D`` pins.
+* **Outputs.** A mux by each flag register drives the output buffer, and
+  passes the flag or its tie cell's 0. A ``buf_4`` by each mask bit drives
+  the long wire to the mux.
+
+The spares used are listed below by kind. The table is taken from the spare
+list of stage 14.
+
+=================== ==== ====
+Cell                Used Left
+=================== ==== ====
+``sg13g2_inv_2``    3    125
+``sg13g2_buf_4``    3    61
+``sg13g2_nand2_2``  10   118
+``sg13g2_nor2_2``   13   115
+``sg13g2_a21oi_2``  0    64
+``sg13g2_a22oi_1``  1    63
+``sg13g2_xor2_1``   6    58
+``sg13g2_mux2_2``   10   54
+``sg13g2_sdfrbp_1`` 3    61
+=================== ==== ====
+
+The 49 spares come from 16 clusters (15, 31 to 36, 44, 45, 47 to 50, 60 to
+62). The stage reroutes 128 nets and adds no cell and no fill. The shapes
+change on Metal1 to Metal5 and Via1 to Via4, because the touched nets of
+release 1.1 had wires up to Metal5 and are routed again whole. A trial that
+routed the patch on Metal2 to Metal4 left 393 router violations and still
+changed Metal5, where the old wires were. TopMetal1 and TopVia1, which carry
+the power grid, do not change.
