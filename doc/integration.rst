@@ -512,6 +512,58 @@ A metal-only change uses a spare as follows.
 A change is signed off again as an ECO of this layout, with its own timing,
 DRC and LVS.
 
+6.1 Release 1.2
+---------------
+
+Release 1.2 adds the register ``FLAG_MASK`` at 0x0030 with the spares of
+release 1.1 and changes no base layer. While a bit is set, that mode's
+``trig_flag`` is low, and nothing else of the block changes (twfl Interface,
+section 3.3). The mask loads at the ``clk`` edge at which the core
+acknowledges the write, at least one ``clk`` cycle before ``s_axi_bvalid``
+rises, so once software has the write response the new mask is at the
+port. ``trig_flag`` is now a flag register gated by a mask register. Both
+are ``clk`` registers, the output is timed against its budget of 3.8 ns
+through the gate, and the chip samples it with ``clk`` as before. The
+floorplan document, section 12, gives the method and the cells used.
+
+The table below gives the spares of release 1.2 by kind. ``twfl_spares.txt``
+in the hand-off lists each spare with its place and, in the column ``Use``,
+the patch cell that took it, or ``free``.
+
+=================== ==== ==== ==========================================
+Cell                Used Left Clusters used
+=================== ==== ==== ==========================================
+``sg13g2_inv_2``    3    125  33, 45, 61
+``sg13g2_buf_4``    3    61   47, 50, 61, by the mask bits
+``sg13g2_nand2_2``  10   118  15, 32, 45, 47, 60, 61
+``sg13g2_nor2_2``   13   115  15, 45, 47, 49, 50, 60, 61
+``sg13g2_a21oi_2``  0    64
+``sg13g2_a22oi_1``  1    63   47
+``sg13g2_xor2_1``   6    58   33 to 35, 47 to 49
+``sg13g2_mux2_2``   10   54   31, 32, 34, 36, 44, 47, 48, 50, 61, 62
+``sg13g2_sdfrbp_1`` 3    61   47, 50, 61
+=================== ==== ==== ==========================================
+
+48 of the 64 clusters are untouched. The 16 used clusters lie around the
+register file and the flag registers, between x = 660 and 1,580 um and
+y = 670 and 1,290 um, where a later change of the register file finds
+fewer spares. In clusters 47 and 61, the two busiest, no NAND2, mux,
+buffer or flip-flop is left. Every used spare flip-flop is in a scan
+chain, so three chains of ``clk`` are one flip-flop longer.
+
+6.2 The Next Metal-Only Change
+------------------------------
+
+A change after release 1.2 starts from its routed layout, not from release
+1.1. ``make gds`` at the commit of release 1.2 rebuilds it: release 1.1 from
+its commit, then stage 14. The next change is a patch of its own beside
+``eco/flag_mask.tcl`` and a stage that runs ``flow/metal_eco.tcl`` with
+``START_DB`` and ``START_CHAINS`` set to the database and chain file of
+stage 14 and ``ECO_STAGE`` set to its own name. The spare list of stage 14
+shows which spares are free. Used spares keep their dont-touch mark, like
+the free ones, so repair never changes them. The sign-off's frozen check
+then runs against the layout of release 1.2.
+
 7. What the Views Do Not Show
 =============================
 
