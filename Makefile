@@ -108,6 +108,9 @@ $(PNR_DIR)/13_base_layer.odb $(PNR_DIR)/13_base_layer.def $(PNR_DIR)/13_base_lay
 # Release 1.2 is a metal-only change of the routed layout of release 1.1,
 # which make release-1.1 rebuilds from its commit. The patch maps the change
 # of the RTL onto spare cells, and the stage routes only the nets it touches.
+# The stage does not read the synthesized netlist, but the patch implements
+# it and sign-off proves the result against it, so a new synthesis runs the
+# stage again.
 RELEASE_1_1     := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/$(TOP)/final/$(TOP).def
@@ -118,7 +121,7 @@ export ECO_PATCH
 export START_DB     := $(RELEASE_1_1_PNR)/13_base_layer.odb
 export START_CHAINS := $(RELEASE_1_1_PNR)/6_scan_stitch.chains
 
-$(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.v $(PNR_DIR)/14_metal_eco.spef $(PNR_DIR)/14_metal_eco.chains $(call ROUTED_SPEF,14_metal_eco) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl $(ECO_PATCH) $(SDC) $(LIMITS_SDC) $(RELEASE_1_1_DEF))
+$(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.v $(PNR_DIR)/14_metal_eco.spef $(PNR_DIR)/14_metal_eco.chains $(call ROUTED_SPEF,14_metal_eco) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl $(ECO_PATCH) $(NETLIST) $(SDC) $(LIMITS_SDC) $(RELEASE_1_1_DEF))
 	$(call stage,metal_eco,14_metal_eco)
 
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco spare-cells base-layer metal-eco
