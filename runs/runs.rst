@@ -29,14 +29,18 @@ pnr-19 base layer, 4f32fc0    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over th
                               record
 pnr-20 release 1.1, c2f5131   SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
                               release bars
+pnr-21 metal change, 8508bc6  SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
+                              record
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
 sign-off command's own extraction from run pnr-08 on. ``runs/signoff.csv``
-holds the main figures of run pnr-19, written by the sign-off command with
-``--record``, and later sign-off runs are held within 2% of it. Runs pnr-16
-and pnr-18 wrote it before. From run pnr-18 on the area column leaves out
+holds the main figures of run pnr-21, written by the sign-off command with
+``--record``, and later sign-off runs are held within 2% of it. Runs pnr-16,
+pnr-18 and pnr-19 wrote it before. From run pnr-18 on the area column leaves out
 the decap. The pnr-15 row is the partial run whose hold miss the input
 diodes exposed, before the extraction was corrected
 (``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20 are described
-in ``runs/pnr_18_base_layer.rst`` and ``runs/pnr_19_release_1_1.rst``.
+in ``runs/pnr_18_base_layer.rst`` and ``runs/pnr_19_release_1_1.rst``, and
+run pnr-21, the metal-only change of release 1.2, in
+``runs/pnr_21_release_1_2.rst``.
