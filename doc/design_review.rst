@@ -215,6 +215,42 @@ R43  Stage 13 passed a layout that missed setup,  low      The stage stops on an
 R44  ``make release-1.0`` fails without a clear   low      It says that a full clone is needed          Not covered by a run
      message in a clone without the history of
      release 1.0
+R45  Release 1.2: the host must keep a mode's     change   RTL freeze lifted for this change only, as   ``test=flag_mask`` and ``test=registers``
+     trip flag from the trip logic while the               the requirement asks: ``FLAG_MASK`` at       on the RTL, the synthesized and the final
+     mode still triggers capture, arrival and              0x0030 and ``trig_flag`` gated after its     netlists; sign-off ``equiv`` and ``rtl``
+     location (twfl Specification, section 8)              register, mapped onto spares of release 1.1  in runs pnr-21 and pnr-22
+R46  R37 rested on reset tests that left the      medium   At each internal reset assertion the own     Own check ``check-reset-scramble``, which
+     registers without reset undisturbed, so no            check deposits unknown, and in a second      passed in runs pnr-21 and pnr-22 and was
+     test could show a design that reads them              run random, values into all 221 registers    seen to fail on an RTL whose distance
+     after a reset in mid-run                              without reset (5,909 bits) and ends each     state machine lost its reset
+                                                           reset run with a whole case. Outputs stay
+                                                           free of unknowns and the next capture,
+                                                           search and records match the model, so
+                                                           the RTL needed no change
+R47  The release run of 1.1 judged ``lock`` not   low      The release of 1.2 runs from a fresh clone   Run pnr-22 (``lock`` judged and passed)
+     applicable, because its clone had no                  set beside the locked files
+     locked files beside it
+R48  The plan of R38 for spare flip-flops was     medium   Release 1.2 used three: one on a             Sign-off ``equiv`` (gated registers proved
+     untested                                              free-running leaf, two on leaves of the      as enabled ones), ``check-scan-shift`` and
+                                                           read data gate with the proof that every     ``check-clock-tree`` in runs pnr-21 and
+                                                           write opens it. The clock cost nothing.      pnr-22; cost in the floorplan document,
+                                                           The cost lay in the crossing from ``aclk``:  section 12
+                                                           hold took 17 of the 49 spares (a second
+                                                           decode of 11 cells and six buffers).
+                                                           A base-layer release should add a spare
+                                                           delay cell and a tie-high cell to each
+                                                           cluster and put the spare flip-flops on
+                                                           free-running leaves or behind a spare clock
+                                                           gate of their own
+R49  The own checks read the newest file by date, low      They read the file of the latest stage       Own checks of runs pnr-21 and pnr-22,
+     so a placement run for continuous                     that exists                                  whose logs name stage 14's files
+     integration left stage 7 newer than stage
+     14, and the scan shift and four-state
+     checks passed on the wrong netlist
+R50  The first patch read three nets of the       low      Stage 14 traces every net that the patch     Sign-off ``equiv``; patch report of
+     existing decode in the wrong polarity, and            reads to its driver and writes the count of  stage 14
+     the equivalence check found writes of                 inverters on the way
+     ``FLAG_MASK`` answered with SLVERR
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -224,9 +260,12 @@ from the review of the second fix, R26 and R27 from the review of what
 had landed at run pnr-14, and R28 to R33 from the review of release 1.0.
 R34 was found by the own check ``check-reset-arcs`` once it timed the core
 reset into the outputs, and R35 to R44 by a review of the changes of release
-1.1.
+1.1. R45 is the change of requirements of release 1.2, R46 to R48
+came from the review of release 1.1, and R49 and R50 were found while release
+1.2 was made.
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run
 pnr-16, and again, with the checks named in rows R28 to R44, in run pnr-19,
-whose records are in the run records.
+and with those of rows R45 to R50 in runs pnr-21 and pnr-22, whose records
+are in the run records.
