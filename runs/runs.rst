@@ -31,6 +31,8 @@ pnr-20 release 1.1, c2f5131   SIGNOFF PASS,      +0.284 0.000  +0.058  0 over th
                               release bars
 pnr-21 metal change, 8508bc6  SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
                               record
+pnr-22 release 1.2, 5a7cbeb   SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
+                              release bars
 ====== ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -42,5 +44,5 @@ the decap. The pnr-15 row is the partial run whose hold miss the input
 diodes exposed, before the extraction was corrected
 (``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20 are described
 in ``runs/pnr_18_base_layer.rst`` and ``runs/pnr_19_release_1_1.rst``, and
-run pnr-21, the metal-only change of release 1.2, in
+runs pnr-21 and pnr-22, the metal-only change of release 1.2, in
 ``runs/pnr_21_release_1_2.rst``.
