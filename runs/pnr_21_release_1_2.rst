@@ -126,6 +126,11 @@ Frozen items                    base layers, pins,    logic, pins, order,
 DRC, LVS                        clean                 clean
 =============================== ===================== ====================
 
+Two of the 50 mutants of run pnr-22 fell on the new logic, and both were
+caught: bit 0 of ``~flag_mask`` stuck at 1 in ``twfl.v`` (run
+``test=flag_mask``) and ``word_addr == ADDR_FLAG_MASK`` stuck at 0 in
+``twfl_regs.v`` (run ``test=registers``).
+
 Hold at the fast corner is 1.0 ps under that of release 1.1 on the same
 path, ``rst_n`` into ``u_core_reset.stage_q[0]`` in the shift mode, which
 the patch does not touch. In the sign-off reports the clock of that stage
