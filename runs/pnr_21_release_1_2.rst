@@ -203,6 +203,10 @@ run pnr-21 (md5 4ee81932). The last lines of its output:
 Its figures equal those of run pnr-21: setup +0.281 ns, hold +0.0570 ns,
 7.324 mW, 42,721 synthesized cells, 33,049 timed endpoints.
 
+``make drc-extra`` ran the kit's 862 extra DRC rules clean on the layout
+of the same DEF (md5 4ee81932) in 47 minutes, and ``.ci/run`` passed on a
+clean clone at commit d5e5135 with an empty home in 5 minutes 41 seconds.
+
 6. Not Checked
 ==============
 
