@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.69,
+      "target_ns": 7.69
     },
     {
       "port": "aclk",
-      "period_ns": 17.02,
-      "target_ns": 17.02
+      "period_ns": 15.38,
+      "target_ns": 15.38
     }
   ],
   "reset": {
@@ -57,18 +57,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=faults",
-      "+test=ties",
-      "+test=pretrigger",
-      "+test=lanes +group=0",
-      "+test=lanes +group=1",
-      "+test=backpressure +seed=1",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=registers",
-      "+test=upload",
-      "+test=flag_mask"
+      "+test=workload +period_ns=7.69",
+      "+test=faults +period_ns=7.69",
+      "+test=ties +period_ns=7.69",
+      "+test=pretrigger +period_ns=7.69",
+      "+test=lanes +group=0 +period_ns=7.69",
+      "+test=lanes +group=1 +period_ns=7.69",
+      "+test=backpressure +seed=1 +period_ns=7.69",
+      "+test=reset_core +period_ns=7.69",
+      "+test=reset_axi +period_ns=7.69",
+      "+test=registers +period_ns=7.69",
+      "+test=upload +period_ns=7.69",
+      "+test=flag_mask +period_ns=7.69"
     ]
   },
   "spec": "doc/spec.rst",

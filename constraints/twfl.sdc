@@ -9,8 +9,15 @@
 # aclk is divided 2:1 from the source of clk, with rising edges aligned. The two
 # are timed together on purpose, because every path between them is a held
 # four-phase transfer or an internal reset that must meet half the AXI period.
-set core_period 8.51
-set axi_period  17.02
+set core_period 7.69
+set axi_period  15.38
+
+# The timing run of this layout at the periods of release 1.2 sets both
+# periods in its own sign-off configuration.
+if {[info exists ::GRADE_CORE_PERIOD] && [info exists ::GRADE_AXI_PERIOD]} {
+    set core_period $::GRADE_CORE_PERIOD
+    set axi_period  $::GRADE_AXI_PERIOD
+}
 
 create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name aclk -period $axi_period  [get_ports aclk]

@@ -1,0 +1,44 @@
+# ============================================================================
+# twfl_grade_117.toml : release 2.0 layout at the periods of release 1.2
+# ============================================================================
+# The layout of release 2.0 serves the 117.5 MHz grade too. This run times
+# it at 8.51 and 17.02 ns, in every mode at the slow and the fast corner,
+# with the files and limits of the main configuration. Only its timing checks
+# are run.
+include = "signoff/twfl.limits.toml"
+design  = "design.json"
+patience = 3
+
+related_clocks = [["aclk", "clk"]]
+
+[files]
+synth = "build/synth/twfl.v"
+def   = "build/twfl/final/twfl.def"
+gds   = "build/twfl/final/twfl.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/twfl.sdc", "constraints/twfl_limits.sdc"]
+vars = { GRADE_CORE_PERIOD = "8.51", GRADE_AXI_PERIOD = "17.02" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/twfl_shift.sdc", "constraints/twfl_limits.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[timing]
+max_slew_ns = 1.0
