@@ -12,8 +12,8 @@ SHELL       := bash
 TOP           := twfl
 PNR_DIR       := build/$(TOP)/pnr
 STAMPS        := build/$(TOP)/stamps
-PLACE_NETLIST := $(PNR_DIR)/7_detail_place.v
-PLACE_DEF     := $(PNR_DIR)/7_detail_place.def
+PLACE_NETLIST := $(PNR_DIR)/9_detail_place.v
+PLACE_DEF     := $(PNR_DIR)/9_detail_place.def
 SLICE_DEF     ?= $(PLACE_DEF)
 
 # A stamp holds the checksum of one input and is rewritten only when that
@@ -71,70 +71,62 @@ $(PNR_DIR)/3_power_grid.odb: $(call stamp,$(FLOW_COMMON) flow/power_grid.tcl $(P
 $(PNR_DIR)/4_lane_place.odb: $(call stamp,$(FLOW_COMMON) flow/lane_place.tcl $(PNR_DIR)/3_power_grid.odb)
 	$(call stage,lane_place,4_lane_place)
 
-$(PNR_DIR)/5_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl $(SDC) $(PNR_DIR)/4_lane_place.odb)
-	$(call stage,global_place,5_global_place)
+$(PNR_DIR)/5_read_place.odb: $(call stamp,$(FLOW_COMMON) flow/read_place.tcl $(PNR_DIR)/4_lane_place.odb)
+	$(call stage,read_place,5_read_place)
 
-$(PNR_DIR)/6_scan_stitch.odb $(PNR_DIR)/6_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/5_global_place.odb)
-	$(call stage,scan_stitch,6_scan_stitch)
+# From global placement on, every stage times the arcs through clear pins
+# and holds the transition limits.
+export LIMITS_SDC := constraints/twfl_limits.sdc
+TIMING_INPUTS     := $(SDC) $(LIMITS_SDC)
 
-$(PNR_DIR)/7_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(SDC) $(PNR_DIR)/6_scan_stitch.odb)
-	$(call stage,detail_place,7_detail_place)
+$(PNR_DIR)/6_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl $(TIMING_INPUTS) $(PNR_DIR)/5_read_place.odb)
+	$(call stage,global_place,6_global_place)
 
-$(PNR_DIR)/8_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(SDC) $(PNR_DIR)/7_detail_place.odb)
-	$(call stage,clock_tree,8_clock_tree)
+$(PNR_DIR)/7_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl flow/spare_list.tcl $(PNR_DIR)/6_global_place.odb)
+	$(call stage,spare_cells,7_spare_cells)
 
-$(PNR_DIR)/9_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(SDC) $(PNR_DIR)/8_clock_tree.odb)
-	$(call stage,global_route,9_global_route)
+$(PNR_DIR)/8_scan_stitch.odb $(PNR_DIR)/8_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/7_spare_cells.odb)
+	$(call stage,scan_stitch,8_scan_stitch)
+
+$(PNR_DIR)/9_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(TIMING_INPUTS) $(PNR_DIR)/8_scan_stitch.odb)
+	$(call stage,detail_place,9_detail_place)
+
+$(PNR_DIR)/10_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(TIMING_INPUTS) $(PNR_DIR)/9_detail_place.odb)
+	$(call stage,clock_tree,10_clock_tree)
+
+$(PNR_DIR)/11_global_route.odb: $(call stamp,$(FLOW_COMMON) flow/global_route.tcl $(TIMING_INPUTS) $(PNR_DIR)/10_clock_tree.odb)
+	$(call stage,global_route,11_global_route)
 
 ROUTED_SPEF = $(foreach corner,slow fast,$(PNR_DIR)/$(1)_$(corner).spef)
 
-$(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(SDC) $(PNR_DIR)/9_global_route.odb)
-	$(call stage,detail_route,10_detail_route)
+$(PNR_DIR)/12_detail_route.odb $(call ROUTED_SPEF,12_detail_route) &: $(call stamp,$(FLOW_COMMON) flow/detail_route.tcl $(TIMING_INPUTS) $(PNR_DIR)/11_global_route.odb)
+	$(call stage,detail_route,12_detail_route)
 
-$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.spef $(call ROUTED_SPEF,11_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl $(SDC) $(PNR_DIR)/10_detail_route.odb $(call ROUTED_SPEF,10_detail_route))
-	$(call stage,eco,11_eco)
+$(PNR_DIR)/13_eco.odb $(PNR_DIR)/13_eco.def $(PNR_DIR)/13_eco.v $(PNR_DIR)/13_eco.spef $(call ROUTED_SPEF,13_eco) &: $(call stamp,$(FLOW_COMMON) flow/eco.tcl flow/spare_list.tcl $(TIMING_INPUTS) $(PNR_DIR)/12_detail_route.odb $(call ROUTED_SPEF,12_detail_route))
+	$(call stage,eco,13_eco)
 
-# Release 1.1 changes the routed layout of release 1.0, which the stages above
-# rebuild as it was released: spare cells, then repair to the transition
-# limits and of the reset assertion paths, decap and routing.
-export LIMITS_SDC := constraints/twfl_limits.sdc
-
-$(PNR_DIR)/12_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl $(PNR_DIR)/11_eco.odb)
-	$(call stage,spare_cells,12_spare_cells)
-
-$(PNR_DIR)/13_base_layer.odb $(PNR_DIR)/13_base_layer.def $(PNR_DIR)/13_base_layer.v $(PNR_DIR)/13_base_layer.spef $(call ROUTED_SPEF,13_base_layer) &: $(call stamp,$(FLOW_COMMON) flow/base_layer.tcl $(SDC) $(LIMITS_SDC) $(PNR_DIR)/12_spare_cells.odb $(call ROUTED_SPEF,11_eco))
-	$(call stage,base_layer,13_base_layer)
-
-# Release 1.2 is a metal-only change of the routed layout of release 1.1,
-# which make release-1.1 rebuilds from its commit. The patch maps the change
-# of the RTL onto spare cells, and the stage routes only the nets it touches.
-# The stage does not read the synthesized netlist, but the patch implements
-# it and sign-off proves the result against it, so a new synthesis runs the
-# stage again.
-RELEASE_1_1     := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
-RELEASE_1_1_DIR := build/release-1.1
-RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/$(TOP)/final/$(TOP).def
-RELEASE_1_1_PNR := $(RELEASE_1_1_DIR)/build/$(TOP)/pnr
-RELEASE_1_1_MD5 := 414cce43
-ECO_PATCH       := eco/flag_mask.tcl
+# A metal-only change of this layout maps a patch of the RTL onto the spare
+# cells and routes only the nets that it touches, from the routed database of
+# stage 13 (floorplan section 12). Release 2.0 carries no patch, so the stage
+# runs only when ECO_PATCH names one.
+ECO_PATCH ?=
 export ECO_PATCH
-export START_DB     := $(RELEASE_1_1_PNR)/13_base_layer.odb
-export START_CHAINS := $(RELEASE_1_1_PNR)/6_scan_stitch.chains
+export START_DB     ?= $(PNR_DIR)/13_eco.odb
+export START_CHAINS ?= $(PNR_DIR)/8_scan_stitch.chains
 
-$(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.v $(PNR_DIR)/14_metal_eco.spef $(PNR_DIR)/14_metal_eco.chains $(call ROUTED_SPEF,14_metal_eco) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl $(ECO_PATCH) $(NETLIST) $(SDC) $(LIMITS_SDC) $(RELEASE_1_1_DEF))
+$(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.v $(PNR_DIR)/14_metal_eco.spef $(PNR_DIR)/14_metal_eco.chains $(call ROUTED_SPEF,14_metal_eco) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl flow/spare_list.tcl $(ECO_PATCH) $(NETLIST) $(TIMING_INPUTS) $(PNR_DIR)/13_eco.odb)
+	test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
 	$(call stage,metal_eco,14_metal_eco)
 
-.PHONY: floorplan power-grid place-global place clock-tree route-global route eco spare-cells base-layer metal-eco
+.PHONY: floorplan power-grid place-global place clock-tree route-global route eco metal-eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
-place-global: $(PNR_DIR)/6_scan_stitch.odb
-place:        $(PNR_DIR)/7_detail_place.odb
-clock-tree:   $(PNR_DIR)/8_clock_tree.odb
-route-global: $(PNR_DIR)/9_global_route.odb
-route:        $(PNR_DIR)/10_detail_route.odb
-eco:          $(PNR_DIR)/11_eco.odb
-spare-cells:  $(PNR_DIR)/12_spare_cells.odb
-base-layer:   $(PNR_DIR)/13_base_layer.odb
+place-global: $(PNR_DIR)/8_scan_stitch.odb
+place:        $(PNR_DIR)/9_detail_place.odb
+clock-tree:   $(PNR_DIR)/10_clock_tree.odb
+route-global: $(PNR_DIR)/11_global_route.odb
+route:        $(PNR_DIR)/12_detail_route.odb
+eco:          $(PNR_DIR)/13_eco.odb
 metal-eco:    $(PNR_DIR)/14_metal_eco.odb
 
 # ------------------------------------------------------------------------------
@@ -143,17 +135,17 @@ metal-eco:    $(PNR_DIR)/14_metal_eco.odb
 
 # These read the DEF in the open tool, so they hold whatever tool placed it.
 .PHONY: check-floorplan check-slices layout-image
-check-floorplan: $(PNR_DIR)/7_detail_place.odb
+check-floorplan: $(PNR_DIR)/9_detail_place.odb
 	DEF=$(PLACE_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 check-slices:
 	DEF=$(SLICE_DEF) $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
 
 # The picture is cut to 16 colours, which keeps it near 100 kB.
-layout-image: $(PNR_DIR)/7_detail_place.odb
-	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/7_detail_place.png QT_QPA_PLATFORM=offscreen \
+layout-image: $(PNR_DIR)/9_detail_place.odb
+	DEF=$(PLACE_DEF) IMAGE=$(PNR_DIR)/9_detail_place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
-	$(MAGICK) $(PNR_DIR)/7_detail_place.png -colors 16 PNG8:$(PNR_DIR)/7_detail_place.png
+	$(MAGICK) $(PNR_DIR)/9_detail_place.png -colors 16 PNG8:$(PNR_DIR)/9_detail_place.png
 
 # ------------------------------------------------------------------------------
 # Back end
@@ -169,10 +161,14 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 
 # The database and DEF are copied beside the GDS under the names that the
 # sign-off configuration reads.
-$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/14_metal_eco.odb)
+# The last stage of the build is the ECO stage, or the metal-only change
+# where a patch is named.
+FINAL_STAGE := $(if $(ECO_PATCH),14_metal_eco,13_eco)
+
+$(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/$(FINAL_STAGE).odb)
 	@mkdir -p $(FINAL_DIR)
-	cp $(PNR_DIR)/14_metal_eco.odb $(FINAL_DIR)/$(TOP).odb
-	cp $(PNR_DIR)/14_metal_eco.def $(FINAL_DEF)
+	cp $(PNR_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/$(FINAL_STAGE).def $(FINAL_DEF)
 	$(GDS_PYTHON) scripts/merge_gds.py $(addprefix --lef ,$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)) \
 	    $(addprefix --gds ,$(KIT_GDS)) --map $(GDS_MAP) $(FINAL_DEF) $(FINAL_GDS)
 
@@ -195,12 +191,12 @@ handoff: $(FINAL_GDS)
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/14_metal_eco.v $(HANDOFF_DIR)/$(TOP).v
-	for corner in slow fast; do cp $(PNR_DIR)/14_metal_eco_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	cp $(PNR_DIR)/14_metal_eco.spef $(HANDOFF_DIR)/$(TOP)_typ.spef
-	cp $(PNR_DIR)/14_metal_eco.spares.rpt $(HANDOFF_DIR)/$(TOP)_spares.txt
+	cp $(PNR_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(TOP).v
+	for corner in slow fast; do cp $(PNR_DIR)/$(FINAL_STAGE)_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp $(PNR_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/$(TOP)_typ.spef
+	cp $(PNR_DIR)/$(FINAL_STAGE).spares.rpt $(HANDOFF_DIR)/$(TOP)_spares.txt
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) \
+	    SDC=$$sdc OUT=$(HANDOFF_DIR)/$$(basename $$sdc) STAGE=$(FINAL_STAGE) \
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
@@ -217,7 +213,7 @@ handoff: $(FINAL_GDS)
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        log=$(PNR_DIR)/logs/handoff_$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner SDC=$(PNR_DIR)/model_$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	        MODE=$$mode CORNER=$$corner SDC=$(PNR_DIR)/model_$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) STAGE=$(FINAL_STAGE) \
 	        $(PNR_RUN) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	    done; \
 	done
@@ -232,7 +228,7 @@ floorplan-image: $(FINAL_DEF)
 	$(MAGICK) $(FINAL_DIR)/floorplan.png -colors 16 PNG8:$(FINAL_DIR)/floorplan.png
 
 patch-image: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) SPARES=$(PNR_DIR)/14_metal_eco.spares.rpt IMAGE=$(FINAL_DIR)/patch.png \
+	DEF=$(FINAL_DEF) SPARES=$(PNR_DIR)/$(FINAL_STAGE).spares.rpt IMAGE=$(FINAL_DIR)/patch.png \
 	    DETAIL_IMAGE=$(FINAL_DIR)/patch_detail.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/patch_image.tcl
 	for image in patch patch_detail; do \
@@ -250,51 +246,43 @@ routed-image: $(FINAL_DEF)
 	$(MAGICK) $(FINAL_DIR)/routed.png -colors 16 PNG8:$(FINAL_DIR)/routed.png
 
 # ------------------------------------------------------------------------------
-# Release 1.0
+# Earlier releases
 # ------------------------------------------------------------------------------
 
-# The layout of release 1.0 is rebuilt from its commit in a folder of its own,
-# with the same thread count, as the start of the sign-off's frozen check.
-# The folder is made anew, so that nothing of the current tree leaks in.
-RELEASE_1_0        := 75f2eb9db6ccb9bad138317878d04b46e3551669
-RELEASE_1_0_DIR    := build/release-1.0
-RELEASE_1_0_DEF    := $(RELEASE_1_0_DIR)/build/$(TOP)/final/$(TOP).def
+# Each earlier release is rebuilt from its commit in a folder of its own,
+# with the same thread count, and its DEF must match the one of its release
+# run. The folder is made anew, so that nothing of the current tree leaks in.
+# Release 1.0 is the cheapest rebuild and the start of the sign-off's frozen
+# check, since the outline, the pins and the supply pins have not changed
+# since then. Release 1.2 rebuilds release 1.1 in its own folder.
+RELEASES        := 1.0 1.1 1.2
+RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
+RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
+RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
+RELEASE_MD5_1.0    := 25a70267
+RELEASE_MD5_1.1    := 414cce43
+RELEASE_MD5_1.2    := 4ee81932
+release_def = build/release-$(1)/build/$(TOP)/final/$(TOP).def
 
-.PHONY: release-1.0
-release-1.0: $(RELEASE_1_0_DEF)
+.PHONY: releases $(addprefix release-,$(RELEASES))
+releases: $(addprefix release-,$(RELEASES))
 
-$(RELEASE_1_0_DEF):
-	git cat-file -e $(RELEASE_1_0)^{commit} \
-	    || { echo "commit $(RELEASE_1_0) of release 1.0 is not in this clone; a full clone is needed"; exit 1; }
-	rm -rf $(RELEASE_1_0_DIR)
-	@mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
-	$(MAKE) -C $(RELEASE_1_0_DIR) gds TOOL_THREADS=$(TOOL_THREADS) > $(RELEASE_1_0_DIR).log 2>&1 \
-	    || { tail -n 20 $(RELEASE_1_0_DIR).log; exit 1; }
-	md5sum $(RELEASE_1_0_DEF)
+define release_rules
+release-$(1): $(call release_def,$(1))
 
-# ------------------------------------------------------------------------------
-# Release 1.1
-# ------------------------------------------------------------------------------
-
-# The layout of release 1.1 is rebuilt from its commit in the same way as
-# release 1.0. Its DEF must match the one of the release runs of 1.1, or the
-# metal-only change would not start from the base layers that were released.
-
-.PHONY: release-1.1
-release-1.1: $(RELEASE_1_1_DEF)
-
-$(RELEASE_1_1_DEF):
-	git cat-file -e $(RELEASE_1_1)^{commit} \
-	    || { echo "commit $(RELEASE_1_1) of release 1.1 is not in this clone; a full clone is needed"; exit 1; }
-	rm -rf $(RELEASE_1_1_DIR)
-	@mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) -C $(RELEASE_1_1_DIR) gds TOOL_THREADS=$(TOOL_THREADS) > $(RELEASE_1_1_DIR).log 2>&1 \
-	    || { tail -n 20 $(RELEASE_1_1_DIR).log; exit 1; }
-	md5sum $(RELEASE_1_1_DEF) | grep -q '^$(RELEASE_1_1_MD5)' \
-	    || { md5sum $(RELEASE_1_1_DEF); echo "the rebuilt layout of release 1.1 differs from its release run"; exit 1; }
-	md5sum $(RELEASE_1_1_DEF)
+$(call release_def,$(1)):
+	git cat-file -e $$(RELEASE_COMMIT_$(1))^{commit} \
+	    || { echo "commit $$(RELEASE_COMMIT_$(1)) of release $(1) is not in this clone; a full clone is needed"; exit 1; }
+	rm -rf build/release-$(1)
+	@mkdir -p build/release-$(1)
+	git archive $$(RELEASE_COMMIT_$(1)) | tar -x -C build/release-$(1)
+	GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds TOOL_THREADS=$$(TOOL_THREADS) > build/release-$(1).log 2>&1 \
+	    || { tail -n 20 build/release-$(1).log; exit 1; }
+	md5sum $$@ | grep -q '^$$(RELEASE_MD5_$(1))' \
+	    || { md5sum $$@; echo "the rebuilt layout of release $(1) differs from its release run"; exit 1; }
+	md5sum $$@
+endef
+$(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
 # ------------------------------------------------------------------------------
 # Cleaning
@@ -310,6 +298,7 @@ clean-pnr:
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_GRADE_117 := signoff/$(TOP)_grade_117.toml
 SIGNOFF_DIR    := build/signoff-runs
 SIGNOFF_FLAGS  ?=
 PYTHON         ?= python3
@@ -324,18 +313,28 @@ function:
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
-# The whole sign-off starts from synthesis and rebuilds the layout to GDS and
-# the hand-off views. The own checks and the sign-off command both run, and
-# the target fails if either does.
+# The whole sign-off starts from synthesis, rebuilds the earlier releases,
+# and builds the layout to GDS and the hand-off views. The own checks run
+# beside the sign-off command and the timing run at the periods of release
+# 1.2, and the target fails if any of them does.
 .PHONY: signoff
 signoff:
-	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(RELEASE_1_1_DIR)
-	$(MAKE) release-1.1
-	$(MAKE) handoff
+	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(addprefix build/release-,$(RELEASES))
+	$(MAKE) -j 2 releases handoff
+	@mkdir -p $(CHECKS_DIR)
 	status=0; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks > $(CHECKS_DIR)/all.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
+	$(MAKE) timing-grade-117 || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_DIR)/all.log; \
 	exit $$status
+
+# The layout of release 2.0 timed at the periods of release 1.2, in every
+# mode at the slow and the fast corner, from the same parasitics
+.PHONY: timing-grade-117
+timing-grade-117: $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/grade-117
 
 # The kit's extra DRC rules are left out of the routine sign-off (the reason
 # stands in the configuration). This runs the DRC check alone with them, from
@@ -347,7 +346,7 @@ drc-extra: $(FINAL_GDS)
 	grep -q '^extra_rules = true$$' $(SIGNOFF_DIR)/drc-extra/$(TOP).toml
 	$(SIGNOFF) run $(SIGNOFF_DIR)/drc-extra/$(TOP).toml --only drc --out $(SIGNOFF_DIR)/drc-extra/run
 
-# The CI run: model, bench and mutants, the reset runs with the registers
-# without reset scrambled, the flow through placement with its floorplan
-# check, equivalence of the placed netlist, and the early sign-off.
-ci: test-model function check-reset-scramble place check-floorplan equiv early
+# The CI run: model, bench and mutants, the period check, the reset runs with
+# the registers without reset scrambled, the flow through placement with its
+# floorplan check, equivalence of the placed netlist, and the early sign-off.
+ci: test-model function check-periods check-reset-scramble place check-floorplan equiv early

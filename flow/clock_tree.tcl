@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage_corners 7_detail_place
+load_stage_corners 9_detail_place
+add_release_constraints
 
 set block [ord::get_db_block]
 
@@ -65,10 +66,15 @@ detailed_placement
 
 estimate_parasitics -placement
 
+# The tree may not copy a buffer or gate that stands in the clock network,
+# because a copy of a macro's own buffer would take the macro off the buffer
+# that it shares with the clock gates of its read data registers.
 clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew \
+    -max_slew $cts_max_slew \
+    -no_gate_clones
 
 set ::clock_tree_built 1
 read_constraints
@@ -122,6 +128,88 @@ puts "Macro clock pins buffered: $macro_clock_buffers"
 detailed_placement
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Balance of the two trees
+# ------------------------------------------------------------------------------
+
+# The clocks enter on separate ports, so the timer gives no credit for a
+# shared path, and the aclk tree of a few hundred registers came out about
+# 0.8 ns shallower than the clk tree. Delay cells at its root bring its mean
+# insertion delay at the slow corner to that of clk, so that the crossings
+# keep a whole core period less the uncertainty in both directions. The
+# first cell drives the branches of the tree, and the others go ahead of it.
+proc root_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || \
+            [string match ${::balance_prefix}* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
+            return $net
+        }
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$output getNet]
+    }
+}
+
+set clk_mean  [mean_clock_arrival $balance_reference slow]
+set aclk_mean [mean_clock_arrival $balance_clock slow]
+puts [format "Mean insertion delay at slow before balancing: %s %.3f ns, %s %.3f ns" \
+    $balance_reference $clk_mean $balance_clock $aclk_mean]
+set delay_cells 0
+while {$clk_mean - $aclk_mean > $balance_tolerance} {
+    if {$delay_cells >= $balance_cells_max} {
+        error "$balance_clock is still [expr {$clk_mean - $aclk_mean}] ns short after $delay_cells delay cells"
+    }
+    set net [root_net $balance_clock]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [box_um [$bterm getBBox]] x0 y0 x1 y1
+        set location [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 - 5.0}]]
+    } else {
+        lassign [box_um [[$driver getInst] getBBox]] x0 y0 x1 y1
+        set location [list $x0 [expr {$y0 - 4.0}]]
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set cell [expr {$delay_cells == 0 ? $balance_drive_cell : $balance_cell}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name ${balance_prefix}$delay_cells -net_name ${balance_prefix}${delay_cells}_net
+    incr delay_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set aclk_mean [mean_clock_arrival $balance_clock slow]
+}
+puts [format "Mean insertion delay at slow after %d delay cells: %s %.3f ns, %s %.3f ns" \
+    $delay_cells $balance_reference $clk_mean $balance_clock $aclk_mean]
+
+# ------------------------------------------------------------------------------
+# Clock transitions
+# ------------------------------------------------------------------------------
+
+# The tree aims its slew at the register pins, and a long net between two of
+# its levels can still come near the 0.30 ns limit once routed. Each driver
+# of a clock net whose worst transition at slow passes the aim is sized up,
+# until none does.
+for {set round 0} {$round < 4} {incr round} {
+    if {![llength [size_clock_drivers $clock_slew_aim]]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 report_cts
 report_clock_latency -digits 3
 report_clock_skew -digits 3
@@ -151,4 +239,4 @@ report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 8_clock_tree
+save_stage 10_clock_tree

@@ -216,6 +216,40 @@ proc clock_root {net} {
     return $root
 }
 
+# Each driver of a clock net whose worst transition at its loads passes the
+# aim is sized up by one step, or only listed. Returns those cells.
+proc size_clock_drivers {aim {apply 1}} {
+    set sizes [dict create]
+    foreach small [lrange $::clock_drive_sizes 0 end-1] large [lrange $::clock_drive_sizes 1 end] {
+        dict set sizes $small $large
+    }
+    set sized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set output [$inst findITerm X]
+        if {![dict exists $sizes $master] || $output eq "NULL" || [$output getNet] eq "NULL" || \
+            ![sta::is_clock [sta::find_pin "[$inst getName]/X"]]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $aim} {
+            if {$apply} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+            }
+            puts [format "Clock driver %s: %.3f ns at its loads, %s to %s" \
+                [$inst getName] $worst $master [dict get $sizes $master]]
+            lappend sized $inst
+        }
+    }
+    return $sized
+}
+
 proc save_stage {name} {
     write_db $::pnr_dir/$name.odb
     write_def $::pnr_dir/$name.def

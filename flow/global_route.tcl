@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners 8_clock_tree
+load_stage_corners 10_clock_tree
+add_release_constraints
 
 # ------------------------------------------------------------------------------
 # Input port diodes
@@ -117,7 +118,57 @@ proc check_port_diodes {file} {
 puts "Input port diodes placed: [place_port_diodes]"
 global_connect
 detailed_placement
-check_port_diodes $pnr_dir/9_global_route.port_diodes.rpt
+check_port_diodes $pnr_dir/11_global_route.port_diodes.rpt
+
+# ------------------------------------------------------------------------------
+# Constant nets
+# ------------------------------------------------------------------------------
+
+# Repair buffers the nets of the tie cells with cells of the smallest drive.
+# The flow's timer takes these nets for constants and checks no transition
+# on them, but sign-off does, and in release 1.1 383 of their pins were over
+# the limit, by up to 0.61 ns. Every buffer and inverter that a tie cell
+# feeds is therefore sized up to a drive of 4 before routing.
+set tie_sizes {
+    sg13g2_buf_1 sg13g2_buf_4
+    sg13g2_buf_2 sg13g2_buf_4
+    sg13g2_inv_1 sg13g2_inv_4
+    sg13g2_inv_2 sg13g2_inv_4
+}
+set block [ord::get_db_block]
+set queue {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend queue $inst
+    }
+}
+set visited [dict create]
+set resized 0
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            set master [[$cell getMaster] getName]
+            if {[$load isOutputSignal] || [dict exists $visited $cell] || \
+                ![regexp {^sg13g2_(buf|inv)_} $master]} {
+                continue
+            }
+            dict set visited $cell 1
+            lappend queue $cell
+            if {[dict exists $tie_sizes $master]} {
+                $cell swapMaster [[ord::get_db] findMaster [dict get $tie_sizes $master]]
+                incr resized
+            }
+        }
+    }
+}
+puts "Buffers and inverters on constant nets: [dict size $visited], sized up: $resized"
+
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -127,7 +178,7 @@ foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $pnr_dir/9_global_route.congestion.rpt -verbose
+global_route -congestion_report_file $pnr_dir/11_global_route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners
@@ -139,7 +190,7 @@ report_corners
 # Repair works inside an incremental session, so that the routes of the nets
 # it changes are mended at its end.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -161,7 +212,7 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
-check_antennas -report_file $pnr_dir/9_global_route.antenna.rpt
+check_antennas -report_file $pnr_dir/11_global_route.antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -169,10 +220,10 @@ check_antennas -report_file $pnr_dir/9_global_route.antenna.rpt
 
 check_placement -verbose
 global_connect
-check_port_diodes $pnr_dir/9_global_route.port_diodes.rpt
+check_port_diodes $pnr_dir/11_global_route.port_diodes.rpt
 estimate_parasitics -global_routing
 report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 
-save_stage 9_global_route
+save_stage 11_global_route

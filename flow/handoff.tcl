@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 # of release 1.0 gained aresetn to the five AXI outputs, but the assertion of
 # the internal resets also became a late clock-to-output arc of every output
 # that they clear (evt_data 6.99 ns at slow, against 2.30 ns) and a clk
-# minimum period of 12.55 ns, over the 8.51 ns period.
+# minimum period of 12.55 ns, over the period.
 set sta_preset_clear_arcs_enabled 0
 
 set corner $::env(CORNER)
@@ -24,7 +24,7 @@ set out    $::env(HANDOFF_DIR)
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $pnr_dir/14_metal_eco.odb
+read_db $pnr_dir/$::env(STAGE).odb
 read_sdc $::env(SDC)
 read_spef $out/${top_module}_$corner.spef
 

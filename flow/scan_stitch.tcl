@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_global_place
+load_stage 7_spare_cells
 
 set block [ord::get_db_block]
 set db    [$block getDb]
@@ -24,6 +24,71 @@ foreach inst [$block getInsts] {
     }
     dict lappend domains $root $inst
 }
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops
+# ------------------------------------------------------------------------------
+
+# A spare flip-flop comes with its scan pins on its tie net. Its scan enable
+# joins the nearest net of the scan enable tree that feeds flip-flops and has
+# room under the fanout limit, and its scan input is freed for the chain.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SCE] getNet]
+    if {[dict exists $enable_nets $net]} {
+        continue
+    }
+    set loads 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            lassign [$iterm getAvgXY] found x y
+            lappend pins [list $x $y]
+        }
+    }
+    dict set enable_nets $net [list $loads $pins]
+}
+set spare_enables 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters || ![string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {net entry} $enable_nets {
+        lassign $entry loads pins
+        if {$loads >= $max_fanout} {
+            continue
+        }
+        foreach pin $pins {
+            lassign $pin px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no scan enable net has room for [$inst getName]"
+    }
+    foreach pin {SCE SCD} {
+        set iterm [$inst findITerm $pin]
+        if {![string match spare_*_low_* [[$iterm getNet] getName]]} {
+            error "[$inst getName] has $pin off its tie net"
+        }
+        $iterm disconnect
+    }
+    [$inst findITerm SCE] connect $best
+    dict set enable_nets $best [list [expr {[lindex [dict get $enable_nets $best] 0] + 1}] [lindex [dict get $enable_nets $best] 1]]
+    incr spare_enables
+}
+puts "Spare flip-flops on the scan enable tree: $spare_enables"
 
 # ------------------------------------------------------------------------------
 # Order by location
@@ -162,7 +227,7 @@ proc remove_unloaded {inst} {
 }
 
 set buffer_master [$db findMaster sg13g2_buf_1]
-set report [open $pnr_dir/6_scan_stitch.chains w]
+set report [open $pnr_dir/8_scan_stitch.chains w]
 foreach item $chains {
     lassign $item index clock chain
     set previous [port_net "scan_in\[$index\]"]
@@ -207,7 +272,7 @@ global_connect
 
 # Every scan input is joined now, so the flow stops here on a register or port
 # that the SDC leaves untimed.
-set setup_report $pnr_dir/6_scan_stitch.check_setup.rpt
+set setup_report $pnr_dir/8_scan_stitch.check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
     -generated_clocks > $setup_report
 set file [open $setup_report]
@@ -218,5 +283,5 @@ if {$findings ne ""} {
     error "the constraints leave endpoints or ports untimed, see $setup_report"
 }
 
-save_stage 6_scan_stitch
-write_verilog $pnr_dir/6_scan_stitch.v
+save_stage 8_scan_stitch
+write_verilog $pnr_dir/8_scan_stitch.v

@@ -105,10 +105,32 @@ set lane_widths       {shift_q 12 product_q 24 acc_q 29}
 set lane_count_range  {8 16}
 
 # ------------------------------------------------------------------------------
+# SRAM read data registers
+# ------------------------------------------------------------------------------
+
+# Each macro's clock pin and the clock gates of its read data registers hang
+# on a buffer of their own beside the macro.
+set read_clock_buffer sg13g2_buf_8
+
+# The routed check bounds each read data register's distance from its pin
+# and the wire of each A_DOUT net.
+set read_register_reach 40.0
+set read_wire_limit     100.0
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 set gp_density        0.62
+
+# Registers whose clear pins take an early branch of their domain's reset:
+# the trip flags, the flag mask and the event outputs in clk, and the AXI
+# request in aclk
+set early_resets {
+    clk  {u_detector_*.flag_q* u_regs.flag_mask_q* u_event.output_q* u_event.evt_valid_q*}
+    aclk {u_axi.req_q*}
+}
+set early_reset_buffer sg13g2_buf_4
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -129,6 +151,10 @@ set hold_margin           0.08
 set sram_hold_uncertainty 0.10
 set hold_area_limit       8.0
 
+# Data transitions are repaired to 90% of their limit, so that extraction
+# leaves a margin under it.
+set repair_slew_margin    10
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -136,7 +162,7 @@ set hold_area_limit       8.0
 # The Liberty fanout limit of 8 holds on clock nets too, so no cluster of
 # sinks may be larger.
 set cts_cluster_size  8
-set cts_max_skew      0.15
+set cts_max_skew      0.10
 
 # Leaf clusters stay within this span. A gated clock whose registers sat in
 # two places 440 um apart got one leaf net across both, with a slew of 353 ps
@@ -144,11 +170,33 @@ set cts_max_skew      0.15
 set cts_cluster_diameter 100.0
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# The tree aims its transitions below the 0.30 ns limit of the constraints,
+# which it would take as its aim. Aimed at that limit, a buffer of the
+# largest size that drove leaf buffers 1,100 um apart gave 0.33 ns at its
+# loads once routed.
+set cts_max_slew      0.20
+
+# Clock nets are held to 80% of their 0.30 ns limit when the tree is built
+# and to 90% once routed, and a driver over it takes the next size.
+set clock_slew_aim    0.24
+set clock_slew_routed 0.27
+set clock_drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # A macro clock pin whose leaf buffer stands further away than this gets a
 # buffer of its own beside the pin. A 400 um leaf wire gave the SRAM clock
 # pin a slew of 0.59 ns against its limit of 0.38 ns.
 set macro_clock_reach  100.0
 set macro_clock_buffer sg13g2_buf_8
+
+# The aclk tree is delayed at its root to the mean insertion delay of the
+# clk tree, within the tolerance, one cell at a time.
+set balance_clock      aclk
+set balance_reference  clk
+set balance_drive_cell sg13g2_buf_8
+set balance_cell       sg13g2_buf_2
+set balance_prefix     clock_balance_
+set balance_tolerance  0.05
+set balance_cells_max  16
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -184,23 +232,33 @@ set rc_spread    {slow 1.12 fast 0.88}
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Spare cells join the routed layout of release 1.0. 64 clusters of 12 cells
-# give 768 spares, 1.5% of its 51,662 placed cells. Each cluster holds the
-# gates of a small fix and one scan flip-flop with reset.
+# Spare cells join the design after global placement, ahead of scan
+# stitching and the clock tree. 52 clusters by logic density and 12 more by
+# the register file and the AXI slave, 14 cells each, give 896 spares, 1.9%
+# of the 47,504 cells placed at that point. Each cluster holds the gates of a
+# small fix, a delay cell for hold, a tie-high cell and one scan flip-flop
+# with reset.
 set spare_cluster_cells {
-    sg13g2_inv_2      2
-    sg13g2_buf_4      1
-    sg13g2_nand2_2    2
-    sg13g2_nor2_2     2
-    sg13g2_a21oi_2    1
-    sg13g2_a22oi_1    1
-    sg13g2_xor2_1     1
-    sg13g2_mux2_2     1
-    sg13g2_sdfrbp_1   1
+    sg13g2_inv_2          2
+    sg13g2_buf_4          1
+    sg13g2_nand2_2        2
+    sg13g2_nor2_2         2
+    sg13g2_a21oi_2        1
+    sg13g2_a22oi_1        1
+    sg13g2_xor2_1         1
+    sg13g2_mux2_2         1
+    sg13g2_dlygate4sd3_1  1
+    sg13g2_tiehi          1
+    sg13g2_sdfrbp_1       1
 }
-set spare_clusters     64
+set spare_clusters     52
 set spare_cluster_rows 4
 set spare_bin          150.0
+
+# Clusters added for a unit, at the centroids of its cells cut into equal
+# parts along x. Functional changes of the host interface land there, and
+# the two busiest clusters of release 1.2 lay by these units.
+set spare_extra_clusters {u_regs 6 u_axi 6}
 
 # A cluster's site keeps this much room from a macro halo or a lane slice
 # with its margin, so that legalization does not push its cells into either.

@@ -40,6 +40,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Latency is the late arrival of the rising clock edge at each flip-flop and
 # macro clock pin, with the constraints' derates. A pin on a net that drives
 # more clock pins than a few leaf clusters is taken as not reached by a tree.
+# The spread is that of the flip-flops. Macro clock pins are listed apart,
+# because each macro shares a buffer with the clock gates of its read data
+# registers and is clocked ahead of them on purpose.
 proc arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -69,11 +72,11 @@ foreach clock [all_clocks] {
             incr unreached
             continue
         }
-        lappend latencies $value
         if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
             lappend macro_latencies $value
             continue
         }
+        lappend latencies $value
         if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > $sparse_net + 1} {
             incr untreed
         }
@@ -110,6 +113,33 @@ foreach clock [all_clocks] {
 puts ""
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The worst path of each direction between the two clocks, for setup and for
+# hold, with the insertion delays at both of its ends. Sign-off judges them,
+# so they are listed here and not judged.
+puts ""
+puts [format "%-12s %-5s %8s %8s %8s  %s" crossing check slack launch capture endpoint]
+foreach {launch capture} {clk aclk aclk clk} {
+    foreach check {max min} {
+        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $check]
+        if {![llength $paths]} {
+            puts [format "%-12s %-5s no path" "$launch>$capture" $check]
+            incr failures
+            continue
+        }
+        set path [lindex $paths 0]
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set start_clock [expr {[get_property $start is_port] ? "" : [arrival [get_pins -of_objects [get_cells -of_objects $start] -filter "name == CLK"]]}]
+        set end_clock [arrival [get_pins -of_objects [get_cells -of_objects $end] -filter "name == CLK"]]
+        puts [format "%-12s %-5s %8.3f %8s %8s  %s" "$launch>$capture" $check [get_property $path slack] \
+            [expr {$start_clock eq "" ? "port" : [format %.3f $start_clock]}] [format %.3f $end_clock] [get_full_name $end]]
+    }
+}
 
 if {$failures > 0} {
     puts "Clock tree check at $corner: $failures failed."

@@ -28,11 +28,17 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-if {![file exists $::env(SPEF)]} {
+# After the clock tree the wires are estimated from the placement, and after
+# routing they are read from the extraction.
+if {$::env(SPEF) eq "placement"} {
+    source $rc_script
+    estimate_parasitics -placement
+} elseif {![file exists $::env(SPEF)]} {
     puts "Reset arc check at $corner: no parasitics $::env(SPEF)"
     exit 1
+} else {
+    read_spef $::env(SPEF)
 }
-read_spef $::env(SPEF)
 
 set failures 0
 puts [format "Corner %s, parasitics %s" $corner [file tail $::env(SPEF)]]
@@ -76,6 +82,11 @@ set crossings [list \
     "core reset into outputs"  $core_reset $core_outputs \
     "core reset into macros"   $core_reset $macro_inputs]
 
+# After the clock tree only setup is judged, because the stages of global
+# and detailed routing repair hold again, on the wires that they estimate
+# and extract. Hold is judged on the routed layout.
+set judged_checks [expr {$::env(SPEF) eq "placement" ? {max} : {max min}}]
+
 puts [format "%-24s %-5s %10s %10s  %s" path check slack paths endpoint]
 foreach {label start ends_at} $crossings {
     foreach check {max min} {
@@ -93,9 +104,10 @@ foreach {label start ends_at} $crossings {
             }
         }
         set slack [get_property $worst slack]
-        puts [format "%-24s %-5s %10.3f %10d  %s" $label $check $slack [llength $ends] \
-            [get_full_name [get_property $worst endpoint]]]
-        if {$slack < 0.0} {
+        set judged [expr {$check in $judged_checks}]
+        puts [format "%-24s %-5s %10.3f %10d  %s%s" $label $check $slack [llength $ends] \
+            [get_full_name [get_property $worst endpoint]] [expr {$judged ? "" : " (not judged)"}]]
+        if {$judged && $slack < 0.0} {
             incr failures
         }
     }

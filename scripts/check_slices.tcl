@@ -86,6 +86,124 @@ foreach lane $lanes {
     }
 }
 
+# ------------------------------------------------------------------------------
+# SRAM read data registers
+# ------------------------------------------------------------------------------
+
+# Every A_DOUT net reaches only flip-flops, each within the reach of its pin,
+# with a routed wire within the limit. The macro clock pin and the clock gates
+# of those flip-flops share one buffer of their own.
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Routed length of a net, from the points of each path of its wire. Every
+# path, a branch at a junction too, begins at a point of its own.
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {[llength $last]} {
+                set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+            }
+            set last [list $x $y]
+        }
+    }
+    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The clock buffer of a macro, found from a clock pin up through the tree's
+# buffers and the clock input of a gate, or "" where the trace leaves the tree
+# without meeting it
+proc shared_buffer {iterm macro_name} {
+    set prefix [string map {. _} $macro_name]_clock
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ${prefix}* [$inst getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || ![regexp {^sg13g2_(buf|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set read_registers 0
+set worst_reach 0.0
+set worst_wire  0.0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set macro_name [$macro getName]
+    set shared [shared_buffer [$macro findITerm A_CLK] $macro_name]
+    if {$shared eq ""} {
+        lappend faults "$macro_name/A_CLK is not below a clock buffer of its own"
+    }
+    set gates {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        lassign [center [$iterm getBBox]] pin_x pin_y
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [wire_length $wire]}]
+        if {$wire eq "NULL" || $length > $read_wire_limit} {
+            lappend faults [format "%s/%s has %s um of wire, limit %.0f" $macro_name \
+                [[$iterm getMTerm] getName] [expr {$wire eq "NULL" ? "no" : [format %.1f $length]}] $read_wire_limit]
+        }
+        set worst_wire [expr {max($worst_wire, $length)}]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[[$inst getMaster] getName] ni [dict values $scan_flop_map] || [[$load getMTerm] getName] ne "D"} {
+                lappend faults "$macro_name/[[$iterm getMTerm] getName] reaches [$inst getName]/[[$load getMTerm] getName]"
+                continue
+            }
+            lassign [center [$load getBBox]] x y
+            set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+            if {$reach > $read_register_reach} {
+                lappend faults [format "%s lies %.1f um from %s/%s, limit %.0f" [$inst getName] $reach \
+                    $macro_name [[$iterm getMTerm] getName] $read_register_reach]
+            }
+            set worst_reach [expr {max($worst_reach, $reach)}]
+            if {$shared eq "" || [shared_buffer [$inst findITerm CLK] $macro_name] ne $shared} {
+                lappend faults "[$inst getName] is not clocked from below the buffer of $macro_name ([shared_buffer [$inst findITerm CLK] $macro_name] against $shared)"
+            }
+            incr read_registers
+        }
+    }
+}
+puts [format "SRAM read data registers %d, furthest %.1f um from its pin (limit %.0f), longest A_DOUT wire %.1f um (limit %.0f)." \
+    $read_registers $worst_reach $read_register_reach $worst_wire $read_wire_limit]
+if {$read_registers == 0} {
+    lappend faults "no SRAM read data register found"
+}
+
 puts [format "Lanes %d, slices %.2f um wide from %.2f to %.2f um, %d registers checked." \
     $lane_count [expr {$slice_width / $dbu}] [expr {double($column_x0) / $dbu}] \
     [expr {double($column_x1) / $dbu}] $checked]
@@ -96,4 +214,4 @@ if {[llength $faults] > 0} {
     puts "Slice check: [llength $faults] faults."
     exit 1
 }
-puts "Slice check: every lane register lies in its slice in bit order."
+puts "Slice check: every lane register lies in its slice in bit order, and every SRAM read data register beside its macro."

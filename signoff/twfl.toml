@@ -55,7 +55,7 @@ reason = "asynchronous resets, each released through a two-stage synchronizer of
 # Power
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.69"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -75,16 +75,26 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of eac
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Release 1.1
+# Frozen against release 1.0
 # ----------------------------------------------------------------------------
-# Release 1.2 is a metal-only change of the layout of release 1.1, which
-# make release-1.1 rebuilds from its commit. It keeps every cell, fill
-# included, in place, the pins and the outline, and the power grid's
-# TopMetal1 straps and the vias to them.
+# Release 2.0 is a new layout in the slot of the earlier releases. Its base
+# layers and logic are free, and it keeps the outline, the pins, their order
+# and the TopMetal1 supply straps where the chip's grid lands. Those have not
+# changed since release 1.0, whose rebuild (make release-1.0) is the cheapest.
 [frozen]
-start  = "build/release-1.1/build/twfl/final/twfl.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
+start  = "build/release-1.0/build/twfl/final/twfl.def"
+keep   = ["pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+# The period check must fail on the periods of release 1.2.
+[[fault]]
+name    = "periods_of_release_1_2"
+patch   = "tests/cases/faults/periods_release_1_2.patch"
+command = "make check-periods"
+says    = "settings longer than the periods of release 2.0"
 
 # ----------------------------------------------------------------------------
 # Transition limit
