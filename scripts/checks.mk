@@ -8,19 +8,14 @@ CHECKS_DIR := build/checks
 # Inputs
 # ------------------------------------------------------------------------------
 
-# Each check reads the file of the latest stage that the flow has written for
-# it, and builds none of them, so that a check can run on a layout that
-# another run left. A missing input fails the check.
-latest = $(or $(lastword $(wildcard $(1))),$(lastword $(1)))
-
-SCAN_NETLIST ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.v 7_detail_place.v 10_detail_route.v 11_eco.v 13_base_layer.v 14_metal_eco.v))
-SCAN_CHAINS  ?= $(call latest,$(addprefix $(PNR_DIR)/,6_scan_stitch.chains 14_metal_eco.chains))
-CHECK_DEF    ?= $(call latest,$(addprefix $(PNR_DIR)/,8_clock_tree.def 9_global_route.def 10_detail_route.def 11_eco.def 13_base_layer.def 14_metal_eco.def))
+# Each check reads the files of the last stage of this build, stage 13, or
+# stage 14 where a metal-only change names a patch, and builds none of them,
+# so that a check can run on a layout that another run left. A missing input
+# fails the check.
+SCAN_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
+SCAN_CHAINS  ?= $(PNR_DIR)/$(if $(ECO_PATCH),14_metal_eco,8_scan_stitch).chains
+CHECK_DEF    ?= $(PNR_DIR)/$(FINAL_STAGE).def
 CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
-
-# Release 1.2 keeps every cell of release 1.1 in place, so its floorplan is
-# checked on the placement of release 1.1, as rebuilt by make release-1.1.
-FLOORPLAN_DEF ?= $(RELEASE_1_1_PNR)/7_detail_place.def
 CHECK_SDC    ?= $(SDC_FUNC)
 
 # ------------------------------------------------------------------------------
@@ -30,24 +25,29 @@ CHECK_SDC    ?= $(SDC_FUNC)
 # Hold cells as a share of standard cell area, from the specification
 HOLD_AREA_LIMIT ?= 8.0
 
-# Spread of the clock arrivals at the registers of one clock, at each corner.
-# 0.30 ns is twice the skew target that the tree is built to, and equals the
-# distance from the mean arrival that the sign-off allows a register at a port,
-# so a tree above it has lost its balance after it was built.
+# Spread of the clock arrivals at the flip-flops of one clock, at each corner.
+# 0.30 ns equals the distance from the mean arrival that the sign-off allows a
+# register at a port, so a tree above it has lost its balance after it was
+# built.
 CLOCK_SKEW_LIMIT ?= 0.30
 
 # Fall of the AXI readies and response valids after aresetn falls, from the
 # interface specification
 RESET_OUTPUT_LIMIT ?= 3.0
 
+# The periods of release 2.0, the longest that the constraints, the design
+# file and the bench runs may set
+CORE_PERIOD_MAX ?= 7.69
+AXI_PERIOD_MAX  ?= 15.38
+
 # ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
-CHECK_TARGETS := check-floorplan-release check-slices-routed check-scan-shift \
+CHECK_TARGETS := check-periods check-floorplan check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
-                 check-reset-scramble \
-                 check-hold-area check-clock-tree check-reset-arcs
+                 check-reset-scramble check-reset-scramble-synth \
+                 check-hold-area check-clock-tree check-reset-arcs-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
 .PHONY: checks
@@ -70,10 +70,11 @@ checks:
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan-release check-slices-routed check-hold-area check-clock-tree check-reset-arcs
-check-floorplan-release:
-	test -f $(FLOORPLAN_DEF)
-	DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+.PHONY: check-periods check-slices-routed check-hold-area check-clock-tree check-reset-arcs-tree check-reset-arcs
+check-periods: $(SYNTH_NETLIST)
+	SDC="$(SDC_FUNC)" NETLIST=$(SYNTH_NETLIST) DESIGN=design.json CONFIG=$(SIGNOFF_CONFIG) \
+	    CORE_PERIOD_MAX=$(CORE_PERIOD_MAX) AXI_PERIOD_MAX=$(AXI_PERIOD_MAX) \
+	    $(OPENROAD) -no_splash -exit scripts/check_periods.tcl
 
 check-slices-routed:
 	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(CHECK_DEF)
@@ -82,15 +83,23 @@ check-hold-area:
 	DEF=$(CHECK_DEF) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) \
 	    $(OPENROAD) -no_splash -exit scripts/check_hold_area.tcl
 
-# Each corner is timed in a session of its own, from the same parasitics.
+# Each corner is timed in a session of its own, from its own parasitics.
 check-clock-tree:
 	for corner in slow fast; do \
-	    DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) CORNER=$$corner \
+	    DEF=$(CHECK_DEF) SPEF=$(basename $(CHECK_DEF))_$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
 	    SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl \
 	    || exit 1; \
 	done
 
-# Each corner reads its own extracted parasitics.
+# After the clock tree, with wires estimated from the placement
+check-reset-arcs-tree:
+	for corner in slow fast; do \
+	    DEF=$(PNR_DIR)/10_clock_tree.def SPEF=placement SDC=$(CHECK_SDC) CORNER=$$corner \
+	    RESET_OUTPUT_LIMIT=$(RESET_OUTPUT_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_reset_arcs.tcl \
+	    || exit 1; \
+	done
+
+# After routing, each corner reads its own extracted parasitics.
 check-reset-arcs:
 	for corner in slow fast; do \
 	    DEF=$(CHECK_DEF) SPEF=$(basename $(CHECK_DEF))_$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
@@ -140,20 +149,13 @@ SCRAMBLE_MODES   := x random
 SCRAMBLE_CASE    := ag_fault
 SCRAMBLE_SOURCES := -I $(SCRAMBLE_DIR) tb/twfl_tb.sv tb/checks/reset_scramble.sv $(RTL_FILES)
 
-.PHONY: check-reset-scramble
-check-reset-scramble:
-	@mkdir -p $(SCRAMBLE_DIR)
-	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
-	@failed=""; \
-	if ! cmp -s $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST)) $(SCRAMBLE_LIST); then \
-	    echo "$(SCRAMBLE_LIST) differs from the RTL, see $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))"; \
-	    failed="$$failed list"; \
-	fi; \
+# $(call scramble_runs,SOURCES,DIR) adds each failed run to the shell's failed
+define scramble_runs
 	for run in $(SCRAMBLE_RUNS); do \
 	    for mode in $(SCRAMBLE_MODES); do \
-	        log=$(SCRAMBLE_DIR)/$${run}_$${mode}.log; \
+	        log=$(2)/$${run}_$${mode}.log; \
 	        start=$$(date +%s%N); \
-	        ( $(call simulate_check,$(SCRAMBLE_SOURCES) +test=$$run +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
+	        ( $(call simulate_check,$(1) +test=$$run +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
 	        seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	        if grep -q -E 'BENCH FAIL|SCRAMBLE FAIL|^ERROR' $$log || ! grep -q '^BENCH PASS' $$log || \
 	           ! grep -q '^SCRAMBLE PASS' $$log; then \
@@ -165,5 +167,37 @@ check-reset-scramble:
 	        printf "%-4s  %-10s %-6s %3d.%d s  %s\n" $$result $$run $$mode $$((seconds / 10)) $$((seconds % 10)) \
 	            "$$(grep '^scramble ' $$log)"; \
 	    done; \
-	done; \
+	done
+endef
+
+.PHONY: check-reset-scramble check-reset-scramble-synth
+check-reset-scramble:
+	@mkdir -p $(SCRAMBLE_DIR)
+	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
+	@failed=""; \
+	if ! cmp -s $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST)) $(SCRAMBLE_LIST); then \
+	    echo "$(SCRAMBLE_LIST) differs from the RTL, see $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))"; \
+	    failed="$$failed list"; \
+	fi; \
+	$(call scramble_runs,$(SCRAMBLE_SOURCES),$(SCRAMBLE_DIR)); \
 	if [ -n "$$failed" ]; then echo "Reset scramble failed:$$failed"; exit 1; fi
+
+# The same runs on the synthesized netlist. Its flip-flops without reset are
+# those whose clear pin is tied high, found in the netlist by a script that
+# also matches them bit by bit to the RTL list through the register record of
+# synthesis. A mismatch fails the check, and the runs still go on.
+SCRAMBLE_SYNTH_DIR     := $(CHECKS_DIR)/scramble_synth
+SCRAMBLE_NETLIST       ?= $(SYNTH_NETLIST)
+SCRAMBLE_RECORD        ?= $(SYNTH_DIR)/registers.tsv
+SCRAMBLE_SYNTH_SOURCES := -I $(SCRAMBLE_SYNTH_DIR) tb/twfl_tb.sv tb/checks/reset_scramble.sv $(SCRAMBLE_NETLIST)
+
+check-reset-scramble-synth:
+	@mkdir -p $(SCRAMBLE_SYNTH_DIR)
+	rm -f $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST))
+	@failed=""; \
+	python3 scripts/no_reset_cells.py --netlist $(SCRAMBLE_NETLIST) --record $(SCRAMBLE_RECORD) \
+	    --rtl $(RTL_FILES) --output $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) \
+	    --report $(SCRAMBLE_SYNTH_DIR)/registers.rpt || failed="$$failed list"; \
+	test -f $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) || exit 1; \
+	$(call scramble_runs,$(SCRAMBLE_SYNTH_SOURCES),$(SCRAMBLE_SYNTH_DIR)); \
+	if [ -n "$$failed" ]; then echo "Reset scramble of the netlist failed:$$failed"; exit 1; fi

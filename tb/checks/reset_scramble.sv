@@ -51,9 +51,51 @@ module reset_scramble;
         missed++; \
     end
 
+  // A flip-flop cell of a netlist takes its value through a rising edge of
+  // its own. The clock and data nets inside the cell model are forced, the
+  // clock is raised and both are released, so other cells on the same clock
+  // net see nothing. The model feeds these nets from its pins only while
+  // specify blocks are off, as in every gate run of the project.
+  localparam real CELL_STEP_NS = 0.01;
+
+  function automatic logic cell_value();
+    logic [31:0] word;
+    word = random32();
+    return scramble_x ? 1'bx : word[31];
+  endfunction
+
+  `define CELL_HOLD(cell, data, value) \
+    begin \
+      value = cell_value(); \
+      force cell .delayed_CLK = 1'b0; \
+      force cell .data = value; \
+    end
+
+  `define CELL_CLOCK(cell) \
+    force cell .delayed_CLK = 1'b1;
+
+  `define CELL_RELEASE(cell, data) \
+    begin \
+      release cell .data; \
+      release cell .delayed_CLK; \
+    end
+
+  // A cell on an unknown gated clock, as before the first reset ends, reads
+  // back unknown whatever it was given, which covers every value.
+  `define CELL_CHECK(cell, value, count) \
+    begin \
+      count++; \
+      if (cell .Q !== value && !(cell .Q === 1'bx && $isunknown(cell .CLK))) \
+        missed++; \
+    end
+
   `include "reset_scramble_registers.svh"
 
   `undef SCRAMBLE
+  `undef CELL_HOLD
+  `undef CELL_CLOCK
+  `undef CELL_RELEASE
+  `undef CELL_CHECK
 
   // ==========================================================================
   // Reset assertions
@@ -65,19 +107,30 @@ module reset_scramble;
   // logic also sees them for the cycle in between.
   localparam real DEPOSIT_DELAY_NS = 0.1;
 
-  wire core_reset_n = twfl_tb.dut.core_rst_n;
-  wire axi_reset_n  = twfl_tb.dut.axi_rst_n;
+  // A netlist list names the internal reset nets, which synthesis renames
+`ifndef SCRAMBLE_CORE_RESET
+  `define SCRAMBLE_CORE_RESET twfl_tb.dut.core_rst_n
+`endif
+`ifndef SCRAMBLE_AXI_RESET
+  `define SCRAMBLE_AXI_RESET twfl_tb.dut.axi_rst_n
+`endif
+
+  wire core_reset_n = `SCRAMBLE_CORE_RESET;
+  wire axi_reset_n  = `SCRAMBLE_AXI_RESET;
 
   bit started     = 1'b0;
   int core_resets = 0;
   int axi_resets  = 0;
   int failures    = 0;
 
+  // Only the first failures are reported, so that an output left unknown on
+  // every edge of a long run cannot flood the log
   function automatic void fail(input string reason);
     failures++;
-    if (failures <= 20)
+    if (failures <= 20) begin
       $display("SCRAMBLE FAIL at %0t ps: %s", $time, reason);
-    $error("%s", reason);
+      $error("%s", reason);
+    end
   endfunction
 
   task automatic deposit_core();
