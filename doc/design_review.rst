@@ -251,6 +251,43 @@ R50  The first patch read three nets of the       low      Stage 14 traces every
      existing decode in the wrong polarity, and            reads to its driver and writes the count of  stage 14
      the equivalence check found writes of                 inverters on the way
      ``FLAG_MASK`` answered with SLVERR
+S1   Read data registers left to the global       high     Every read data register of the six macros   Routed slice check (distance from the pin,
+     placer stood 400 um or more from their macro          is placed by script before global placement  ``A_DOUT`` wire, shared buffer) and the
+     (pnr-09, pnr-12). At 7.69 ns a read keeps             and fixed, in the rows nearest its macro's   sign-off setup paths from each macro at
+     about 0.35 ns after the derated clock-to-             pins, bits alternating between two groups of slow, in the run record of release 2.0
+     output, so a buffer and another tree branch           rows. Each macro and the clock gates of its
+     make it fail                                          read registers hang below one buffer of
+                                                           their own, and the tree may copy no cell of
+                                                           the clock network
+S2   Sign-off leaves out the clear-pin arcs,      high     Every stage from global placement on times   ``check-reset-arcs-tree`` after the clock
+     whose worst paths became -0.59 to -0.72 ns            the arcs through clear pins. The clear pins  tree and ``check-reset-arcs`` after
+     at 7.69 ns (core reset into                           of the flag, mask and event output registers routing, in the record and release runs of
+     ``trig_flag[0]``, AXI reset into the core,            take an early branch of the core reset, and  release 2.0
+     core reset into the outputs)                          that of the AXI request register one of the
+                                                           AXI reset
+S3   A stage added to the high-pass filter to     medium   The trigger path keeps exactly 7 cycles.     The locked testbench's flag monitor in
+     meet 7.69 ns gives 8 cycles of trigger                Release 2.0 closes at 7.69 ns with no RTL    every run, and ``trigger_latency_cycles``
+     latency, against the 7 of the interface and           change                                       = 7 at RTL and gate level
+     the locked testbench
+S4   The ``clk`` tree was 1.6 ns deep and the     low      The ``aclk`` tree is delayed at its root,    ``check-clock-tree`` (mean insertion delay
+     ``aclk`` tree 0.9 ns, and the two ports give          one buffer at a time, to the mean insertion  of each tree, worst crossing paths in each
+     no common-path credit, so a ``clk`` to                delay of the ``clk`` tree at slow, within    direction at both corners), in the run
+     ``aclk`` path kept about 6.0 ns, not 6.94 ns          0.05 ns                                      record of release 2.0
+R51  With both corners loaded in one session, the medium   Sign-off and the own checks time one corner  ``check-reset-arcs`` after routing (hold
+     flow timed the ``clk`` capture of the AXI             a session. The check after the tree judges   judged) and sign-off hold at fast in the
+     reset into ``u_regs.ack_q`` at the fast               setup only and lists hold, which the stages  record and release runs of release 2.0
+     corner 0.21 ns early against one corner               of global and detailed routing repair again
+     alone, so the check after the tree read               on their own wires
+     -0.14 ns of hold where the flow's repair had
+     seen none
+R52  The own checks read the latest stage file    low      The checks read the files of the final stage Own checks of the record and release runs
+     that existed, and a stage-14 file left by             of the build (stage 13, or 14 where a patch  of release 2.0, whose logs name stage 13's
+     release 1.2's build in the same folder made           is named)                                    files
+     the scan, four-state and slice checks read
+     the layout of release 1.2
+R53  The clock tree builder copied a macro's own  medium   The tree may copy no cell of the clock       Routed slice check, which traces each
+     buffer, so the macro hung on the copy and             network                                      macro and each of its read data registers
+     its read data registers on the original                                                            to the same buffer
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -262,7 +299,8 @@ R34 was found by the own check ``check-reset-arcs`` once it timed the core
 reset into the outputs, and R35 to R44 by a review of the changes of release
 1.1. R45 is the change of requirements of release 1.2, R46 to R48
 came from the review of release 1.1, and R49 and R50 were found while release
-1.2 was made.
+1.2 was made. S1 to S4 came from the review of the 130 MHz speed grade,
+and R51 to R53 were found while release 2.0 was made.
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run

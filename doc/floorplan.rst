@@ -62,8 +62,8 @@ its south edge when the macro is placed R0, so MX turns the pins north. The
 macros stand unrotated in two columns, flush with the south, west and east
 core edges. Each column is three macros high: a ring pair facing each other
 across an 80 um channel, and a zero-ring macro above it whose pins face the
-north band. The channel holds the read data registers of the ring pair, close
-to the pins of both macros.
+north band. The channel holds the read data registers of the ring pair
+(section 2.1).
 
 The placement of each macro is listed below. Tier 0 is at the south edge.
 
@@ -85,8 +85,51 @@ edges are free of pins. The two columns take 1,568.96 um of the core width.
 Rows are cut 9.60 um beside and 11.34 um above and below every macro, which
 leaves room for the Metal2 pins to escape. Global placement sees a density
 limit of 50% in each ring channel, so that the wiring to the pins of both
-macros keeps its tracks. The limit is dropped before legalization, because the
-legalizer would treat it as a full blockage and empty the channel.
+macros keeps its tracks. The limit is dropped at the end of the global
+placement stage, because the legalizer of the later stages would treat it
+as a full blockage and empty the channel.
+
+2.1 Read Data Registers
+-----------------------
+
+At 7.69 ns a read from a macro keeps about 0.39 ns for the wire from its
+``A_DOUT`` pin and for the clock skew between the macro and its capturing
+register (twfl Specification, section 9.3, and design review finding S1).
+The read data registers are therefore placed by script after the lane
+registers and before global placement, and held FIRM, so that the global
+placer builds the ring logic around them. A read data register is a
+flip-flop whose ``D`` pin is on an ``A_DOUT`` net. The stage stops if such a
+net reaches any other pin, because the read has no time for logic in front
+of its register.
+
+The registers of each macro stand in the rows nearest its pins, outside the
+halo. For the alpha and beta macros these rows lie in the ring channel, and
+for the zero-ring macros in the north band just above the macro. Even and
+odd bits take two groups of rows, so that the registers of one row stand two
+pin pitches apart. Within each group every bank of the macro has a row of
+its own, the host bank nearer the macro. The zero ring is not searched, so
+its macros feed a host bank only. Each register is centred on its pin where
+the row leaves room, and otherwise takes the next free site to the east. The
+rows are used as the table below gives, counted outward from the macro.
+
+=== ============================================ ============================================
+Row Alpha and beta macros                        Zero-ring macros
+=== ============================================ ============================================
+1   host bank, even bits                         host bank, even bits
+2   search bank, even bits                       host bank, odd bits
+3   host bank, odd bits                          clock gate of the bank, clock buffer
+4   search bank, odd bits
+5   clock gates of both banks, clock buffer
+=== ============================================ ============================================
+
+The clock gate of each bank stands in the row after the registers, beside
+the macro clock pin. One ``sg13g2_buf_8`` per macro, placed in the same row
+in line with the clock pin, drives the macro's ``A_CLK`` and the ``CLK``
+pins of its bank gates, so that the macro and its read data registers hang
+below one clock buffer (section 9.2). The stage writes each register with
+its bit, place and distance from its pin. It placed (run pnr-NN) read data
+registers and 10 clock gates. The routed check of section 8 bounds their
+distance from the pins and the wire of each ``A_DOUT`` net.
 
 3. Lane Column
 ==============
@@ -158,20 +201,25 @@ the via stacks that join the rails to TopMetal1.
 =======
 
 Every flip-flop becomes a scan flip-flop after the floorplan, with its scan
-enable on ``scan_en``. After global placement the flip-flops are ordered in
-bands of 60 um from the south, alternately west to east and east to west, and
-each clock's order is cut into its chains: chains 0 to 6 on ``clk`` and
-chain 7 on ``aclk``. A flip-flop's clock is found by tracing its clock pin
-back through buffers, inverters and clock gates to the port. A chain never
-ends on the first stage of a reset synchronizer. Each ``scan_out`` port is
-driven through a buffer from the last flip-flop of its chain, and the flow
-writes the order of every chain beside the placed database.
+enable on ``scan_en``. After global placement and the spare cells
+(section 11.1) the flip-flops are ordered in bands of 60 um from the south,
+alternately west to east and east to west, and each clock's order is cut
+into its chains: chains 0 to 6 on ``clk`` and chain 7 on ``aclk``. A
+flip-flop's clock is found by tracing its clock pin back through buffers,
+inverters and clock gates to the port. A chain never ends on the first stage
+of a reset synchronizer. Each ``scan_out`` port is driven through a buffer
+from the last flip-flop of its chain, and the flow writes the order of every
+chain beside the placed database.
+
+The spare flip-flops are stitched like the others. Before they are ordered,
+the scan enable of each spare leaves its tie net for the nearest net of the
+``scan_en`` tree that feeds flip-flops and drives fewer than 8 loads.
 
 8. Checks
 =========
 
-A check run in CI holds the placed DEF and the flow settings to the targets
-below, and fails on any miss.
+A check run in CI holds the placed DEF of stage 9 and the flow settings to
+the targets below, and fails on any miss.
 
 ================================= =================================================
 Item                              Target
@@ -185,8 +233,44 @@ Keep-outs                         no cell in a macro halo, ring channels at most
 Pins                              every signal port, north edge only, Metal2 or Metal4, in order
 Layers                            signals up to Metal5, supply up to TopMetal1, supply pins on TopMetal1
 Scan                              no flip-flop without scan, every enable on ``scan_en``
-Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop but the spares in one
+Chains                            8, each from ``scan_in`` to ``scan_out`` on one clock, every scan flip-flop in one, the spares included
 ================================= =================================================
+
+The routed slice check, one of the own checks of the sign-off run, reads the
+DEF of the latest routed stage and holds the registers that the flow places
+by script to the bounds below. It fails on any miss.
+
+=============================== ===================================================
+Item                            Bound
+=============================== ===================================================
+Lane registers                  each in its slice, bits in order from south to north
+Loads of ``A_DOUT``             ``D`` pins of scan flip-flops only
+Read data registers             within 40 um of their pin, along x plus y
+``A_DOUT`` nets                 at most 100 um of routed wire
+Clock of a macro                ``A_CLK`` and every read data register of the macro
+                                below the macro's own clock buffer
+=============================== ===================================================
+
+The clock is traced from each pin up through buffers and clock gates until
+it meets the macro's buffer. The furthest read data register lay
+(run pnr-NN) from its pin, and the longest ``A_DOUT`` net had (run pnr-NN)
+of wire.
+
+The frozen check of the sign-off starts from the DEF of release 1.0, rebuilt
+from its commit, and holds the pins, their order, the outline and the
+TopMetal1 shapes to it. These have not changed since release 1.0, whose
+rebuild is the cheapest. The base layers and the other metal layers of
+release 2.0 are new and free. ``make releases`` rebuilds the earlier
+releases from their commits, each in a folder of its own, and fails when a
+DEF differs from that of its release run. The releases are listed below.
+
+======= ========== ======================================== =========================
+Release Commit     Build of its commit                      DEF, start of its md5 sum
+======= ========== ======================================== =========================
+1.0     75f2eb9    stages 1 to 11                           25a70267
+1.1     c2f5131    release 1.0 with stages 12 and 13        414cce43
+1.2     5a7cbeb    release 1.1 from its commit, stage 14    4ee81932
+======= ========== ======================================== =========================
 
 9. Clock Trees
 ==============
@@ -194,22 +278,83 @@ Chains                            8, each from ``scan_in`` to ``scan_out`` on on
 Both clocks enter on the north edge and get trees of their own after
 detailed placement. The tree builder clusters at most 8 sinks, because the
 Liberty fanout limit of 8 binds clock nets too, within a span of 100 um, and
-bounds the skew at 0.15 ns. Without the span limit a gated clock whose
+bounds the skew at 0.10 ns. Without the span limit a gated clock whose
 registers lay in two places 440 um apart got one leaf net across both, with
-a slew of 353 ps at typical against the limit of 150 ps. The SRAM clock pins
-hang on the ``clk`` tree with the registers, so the macros are clocked inside
-the registers' spread. A macro clock pin whose leaf buffer lies over 100 um
-away gets a buffer of its own beside the macro edge, because a 423 um leaf
-wire once gave an SRAM clock pin 0.59 ns of slew against its limit of
-0.38 ns. After the tree the
-constraints are read again with propagated clocks, and the port budgets then
-count from the mean arrival at the port registers. Setup is repaired with a
-margin of 0.10 ns and hold with 0.05 ns at the slow and fast corners; the
-SRAM clock pins carry a hold uncertainty of 0.10 ns in the flow, because hold
-into the macros needs that much at sign-off.
+a slew of 353 ps at typical against the limit of 150 ps. The tree may copy
+no gate or buffer of the clock network, because a copy of a macro's clock
+buffer would take the macro off the buffer that it shares with its read
+data registers (section 9.2).
 
-The trees of run pnr-12 are summarized below, as the tree builder estimated
-them at the slow corner.
+After the tree the constraints are read again with propagated clocks, and
+the port budgets then count from the mean arrival at the port registers.
+Setup is repaired with a margin of 0.10 ns and hold with 0.08 ns at the slow
+and fast corners, so that the fast corner keeps a margin after the last
+extraction. The SRAM clock pins carry a hold uncertainty of 0.10 ns in the
+flow, because hold into the macros needs that much at sign-off.
+
+9.1 Clock Transitions
+---------------------
+
+The constraints limit every clock transition to 0.30 ns, below the 0.38 ns
+that the SRAM clock pins allow. The tree builder would take that limit as
+its aim, and aimed there, a buffer of the largest size that drove leaf
+buffers 1,100 um apart gave 0.33 ns at its loads once routed. The tree is
+therefore built to 0.20 ns. After the tree, each driver of a clock net whose
+worst transition at its loads passes 0.24 ns (80% of the limit) at the slow
+corner takes the next size of buffer, in up to four rounds. The ECO stage
+sizes up in the same way every driver over 0.27 ns (90% of the limit) on the
+extracted layout, and routes its nets again. Repair leaves clock nets alone,
+so these two steps are the only ones that size the tree once it is built.
+
+A macro clock pin whose driver lies over 100 um away gets a buffer of its
+own beside the macro edge, because in release 1.x a 423 um leaf wire gave an
+SRAM clock pin 0.59 ns of slew against its limit of 0.38 ns. The rule stays,
+although the shared buffer of section 2.1 now stands a few rows from the pin.
+
+9.2 SRAM Clocks
+---------------
+
+The clock pin of each macro and the clock pins of its bank gates hang on
+the macro's own buffer (section 2.1). The tree reaches that buffer as one
+sink and may not copy it. The read data registers sit behind the bank gates
+and the leaf buffers that the tree puts below them, so the macro clock pin
+arrives ahead of its read data registers by the delay of the gate and of
+those buffers.
+
+The macro is clocked ahead on purpose. The read from the macro is the
+tightest path of the grade, and a capture clock that arrives later than the
+macro clock adds that delay to the read. The macro and its registers share
+the clock path down to the buffer, so no derate on the tree above can bring
+the macro clock pin after its registers. The cost is hold at the read data
+registers. The kit's fast timing view gives the macro a clock-to-output of
+about 2.3 ns, far more than the delay of a gate and a few leaf buffers, and
+sign-off checks these paths for hold at the fast corner with all the others.
+The worst hold slack at a read data register was (run pnr-NN).
+
+Because the macros are clocked ahead on purpose, the own clock tree check
+measures the spread of each clock over its flip-flops only, and lists the
+macro clock pins apart as a range of arrivals. It holds the spread to
+0.30 ns at the slow and fast corners on the extracted layout.
+
+9.3 Balance of the Two Trees
+----------------------------
+
+The two clocks enter on separate ports, so the timer gives a path between
+them no credit for a shared clock path (twfl Specification, section 9.4, and
+design review finding S4). Built alone, the ``aclk`` tree of a few hundred
+registers is much shallower than the ``clk`` tree, as the trees of release
+1.x in section 9.4 show. After the tree, buffers therefore go in at the root
+of ``aclk`` one at a time, until the mean insertion delay of ``aclk`` at the
+slow corner lies within 0.05 ns of that of ``clk``. The first is an
+``sg13g2_buf_8`` that drives the branches of the tree, and each further one
+an ``sg13g2_buf_2`` ahead of it. The stage stops if 16 buffers do not close
+the gap.
+
+9.4 Figures
+-----------
+
+The trees of run pnr-12 of release 1.x are summarized below, as the tree
+builder estimated them at the slow corner.
 
 ======== ======= ======== =====================
 Clock    Sinks   Buffers  Insertion delay
@@ -218,114 +363,350 @@ Clock    Sinks   Buffers  Insertion delay
 ``aclk`` 136     44       0.89 to 0.91 ns
 ======== ======= ======== =====================
 
+The trees of release 2.0 are summarized below, as the flow's timing gives
+them at the slow corner after the balance. The buffers of ``aclk`` include
+those at its root.
+
+======== ============ ============ =====================
+Clock    Sinks        Buffers      Mean insertion delay
+======== ============ ============ =====================
+``clk``  (run pnr-NN) (run pnr-NN) (run pnr-NN)
+``aclk`` (run pnr-NN) (run pnr-NN) (run pnr-NN)
+======== ============ ============ =====================
+
 Every port has a buffer of its own beside its pin, and ``scan_en`` drives a
 buffer tree with a fanout of 8 at most (7,209 sinks in 18 levels in run
 pnr-12).
 
-10. Routing
-===========
+10. Early Reset Branches and Clear-Pin Arcs
+===========================================
+
+At 7.69 ns the paths that a reset assertion takes through clear pins into
+the outputs and into the other domain are among the worst of the block (twfl
+Specification, section 9.5, and design review finding S2). The flow works on
+them from global placement on, in two ways.
+
+Before global placement, the clear pins of the registers below leave the
+wide net of their domain's internal reset for an ``sg13g2_buf_4`` of their
+own, placed at the driver of that net. Repair later builds the wide net into
+a buffer tree over the whole core, and at 7.69 ns the far end of that tree
+reaches these registers too late for the paths in the table. The early
+branch starts at the root instead.
+
+======== ============================================== ===============================
+Reset    Registers on the early branch                  Paths that need the time
+======== ============================================== ===============================
+core     trip flags (``u_detector_*.flag_q``), flag     core reset into ``trig_flag``
+         mask (``u_regs.flag_mask_q``), event outputs   and the event stream
+         (``u_event.output_q``,
+         ``u_event.evt_valid_q``)
+AXI      AXI request (``u_axi.req_q``)                  AXI reset into the core
+======== ============================================== ===============================
+
+Every timing-driven stage from global placement on (stages 6 and 9 to 14)
+reads the transition limits and times the arcs from the clear pins to the
+register outputs, so that placement, repair and the clock tree see these
+paths. Within one domain, a path that an internal reset takes through such
+an arc ends at a register that the same reset holds cleared, at one that its
+port's reset clears earlier, or at one without reset. Only those paths are
+left out, and a stage stops if a register of the domain has a reset of any
+other kind. The paths into the other domain, into the output ports and into
+the macros stay timed, as do the recovery and removal checks at every clear
+pin.
+
+Sign-off leaves the clear-pin arcs out, so the own reset-arc check times
+these paths at the slow and fast corners, once after the clock tree with
+wires estimated from the placement and once on the extracted layout after
+routing. It fails on a negative setup or hold slack on any path of the table
+below, and on an AXI output that falls later after ``aresetn`` than the twfl
+Interface Specification, section 6, allows. The worst setup slacks at the
+slow corner are given below.
+
+============================== ================== ==================
+Path                           After the tree     Routed
+============================== ================== ==================
+AXI reset into the core        (run pnr-NN)       (run pnr-NN)
+core reset into AXI            (run pnr-NN)       (run pnr-NN)
+core reset into the outputs    (run pnr-NN)       (run pnr-NN)
+core reset into the macros     (run pnr-NN)       (run pnr-NN)
+============================== ================== ==================
+
+11. Spare Cells, Decap and Routing
+==================================
+
+Release 1.1 added spare cells and decap to the routed layout of release 1.0
+in two stages of its own, with every cell of release 1.0 locked, because a
+new run of placement and repair had changed the logic cones of 1,480
+registers, which the frozen check of the sign-off refused. Release 2.0 has
+new base layers, so both join the main flow. The spare cells are placed
+after global placement and take the lessons of the metal-only change of
+release 1.2 (section 12.1 and design review finding R48). The decap is
+placed before detailed routing, in passes aimed at its target. The
+differences are listed below.
+
+======================= ======================================== ========================================
+Item                    Release 1.1                              Release 2.0
+======================= ======================================== ========================================
+Spares placed           on the routed layout of release 1.0      after global placement, before scan,
+                                                                 clock tree and detailed placement
+Clusters                64, by logic density                     52 by logic density, 6 at ``u_regs``,
+                                                                 6 at ``u_axi``
+Cells in a cluster      12                                       14, a delay cell and a tie-high cell
+                                                                 added
+Spare flip-flop clock   nearest leaf with room, 62 of 64 gated   free-running leaf of its domain
+Spare flip-flop reset   tied, held in reset                      internal reset tree of its domain
+Spare flip-flop scan    in no chain                              in a chain of its clock
+Decap                   one pass, 340 pF against 430 pF          up to three passes aimed at 430 pF
+======================= ======================================== ========================================
+
+11.1 Spare Cells
+----------------
+
+Stage 7 places 64 clusters of the cells below, 896 spares in all. Every
+input is tied low through ``sg13g2_tielo`` cells of at most 8 loads each.
+The gates of a cluster share three of them, and the flip-flop's ``D``,
+``SCD`` and ``SCE`` take a fourth, so there are 256 tie cells. Every output
+is left open.
+
+======================== ====== ===========================================
+Cell                     Count  Use
+======================== ====== ===========================================
+``sg13g2_inv_2``         2      inverter
+``sg13g2_buf_4``         1      buffer, or a clock or reset branch
+``sg13g2_nand2_2``       2      NAND2
+``sg13g2_nor2_2``        2      NOR2
+``sg13g2_a21oi_2``       1      AND-OR-invert, 2-1
+``sg13g2_a22oi_1``       1      AND-OR-invert, 2-2
+``sg13g2_xor2_1``        1      XOR2
+``sg13g2_mux2_2``        1      MUX2
+``sg13g2_dlygate4sd3_1`` 1      delay cell for a hold fix
+``sg13g2_tiehi``         1      constant 1
+``sg13g2_sdfrbp_1``      1      scan flip-flop with reset
+======================== ====== ===========================================
+
+The two cells added in release 2.0 answer the cost of release 1.2. Its
+hold fixes on the crossing from ``aclk`` took 17 of its 49 spares, among
+them six exclusive-or gates with one input tied that served as buffers, so
+each cluster now holds a delay cell for such a fix. The tie-high cell gives
+a fix a constant 1 without an inverter on a tie net.
+
+Six clusters go to the cells of the register file ``u_regs`` and six to
+those of the AXI slave ``u_axi``. The cells of each unit are sorted along x
+and cut into six equal parts, and a cluster goes to the centre of each part.
+Changes of the host interface land in these units, and in release 1.2 the
+two busiest clusters lay by them and ran out of NAND2, mux, buffer and
+flip-flop. The other 52 clusters are shared out over 150 um bins by the
+number of logic cells in each, by largest remainder, as in release 1.1. A
+bin with several clusters is cut into equal parts of its logic along x. The
+sites by unit are placed first and the others give way to them. A site whose
+cluster, with 16 um of clearance, would reach into a macro halo, a lane
+slice with a 4 um margin, another cluster or the core edge is moved clear
+of the nearest side from which nothing else is reached. The cells of a
+cluster stand in four rows around the site, and the legalizer moves them
+onto free sites while every other cell is locked and the lane slices are
+blocked. The stage stops when the lane column or the north band has no
+cluster.
+
+A spare flip-flop takes the clock of most of the 16 flip-flops nearest its
+site. Its clock pin joins the root net of that clock, at the port or behind
+the port's buffer, so that the tree builder puts it on a free-running leaf
+like any other sink. In release 1.1 the trees were built before the spares
+came, 62 of the 64 spare flip-flops ended on gated leaves (design review
+finding R38), and a fix clocked by one of them ran only while an unrelated
+gate was open. A register with an enable holds its value through the
+cluster's mux instead, as bit 0 of the mask did in release 1.2.
+The clear pin of a spare flip-flop joins the nearest net of its domain's
+internal reset tree that drives clear pins and fewer than 8 loads, away from
+the early branches of section 10. The flip-flop is stitched into a chain of
+its clock (section 7), so scan tests it and a fix that uses it keeps its
+chain place.
+
+The gates and tie cells of the spares carry a dont-touch mark, and so do
+the tie nets of the gates, so repair neither sizes nor removes them. The
+flip-flops carry none, because the tree builder stops on a marked sink and
+scan stitching moves their pins. Every spare is held FIRM for the later
+legalizers. Stage 7 writes the spare list, and the ECO stage writes it
+again on the final layout, which the hand-off takes as ``twfl_spares.txt``.
+It gives every spare and tie cell with its place, and for each spare
+flip-flop its clock, leaf net and the gate ahead of that leaf. The flow
+stops on a spare that is missing, resized or inside a lane slice, and on a
+spare flip-flop behind a clock gate, off its domain's internal reset, with
+its scan enable off the ``scan_en`` tree or with its scan input in no chain.
+
+The spares of release 2.0 are summarized below. A cluster counts as near a
+unit when a cell of the unit lies within 75 um of its site, along x plus y.
+
+=================================== ==================== ====================
+Figure                              Release 1.1          Release 2.0
+=================================== ==================== ====================
+Spare and tie cells                 768 and 256          896 and 256
+Clusters in the lane column         16                   (run pnr-NN)
+Clusters in the north band          48                   (run pnr-NN)
+Clusters near ``u_regs``                                 (run pnr-NN)
+Clusters near ``u_axi``                                  (run pnr-NN)
+Spare flip-flops on ``clk``         64                   (run pnr-NN)
+Spare flip-flops on ``aclk``        0                    (run pnr-NN)
+Spare flip-flops on gated leaves    62                   0
+=================================== ==================== ====================
+
+11.2 Decap and Fill
+-------------------
+
+Decap goes in at the start of the detailed routing stage, after the clock
+tree and the repair of global routing. Its target of 430 pF is ten times the
+43 pF that the block switches in a core cycle (twfl Integration Notes,
+section 4.1). Each 150 um bin gets a share of the target in proportion to
+its logic area, and decap takes at most half of the free sites of a bin
+outside a reserve of 3.84 um at every cell edge, which later buffers can
+use. In release 1.1 a bin took the smaller of its share and that half, in
+one pass. The bins with the most logic have the least room, and gaps too
+short for ``sg13g2_decap_8`` take ``sg13g2_decap_4``, which has less
+capacitance for its area, so the layout reached 340 pF.
+
+In release 2.0 what a full bin cannot take is shared out again over the bins
+with room, in up to ten rounds. A pass that still falls short of the target
+is placed again over an area larger in proportion, in up to three passes,
+and the stage stops under 300 pF. The sites left take plain fill. The ECO
+stage removes only plain fill, by name, before it repairs, so decap stays.
+
+The decap of release 2.0 is given below against that of release 1.1.
+
+=================================== ==================== ====================
+Figure                              Release 1.1          Release 2.0
+=================================== ==================== ====================
+Decap cells                         10,879               (run pnr-NN)
+Decap area                          123,911 um2          (run pnr-NN)
+Decap capacitance                   340 pF               (run pnr-NN)
+Passes                              1                    (run pnr-NN)
+=================================== ==================== ====================
+
+11.3 Routing and Repair
+-----------------------
+
+Every stage from global placement on reads the transition limits of
+1.0 ns on data and 0.30 ns on clock nets, and repair holds data transitions
+to 90% of their limit, so that extraction leaves a margin under it. Before
+routing, every buffer and inverter that a tie cell feeds is sized up to a
+drive of 4. The flow's timer takes these nets for constants and checks no
+transition on them, but sign-off does, and in release 1.1 383 of their pins
+were over the limit, by up to 0.61 ns.
 
 Signals route on Metal2 to Metal5. Global routing holds back 65% of Metal2,
 50% of Metal3 and 15% of Metal4 and Metal5, since Metal2 carries the pin
 access of every cell and crowding it slows detailed routing most. Antennas
-are repaired after global routing with a ratio margin of 30%. Plain fill
-cells close the rows of release 1.0. A scripted ECO stage on the routed
-database repairs whatever setup, hold or electrical miss is left, with
-incremental routing, and passes the design on unchanged when nothing is.
+are repaired after global routing with a ratio margin of 30%. The ECO stage
+on the routed database repairs whatever setup, hold, transition or clock
+driver miss is left, with incremental routing, and passes the design on
+unchanged when nothing is. It then writes and checks the spare list.
 
-11. Base-Layer Changes of Release 1.1
-=====================================
+12. Metal-Only Change
+=====================
 
-Release 1.1 keeps the logic, pins, pin order and outline of release 1.0.
-Stages 1 to 11 rebuild the routed layout of release 1.0 exactly, and two
-more stages change it in its base layers. A full new run of placement and
-repair was tried first. Repair then restructured gates differently, and the
-sign-off's frozen check found the cones of 1,480 registers changed.
+A metal-only change maps a change of the RTL onto the spare cells of a
+routed layout, keeps every cell, fill included, where it was, and routes
+again only the nets that it touches. In release 2.0 it starts from the
+routed database of stage 13. Stage 14 (``flow/metal_eco.tcl``) runs only
+when ``ECO_PATCH`` names a patch, as in the command below, and ``make gds``
+and ``make handoff`` with the same setting then take stage 14 as the final
+layout.
 
-Stage 12 places the spare cells on the routed layout, in 64 clusters of 12
-cells and 4 tie cells. The core is cut into 150 um bins, and each bin gets a
-share of the clusters in proportion to its logic cells, by largest
-remainder. A bin with several clusters is cut into equal parts of its logic
-along x, and each cluster goes to the centre of its part. A site whose
-cluster, with 16 um of clearance, would reach into a macro halo, a lane slice
-with a 4 um margin or the core edge is moved clear of the nearest side from
-which nothing else is reached. The cells of a cluster stand in four rows
-around the site, and the legalizer moves them onto free sites while every
-cell of release 1.0 is locked. Every input is tied low through tie cells of
-at most 8 loads, and the spare flip-flop takes the nearest leaf of the
-``clk`` tree that has room below the fanout limit of 8 and no other spare.
+::
 
-Stage 13 reads the transition limits of ``constraints/twfl_limits.sdc``
-(1.0 ns on data, 0.30 ns on clock nets) and times the arcs from the clear
-pins to the register outputs. Within one domain, a path that an internal
-reset takes through such an arc ends at a register that the same reset holds
-cleared, at one that its port's reset clears earlier, or at one without
-reset, and the stage leaves those paths out and stops if a register of the
-domain has a reset of any other kind. The buffers and inverters on the tie
-cells' nets are sized up to a drive of 4, because the router's timer leaves
-constant nets out while sign-off times them. Repair then sizes and buffers
-only, without swapping pins or gates, inside an incremental global route.
-Decap follows, by logic area over 150 um bins, at most half of the free
-sites outside a reserve of 3.84 um at every cell edge. Detailed routing,
-fill and extraction end the stage, and a second round of repair and routing
-runs when the extracted layout misses a margin or a limit.
+    make metal-eco ECO_PATCH=eco/NAME.tcl
 
-The figures of run pnr-19 are given below against those of release 1.0.
+Release 2.0 names no patch, so its final layout is that of stage 13. The
+settings of the stage are listed below.
 
-=================================== ================== ==================
-Figure                              Release 1.0        Release 1.1
-=================================== ================== ==================
-Starting utilization, cells         52.0%              52.0%
-With spare and tie cells                               52.5%
-With decap                                             56.5%
-Spare and tie cells                                    768 and 256
-Decap cells                                            10,879, 340 pF
-Transition limit misses (flow)      700                0
-Hold cells, share of cell area      1.65%              1.77%
-=================================== ================== ==================
+================ ============================================ ==========================================
+Variable         Meaning                                      Default
+================ ============================================ ==========================================
+``ECO_PATCH``    the patch                                    none, and stage 14 does not run
+``START_DB``     routed database that the change starts from  ``build/twfl/pnr/13_eco.odb``
+``START_CHAINS`` chain order of that database                 ``build/twfl/pnr/8_scan_stitch.chains``
+``ECO_STAGE``    name of the stage and of its files           ``14_metal_eco``
+================ ============================================ ==========================================
 
+The stage stops if it would write over its starting database. A second
+change on top of a first gets a stage of its own, which runs the same script
+with ``START_DB`` and ``START_CHAINS`` set to the database and chain file of
+stage 14 and ``ECO_STAGE`` set to its own name.
 
-12. Metal-Only Change of Release 1.2
-====================================
+Release 1.2 added the register ``FLAG_MASK`` (twfl Specification, section 8)
+in this way to the routed layout of release 1.1, with the patch
+``eco/flag_mask.tcl`` (section 12.1). That patch names spares of release
+1.1, and release 2.0 has the register in its RTL. The layout of release 1.2
+is therefore rebuilt only from its own commit, by ``make release-1.2``
+(section 8), which rebuilds release 1.1 from its commit and applies the
+patch in its own stage 14.
 
-Release 1.2 adds the register ``FLAG_MASK`` (twfl Specification, section 8)
-to the routed layout of release 1.1 with its spare cells, and keeps every
-cell, fill included, where it was. ``make release-1.1`` rebuilds that layout
-from its commit c2f5131 and stops unless its DEF matches the release run
-(md5 414cce43). Stage 14 (``flow/metal_eco.tcl``) reads its routed database
-and applies the patch ``eco/flag_mask.tcl``. No tool computes the patch. It
-was made and checked in the steps of the table below.
+A patch is a Tcl file of the commands below, all of which the stage reads
+and checks before it changes anything.
+
+============================= ===================================================
+Command                       Meaning
+============================= ===================================================
+``spare NAME KIND ANCHOR``    the free spare of KIND nearest the cell ANCHOR
+``spare NAME KIND = SPARE``   the spare cell SPARE, which must be free and of KIND
+``clock NAME GATE``           the clock gate ahead of the leaf of a used spare
+                              flip-flop, where it is not free-running
+``connect NAME PIN NET``      a pin of a spare onto NET
+``move CELL PIN NET``         a pin of any other cell onto NET
+============================= ===================================================
+
+A NET is ``new:NAME`` (a new net ``eco_NAME``), ``net:NAME`` (a new net of
+that name) or ``pin:CELL/PIN``, the net on that pin in the starting layout
+before any move. A KIND is a cell of the spare clusters without its library
+prefix, such as ``nand2_2``. Tie cells are no spares.
+
+No tool computes the patch. It is made and checked in the steps of the table
+below.
 
 ==== =========================================== =============================================
 Step Work                                        Check
 ==== =========================================== =============================================
 1    Change the RTL and synthesize it. The new   The testbench on the RTL and on the new
-     netlist is the reference of the change.     netlist, ``flag_mask`` run included
-2    Find the logic that differs: the RTL diff   The equivalence checker run on the netlist of
-     gives the changed points, and the netlist   release 1.1 against the new RTL names the
-     of release 1.1 is compared with the new     differing outputs and the registers without
-     RTL.                                        partner
-3    Write each changed point as its release     Each net that the patch reads is traced back
-     1.1 function combined with new logic of     to its driver, with the count of inverters on
-     existing nets, in spare kinds only, with    the way (patch report of stage 14)
-     a clock, reset and scan place for each
-     new register
-4    Apply the patch: each spare is the free     The stage stops on a spare of another kind, a
-     one of its kind nearest a named cell,       net with several drivers or over 8 loads, a
-     its pins leave their tie nets, the wires    used flip-flop with a tied input or another
-     of every touched net are removed and        clock, a new or moved cell, added fill, or a
-     routed again                                router violation
+     netlist is the reference of the change.     netlist, the runs of the change included
+2    Find the logic that differs: the RTL diff   The equivalence checker run on the starting
+     gives the changed points, and the netlist   netlist against the new RTL names the
+     of the starting layout is compared with     differing outputs and the registers without
+     the new RTL.                                partner
+3    Write each changed point as its starting    Each net that the patch reads is traced back
+     function combined with new logic of         to its driver, with the count of inverters on
+     existing nets, in spare kinds only, with    the way (patch report of the stage)
+     a clock and a reset for each new register
+4    Apply the patch: each spare is the free     The stage stops on a spare named twice, of no
+     one of its kind nearest a named cell,       spare kind or without a pin to take, a net
+     its pins leave their tie nets, the wires    with several drivers or over 8 loads, a used
+     of every touched net are removed and        flip-flop with a pin left on its tie net, on
+     routed again                                a clock other than the patch names or with a
+                                                 clear pin off its domain's internal reset, a
+                                                 chain that lost a flip-flop or changed its
+                                                 order, a new or moved cell, added fill, or a
+                                                 router violation
 5    Time the extracted layout                   The stage stops on a setup, hold or
                                                  transition miss. It reports the worst paths
-                                                 through the patch
+                                                 through every pin that the patch connects
 6    Prove and sign off                          Sign-off ``equiv`` against the new netlist,
                                                  ``rtl`` against the RTL, ``frozen`` against
-                                                 release 1.1, the own checks (scan shift finds
-                                                 the new flip-flops in their chains) and the
+                                                 the starting layout with its base layers
+                                                 kept, the own checks (scan shift finds the
+                                                 used flip-flops in their chains) and the
                                                  testbench on the final netlist
 ==== =========================================== =============================================
 
-The changed points are the three ``trig_flag`` outputs, the next states of
+A used spare flip-flop of release 2.0 is already on a free-running leaf, on
+its domain's internal reset and in a chain. It keeps all three unless the
+patch moves them. Its ``Q`` keeps the net that drives the next flip-flop of
+its chain, and that net takes the name and the loads of the fix. A register
+without reset takes its clear pin from the cluster's tie-high cell, or from
+an inverter on a tie net.
+
+12.1 The Change of Release 1.2
+------------------------------
+
+Release 1.2 started from the layout of release 1.1, whose spare flip-flops
+were held in reset, out of the chains and mostly on gated leaves. The
+changed points are the three ``trig_flag`` outputs, the next states of
 ``error_q`` and of ``rdata_q`` bits 2 to 0, and the three new registers. The
 patch maps them as follows.
 
@@ -347,9 +728,9 @@ patch maps them as follows.
   0.46 ns at the fast corner. The decode for the mask and read data
   registers therefore reads each address bit after the hold delay cells of
   the existing decode, and three exclusive-or spares with one input tied act
-  as buffers on the decoded address and three more on the write term. The error register has its own hold delay
-  cells after the patch, so it takes a second decode of the address
-  registers themselves.
+  as buffers on the decoded address and three more on the write term. The
+  error register has its own hold delay cells after the patch, so it takes a
+  second decode of the address registers themselves.
 * **Response.** ``error_q`` takes 0 for a read and a full write of
   ``FLAG_MASK`` through a mux in front of its hold delay cells. One of the
   three delay cells is bypassed and its input tied low, because the path

@@ -9,7 +9,8 @@ twfl Integration Notes
 ``twfl`` is the traveling-wave fault locator of the relay SoC, hardened flat
 in IHP SG13G2 as one block of 2,231.52 x 1,394.82 um. It contains six 512x64
 SRAM macros, runs on two synchronous clocks (``clk`` at 117.5 MHz and
-``aclk`` at 58.75 MHz) and has one supply pair. All 319 signal pins lie on
+``aclk`` at 58.75 MHz, or 130 MHz and 65 MHz from release 2.0, section 2.3)
+and has one supply pair. All 319 signal pins lie on
 the north edge, and the supply pins are TopMetal1 straps. Its function is
 given in the twfl Traveling-Wave Fault Locator specification, and its ports
 and registers in the twfl Interface Specification.
@@ -220,7 +221,8 @@ The LEF gives the diffusion area of every pin for the chip's antenna check
 ``clk`` and ``aclk`` come from one source. ``aclk`` is ``clk`` divided by 2,
 and each of its rising edges coincides with a rising edge of ``clk``. The
 block times every path between the two clocks as synchronous, without a
-synchronizer. The clocks are listed below.
+synchronizer. The clocks of releases 1.0 to 1.2 are listed below, and
+section 2.3 gives those of release 2.0.
 
 =========== ========== =========== ========= ======================================
 Clock       Pin        Frequency   Period    Domain
@@ -304,6 +306,64 @@ constraints set on the reset wire inside the block. Both pins end in
 synchronizers, and an edge that misses the arc takes effect at most one clock
 edge later. The test models, in which the synchronizers are bypassed, give
 both pins a hold arc as well (section 1.1).
+
+2.3 Speed Grades
+----------------
+
+Releases 1.0 to 1.2 serve a chip that clocks the block at 117.5 MHz.
+Release 2.0 serves one at 130 MHz, with ``clk`` at 7.69 ns and ``aclk`` at
+15.38 ns, still divided 2:1 with rising edges aligned, and scan shift at
+25 MHz as before. Its layout serves 117.5 MHz as well. Release 2.0 keeps the
+outline of 2,231.52 x 1,394.82 um, the 319 signal pins on the north edge in
+the frozen order, the supply pins ``VDD`` and ``VSS`` on TopMetal1 and the
+signal layers Metal1 to Metal5, so it takes the same slot of the chip
+floorplan and the same landing of the chip's TopMetal2 grid. Its base
+layers are new (twfl Specification, section 9).
+
+Each release and the runs that time it are listed below. The layout of
+release 2.0 is timed at both periods.
+
+======= ========= ========================= ================== ============
+Release Grade     Layout                    Periods timed      Run
+======= ========= ========================= ================== ============
+1.0     117.5 MHz first layout              8.51 and 17.02 ns  pnr-17
+1.1     117.5 MHz base-layer change of 1.0  8.51 and 17.02 ns  pnr-20
+1.2     117.5 MHz metal-only change of 1.1  8.51 and 17.02 ns  pnr-22
+2.0     130 MHz   new base layers           7.69 and 15.38 ns, (run pnr-NN)
+                                            sign-off
+2.0     117.5 MHz the layout of release 2.0 8.51 and 17.02 ns, (run pnr-NN)
+                                            timing run
+======= ========= ========================= ================== ============
+
+A chip that runs release 2.0 at 117.5 MHz uses the same views. The arcs of
+the timing models do not depend on the period, and the paths inside the
+block at the longer periods are covered by the timing run in the table.
+
+The figures of these notes that follow from the period take the values
+below at release 2.0. Every other limit in ns, the port budgets of
+section 3, the pin skew limit of section 2.1 and the transition limits of
+section 3.1 included, holds at both grades.
+
+============================================== ======= =========== ===========
+Figure                                         Section Release 1.x Release 2.0
+============================================== ======= =========== ===========
+shortest ``rst_n`` pulse, 3 ``clk`` cycles     2.2     25.53 ns    23.07 ns
+shortest ``aresetn`` pulse, 3 ``aclk`` cycles  2.2     51.06 ns    46.14 ns
+both resets at power-up, 8 ``aclk`` cycles     2.2     136.16 ns   123.04 ns
+test ports on ``clk``, 25% of the period       3       2.13 ns     1.92 ns
+test ports on ``aclk``, 25% of the period      3       4.26 ns     3.85 ns
+============================================== ======= =========== ===========
+
+In release 2.0 the ``aclk`` tree is built to the mean insertion delay of
+the ``clk`` tree, so the two clocks reach their registers close together,
+unlike those of release 1.x in section 2.1. The chip must still balance its
+tree to the two pins, within the 0.5 ns of section 2.1, and not to the
+clock tree arcs of the models. The spare cells and the decap of release 2.0
+are placed afresh (twfl Specification, section 9.8), and a metal-only change
+of release 2.0 starts from its own routed layout. The measured figures of
+sections 1, 2.1 and 4 to 6 are those of release 1.x. Those of release 2.0
+come from its own runs, and its hand-off views and clock latency reports
+carry them.
 
 3. Ports
 ========
@@ -397,17 +457,27 @@ within the share left to the chip on each rail.
 4.1 Decap
 ---------
 
-From release 1.1 the block carries 10,879 decap cells (``sg13g2_decap_8``
-and ``sg13g2_decap_4``) with 123,911 um2 and about 340 pF, placed before
-detailed routing. Each cell's capacitance comes from an AC simulation of its
-devices with the kit's typical models at 1.2 V (35.5 fF for
-``sg13g2_decap_8``, 17.9 fF for ``sg13g2_decap_4``). The target of 430 pF is
-ten times the 43 pF that the block switches in a core cycle at 7.28 mW. It
-is shared out over 150 um bins by logic area, and in each bin decap takes at
-most half of the free sites outside a reserve of 3.84 um at every cell edge,
-so that dense bins reach their share of the target only in part. The free
-sites left, 1,061,021 um2 or 51.0% of the rows, hold plain fill, which a
-later change can replace with buffers. The figures are those of run pnr-19.
+Release 2.0 carries (run pnr-NN) decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) with an area of (run pnr-NN) and a capacitance of
+(run pnr-NN), placed before detailed routing. Each cell's capacitance comes
+from an AC simulation of its devices with the kit's typical models at 1.2 V
+(35.5 fF for ``sg13g2_decap_8``, 17.9 fF for ``sg13g2_decap_4``). The target
+of 430 pF is ten times the 43 pF that the block switches in a core cycle at
+7.28 mW. At 130 MHz the power rises with the clock, so the charge switched
+in a cycle, and with it the target, stays the same.
+
+The target is shared out over 150 um bins by logic area, and in each bin
+decap takes at most half of the free sites outside a reserve of 3.84 um at
+every cell edge. What a full bin cannot take goes to the bins with room, and
+a pass that falls short of the target is placed again over a larger area,
+in up to three passes. The layout is not built with less than 300 pF. The
+free sites left, (run pnr-NN) or (run pnr-NN) of the rows, hold plain fill,
+which a later base-layer change can replace with buffers.
+
+Releases 1.1 and 1.2 carry 10,879 decap cells with 123,911 um2 and about
+340 pF (run pnr-19). Their bins took at most their share of the target in
+one pass, so the bins with the most logic, which have the least room, fell
+short.
 
 4.2 Fill
 --------
@@ -452,62 +522,67 @@ section 3.2).
 6. Spare Cells
 ==============
 
-From release 1.1 the block holds 768 spare cells in 64 clusters for a
-metal-only change after tape-out. Each cluster holds the cells listed below,
-with four ``sg13g2_tielo`` cells that tie its inputs (256 in all).
+Release 2.0 holds 896 spare cells in 64 clusters for a metal-only change
+after tape-out. They were placed with the logic, after global placement, so
+the clock trees, repair and routing of the release include them. Each
+cluster holds the cells listed below, with four ``sg13g2_tielo`` cells that
+tie its inputs low (256 in all).
 
-==================== ====== ===========================================
-Cell                 Count  Use
-==================== ====== ===========================================
-``sg13g2_inv_2``     2      inverter
-``sg13g2_buf_4``     1      buffer, or a clock or reset branch
-``sg13g2_nand2_2``   2      NAND2
-``sg13g2_nor2_2``    2      NOR2
-``sg13g2_a21oi_2``   1      AND-OR-invert, 2-1
-``sg13g2_a22oi_1``   1      AND-OR-invert, 2-2
-``sg13g2_xor2_1``    1      XOR2
-``sg13g2_mux2_2``    1      MUX2
-``sg13g2_sdfrbp_1``  1      scan flip-flop with reset
-==================== ====== ===========================================
+======================== ====== ===========================================
+Cell                     Count  Use
+======================== ====== ===========================================
+``sg13g2_inv_2``         2      inverter
+``sg13g2_buf_4``         1      buffer, or a clock or reset branch
+``sg13g2_nand2_2``       2      NAND2
+``sg13g2_nor2_2``        2      NOR2
+``sg13g2_a21oi_2``       1      AND-OR-invert, 2-1
+``sg13g2_a22oi_1``       1      AND-OR-invert, 2-2
+``sg13g2_xor2_1``        1      XOR2
+``sg13g2_mux2_2``        1      MUX2
+``sg13g2_dlygate4sd3_1`` 1      delay cell for a hold fix
+``sg13g2_tiehi``         1      constant 1
+``sg13g2_sdfrbp_1``      1      scan flip-flop with reset
+======================== ====== ===========================================
 
-The clusters are shared out over 150 um bins by the number of logic cells in
-each, so that their density follows the logic. 16 stand in the lane column
-and 48 in the north band, none inside a lane slice or a macro halo. The
-clusters were placed on free sites of the routed layout of release 1.0, with
-every other cell held in place. ``twfl_spares.txt`` in the hand-off lists
-every spare and tie cell with its cell, place and orientation, and for each
-spare flip-flop its clock, leaf net and the clock gate ahead of that leaf.
-``make spares-image`` draws them (``runs/spares.png``).
+Of the 64 clusters, 52 are shared out over 150 um bins by the number of
+logic cells in each, so that their density follows the logic. Six more stand
+among the cells of the register file (``u_regs``) and six among those of the
+AXI slave (``u_axi``), where changes of the host interface land. The lane
+column holds (run pnr-NN) clusters and the north band (run pnr-NN), none of
+them inside a lane slice or a macro halo. Within 75 um of a cell of
+``u_regs`` lie (run pnr-NN) clusters, and within 75 um of a cell of
+``u_axi`` (run pnr-NN). ``twfl_spares.txt`` in the hand-off is the spare
+list of the final layout. It lists every spare and tie cell with its cell,
+place and orientation, and for each spare flip-flop its clock, leaf net and
+the clock gate ahead of that leaf, which is ``free`` for all of them. The
+spares and the decap are drawn by ``make spares-image``.
 
-Every input of a spare is tied low and every output is left open. The spares
-and their tie nets are kept from repair, so the flow neither sizes nor
-removes them. Each spare flip-flop has its clock pin on the nearest leaf net
-of the ``clk`` tree whose buffer drives fewer than 8 sinks, one flip-flop a
-leaf, 3 to 159 um from its leaf buffer in run pnr-19. Most of these leaves
-lie behind a clock gate, so the flip-flop's clock runs only while that
-gate's enable is high. Its reset, data and scan inputs are tied low, so it
-is held in reset with ``Q`` at 0, and it is in no scan chain.
+Every input of a spare gate is tied low and every output is left open. The
+gates, their tie cells and their tie nets are kept from repair, so the flow
+neither sizes nor removes them. Each spare flip-flop hangs on a free-running
+leaf of the clock that most flip-flops near it use, (run pnr-NN) on ``clk``
+and (run pnr-NN) on ``aclk``. Its ``RESET_B`` is on a net of that domain's
+internal reset tree and its ``D`` is tied low, so it is cleared with its
+domain and holds 0 in functional operation. It lies in a scan chain of its
+clock (twfl Floorplan, section 7), so scan tests it.
 
 A metal-only change uses a spare as follows.
 
 * A gate is cut from its tie net and its inputs and output are joined to the
   nets of the fix. The tie cells stay on the inputs that the fix leaves
-  tied.
-* A flip-flop gets its clock from the leaf it hangs on when that leaf's
-  gate suits the fix. Otherwise its clock pin moves to a leaf of the right
-  clock, gated or free, with fewer than 8 sinks, or to the cluster's
-  ``sg13g2_buf_4`` fed from such a leaf's input net. The tree's insertion
-  delay at the new leaf must then be checked against the registers that the
-  fix talks to.
-* Its ``RESET_B`` moves from the tie net to a net of its domain's reset
-  tree, a branch of the core reset for ``clk``, whose nets also drive at most
-  8 loads. A flip-flop that needs no reset takes the output of a spare
-  inverter fed from the tie net.
-* Its ``D`` and ``Q`` join the fix. For scan, ``SCE`` joins the nearest net
-  of the ``scan_en`` tree and the flip-flop is spliced into the chain of its
-  clock between two neighbours (their ``Q`` to its ``SCD``, its ``Q`` to the
-  next ``SCD``), which lengthens that chain by one. Left out of the chains,
-  it is untested by scan.
+  tied. The tie-high cell gives the fix a constant 1, and the delay cell
+  serves a hold fix.
+* A flip-flop keeps its clock, its reset and its place in the chain. Its
+  ``D`` joins the fix, and its ``Q`` drives the fix as well as the next
+  flip-flop of the chain, within the fanout limit of 8. A register with an
+  enable holds its value through a spare mux. A register without reset
+  takes its ``RESET_B`` from the tie-high cell.
+* A flip-flop that needs a gated clock moves its clock pin to a leaf behind
+  that gate with fewer than 8 sinks. A flip-flop needed in the other domain
+  moves its clock pin to a free-running leaf of that clock, its ``RESET_B``
+  to that domain's reset tree, and its place to a chain of that clock. The
+  tree's insertion delay at the new leaf must then be checked against the
+  registers that the fix talks to.
 
 A change is signed off again as an ECO of this layout, with its own timing,
 DRC and LVS.
@@ -525,10 +600,13 @@ port. ``trig_flag`` is now a flag register gated by a mask register. Both
 are ``clk`` registers, the output is timed against its budget of 3.8 ns
 through the gate, and the chip samples it with ``clk`` as before. The
 floorplan document, section 12, gives the method and the cells used.
+Release 2.0 has ``FLAG_MASK`` in its logic from synthesis on (twfl
+Specification, section 9), so none of its spares is used.
 
-The table below gives the spares of release 1.2 by kind. ``twfl_spares.txt``
-in the hand-off lists each spare with its place and, in the column ``Use``,
-the patch cell that took it, or ``free``.
+The table below gives the spares of release 1.2 by kind, in the clusters of
+release 1.1. ``twfl_spares.txt`` in the hand-off of release 1.2 lists each
+spare with its place and, in the column ``Use``, the patch cell that took
+it, or ``free``.
 
 =================== ==== ==== ==========================================
 Cell                Used Left Clusters used
@@ -554,15 +632,25 @@ chain, so three chains of ``clk`` are one flip-flop longer.
 6.2 The Next Metal-Only Change
 ------------------------------
 
-A change after release 1.2 starts from its routed layout, not from release
-1.1. ``make gds`` at the commit of release 1.2 rebuilds it: release 1.1 from
-its commit, then stage 14. The next change is a patch of its own beside
-``eco/flag_mask.tcl`` and a stage that runs ``flow/metal_eco.tcl`` with
-``START_DB`` and ``START_CHAINS`` set to the database and chain file of
-stage 14 and ``ECO_STAGE`` set to its own name. The spare list of stage 14
-shows which spares are free. Used spares keep their dont-touch mark, like
-the free ones, so repair never changes them. The sign-off's frozen check
-then runs against the layout of release 1.2.
+A change after release 2.0 starts from its routed database of stage 13,
+``build/twfl/pnr/13_eco.odb``, which ``make eco`` builds. The change is a
+patch of its own in ``eco/``, and the command below runs stage 14 on that
+database with the chain order of stage 8 (twfl Floorplan, section 12).
+
+::
+
+    make metal-eco ECO_PATCH=eco/NAME.tcl
+
+``make handoff`` with the same ``ECO_PATCH`` then builds the views from
+stage 14. Its ``twfl_spares.txt`` adds the column ``Use``, which names the
+patch cell that took each spare, or ``free``. All 896 spares of release 2.0
+are free at the start. Used spares keep their dont-touch mark, like the
+free ones, so repair never changes them. The sign-off of the change runs its
+frozen check against the layout of release 2.0, with the base layers kept.
+
+The patch of release 1.2, ``eco/flag_mask.tcl``, names spares of release
+1.1. It serves only the rebuild of release 1.2 from its own commit, by
+``make release-1.2``, and does not apply to release 2.0.
 
 7. What the Views Do Not Show
 =============================

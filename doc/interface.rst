@@ -23,13 +23,13 @@ No.   Port               Width Dir    Clock    Function
 5     ``tod_ns``         64    in     clk      time of day in ns, valid with ``smp_valid``
 6     ``trig_flag``      3     out    clk      per-mode trigger (bit 0 alpha, 1 beta, 2 zero),
                                                masked by ``FLAG_MASK``
-7     ``clk``            1     in              core clock, 117.5 MHz
+7     ``clk``            1     in              core clock (section 1.1)
 8     ``rst_n``          1     in              core reset, asynchronous, active low
 9     ``evt_valid``      1     out    clk      event word valid
 10    ``evt_last``       1     out    clk      last word of an event record
 11    ``evt_data``       64    out    clk      event word
 12    ``evt_ready``      1     in     clk      event sink ready
-13    ``aclk``           1     in              AXI clock, 58.75 MHz
+13    ``aclk``           1     in              AXI clock (section 1.1)
 14    ``aresetn``        1     in              AXI reset, asynchronous, active low
 15    ``s_axi_awaddr``   16    in     aclk     write address
 16    ``s_axi_awvalid``  1     in     aclk
@@ -64,6 +64,31 @@ of their own registered output stage, because a ready seen one cycle late
 would repeat or drop a beat. ``scan_out`` is driven by the last scan
 flip-flop of each chain and reads 0 in the RTL, where the chains are not yet
 stitched.
+
+1.1 Clocks and Speed Grades
+---------------------------
+
+At its ports the block comes in two speed grades, which differ only in
+their clock frequencies. The clocks of each grade are listed below. At both
+grades ``aclk`` is ``clk`` divided by 2, and each rising edge of ``aclk``
+coincides with a rising edge of ``clk``.
+
+========== ========= ===================== =====================
+Clock      Port      Release 1.x           Release 2.0
+========== ========= ===================== =====================
+core       ``clk``   117.5 MHz, 8.51 ns    130 MHz, 7.69 ns
+AXI        ``aclk``  58.75 MHz, 17.02 ns   65 MHz, 15.38 ns
+scan shift both      25 MHz, 40 ns         25 MHz, 40 ns
+========== ========= ===================== =====================
+
+The behavior at the ports is the same at both grades, cycle for cycle.
+Every cycle count in this document holds at both, and a time that follows
+from a count of cycles scales with the period. The port budgets are delays
+outside the block and keep their values in ns at both grades (twfl
+Integration Notes, section 3). So do the bounds that section 6 gives in
+ns, for the fall of the AXI outputs after ``aresetn`` falls and for a short
+``aresetn`` pulse. The register map is the same at both grades, and no
+register tells them apart.
 
 2. Sample Port
 ==============

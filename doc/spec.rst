@@ -32,7 +32,8 @@ a failing test.
 ===========================
 
 The two clocks come from one source and are timed together. No path between
-them needs a synchronizer.
+them needs a synchronizer. The clocks of releases 1.0 to 1.2 are listed
+below. Release 2.0 runs at the shorter periods of section 9.
 
 ========== ========= =========== ========= ==========================================
 Clock      Port      Frequency   Period    Domain
@@ -459,3 +460,232 @@ states. A change of the mask reaches ``trig_flag`` at the ``clk`` edge at
 which the core acknowledges the write, at least one ``clk`` cycle before
 ``s_axi_bvalid`` rises for it (twfl Interface, section 3.3). Software that
 has seen the write response can rely on the new mask.
+
+9. Release 2.0, Speed Grade at 130 MHz
+======================================
+
+Release 2.0 is a faster grade of the same block, for a chip that clocks the
+locator at 130 MHz. The function is bit-exact with release 1.2, and the
+register map with ``FLAG_MASK``, the event records, ``LANES`` = 8 and the six
+ring macros are unchanged. So are the outline, the pins and their order, the
+supply pins on TopMetal1 and the signal layers Metal1 to Metal5, and the
+block takes the same slot of the chip floorplan. The layout is new from
+synthesis on, with new base layers. The testbench and its cases are those of
+release 1.2, unchanged.
+
+9.1 Clocks
+----------
+
+The clocks of release 2.0 are listed below beside those of release 1.x.
+``aclk`` is still ``clk`` divided by 2, with rising edges aligned.
+
+========== ========= =========== ========= ======================
+Clock      Port      Frequency   Period    Release 1.x
+========== ========= =========== ========= ======================
+core       ``clk``   130 MHz     7.69 ns   117.5 MHz, 8.51 ns
+AXI        ``aclk``  65 MHz      15.38 ns  58.75 MHz, 17.02 ns
+scan shift both      25 MHz      40 ns     25 MHz, 40 ns
+========== ========= =========== ========= ======================
+
+The setup uncertainty of 0.25 ns, the hold uncertainty of 0.05 ns, the 5%
+OCV at the slow and fast corners and the 0.5 ns of skew allowed between the
+two clock pins are those of release 1.x. The constraints set 7.69 ns and
+15.38 ns. The own check ``check-periods`` fails where the constraints, the
+design file or a testbench run sets a longer period, so that a slower setting
+cannot pass.
+
+9.2 Port Budgets
+----------------
+
+The port budgets are delays outside the block, so they keep their values in
+ns, and the share left inside the block falls with the period. Each share is
+the period less the budget outside and the setup uncertainty of 0.25 ns. A
+path between the two clocks has no budget outside. It gets one core period,
+because every rising edge of ``aclk`` is a rising edge of ``clk``, less
+0.75 ns of setup uncertainty, which includes the 0.5 ns pin skew.
+
+The budgets outside and the shares inside at 117.5 MHz (release 1.x) and
+at 130 MHz (release 2.0) are given below.
+
+========================================= ======= =========== ===========
+Path                                      Outside Inside, 1.x Inside, 2.0
+========================================= ======= =========== ===========
+samples to their input registers          3.4 ns  4.86 ns     4.04 ns
+time of day to its input registers        4.25 ns 4.01 ns     3.19 ns
+flag and mask registers to ``trig_flag``  3.8 ns  4.46 ns     3.64 ns
+event output registers to the stream      3.8 ns  4.46 ns     3.64 ns
+``evt_ready`` to the event output stage   3.8 ns  4.46 ns     3.64 ns
+AXI inputs and outputs, on ``aclk``       9.4 ns  7.37 ns     5.73 ns
+``clk`` to ``aclk`` and back                      7.76 ns     6.94 ns
+========================================= ======= =========== ===========
+
+The time of day keeps the smallest share, 3.19 ns, for its pin buffer, its
+wire and the setup of its input registers. The test ports are the exception
+to fixed budgets. They are budgeted at a quarter of the period and scale with
+it (twfl Integration Notes, section 2.3).
+
+9.3 SRAM Read
+-------------
+
+The SRAM read sets the ceiling of the grade. Read data are registered beside
+their macro, and the read stays a one-cycle path with no multicycle
+exception. The budget of a read at the slow corner is given below.
+
+=============================================== =========== ===========
+Item                                            117.5 MHz   130 MHz
+=============================================== =========== ===========
+period                                          8.51 ns     7.69 ns
+clock-to-output of the macro, 5% late derate    6.75 ns     6.75 ns
+setup of the capturing scan flip-flop, about    0.30 ns     0.30 ns
+setup uncertainty                               0.25 ns     0.25 ns
+left for the wire and the clock skew            1.21 ns     0.39 ns
+=============================================== =========== ===========
+
+The macro's clock-to-output at the slow corner is about 6.43 ns, and
+6.75 ns with the derate. A one-cycle read therefore needs about 7.30 ns
+before any wire or skew, which alone bounds the grade at about 137 MHz. The
+wire from the ``A_DOUT`` pin and the derate on the clock paths that the
+macro and its register do not share come on top, so the ceiling lies near
+134 MHz (7.46 ns).
+
+In release 1.x the global placer left some read data registers several
+hundred microns from their macro (run pnr-09). Such a register needs a
+buffer on its read data wire and sits on another branch of the clock tree,
+and at 7.69 ns the buffer and the derate on that branch take most of the
+0.39 ns. Every read data register of the six macros, of the search and the
+host banks alike, is therefore placed by script before global placement and
+fixed. Those of the alpha and beta rings stand in the ring channel facing
+their macro's pins, and those of the zero ring in the rows just above their
+macro. Each macro and its read data registers hang below one shared clock
+buffer, so that the macro clock pin never arrives later than its capture
+registers and the derate acts only on the short paths after that buffer.
+The routed check of the sliced registers also bounds the distance of each
+read data register from its macro pin and the length of each ``A_DOUT``
+net. A clock skew scheduled on purpose needs a written reason and is checked
+for hold at the fast corner.
+
+9.4 Clock Crossings
+-------------------
+
+A path between ``clk`` and ``aclk`` gets its 6.94 ns only when the two trees
+arrive together. The clocks enter on separate ports, so the timer gives such
+a path no credit for a common clock path, and the difference between the
+insertion delays of the two trees is lost in one direction or the other. In
+release 1.x the ``clk`` tree was about 1.6 ns deep and the ``aclk`` tree
+about 0.9 ns (twfl Floorplan, section 9). A ``clk`` to ``aclk`` setup path
+launched at 1.67 ns with the late derate (1.75 ns) and captured at 0.89 ns
+with the early derate (0.85 ns) loses 0.91 ns and keeps about 6.03 ns. In
+the other direction the same offset adds to the 0.55 ns of hold
+uncertainty, and more delay cells are needed.
+
+The ``aclk`` tree of release 2.0 is therefore built to the mean insertion
+delay of the ``clk`` tree. The mean, rather than the earliest or the latest
+``clk`` sink, places the ``aclk`` registers in the middle of the spread of
+the ``clk`` sinks, so that neither direction, in setup or in hold, loses
+more than half that spread. The derate on the two trees remains, about
+0.16 ns at a depth of 1.6 ns, against 0.91 ns in release 1.x.
+
+9.5 Clear-Pin Arcs
+------------------
+
+Sign-off leaves out the arcs through clear pins (section 2), so its setup
+slack alone understates the work. Release 1.2 signed off with +0.281 ns at
+8.51 ns. At 7.69 ns every ``clk`` path and every crossing loses 0.82 ns and
+every path inside ``aclk`` 1.64 ns, so the worst paths of its sign-off
+would miss by about 0.54 ns. Its paths through clear pins fare worse. The
+table below gives them from the own reset-arc check and the flow's timing of
+releases 1.1 and 1.2 (runs pnr-19 and pnr-21), with the 0.82 ns taken off at
+7.69 ns.
+
+=============================================== =========== ===========
+Path, setup at the slow corner                  8.51 ns     7.69 ns
+=============================================== =========== ===========
+core reset into ``trig_flag[0]``, own check     +0.226 ns   -0.59 ns
+core reset into ``trig_flag[0]``, flow timing   +0.097 ns   -0.72 ns
+AXI reset into the core                         +0.131 ns   -0.69 ns
+core reset into the outputs                     +0.286 ns   -0.53 ns
+=============================================== =========== ===========
+
+The arcs through clear pins are therefore timed in every timing-driven stage
+from global placement on, so that placement, repair and the clock tree work
+on these paths, and the own check reports them after the clock tree and
+after routing. The clear pins of the flag, mask and event output registers
+take an early branch of the core reset, and those of the AXI request
+register an early branch of the AXI reset. These branches are taken off
+ahead of the wide trees that serve every other register, because the far
+end of such a tree arrives too late for a path that must also reach a port
+or the other domain within the period. The work on the two worst paths is
+0.72 ns and 0.69 ns.
+
+9.6 Closing Timing
+------------------
+
+Paths are closed by physical means first, with sizing, buffering, placement
+and the timing-driven settings of each stage, judged on the worst paths of
+the placed design with the clear-pin arcs included. The RTL changes only
+where a report shows a path that no physical means closes, with that path
+as the reason. Such a change keeps the cycle behavior at every port as the
+twfl Interface Specification gives it.
+
+The trigger path keeps exactly 7 cycles, as the twfl Interface
+Specification (section 2) and the testbench require. A miss in the front end
+or the detectors is closed by physical means or by moving logic between the
+stages of section 5, never by adding a stage.
+
+9.7 Latency and Search
+----------------------
+
+The cycle counts are those of release 1.2 and the times follow from the
+period, as the table below gives.
+
+=============================================== =========== ===========
+Figure                                          117.5 MHz   130 MHz
+=============================================== =========== ===========
+trigger latency, 7 cycles                       59.6 ns     53.8 ns
+limit of the trigger latency, 9 cycles          76.6 ns     69.2 ns
+search at 8 lanes, 12,402 cycles                105.5 us    95.4 us
+limit of the search, 12,496 cycles              106.3 us    96.1 us
+sample set period at 4 MS/s, 250 ns             29.4 cycles 32.5 cycles
+=============================================== =========== ===========
+
+Both latencies lie inside the 80 ns that the trip logic allows. The search
+count is the one that the sustained workload measured on release 1.2, and
+release 2.0 must not lengthen it. Sample sets may still come every 29
+cycles, the minimum of the sample port, although at 4 MS/s they come every
+32.5 cycles.
+
+9.8 Base Layers
+---------------
+
+The spare cells are placed afresh on the new base layers and take the
+lessons of the metal-only change of release 1.2 (twfl Floorplan,
+section 12). Every cluster holds a delay cell for hold fixes, for which
+release 1.2 had to use exclusive-or gates as buffers, and a tie-high cell,
+so that a fix can hold an input at 1. Spare flip-flops sit on free-running
+clock leaves, or behind a spare clock gate of their own, because a
+flip-flop on a gated leaf serves only a fix whose enable opens that gate.
+Clusters are more numerous near the register file and the AXI slave, where
+changes of the host interface land and where release 1.2 used up the NAND2,
+mux, buffer and flip-flop of its two busiest clusters.
+
+Decap is placed to reach its target of 430 pF, against about 340 pF in
+release 1.x. The target does not change with the grade, because power and
+clock rise together and the charge switched in a core cycle stays about
+43 pF. Hold buffers stay under 8% of the cell area, and the static drop
+under 3% (36 mV) on each rail. Scaled by the clock, the power of the
+sustained workload is estimated at about 8.1 mW (7.32 mW in release 1.2)
+and the static drop at about 0.5 mV. Both are estimates until the layout is
+measured.
+
+9.9 Both Grades from One Layout
+-------------------------------
+
+A layout closed at 7.69 ns also serves 117.5 MHz. At the longer periods
+every setup check gains 0.82 ns (``clk`` paths and crossings) or 1.64 ns
+(``aclk`` paths). Hold, the port budgets, the uncertainties and the bound on
+the fall of the AXI outputs after ``aresetn`` do not depend on the period.
+The test port budgets and the bounds on the reset wires follow the period
+and gain as well. This is shown by timing and not only argued. The routed
+layout of release 2.0 is also timed with the constraints set to 8.51 ns and
+17.02 ns, and the run records hold that run and its slacks. Releases 1.2,
+1.1 and 1.0 still rebuild from their commits.
