@@ -141,6 +141,31 @@ foreach {launch capture} {clk aclk aclk clk} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# SRAM reads
+# ------------------------------------------------------------------------------
+
+# The worst read of each macro into its read data registers, for setup and
+# for hold, with the clock arrival at the macro and at the register. Listed,
+# not judged, as above.
+puts ""
+puts [format "%-32s %-5s %8s %8s %8s  %s" macro check slack macro register endpoint]
+foreach macro [get_cells -filter "ref_name == $sram_master" *] {
+    set macro_clock [arrival [get_pins -of_objects $macro -filter "name == A_CLK"]]
+    foreach check {max min} {
+        set paths [find_timing_paths -from $macro -path_delay $check]
+        if {![llength $paths]} {
+            puts [format "%-32s %-5s no path" [get_full_name $macro] $check]
+            incr failures
+            continue
+        }
+        set end [get_property [lindex $paths 0] endpoint]
+        set end_clock [arrival [get_pins -of_objects [get_cells -of_objects $end] -filter "name == CLK"]]
+        puts [format "%-32s %-5s %8.3f %8.3f %8.3f  %s" [get_full_name $macro] $check \
+            [get_property [lindex $paths 0] slack] $macro_clock $end_clock [get_full_name $end]]
+    }
+}
+
 if {$failures > 0} {
     puts "Clock tree check at $corner: $failures failed."
     exit 1
