@@ -127,8 +127,8 @@ the macro clock pin. One ``sg13g2_buf_8`` per macro, placed in the same row
 in line with the clock pin, drives the macro's ``A_CLK`` and the ``CLK``
 pins of its bank gates, so that the macro and its read data registers hang
 below one clock buffer (section 9.2). The stage writes each register with
-its bit, place and distance from its pin. It placed (run pnr-NN) read data
-registers and 10 clock gates. The routed check of section 8 bounds their
+its bit, place and distance from its pin. It placed 576 read data registers
+and 10 clock gates in run pnr-23. The routed check of section 8 bounds their
 distance from the pins and the wire of each ``A_DOUT`` net.
 
 3. Lane Column
@@ -252,9 +252,9 @@ Clock of a macro                ``A_CLK`` and every read data register of the ma
 =============================== ===================================================
 
 The clock is traced from each pin up through buffers and clock gates until
-it meets the macro's buffer. The furthest read data register lay
-(run pnr-NN) from its pin, and the longest ``A_DOUT`` net had (run pnr-NN)
-of wire.
+it meets the macro's buffer. In run pnr-23 the furthest read data register
+lay 34.4 um from its pin, and the longest ``A_DOUT`` net had 45.8 um of
+wire.
 
 The frozen check of the sign-off starts from the DEF of release 1.0, rebuilt
 from its commit, and holds the pins, their order, the outline and the
@@ -329,7 +329,9 @@ the macro clock pin after its registers. The cost is hold at the read data
 registers. The kit's fast timing view gives the macro a clock-to-output of
 about 2.3 ns, far more than the delay of a gate and a few leaf buffers, and
 sign-off checks these paths for hold at the fast corner with all the others.
-The worst hold slack at a read data register was (run pnr-NN).
+The worst hold slack at a read data register was +2.135 ns at the fast
+corner, and the worst read setup slack +0.380 ns at the slow corner, on the
+layout of run pnr-23.
 
 Because the macros are clocked ahead on purpose, the own clock tree check
 measures the spread of each clock over its flip-flops only, and lists the
@@ -363,16 +365,16 @@ Clock    Sinks   Buffers  Insertion delay
 ``aclk`` 136     44       0.89 to 0.91 ns
 ======== ======= ======== =====================
 
-The trees of release 2.0 are summarized below, as the flow's timing gives
-them at the slow corner after the balance. The buffers of ``aclk`` include
-those at its root.
+The trees of release 2.0 are summarized below, as the own clock tree check
+gives them on the extracted layout of run pnr-23. Sinks are flip-flops, and
+the spread is the own check's figure, whose bound is 0.30 ns.
 
-======== ============ ============ =====================
-Clock    Sinks        Buffers      Mean insertion delay
-======== ============ ============ =====================
-``clk``  (run pnr-NN) (run pnr-NN) (run pnr-NN)
-``aclk`` (run pnr-NN) (run pnr-NN) (run pnr-NN)
-======== ============ ============ =====================
+======== ====== ==================== ==================== ==============
+Clock    Sinks  Mean insertion, slow Mean insertion, fast Spread, slow
+======== ====== ==================== ==================== ==============
+``clk``  7,024  1.877 ns             0.823 ns             0.215 ns
+``aclk`` 149    1.778 ns             0.746 ns             0.064 ns
+======== ====== ==================== ==================== ==============
 
 Every port has a buffer of its own beside its pin, and ``scan_en`` drives a
 buffer tree with a fanout of 8 at most (7,209 sinks in 18 levels in run
@@ -417,18 +419,20 @@ pin.
 Sign-off leaves the clear-pin arcs out, so the own reset-arc check times
 these paths at the slow and fast corners, once after the clock tree with
 wires estimated from the placement and once on the extracted layout after
-routing. It fails on a negative setup or hold slack on any path of the table
-below, and on an AXI output that falls later after ``aresetn`` than the twfl
-Interface Specification, section 6, allows. The worst setup slacks at the
-slow corner are given below.
+routing. It fails on a negative setup slack on any path of the table below,
+on a negative hold slack once routed, and on an AXI output that falls later
+after ``aresetn`` than the twfl Interface Specification, section 6, allows.
+After the tree it lists hold without judging it, because the routing stages
+repair hold again (design review R51). The worst setup slacks at the slow
+corner in run pnr-23 are given below.
 
 ============================== ================== ==================
 Path                           After the tree     Routed
 ============================== ================== ==================
-AXI reset into the core        (run pnr-NN)       (run pnr-NN)
-core reset into AXI            (run pnr-NN)       (run pnr-NN)
-core reset into the outputs    (run pnr-NN)       (run pnr-NN)
-core reset into the macros     (run pnr-NN)       (run pnr-NN)
+AXI reset into the core        +1.086 ns          +0.670 ns
+core reset into AXI            +1.026 ns          +1.342 ns
+core reset into the outputs    +0.288 ns          +0.524 ns
+core reset into the macros     +0.147 ns          +0.553 ns
 ============================== ================== ==================
 
 11. Spare Cells, Decap and Routing
@@ -533,19 +537,20 @@ stops on a spare that is missing, resized or inside a lane slice, and on a
 spare flip-flop behind a clock gate, off its domain's internal reset, with
 its scan enable off the ``scan_en`` tree or with its scan input in no chain.
 
-The spares of release 2.0 are summarized below. A cluster counts as near a
-unit when a cell of the unit lies within 75 um of its site, along x plus y.
+The spares of release 2.0 in run pnr-23 are summarized below. A cluster
+counts as near a unit when a cell of the unit lies within 75 um of its site,
+along x plus y.
 
 =================================== ==================== ====================
 Figure                              Release 1.1          Release 2.0
 =================================== ==================== ====================
 Spare and tie cells                 768 and 256          896 and 256
-Clusters in the lane column         16                   (run pnr-NN)
-Clusters in the north band          48                   (run pnr-NN)
-Clusters near ``u_regs``                                 (run pnr-NN)
-Clusters near ``u_axi``                                  (run pnr-NN)
-Spare flip-flops on ``clk``         64                   (run pnr-NN)
-Spare flip-flops on ``aclk``        0                    (run pnr-NN)
+Clusters in the lane column         16                   11
+Clusters in the north band          48                   53
+Clusters near ``u_regs``                                 20
+Clusters near ``u_axi``                                  7
+Spare flip-flops on ``clk``         64                   58
+Spare flip-flops on ``aclk``        0                    6
 Spare flip-flops on gated leaves    62                   0
 =================================== ==================== ====================
 
@@ -569,15 +574,16 @@ is placed again over an area larger in proportion, in up to three passes,
 and the stage stops under 300 pF. The sites left take plain fill. The ECO
 stage removes only plain fill, by name, before it repairs, so decap stays.
 
-The decap of release 2.0 is given below against that of release 1.1.
+The decap of release 2.0 in run pnr-23 is given below against that of
+release 1.1.
 
 =================================== ==================== ====================
 Figure                              Release 1.1          Release 2.0
 =================================== ==================== ====================
-Decap cells                         10,879               (run pnr-NN)
-Decap area                          123,911 um2          (run pnr-NN)
-Decap capacitance                   340 pF               (run pnr-NN)
-Passes                              1                    (run pnr-NN)
+Decap cells                         10,879               13,428
+Decap area                          123,911 um2          156,394 um2
+Decap capacitance                   340 pF               431 pF
+Passes                              1                    2
 =================================== ==================== ====================
 
 11.3 Routing and Repair

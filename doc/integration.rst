@@ -18,9 +18,10 @@ and registers in the twfl Interface Specification.
 1. Hand-Off Views
 =================
 
-``make handoff`` builds the views from the final layout, after the
-base-layer stage of release 1.1, and writes them to ``build/twfl/handoff/``. They are not committed. The files
-are listed below.
+``make handoff`` builds the views from the final layout, which is the
+routed database of stage 13, or of stage 14 when a metal-only change names
+its patch (section 6.2). It writes them to ``build/twfl/handoff/``, and they
+are not committed. The files are listed below.
 
 ========================= ======================================================
 File                      Content
@@ -163,16 +164,16 @@ The target ends by reading every view back and comparing the views with each
 other, with the routed DEF and with the frozen pin order. It fails on a view
 that is missing, empty or not parsed, and on each condition in the last
 column below. ``make handoff`` therefore succeeds only when the read-back
-passes. The table gives what the read-back found in run pnr-19.
+passes. The table gives what the read-back found in run pnr-23.
 
 ================ ================================================ ===================================
 View             Read back                                        The target fails when
 ================ ================================================ ===================================
-Netlist          164,297 instances (53,034 without fill and       it holds no scan flip-flop
-                 decap), 7,170 scan flip-flops (64 of them
-                 spares), 6 macros, 201 antenna diodes,
-                 319 port bits (201 inputs, 118 outputs)
-SDC              ``clk`` 8.51 ns and ``aclk`` 17.02 ns in         a clock is not parsed
+Netlist          167,199 instances (55,083 without fill and       it holds no scan flip-flop
+                 decap), 7,173 scan flip-flops, 6 macros,
+                 201 antenna diodes, 319 port bits (201 inputs,
+                 118 outputs)
+SDC              ``clk`` 7.69 ns and ``aclk`` 15.38 ns in         a clock is not parsed
                  ``func``, both 40.0 ns in ``shift``
 LEF size         2,231.52 x 1,394.82 um, equal to the die         the size differs from the die
 LEF pins         319 signal pins, all on the north edge, in the   a pin is off the north edge or out
@@ -194,10 +195,10 @@ Liberty, test    at each corner as the functional model, 638      as for the fun
                  clock of its chain, no arc on ``test_mode``      clock-to-output arc to the clock of
                                                                   its chain, or ``test_mode`` has an
                                                                   arc
-SPEF             at each corner design ``twfl``, 52,644 nets,     the design differs, a file has no
+SPEF             at each corner design ``twfl``, 54,629 nets,     the design differs, a file has no
                  unit 1.12, 1 and 0.88 pF                         net, or the net counts differ
 Clock latency    ``clk`` and ``aclk`` at each corner              a clock is missing
-GDS              65.0 MB, structure ``twfl`` present              the structure is missing
+GDS              66.8 MB, structure ``twfl`` present              the structure is missing
 ================ ================================================ ===================================
 
 1.4 Antenna Diodes at the Inputs
@@ -238,26 +239,30 @@ constraints of the block add this skew to the setup and hold uncertainty of
 every path between the two clocks, on top of the 0.25 ns (setup) and 0.05 ns
 (hold) that every path carries. The limit holds at the pins. The chip must
 therefore balance its clock tree to the two pins and not to the registers
-inside, whose mean insertion delays differ by about 1.1 ns at the slow corner
-in run pnr-19. A tree balanced to the clock tree arcs of the timing models
-would bring ``aclk`` to its pin that much later than ``clk``.
+inside. Their mean insertion delays differ by about 0.1 ns at the slow
+corner in run pnr-23, and by about 1.1 ns in release 1.x (run pnr-19). A
+tree balanced to the clock tree arcs of the timing models would bring
+``aclk`` to its pin that much later than ``clk``.
 
 The insertion delay from each clock pin to the clock pins of the registers
-and SRAM macros of run pnr-19 is given below, the spare flip-flops included. The figures are for the rising
-edge, without derates and with a sharp edge at the pin, as the clock latency
-reports of the hand-off give them, and the timing models carry the same
-figures in their clock tree arcs, as a function of the edge at the pin. With
-``sg13g2_buf_4`` driving the pins and the derates of the constraints, the
-sign-off run gives a mean arrival at the registers of 1.658 ns for ``clk``
-and 0.621 ns for ``aclk`` at the slow corner.
+and SRAM macros of run pnr-23 is given below, the spare flip-flops
+included. The figures are for the rising edge, without derates and with a
+sharp edge at the pin, as the clock latency reports of the hand-off give
+them, and the timing models carry the same figures in their clock tree
+arcs, as a function of the edge at the pin. The minimum of ``clk`` is that
+of an SRAM macro, which is clocked ahead of its read data registers. With
+``sg13g2_buf_4`` driving the pins, the derates of the constraints and the
+extracted parasitics, the own check ``check-clock-tree`` gives a mean late
+arrival at the flip-flops of 1.877 ns for ``clk`` and 1.778 ns for ``aclk``
+at the slow corner, and of 0.823 ns and 0.746 ns at the fast corner.
 
 ========= =============== ========== ========== ========== ==========
 Corner    Conditions      ``clk``    ``clk``    ``aclk``   ``aclk``
                           min        max        min        max
 ========= =============== ========== ========== ========== ==========
-slow      1.08 V, 125 C   1.432 ns   1.717 ns   0.423 ns   0.465 ns
-typical   1.20 V, 25 C    0.901 ns   1.112 ns   0.274 ns   0.305 ns
-fast      1.32 V, -40 C   0.601 ns   0.765 ns   0.187 ns   0.211 ns
+slow      1.08 V, 125 C   1.545 ns   1.822 ns   1.632 ns   1.692 ns
+typical   1.20 V, 25 C    0.991 ns   1.199 ns   1.015 ns   1.061 ns
+fast      1.32 V, -40 C   0.691 ns   0.849 ns   0.678 ns   0.717 ns
 ========= =============== ========== ========== ========== ==========
 
 2.2 Resets
@@ -329,9 +334,9 @@ Release Grade     Layout                    Periods timed      Run
 1.0     117.5 MHz first layout              8.51 and 17.02 ns  pnr-17
 1.1     117.5 MHz base-layer change of 1.0  8.51 and 17.02 ns  pnr-20
 1.2     117.5 MHz metal-only change of 1.1  8.51 and 17.02 ns  pnr-22
-2.0     130 MHz   new base layers           7.69 and 15.38 ns, (run pnr-NN)
+2.0     130 MHz   new base layers           7.69 and 15.38 ns, pnr-24
                                             sign-off
-2.0     117.5 MHz the layout of release 2.0 8.51 and 17.02 ns, (run pnr-NN)
+2.0     117.5 MHz the layout of release 2.0 8.51 and 17.02 ns, pnr-24
                                             timing run
 ======= ========= ========================= ================== ============
 
@@ -355,15 +360,22 @@ test ports on ``aclk``, 25% of the period      3       4.26 ns     3.85 ns
 ============================================== ======= =========== ===========
 
 In release 2.0 the ``aclk`` tree is built to the mean insertion delay of
-the ``clk`` tree, so the two clocks reach their registers close together,
-unlike those of release 1.x in section 2.1. The chip must still balance its
-tree to the two pins, within the 0.5 ns of section 2.1, and not to the
-clock tree arcs of the models. The spare cells and the decap of release 2.0
-are placed afresh (twfl Specification, section 9.8), and a metal-only change
-of release 2.0 starts from its own routed layout. The measured figures of
-sections 1, 2.1 and 4 to 6 are those of release 1.x. Those of release 2.0
-come from its own runs, and its hand-off views and clock latency reports
-carry them.
+the ``clk`` tree, so the two clocks reach their registers within about
+0.1 ns of each other, against about 1.1 ns in release 1.x (section 2.1).
+The chip must still balance its tree to the two pins, within the 0.5 ns of
+section 2.1, and not to the clock tree arcs of the models. The spare cells
+and the decap of release 2.0 are placed afresh (twfl Specification,
+section 9.8), and a metal-only change of release 2.0 starts from its own
+routed layout.
+
+The measured figures of sections 1.3, 2.1, 4.1, 5 and 6 are those of
+release 2.0 (run pnr-23), except where the text names release 1.x. The
+other measured figures are those of release 1.x, and each names its run.
+They are the arcs of the test pins in section 1.1, the input diodes in
+section 1.4, the fall of the AXI outputs in section 2.2, the supply pins,
+power and static drop at the start of section 4, and the figures of
+section 7. Those of release 2.0 come from its own runs, and its hand-off
+views carry them.
 
 3. Ports
 ========
@@ -457,9 +469,9 @@ within the share left to the chip on each rail.
 4.1 Decap
 ---------
 
-Release 2.0 carries (run pnr-NN) decap cells (``sg13g2_decap_8`` and
-``sg13g2_decap_4``) with an area of (run pnr-NN) and a capacitance of
-(run pnr-NN), placed before detailed routing. Each cell's capacitance comes
+Release 2.0 carries 13,428 decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) with an area of 156,394 um2 and a capacitance of 431 pF
+(run pnr-23), placed before detailed routing. Each cell's capacitance comes
 from an AC simulation of its devices with the kit's typical models at 1.2 V
 (35.5 fF for ``sg13g2_decap_8``, 17.9 fF for ``sg13g2_decap_4``). The target
 of 430 pF is ten times the 43 pF that the block switches in a core cycle at
@@ -471,7 +483,7 @@ decap takes at most half of the free sites outside a reserve of 3.84 um at
 every cell edge. What a full bin cannot take goes to the bins with room, and
 a pass that falls short of the target is placed again over a larger area,
 in up to three passes. The layout is not built with less than 300 pF. The
-free sites left, (run pnr-NN) or (run pnr-NN) of the rows, hold plain fill,
+free sites left, 1,024,575 um2 or 49.2% of the rows, hold plain fill,
 which a later base-layer change can replace with buffers.
 
 Releases 1.1 and 1.2 carry 10,879 decap cells with 123,911 um2 and about
@@ -489,24 +501,29 @@ hold no fill capacitance.
 5. Test
 =======
 
-Every flip-flop is a scan flip-flop, and all but the 64 spares (section 6)
-lie on one of eight chains, 7,106 in all as in release 1.0. Chains 0 to 6
+Every flip-flop is a scan flip-flop and lies on one of eight chains,
+7,173 in all, the 64 spare flip-flops of section 6 included. Chains 0 to 6
 shift on ``clk`` and chain 7 on ``aclk``, and no chain changes clock. The
-chains are stitched by location after global placement, and release 1.1
-keeps those of release 1.0, whose lengths (run pnr-16) are listed below.
+chains are stitched by location after global placement and the placement of
+the spares, and their lengths in run pnr-23 are listed below.
 
 ====== ========= ================= ================== ========
 Chain  Clock     Input             Output             Length
 ====== ========= ================= ================== ========
-0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    994
-1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    995
-2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    995
-3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    994
-4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    995
-5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    995
-6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    995
-7      ``aclk``  ``scan_in[7]``    ``scan_out[7]``    143
+0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,003
+1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,003
+2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,004
+3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,003
+4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,004
+5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,003
+6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,004
+7      ``aclk``  ``scan_in[7]``    ``scan_out[7]``    149
 ====== ========= ================= ================== ========
+
+In release 1.x the spare flip-flops lay outside the chains, which held the
+other 7,106 flip-flops (994 or 995 on each chain of ``clk`` and 143 on that
+of ``aclk``, run pnr-16). Release 1.2 adds its three used spares to chains
+of ``clk`` (section 6.1).
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1, and both clocks run
 at 25 MHz from one source within the pin skew limit of section 2.1. The
@@ -548,20 +565,20 @@ Of the 64 clusters, 52 are shared out over 150 um bins by the number of
 logic cells in each, so that their density follows the logic. Six more stand
 among the cells of the register file (``u_regs``) and six among those of the
 AXI slave (``u_axi``), where changes of the host interface land. The lane
-column holds (run pnr-NN) clusters and the north band (run pnr-NN), none of
-them inside a lane slice or a macro halo. Within 75 um of a cell of
-``u_regs`` lie (run pnr-NN) clusters, and within 75 um of a cell of
-``u_axi`` (run pnr-NN). ``twfl_spares.txt`` in the hand-off is the spare
-list of the final layout. It lists every spare and tie cell with its cell,
-place and orientation, and for each spare flip-flop its clock, leaf net and
-the clock gate ahead of that leaf, which is ``free`` for all of them. The
-spares and the decap are drawn by ``make spares-image``.
+column holds 11 clusters and the north band 53 (run pnr-23), none of them
+inside a lane slice or a macro halo. Within 75 um of a cell of ``u_regs``
+lie 20 clusters, and within 75 um of a cell of ``u_axi`` 7.
+``twfl_spares.txt`` in the hand-off is the spare list of the final layout.
+It lists every spare and tie cell with its cell, place and orientation, and
+for each spare flip-flop its clock, leaf net and the clock gate ahead of
+that leaf, which is ``free`` for all of them. The spares and the decap are
+drawn by ``make spares-image``.
 
 Every input of a spare gate is tied low and every output is left open. The
 gates, their tie cells and their tie nets are kept from repair, so the flow
 neither sizes nor removes them. Each spare flip-flop hangs on a free-running
-leaf of the clock that most flip-flops near it use, (run pnr-NN) on ``clk``
-and (run pnr-NN) on ``aclk``. Its ``RESET_B`` is on a net of that domain's
+leaf of the clock that most flip-flops near it use, 58 on ``clk`` and 6 on
+``aclk``. Its ``RESET_B`` is on a net of that domain's
 internal reset tree and its ``D`` is tied low, so it is cleared with its
 domain and holds 0 in functional operation. It lies in a scan chain of its
 clock (twfl Floorplan, section 7), so scan tests it.
