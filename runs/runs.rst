@@ -2,47 +2,60 @@
 .. runs.rst : table of layout runs of twfl
 .. ===========================================================================
 
-====== ====================== ================== ====== ====== ======= ================================ === ===============
-Run    Netlist                Stage reached      WNS ns TNS ns Hold ns Overflow                         DRC Area um2
-====== ====================== ================== ====== ====== ======= ================================ === ===============
-pnr-01 first complete, 46,519 power grid, failed n/a    n/a    n/a     n/a                              n/a n/a
-pnr-02 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987                           n/a 1,787,254 (57%)
-pnr-03 first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987, 39 tracks at trial route n/a 1,787,254 (57%)
-pnr-04 pnr-03, edited         checks only        n/a    n/a    n/a     n/a                              n/a n/a
-pnr-05 later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
-pnr-06 latest, 46,506         detailed placement -0.460 -2.328 -0.355  0.0993                           n/a 1,780,343 (57%)
-pnr-07 8 lanes, 42,904        detailed placement -0.134 -0.134 -0.493  0.0992                           n/a 1,736,254 (57%)
-pnr-08 8 lanes, 42,986        GDS, timing groups +0.482 0.000  +0.032  0, tightest gcell 100%           0   1,757,909 (57%)
-pnr-09 8 lanes, 42,904        GDS, timing groups +0.050 0.000  +0.048  0 over the real capacity         0   1,758,904 (57%)
-pnr-10 pnr-09, kit SRAM views whole sign-off     +0.733 0.000  +0.049  0, 0.1% of die at 100 to 110%    0   1,760,713 (57%)
-pnr-11 8 lanes, 42,927        SIGNOFF PASS       +0.777 0.000  +0.045  0 over the real capacity         0   1,762,688 (57%)
-pnr-12 second review, 43,029  SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
-pnr-13 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
-pnr-14 pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
-pnr-15 diodes, at a2c84f3     timing, hold fail  +0.392 0.000  -0.018  0 over the real capacity         n/a 1,767,974 (58%)
-pnr-16 frozen RTL, 43,100     SIGNOFF PASS       +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
-pnr-17 release 1.0, 43,100    SIGNOFF PASS,      +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
-                              release bars
-pnr-18 base layer, c16fd9d    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,532 (59%)
-                              record
-pnr-19 base layer, 4f32fc0    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
-                              record
-pnr-20 release 1.1, c2f5131   SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
-                              release bars
-pnr-21 metal change, 8508bc6  SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
-                              record
-pnr-22 release 1.2, 5a7cbeb   SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
-                              release bars
-====== ====================== ================== ====== ====== ======= ================================ === ===============
+======= ====================== ================== ====== ====== ======= ================================ === ===============
+Run     Netlist                Stage reached      WNS ns TNS ns Hold ns Overflow                         DRC Area um2
+======= ====================== ================== ====== ====== ======= ================================ === ===============
+pnr-01  first complete, 46,519 power grid, failed n/a    n/a    n/a     n/a                              n/a n/a
+pnr-02  first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987                           n/a 1,787,254 (57%)
+pnr-03  first complete, 46,519 detailed placement -0.155 -0.348 -0.591  0.0987, 39 tracks at trial route n/a 1,787,254 (57%)
+pnr-04  pnr-03, edited         checks only        n/a    n/a    n/a     n/a                              n/a n/a
+pnr-05  later, 46,347          detailed placement -0.337 -0.550 -0.555  0.0988                           n/a 1,790,082 (57%)
+pnr-06  latest, 46,506         detailed placement -0.460 -2.328 -0.355  0.0993                           n/a 1,780,343 (57%)
+pnr-07  8 lanes, 42,904        detailed placement -0.134 -0.134 -0.493  0.0992                           n/a 1,736,254 (57%)
+pnr-08  8 lanes, 42,986        GDS, timing groups +0.482 0.000  +0.032  0, tightest gcell 100%           0   1,757,909 (57%)
+pnr-09  8 lanes, 42,904        GDS, timing groups +0.050 0.000  +0.048  0 over the real capacity         0   1,758,904 (57%)
+pnr-10  pnr-09, kit SRAM views whole sign-off     +0.733 0.000  +0.049  0, 0.1% of die at 100 to 110%    0   1,760,713 (57%)
+pnr-11  8 lanes, 42,927        SIGNOFF PASS       +0.777 0.000  +0.045  0 over the real capacity         0   1,762,688 (57%)
+pnr-12  second review, 43,029  SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
+pnr-13  pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
+pnr-14  pnr-12, bench only     SIGNOFF PASS       +0.328 0.000  +0.047  0 over the real capacity         0   1,770,576 (58%)
+pnr-15  diodes, at a2c84f3     timing, hold fail  +0.392 0.000  -0.018  0 over the real capacity         n/a 1,767,974 (58%)
+pnr-16  frozen RTL, 43,100     SIGNOFF PASS       +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
+pnr-17  release 1.0, 43,100    SIGNOFF PASS,      +0.159 0.000  +0.058  0 over the real capacity         0   1,771,938 (58%)
+                               release bars
+pnr-18  base layer, c16fd9d    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,532 (59%)
+                               record
+pnr-19  base layer, 4f32fc0    SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
+                               record
+pnr-20  release 1.1, c2f5131   SIGNOFF PASS,      +0.284 0.000  +0.058  0 over the real capacity         0   1,796,725 (59%)
+                               release bars
+pnr-21  metal change, 8508bc6  SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
+                               record
+pnr-22  release 1.2, 5a7cbeb   SIGNOFF PASS,      +0.281 0.000  +0.057  0 over the real capacity         0   1,796,725 (59%)
+                               release bars
+pnr-22a 7.69 ns, 42,924, flow  global route       -0.056 -0.086 +0.080  1,899 tracks over the adjusted   n/a 1,773,361 (58%)
+        of release 1.2                                                  capacity; -1.612 ns with the
+                                                                        clear-pin arcs
+pnr-22b 7.69 ns, 42,924, first stage 13, routed   +0.240 0.000  +0.099  19 tracks over the adjusted      0   1,797,946 (59%)
+        flow of 2.0                                                     capacity
+pnr-22c 7.69 ns, 42,918, trial sign-off, power    +0.387 0.000  +0.050  as pnr-23                        0   1,805,934 (59%)
+                               and IR errors
+pnr-23  release 2.0, 945c6dd   SIGNOFF PASS,      +0.380 0.000  +0.054  23 tracks over the adjusted      0   1,808,437 (59%)
+                               record                                   capacity, 0 over the real
+======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
-sign-off command's own extraction from run pnr-08 on. ``runs/signoff.csv``
-holds the main figures of run pnr-21, written by the sign-off command with
-``--record``, and later sign-off runs are held within 2% of it. Runs pnr-16,
-pnr-18 and pnr-19 wrote it before. From run pnr-18 on the area column leaves out
-the decap. The pnr-15 row is the partial run whose hold miss the input
-diodes exposed, before the extraction was corrected
-(``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20 are described
-in ``runs/pnr_18_base_layer.rst`` and ``runs/pnr_19_release_1_1.rst``, and
-runs pnr-21 and pnr-22, the metal-only change of release 1.2, in
-``runs/pnr_21_release_1_2.rst``.
+sign-off command's own extraction from run pnr-08 on, except in runs pnr-22a
+and pnr-22b, which give the flow's own timing after its last stage. Runs up
+to pnr-22 are timed at 8.51 ns and the later ones at 7.69 ns.
+``runs/signoff.csv`` holds the main figures of run pnr-23, written by the
+sign-off command with ``--record``, and later sign-off runs are held within
+2% of it. Runs pnr-16, pnr-18, pnr-19 and pnr-21 wrote it before. From run
+pnr-18 on the area column leaves out the decap. The pnr-15 row is the
+partial run whose hold miss the input diodes exposed, before the extraction
+was corrected (``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20
+are described in ``runs/pnr_18_base_layer.rst`` and
+``runs/pnr_19_release_1_1.rst``, runs pnr-21 and pnr-22, the metal-only
+change of release 1.2, in ``runs/pnr_21_release_1_2.rst``, and runs pnr-22a
+to pnr-24, the 130 MHz grade of release 2.0, in
+``runs/pnr_23_release_2_0.rst``.
