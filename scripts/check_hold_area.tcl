@@ -22,7 +22,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Standard cells are the masters of class CORE, which leaves out macros, fill,
 # decap, antenna and tap cells. A hold cell is one that hold repair named, or
-# any delay cell, since no other step adds those.
+# any delay cell. The delay cells of the spare clusters are counted too, so
+# the share is an upper bound.
 set cell_area 0.0
 set cell_count 0
 set hold [dict create]

@@ -155,7 +155,7 @@ define scramble_runs
 	    for mode in $(SCRAMBLE_MODES); do \
 	        log=$(2)/$${run}_$${mode}.log; \
 	        start=$$(date +%s%N); \
-	        ( $(call simulate_check,$(1) +test=$$run +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
+	        ( $(call simulate_check,$(1) +test=$$run +period_ns=$(CORE_PERIOD_MAX) +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
 	        seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	        if grep -q -E 'BENCH FAIL|SCRAMBLE FAIL|^ERROR' $$log || ! grep -q '^BENCH PASS' $$log || \
 	           ! grep -q '^SCRAMBLE PASS' $$log; then \

@@ -6,7 +6,7 @@
 
 module xstate_tb;
 
-  localparam real PERIOD_NS    = 8.51;
+  localparam real PERIOD_NS    = 7.69;
   localparam int  RESET_CYCLES = 16;
   localparam int  CHECK_FROM   = 8;
   localparam int  SET_SPACING  = 29;
