@@ -673,9 +673,13 @@ release 1.x. The target does not change with the grade, because power and
 clock rise together and the charge switched in a core cycle stays about
 43 pF. Hold buffers stay under 8% of the cell area, and the static drop
 under 3% (36 mV) on each rail. Scaled by the clock, the power of the
-sustained workload is estimated at about 8.1 mW (7.32 mW in release 1.2)
-and the static drop at about 0.5 mV. Both are estimates until the layout is
-measured.
+sustained workload was estimated at about 8.1 mW (7.32 mW in release 1.2).
+The layout of release 2.0 measured 8.73 mW at the typical corner, 3.52 mW
+of it in the clock network, and a static drop of 0.36 mV in run pnr-23. The
+power rose 1.19 times for 1.11 times the clock. The new layout has a
+different clock tree, with the shared buffers of the macros, the balance
+cells of ``aclk`` and the spare flip-flops on it, and the share of each in
+the rise was not measured.
 
 9.9 Both Grades from One Layout
 -------------------------------
@@ -687,5 +691,6 @@ the fall of the AXI outputs after ``aresetn`` do not depend on the period.
 The test port budgets and the bounds on the reset wires follow the period
 and gain as well. This is shown by timing and not only argued. The routed
 layout of release 2.0 is also timed with the constraints set to 8.51 ns and
-17.02 ns, and the run records hold that run and its slacks. Releases 1.2,
-1.1 and 1.0 still rebuild from their commits.
+17.02 ns, in every mode at the slow and the fast corner. In run pnr-23 it
+kept +1.200 ns of setup and the +0.054 ns of hold that it has at 7.69 ns.
+Releases 1.2, 1.1 and 1.0 still rebuild from their commits.

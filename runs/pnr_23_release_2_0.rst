@@ -132,11 +132,11 @@ Mutants, all and control          27 of 30, 18 of 20     27 of 30, 18 of 20
 Trigger latency, search           7, 12,402 cycles       7, 12,402 cycles
 ================================= ====================== ======================
 
-The power follows the clock: 8.73 mW at 130 MHz against 7.32 mW at
-117.5 MHz is 1.19 times for 1.106 times the clock, the rest coming from the
-larger clock tree of the read data registers and the balance cells of
-``aclk``, and the decap that a typical corner run does not count. The
-release 1.2 column is the layout of release 1.1 with its patch.
+The power rose 1.19 times for 1.106 times the clock (8.73 mW at 130 MHz
+against 7.32 mW at 117.5 MHz), 3.52 mW of it in the clock network. The
+layout and its clock tree are new, so the rise beyond the clock was not
+split by cause. The release 1.2 column is the layout of release 1.1 with
+its patch.
 
 4. Report Excerpts
 ==================
