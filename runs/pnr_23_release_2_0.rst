@@ -123,6 +123,7 @@ Static drop, VDD and VSS          0.030%, 0.029%         0.035%
 Hold cells (own check)            1.95%                  1.77%
 Worst data transition, slow       0.882 ns               0.996 ns
 Clock spread, slow (own check)    0.215 ns               0.290 ns
+Worst clock transition, slow      0.281 ns               not recorded
 Clock slew at registers, typical  98.6 ps                not recorded
 Port register skew, slow          0.077 ns (clk)         not recorded
 Decap                             431 pF                 340 pF
@@ -264,6 +265,13 @@ The new checks were each seen to fail on a bad input:
   their buffer (R53).
 * ``check-reset-arcs-tree`` reads the same script as ``check-reset-arcs``,
   which failed on release 1.0 (R34).
+* ``check-reset-scramble-synth`` on a copy of the synthesized netlist whose
+  register ``u_distance.state_q[0]`` had its clear pin tied high. The
+  register list reported the mismatch with the RTL, and both runs with
+  unknown values failed ("SCRAMBLE FAIL at 218000 ps: unknown value on
+  evt_valid"; "Reset scramble of the netlist failed: list reset_core_x
+  reset_axi_x"). The two runs with random values passed on that copy, so
+  the unknown-value runs are the ones that catch a lost reset.
 
 Not run: the kit's extra DRC rules, density, and the reset scramble on the
 routed netlist.
@@ -271,4 +279,26 @@ routed netlist.
 6. Release Run
 ==============
 
-@RELEASE@
+Run pnr-24 is ``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--release`` from
+a fresh clone at commit ca91397, with an empty ``build/``, set beside the
+locked files. It rebuilt releases 1.0, 1.1 and 1.2 with the same DEF md5
+sums, built release 2.0 with a DEF equal to that of run pnr-23 (md5
+8c184f7b), and gave SIGNOFF PASS with the release bars in 46 minutes:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  faults       1 of 1 items passed, 24 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS twfl: 32 passed; not applicable: rebuilt, levels
+    PASS  slack        42 of 42 items passed
+    SIGNOFF PARTIAL twfl_grade_117 (not signed off): 1 passed; not run: ...
+    Own checks: all passed.
+
+``lock`` was judged with the locked testbench, and ``tb/pending`` and
+``signoff/pending`` are empty. Its figures equal those of run pnr-23. The
+commit differs from that of run pnr-23 in documents, run records, two
+own-check benches, which now clock ``clk`` at 7.69 ns, and the clock tree
+check, which also lists the SRAM reads. The timing run at 8.51 and 17.02 ns
+is the one that section 3 gives (``SIGNOFF PARTIAL`` names the checks that
+``--only slack`` leaves out, and the make target fails on a miss).

@@ -42,6 +42,8 @@ pnr-22c 7.69 ns, 42,918, trial sign-off, power    +0.387 0.000  +0.050  as pnr-2
                                and IR errors
 pnr-23  release 2.0, 945c6dd   SIGNOFF PASS,      +0.380 0.000  +0.054  23 tracks over the adjusted      0   1,808,437 (59%)
                                record                                   capacity, 0 over the real
+pnr-24  release 2.0, ca91397   SIGNOFF PASS,      +0.380 0.000  +0.054  as pnr-23                        0   1,808,437 (59%)
+                               release bars
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
