@@ -336,6 +336,33 @@ signoff:
 timing-grade-117: $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/grade-117
 
+# Power of a routed stage on the workload of the sign-off, for judging a
+# change before the whole sign-off runs. The sign-off extraction needs routed
+# nets, so stages before detailed routing cannot be measured this way.
+ESTIMATE_STAGE ?= 13_eco
+ESTIMATE_DIR   := build/$(TOP)/estimate/$(ESTIMATE_STAGE)
+
+.PHONY: power-estimate
+power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
+	rm -rf $(ESTIMATE_DIR)
+	@mkdir -p $(ESTIMATE_DIR)
+	cp $< $(ESTIMATE_DIR)/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D layout=$(ESTIMATE_DIR) --out $(SIGNOFF_DIR)/power-$(ESTIMATE_STAGE)
+
+# The power list of a sign-off run summed by unit and cell kind, with the
+# activity of its clock gates and macros. POWER_RUN names the run's folder.
+POWER_RUN   ?= $(SIGNOFF_DIR)/full
+POWER_LABEL ?= $(notdir $(POWER_RUN))
+
+.PHONY: power-sums
+power-sums:
+	DEF=$(POWER_RUN)/layout/final.def OUT=$(POWER_RUN)/power/kinds.tsv \
+	    $(OPENROAD) -no_splash -exit scripts/power_kinds.tcl > $(POWER_RUN)/power/kinds.log 2>&1 \
+	    || { tail -n 20 $(POWER_RUN)/power/kinds.log; exit 1; }
+	$(PYTHON) scripts/power_sums.py --power $(POWER_RUN)/power/instances.tsv --kinds $(POWER_RUN)/power/kinds.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --label "$(POWER_LABEL)" > $(POWER_RUN)/power/sums.rst
+	cat $(POWER_RUN)/power/sums.rst
+
 # The kit's extra DRC rules are left out of the routine sign-off (the reason
 # stands in the configuration). This runs the DRC check alone with them, from
 # a copy of the configuration that differs in that one setting.

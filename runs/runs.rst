@@ -44,6 +44,8 @@ pnr-23  release 2.0, 945c6dd   SIGNOFF PASS,      +0.380 0.000  +0.054  23 track
                                record                                   capacity, 0 over the real
 pnr-24  release 2.0, ca91397   SIGNOFF PASS,      +0.380 0.000  +0.054  as pnr-23                        0   1,808,437 (59%)
                                release bars
+pnr-25  sums of pnr-23 and     power lists only   n/a    n/a    n/a     n/a                              n/a n/a
+        pnr-22
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -60,4 +62,5 @@ are described in ``runs/pnr_18_base_layer.rst`` and
 ``runs/pnr_19_release_1_1.rst``, runs pnr-21 and pnr-22, the metal-only
 change of release 1.2, in ``runs/pnr_21_release_1_2.rst``, and runs pnr-22a
 to pnr-24, the 130 MHz grade of release 2.0, in
-``runs/pnr_23_release_2_0.rst``.
+``runs/pnr_23_release_2_0.rst``. Run pnr-25 sums the power lists of runs
+pnr-23 and pnr-22 by unit and kind (``runs/pnr_25_power_sums.rst``).

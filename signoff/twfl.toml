@@ -8,10 +8,15 @@ patience = 3
 # aclk is divided 2:1 from the source of clk, rising edges aligned
 related_clocks = [["aclk", "clk"]]
 
+# The layout folder can name a stage's copy for a power estimate while the
+# flow runs (make power-estimate). Sign-off reads the final layout.
+[vars]
+layout = "build/twfl/final"
+
 [files]
 synth = "build/synth/twfl.v"
-def   = "build/twfl/final/twfl.def"
-gds   = "build/twfl/final/twfl.gds"
+def   = "$layout/twfl.def"
+gds   = "$layout/twfl.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
