@@ -254,14 +254,17 @@ routed-image: $(FINAL_DEF)
 # run. The folder is made anew, so that nothing of the current tree leaks in.
 # Release 1.0 is the cheapest rebuild and the start of the sign-off's frozen
 # check, since the outline, the pins and the supply pins have not changed
-# since then. Release 1.2 rebuilds release 1.1 in its own folder.
-RELEASES        := 1.0 1.1 1.2
+# since then. Release 1.2 rebuilds release 1.1 in its own folder. Release 2.0
+# is the layout whose power release 2.1 is measured against.
+RELEASES        := 1.0 1.1 1.2 2.0
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
+RELEASE_COMMIT_2.0 := ca9139760bf556ea716e932a62aa22daf2adba73
 RELEASE_MD5_1.0    := 25a70267
 RELEASE_MD5_1.1    := 414cce43
 RELEASE_MD5_1.2    := 4ee81932
+RELEASE_MD5_2.0    := 8c184f7b
 release_def = build/release-$(1)/build/$(TOP)/final/$(TOP).def
 
 .PHONY: releases $(addprefix release-,$(RELEASES))
