@@ -28,8 +28,13 @@ HOLD_AREA_LIMIT ?= 8.0
 # Spread of the clock arrivals at the flip-flops of one clock, at each corner.
 # 0.30 ns equals the distance from the mean arrival that the sign-off allows a
 # register at a port, so a tree above it has lost its balance after it was
-# built.
-CLOCK_SKEW_LIMIT ?= 0.30
+# built. From release 2.1 the routed spread keeps 5% under it.
+CLOCK_SKEW_LIMIT ?= 0.285
+
+# Routed transitions keep 5% under the limits of the constraints, 1.0 ns on
+# data and 0.30 ns on clock pins, at both corners.
+DATA_SLEW_LIMIT  ?= 0.95
+CLOCK_SLEW_LIMIT ?= 0.285
 
 # Fall of the AXI readies and response valids after aresetn falls, from the
 # interface specification
@@ -47,7 +52,7 @@ AXI_PERIOD_MAX  ?= 15.38
 CHECK_TARGETS := check-periods check-floorplan check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
                  check-reset-scramble check-reset-scramble-synth \
-                 check-hold-area check-clock-tree check-reset-arcs-tree check-reset-arcs
+                 check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
 .PHONY: checks
@@ -70,7 +75,7 @@ checks:
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: check-periods check-slices-routed check-hold-area check-clock-tree check-reset-arcs-tree check-reset-arcs
+.PHONY: check-periods check-slices-routed check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 check-periods: $(SYNTH_NETLIST)
 	SDC="$(SDC_FUNC)" NETLIST=$(SYNTH_NETLIST) DESIGN=design.json CONFIG=$(SIGNOFF_CONFIG) \
 	    CORE_PERIOD_MAX=$(CORE_PERIOD_MAX) AXI_PERIOD_MAX=$(AXI_PERIOD_MAX) \
@@ -89,6 +94,13 @@ check-clock-tree:
 	    DEF=$(CHECK_DEF) SPEF=$(basename $(CHECK_DEF))_$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
 	    SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl \
 	    || exit 1; \
+	done
+
+check-margins:
+	for corner in slow fast; do \
+	    DEF=$(CHECK_DEF) SPEF=$(basename $(CHECK_DEF))_$$corner.spef SDC=$(CHECK_SDC) CORNER=$$corner \
+	    DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(OPENROAD) -no_splash -exit scripts/check_margins.tcl || exit 1; \
 	done
 
 # After the clock tree, with wires estimated from the placement
