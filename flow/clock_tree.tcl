@@ -80,6 +80,28 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# The buffers that the clk root drives keep the largest size (see settings).
+set trunk_net [[$block findBTerm $clock_trunk_root] getNet]
+foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set root_output [[$iterm getInst] findITerm X]
+    if {$root_output eq "NULL"} {
+        continue
+    }
+    foreach load [[$root_output getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && \
+            [[$inst getMaster] getName] ne $clock_trunk_cell} {
+            puts "Clock trunk driver [$inst getName]: [[$inst getMaster] getName] to $clock_trunk_cell"
+            $inst swapMaster [[ord::get_db] findMaster $clock_trunk_cell]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------

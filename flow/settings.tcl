@@ -173,14 +173,30 @@ set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The tree aims its transitions below the 0.30 ns limit of the constraints,
 # which it would take as its aim. Aimed at that limit, a buffer of the
 # largest size that drove leaf buffers 1,100 um apart gave 0.33 ns at its
-# loads once routed.
-set cts_max_slew      0.20
+# loads once routed. Release 2.0 aimed at 0.20 ns and its worst clock net
+# still grew to 0.281 ns after routing, 1.17 times the resize point of
+# 0.24 ns, so an aim of 0.285 ns / 1.17 keeps the routed tree 5% under the
+# limit with fewer and smaller buffers.
+set cts_max_slew      0.24
 
 # Clock nets are held to 80% of their 0.30 ns limit when the tree is built
 # and to 90% once routed, and a driver over it takes the next size.
 set clock_slew_aim    0.24
 set clock_slew_routed 0.27
 set clock_drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The first level below the clk root drove the net with the worst routed
+# clock transition of release 2.0 (0.281 ns) from the largest buffer. Those
+# drivers keep that size under the higher aim, because slower edges there
+# reach every macro and lengthen its read.
+set clock_trunk_root  clk
+set clock_trunk_cell  sg13g2_buf_16
+
+# Clock gates stand at the centre of their registers, so that the tree below
+# a gate is short and the balance of the tree does not delay free branches
+# to match a long gated one. The gates of the SRAM read registers are fixed
+# beside their macro and stay there.
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # A macro clock pin whose leaf buffer stands further away than this gets a
 # buffer of its own beside the pin. A 400 um leaf wire gave the SRAM clock
