@@ -160,6 +160,8 @@ foreach macro [$block getInsts] {
     set shared [shared_buffer [$macro findITerm A_CLK] $macro_name]
     if {$shared eq ""} {
         lappend faults "$macro_name/A_CLK is not below a clock buffer of its own"
+    } elseif {[[[$block findInst $shared] getMaster] getName] ne $read_clock_buffer} {
+        lappend faults "$shared is a [[[$block findInst $shared] getMaster] getName], not a $read_clock_buffer"
     }
     set gates {}
     foreach iterm [$macro getITerms] {
