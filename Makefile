@@ -88,7 +88,7 @@ $(PNR_DIR)/7_spare_cells.odb: $(call stamp,$(FLOW_COMMON) flow/spare_cells.tcl f
 $(PNR_DIR)/8_scan_stitch.odb $(PNR_DIR)/8_scan_stitch.v &: $(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/7_spare_cells.odb)
 	$(call stage,scan_stitch,8_scan_stitch)
 
-$(PNR_DIR)/9_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl $(TIMING_INPUTS) $(PNR_DIR)/8_scan_stitch.odb)
+$(PNR_DIR)/9_detail_place.odb $(PLACE_NETLIST) &: $(call stamp,$(FLOW_COMMON) flow/detail_place.tcl flow/reset_tree.tcl $(TIMING_INPUTS) $(PNR_DIR)/8_scan_stitch.odb)
 	$(call stage,detail_place,9_detail_place)
 
 $(PNR_DIR)/10_clock_tree.odb: $(call stamp,$(FLOW_COMMON) flow/clock_tree.tcl $(TIMING_INPUTS) $(PNR_DIR)/9_detail_place.odb)

@@ -7,6 +7,15 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 8_scan_stitch
 add_release_constraints
 
+# ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] reset_tree.tcl]
+foreach {register clock port} $internal_resets {
+    build_reset_tree $register $clock
+}
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

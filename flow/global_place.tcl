@@ -40,9 +40,13 @@ foreach {clock patterns} $early_resets {
     }
     set root [[[$block findNet [lindex $nets 0]] getFirstOutput] getInst]
     lassign [$root getLocation] x y
-    insert_buffer -buffer_cell $early_reset_buffer -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell $early_reset_buffer -load_pins $pins \
         -location [list [microns $x] [microns $y]] \
-        -buffer_name reset_early_$clock -net_name reset_early_${clock}_net
+        -buffer_name reset_early_$clock -net_name reset_early_${clock}_net]
+
+    # Timing-driven placement rebuilds the buffers of a reset net, those put
+    # in here included, so the branch buffer is marked to keep it.
+    set_dont_touch $buffer
     puts [format "Early reset branch of %s: %d clear pins, from %s" \
         $clock [llength $pins] [$root getName]]
 }

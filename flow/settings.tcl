@@ -133,6 +133,20 @@ set early_resets {
 set early_reset_buffer sg13g2_buf_4
 
 # ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+
+# Each internal reset is rebuilt as a balanced buffer tree before placement
+# repair, which leaves it alone after that. Its buffers start at the smallest
+# size and are sized up while the transition at their loads is over the aim.
+# The aim is far under the data limit, because a slow reset net is easily
+# disturbed by its neighbours. Placement repair estimated that switching
+# neighbours could flip eight nets of the tree at an aim of 0.50 ns, and one
+# to three at 0.20 ns.
+set reset_tree_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_slew_aim  0.20
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
