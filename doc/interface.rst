@@ -61,7 +61,10 @@ Every output is driven by a register, except ``trig_flag``. Each bit of
 ``clk``. Every input is registered before any logic, except ``evt_ready``,
 ``s_axi_bready`` and ``s_axi_rready``. Those three drive the load enables
 of their own registered output stage, because a ready seen one cycle late
-would repeat or drop a beat. ``scan_out`` is driven by the last scan
+would repeat or drop a beat. From release 2.1 ``smp_valid`` also drives the
+enable of the clock gate of the sample and time input registers, whose latch
+takes it at the same edge as a register would, within the same input
+budget. ``scan_out`` is driven by the last scan
 flip-flop of each chain and reads 0 in the RTL, where the chains are not yet
 stitched.
 

@@ -694,3 +694,194 @@ layout of release 2.0 is also timed with the constraints set to 8.51 ns and
 17.02 ns, in every mode at the slow and the fast corner. In run pnr-23 it
 kept +1.200 ns of setup and the +0.054 ns of hold that it has at 7.69 ns.
 Releases 1.2, 1.1 and 1.0 still rebuild from their commits.
+
+10. Release 2.1, Power Recovery at 130 MHz
+==========================================
+
+Release 2.1 is the 130 MHz grade of release 2.0 at lower power. The function
+at every port is bit-exact with release 2.0, and the register map with
+``FLAG_MASK``, the event records, ``LANES`` = 8, the six ring macros, the
+outline, the pins and their order, the supply pins on TopMetal1 and both
+grades (7.69 ns and 8.51 ns on one layout) are kept. The testbench and its
+cases are unchanged, so the sustained workload that gives the activity is
+the one that measured release 2.0. Power is judged by the sign-off power run
+on that workload at the typical corner and 7.69 ns, and its goal is 7.85 mW,
+10% below release 2.0.
+
+10.1 Power of Release 2.0 by Cause
+----------------------------------
+
+The sign-off power run lists the power of every instance. The list of
+release 2.0 (run pnr-23) and that of release 1.2 at 8.51 ns (run pnr-22) are
+summed by cell kind in the next table, with release 1.2 scaled by the ratio
+of the clocks (1.106). The sums are made by ``scripts/power_kinds.tcl`` and
+``scripts/power_sums.py``.
+
+=========================== ============ ============ ============ =========
+Kind                        1.2 (mW)     1.2 scaled   2.0 (mW)     Rise
+=========================== ============ ============ ============ =========
+clock tree above the gates  2.263        2.503        2.892        +0.389
+clock gates                 0.207        0.229        0.229        0.000
+clock tree below the gates  0.430        0.476        0.403        -0.073
+registers                   3.742        4.139        4.130        -0.009
+logic                       0.324        0.358        0.354        -0.004
+hold and repair buffers     0.105        0.116        0.123        +0.007
+macros                      0.225        0.249        0.249        0.000
+spares                      0.021        0.023        0.341        +0.318
+decap, fill and the rest    0.008        0.009        0.010        +0.001
+total                       7.324        8.102        8.730        +0.628
+=========================== ============ ============ ============ =========
+
+The 0.63 mW that the clock does not explain lies in two lines. The spare
+flip-flops of release 2.0 sit on free-running clock leaves (design review
+R48), and each of the 64 takes about 5.6 uW at 130 MHz from its clock pin
+alone, 0.32 mW together. The tree above the gates grew by 0.39 mW, with 297
+cells against 178, because it aims its transitions at 0.20 ns, serves the
+spare flip-flops and carries the balance cells of ``aclk``. Registers, logic
+and macros scale with the clock.
+
+Half of the power is in registers, and most of it in the internal power of
+their clock pins. A flip-flop on a free-running leaf takes about 5.2 uW at
+130 MHz, and one behind a closed gate about 0.1 uW. The 580 flip-flops on
+free-running leaves take 2.97 mW, 34% of the block, although they are 8% of
+the registers.
+
+10.2 Clock Tree
+---------------
+
+The tree of release 2.0 aimed at 0.20 ns transitions and sized drivers up
+above 0.24 ns, and its worst routed clock net still reached 0.281 ns, 1.17
+times that resize point. Release 2.1 aims the tree at the routed margin of
+0.285 ns (5% under the 0.30 ns limit) divided by that growth, 0.24 ns, and
+keeps the resize points of 0.24 ns after the tree and 0.27 ns after
+routing. The buffers that the ``clk`` root drives stay on the largest size,
+as the driver of the 0.281 ns net was in release 2.0, and the six shared
+buffers of the macros stay on ``sg13g2_buf_8``, because a slower edge at a
+macro lengthens its read.
+
+Each clock gate starts detailed placement at the mean position of the
+registers that it clocks. In release 2.0 the gates stood 100 to 500 um from
+their registers, so the tree below a gate was long and the tree above the
+gates was delayed elsewhere to balance it. The gates of the SRAM read data
+registers stay fixed beside their macro.
+
+10.3 Sizing
+-----------
+
+The plan allowed cells to be sized down after routing on every path with
+more than 1.4 ns of setup at slow, down to a floor of 1.0 ns, because a
+metal-only change that wires in a spare costs 0.3 to 0.5 ns. The sums left
+little to gain: logic, repair and hold buffers take 0.48 mW together, mostly
+in the switching of their wires. A trial stage on a routed layout of the
+release 2.0 RTL protected the early reset branches, the hold cells, the
+flip-flops whose hop keeps under 0.1 ns of hold at fast with their loads,
+and the fan-in of every endpoint under 1.4 ns, which is 2,823 endpoints and
+33,342 cells. It sized 144 cells down and saved 0.0008 mW, with hold at fast
+unchanged in both modes. The step was therefore not taken, and no path of
+release 2.1 is sized down after routing.
+
+10.4 Clock Gates Added to the RTL
+---------------------------------
+
+Clock gates serve the front end, detectors, lanes, energy, peak, distance,
+event and AXI units since release 1.0. Release 2.1 adds a gate to each
+register group on a free-running leaf that the sums show and whose loads
+already follow a condition in the RTL, so that its contents change exactly
+where they did before. Every gate is the wrapper ``twfl_clock_gate`` with
+``scan_en`` as its test enable. A gate in front of registers with a reset is
+also open while the reset is asserted, as the earlier gates are. The gates
+are listed below with the line of the sums that each answers (release 2.0,
+registers on free-running leaves).
+
+=================  =======================================  ====  ====================================  =============
+Unit               Registers                                Bits  Gate enable                           Sums, 2.0
+=================  =======================================  ====  ====================================  =============
+``twfl_frontend``  ``ia_q``, ``ib_q``, ``ic_q``, ``tod_q``  112   ``smp_valid``                         129, 0.609 mW
+``twfl_frontend``  ``write_index_q``, ``pretrigger_met_q``  13    ``arm``, ``capture``                  same line
+``twfl_search``    sequencer, ring read addresses and       97    ``accept``, ``busy_q``                174, 0.899 mW
+                   selects, energy strobes
+``twfl_peak``      group sequence, fetch pipeline,          64    ``search_start``, ``group_start``,    same line
+                   compare tags, chain pointers                   ``active``
+``twfl_event``     ``sequence_q``, record state, FIFO       32    ``push``, ``unload``                  33, 0.179 mW
+                   pointers
+``twfl_detector``  ``fit_state_q``, ``step_q``,             16    ``arm``, ``compare_tag_q``, a fit in  21, 0.11 mW
+                   ``arrival_frac_q``, ``fit_done_q``             progress                              each
+``twfl_distance``  ``state_q``, ``iterations_q``,           8     a job starting or in progress         12, 0.066 mW
+                   ``double_q``
+=================  =======================================  ====  ====================================  =============
+
+The detector count is per instance. The sample and time input registers
+load in every cycle in release 2.0, and Clarke stage 1 reads them only in
+the cycle after ``smp_valid``, so they now hold between sample sets. Their
+gate takes ``smp_valid`` from its pin, so its latch is the first element
+behind that input, as a register would be, within the input share of
+section 9.2. They have no reset and are unknown until the first sample set
+after power-up. No output can read them before then, which the reset
+scramble check shows on the RTL and the synthesized netlist.
+
+The fetch indices, compare tags and selects of the search and peak units
+keep older values between groups, where release 2.0 loaded values that no
+one read. Every reader is qualified by its valid bit. The detector gate
+opens on the registered compare tag, not on the threshold crossing itself,
+so that the 7-cycle trigger path gains no load. The broadcast controls of
+the lanes (12 bits) stay on the free clock, because ``control_load`` is still
+high when a search ends. So do ``finished_q`` of the peak unit and
+``evt_valid_q`` of the event unit.
+
+Of the 516 flip-flops of the design on free-running leaves in release 2.0,
+142 remain, all single control bits, the AXI handshakes and the reset
+synchronizers. The 64 spare flip-flops stay on free-running leaves (design
+review R48).
+
+10.5 Power Rules
+----------------
+
+A change that saves power is invisible at the ports, so a fault that undoes
+it passes the testbench. Each rule below is checked by an assertion in every
+run of the testbench on the RTL (twfl Testbench, section 9).
+
+* A ring macro is enabled only in a cycle that reads or writes it.
+* The template broadcast and the operands of every lane hold their values
+  while the search is idle.
+* The sample and time input registers change only at an edge where
+  ``smp_valid`` is high.
+* Each gate of section 10.4 passes a clock edge only where its condition in
+  the table holds, or a reset is asserted.
+
+Scan shift opens every gate through its test enable, so the rules hold with
+``scan_en`` low.
+
+10.6 Reset Distribution
+-----------------------
+
+Each internal reset reaches its clear pins through a buffer tree that the
+flow builds by location before placement repair, and that repair leaves
+alone. The loads are grouped in clusters of at most eight, the fanout
+limit, with a buffer at the centre of each, level by level up to one buffer
+beside the reset's test multiplexer. The early branches of section 9.5
+start at the same multiplexer and have trees of their own, one level
+shallower. In release 2.0 repair had built the core reset into chains up to
+20 buffers deep, and timing-driven global placement had removed the early
+branch buffers.
+
+10.7 Targets
+------------
+
+The targets of release 2.1 are those of release 2.0, with power added. The
+own margins keep 5% under each limit after routing.
+
+=============================================== ================== ==================
+Figure                                          Release 2.0        Release 2.1 target
+=============================================== ================== ==================
+power, workload, typical corner, 7.69 ns        8.73 mW            7.85 mW or less
+setup at slow, 7.69 ns and 8.51 ns              +0.380, +1.200 ns  0 or more
+hold at slow and fast, every mode               +0.203, +0.054 ns  0 or more
+data transition, routed                         0.882 ns           0.95 ns or less
+clock transition, routed                        0.281 ns           0.285 ns or less
+clock spread, routed                            0.215 ns           0.285 ns or less
+setup floor of sizing down                      none               1.0 ns
+standard cell area                              907,822 um2        907,822 um2 or less
+hold cells                                      1.95%              under 8%
+trigger latency, search                         7, 12,402 cycles   7, 12,402 or fewer
+decap                                           431 pF             430 pF
+=============================================== ================== ==================
