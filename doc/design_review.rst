@@ -288,6 +288,66 @@ R52  The own checks read the latest stage file    low      The checks read the f
 R53  The clock tree builder copied a macro's own  medium   The tree may copy no cell of the clock       Routed slice check, which traces each
      buffer, so the macro hung on the copy and             network                                      macro and each of its read data registers
      its read data registers on the original                                                            to the same buffer
+P1   A clock aim at the routed target (0.285 ns)  high     The tree aims at 0.24 ns and keeps its       check-margins (0.285 ns) and check-clock-
+     grows to about 0.33 ns after routing, since           resize points of 0.24 and 0.27 ns. The       tree (spread 0.285 ns) after routing, the
+     the 2.0 tree grew 1.17 times past its resize          drivers below the clk root stay on the       routed slice check (shared buffer size),
+     point, and slower edges widen the spread,             largest buffer and the six shared macro      sign-off hold at fast, in the record and
+     cut the hold at fast and lengthen the SRAM            buffers on sg13g2_buf_8. A tree is accepted  release runs of release 2.1
+     read                                                  only with the routed transition, spread and
+                                                           hold within their margins
+P2   Sizing a lane's multiplier down unloads the  medium   A sizing stage timed hold at fast in both    The sizing trial in the run record of
+     record shift flip-flop, so its hop arrives            modes after each pass and left out the flip- release 2.1 (hold at fast unchanged in
+     earlier and can fail hold at fast in either           flops under 0.1 ns of hold with their loads. both modes); sign-off hold in the
+     mode, although no cell on it changed                  It saved 0.0008 mW on a layout of the 2.0    functional and shift modes
+                                                           RTL, so release 2.1 sizes nothing down after
+                                                           routing
+P3   Sizing down with no floor takes the register medium   The sizing trial kept 1.0 ns of setup at     Setup histogram of the sizing trial in the
+     file and AXI paths near zero slack, and a             slow on every path that it touched. The step run record; the throw-away metal-only
+     later metal-only fix that wires in a spare            was not taken, so no path lost slack to it   patch on the spares of release 2.1
+     (0.3 to 0.5 ns) can then not close
+P4   A mutant that forces a macro enable on, lets medium   Each power rule stands in the specification  check-power-rules in CI and in make
+     the template broadcast toggle or holds a new          (section 10.5) and is checked by assertions  signoff; the sign-off faults check plants
+     clock gate open changes nothing at a port             bound into the RTL, which run in every       each patch and sees the check fail
+     and survives the locked testbench                     testbench run of the own check check-power-
+                                                           rules. Each is seen to fail on a patch. The
+                                                           sign-off bench may not reach inside the
+                                                           design, so the rules are not part of it
+G1   Power sums of 2.0, u_frontend: the 112       medium   Gate u_gate_sample on smp_valid. The         Locked testbench (port behaviour), check-
+     sample and time input registers load every            registers hold between sample sets and,      power-rules (rule of the gate), reset
+     cycle on a free-running leaf (0.50 mW of its          without reset, stay unknown until the first  scramble on the RTL and the synthesized
+     0.609 mW), though stage 1 reads them only             set. smp_valid enters the gate's latch as it netlist, sign-off equiv
+     after smp_valid                                       would a register (interface, section 1)
+G2   Power sums of 2.0, u_frontend: the ring      low      Gate u_gate_index on arm or capture, open in Locked testbench (port behaviour), check-
+     write index (13 bits) on a free-running               reset                                        power-rules (rule of the gate), reset
+     leaf, loaded only on arm or capture                                                                scramble on the RTL and the synthesized
+                                                                                                        netlist, sign-off equiv
+G3   Power sums of 2.0, u_search: the sequencer,  medium   Gate u_gate_sequence on accept or busy_q,    Locked testbench (port behaviour), check-
+     ring read and energy strobe registers (97             open in reset. The lanes' broadcast controls power-rules (rule of the gate), reset
+     bits) on a free-running leaf, changing only           stay free, because control_load is still     scramble on the RTL and the synthesized
+     from the accept of a search until busy_q              high when a search ends                      netlist, sign-off equiv
+     falls
+G4   Power sums of 2.0, u_search: 64 bits of the  medium   Gate u_gate_group on search_start,           Locked testbench (port behaviour), check-
+     peak unit's group sequence, fetch pipeline,           group_start or active, open in reset.        power-rules (rule of the gate), reset
+     tags and chain pointers on a free-running             finished_q stays free, since at 12 lanes it  scramble on the RTL and the synthesized
+     leaf                                                  rises at the last open edge                  netlist, sign-off equiv
+G5   Power sums of 2.0, u_event: sequence_q, the  low      Gate u_gate_fifo on push or unload, open in  Locked testbench (port behaviour), check-
+     record state and the FIFO pointers (32 bits,          reset. evt_valid_q stays free, since         power-rules (rule of the gate), reset
+     0.179 mW) on a free-running leaf                      evt_ready acts on it directly                scramble on the RTL and the synthesized
+                                                                                                        netlist, sign-off equiv
+G6   Power sums of 2.0, each detector: fit state, low      Gate u_gate_state on arm, the registered     Locked testbench (port behaviour), check-
+     step, arrival fraction and done (16 bits,             compare tag or a fit in progress, open in    power-rules (rule of the gate), reset
+     0.11 mW each) on a free-running leaf                  reset. The threshold compare of the 7-cycle  scramble on the RTL and the synthesized
+                                                           trigger path gains no load                   netlist, sign-off equiv
+G7   Power sums of 2.0, u_distance: job state,    low      Gate u_gate_state on a job starting or in    Locked testbench (port behaviour), check-
+     iterations and kind (8 bits) on a free-               progress, open in reset. The four pending    power-rules (rule of the gate), reset
+     running leaf                                          and valid flags move to a block of their own scramble on the RTL and the synthesized
+                                                           on the free clock                            netlist, sign-off equiv
+R54  Timing-driven global placement took out the  medium   The reset nets are rebuilt as trees by       Stage 9 report of the trees (levels,
+     early reset branch buffers of S2 in release           script before placement repair               buffers), check-reset-arcs-tree and check-
+     2.0, and repair built the core reset into             (specification, section 10.6) and marked     reset-arcs, and sign-off recovery and
+     chains up to 20 buffers deep; the reset arcs          against repair. The early branches get trees removal, in the record and release runs of
+     still passed through the repair chains                of their own, a level shallower than the     release 2.1
+                                                           main tree
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -300,7 +360,10 @@ reset into the outputs, and R35 to R44 by a review of the changes of release
 1.1. R45 is the change of requirements of release 1.2, R46 to R48
 came from the review of release 1.1, and R49 and R50 were found while release
 1.2 was made. S1 to S4 came from the review of the 130 MHz speed grade,
-and R51 to R53 were found while release 2.0 was made.
+and R51 to R53 were found while release 2.0 was made. P1 to P4 came from the
+review of the power recovery of release 2.1, G1 to G7 are its RTL changes,
+each with the line of the power sums that gave its reason, and R54 was
+found while release 2.1 was made.
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run

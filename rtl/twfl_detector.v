@@ -197,7 +197,18 @@ module twfl_detector (
   wire [8:0]  frac_next    = negative_q ? (9'd0 - {1'b0, quotient_q}) : {1'b0, quotient_q};
   wire        flat_end     = (fit_state_q == FIT_SCALE) & ~curvature_usable;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire state_clk;
+
+  // The gate opens on compare_tag_q rather than on crossing, so that it adds
+  // no load to the threshold compare of the trigger path.
+  twfl_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (arm | compare_tag_q | (fit_state_q != FIT_IDLE) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_state_q <= FIT_IDLE;
       step_q      <= 3'd0;
@@ -285,7 +296,7 @@ module twfl_detector (
     arrival_tod_q <= sample_tod;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_frac_q <= 9'd0;
       fit_done_q     <= 1'b0;

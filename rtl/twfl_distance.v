@@ -55,19 +55,24 @@ module twfl_distance (
   wire start_de  = idle && de_wanted && !de_valid_q && !start_se;
   wire last      = iterations_q == 4'd1;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q       <= IDLE;
-      double_q      <= 1'b0;
-      se_pending_q  <= 1'b0;
-      de_pending_q  <= 1'b0;
-      iterations_q  <= 4'd0;
-      fault_valid_q <= 1'b0;
-      de_valid_q    <= 1'b0;
-    end else begin
-      se_pending_q <= se_wanted && !start_se;
-      de_pending_q <= de_wanted && !start_de;
+  wire state_clk;
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
+  twfl_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (start_se | start_de | !idle | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q      <= IDLE;
+      double_q     <= 1'b0;
+      iterations_q <= 4'd0;
+    end else begin
       case (state_q)
         IDLE: begin
           if (start_se) begin
@@ -98,6 +103,18 @@ module twfl_distance (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      se_pending_q  <= 1'b0;
+      de_pending_q  <= 1'b0;
+      fault_valid_q <= 1'b0;
+      de_valid_q    <= 1'b0;
+    end else begin
+      se_pending_q <= se_wanted && !start_se;
+      de_pending_q <= de_wanted && !start_de;
 
       if (state_q == ROUND && !double_q)
         fault_valid_q <= 1'b1;
@@ -192,9 +209,6 @@ module twfl_distance (
   wire se_clk;
   wire de_clk;
 
-  // Gates in front of registers with a reset value stay open while reset is
-  // asserted, so that the value also loads on a clock edge when a simulator
-  // sees no reset edge.
   twfl_clock_gate u_gate_se (
     .clk         (clk),
     .enable      ((state_q == ROUND && !double_q) || !rst_n),

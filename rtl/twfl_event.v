@@ -58,6 +58,8 @@ module twfl_event (
 
   reg [63:0] push_word;
 
+  wire fifo_clk;
+
   always @(*) begin
     if (push_kind) begin
       if (push_word_index == 2'd0)
@@ -74,7 +76,7 @@ module twfl_event (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending_q  <= 1'b0;
       kind_q     <= 1'b0;
@@ -107,6 +109,16 @@ module twfl_event (
   wire        unload      = load_output & (stored_q != 4'd0);
   wire [64:0] entry_word [0:14];
 
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
+  twfl_clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (push | unload | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
   genvar entry;
   generate
     for (entry = 0; entry < 15; entry = entry + 1) begin : entry_gen
@@ -128,7 +140,7 @@ module twfl_event (
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge fifo_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= 4'd0;
       read_pointer_q  <= 4'd0;
@@ -151,9 +163,6 @@ module twfl_event (
 
   wire output_clk;
 
-  // Gates in front of registers with a reset value stay open while reset is
-  // asserted, so that the value also loads on a clock edge when a simulator
-  // sees no reset edge.
   twfl_clock_gate u_gate_output (
     .clk         (clk),
     .enable      (load_output | ~rst_n),

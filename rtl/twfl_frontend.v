@@ -41,7 +41,19 @@ module twfl_frontend (
       valid_q <= smp_valid;
   end
 
-  always @(posedge clk) begin
+  wire sample_clk;
+
+  // smp_valid drives this gate straight from its port, unregistered. Stage 1
+  // reads these registers only in the cycle after a sample set, so they may
+  // hold between sets.
+  twfl_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
     ia_q  <= smp_ia;
     ib_q  <= smp_ib;
     ic_q  <= smp_ic;
@@ -197,7 +209,19 @@ module twfl_frontend (
   assign capture  = mode_valid_q & armed & ~arm;
   assign eligible = capture & (pretrigger_met_q | at_pretrigger);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire index_clk;
+
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
+  twfl_clock_gate u_gate_index (
+    .clk         (clk),
+    .enable      (arm | capture | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index_q    <= 12'd0;
       pretrigger_met_q <= 1'b0;

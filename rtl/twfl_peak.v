@@ -74,7 +74,22 @@ module twfl_peak #(
   reg [11:0] group_base_q;
   reg        last_group_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire active;
+  wire group_clk;
+
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge. Between groups the fetch indices and the compare
+  // tags may keep stale values, which are read only under f3_valid_q or
+  // tag_2_valid_q.
+  twfl_clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (search_start | group_start | active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       counting_q   <= 1'b0;
       step_q       <= 5'd0;
@@ -137,7 +152,7 @@ module twfl_peak #(
 
   assign energy_index = fetch_index;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       f1_valid_q <= 1'b0;
       f2_valid_q <= 1'b0;
@@ -177,7 +192,6 @@ module twfl_peak #(
   // Squarer and leaf pipeline
   // ==========================================================================
 
-  wire active;
   wire active_clk;
 
   twfl_clock_gate u_gate_active (
@@ -439,7 +453,7 @@ module twfl_peak #(
   reg                  tag_2_cand_x_q;
   reg                  tag_2_cand_y_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_1_valid_q  <= 1'b0;
       tag_1_kind_q   <= KIND_LEAF;
@@ -631,7 +645,7 @@ module twfl_peak #(
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin : pointer_gen
       localparam [CHAIN_BITS-1:0] CHAIN_ID = chain[CHAIN_BITS-1:0];
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge group_clk or negedge rst_n) begin
         if (!rst_n)
           pointer_q[chain] <= 1'b0;
         else if (f3_init) begin
@@ -644,25 +658,30 @@ module twfl_peak #(
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       final_chain_q <= {CHAIN_BITS{1'b0}};
-      finished_q    <= 1'b0;
       result_last_q <= 1'b0;
     end else begin
       if (counting_q && step_q == BEST_STEP)
         result_last_q <= last_group_q;
-      finished_q <= tag_2_valid_q && tag_2_kind_q == KIND_BEST && result_last_q;
       if (tag_2_valid_q && tag_2_kind_q == KIND_FINAL)
         final_chain_q <= win ? tag_2_y_q : tag_2_x_q;
     end
   end
 
+  // finished_q stays on the free clock. At 12 lanes it rises at the last
+  // edge that the group gate passes after the final group, so behind that
+  // gate it would stay high.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      finished_q <= 1'b0;
+    else
+      finished_q <= tag_2_valid_q && tag_2_kind_q == KIND_BEST && result_last_q;
+  end
+
   wire best_clk;
 
-  // Gates in front of registers with a reset value stay open while reset is
-  // asserted, so that the value also loads on a clock edge when a simulator
-  // sees no reset edge.
   twfl_clock_gate u_gate_best (
     .clk         (clk),
     .enable      (search_start | best_update | ~rst_n),

@@ -150,7 +150,19 @@ module twfl_search #(
 
   wire       finished;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire sequence_clk;
+
+  // Gates in front of registers with a reset value stay open while reset is
+  // asserted, so that the value also loads on a clock edge when a simulator
+  // sees no reset edge.
+  twfl_clock_gate u_gate_sequence (
+    .clk         (clk),
+    .enable      (accept | busy_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q        <= 1'b0;
       choosing_q    <= 1'b0;
@@ -201,7 +213,9 @@ module twfl_search #(
   reg [1:0] select_q [1:4];
   reg [4:1] select_valid_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The select pipeline keeps the last ring index of a search while idle, and
+  // a sample reads select_q[4] only with select_valid_q[4].
+  always @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_alpha_q     <= 1'b0;
       rd_beta_q      <= 1'b0;
@@ -394,7 +408,7 @@ module twfl_search #(
   reg [3:0] bank_index_q;
   reg       group_start_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write_q  <= 1'b0;
       fifo_carry_q  <= 1'b0;
