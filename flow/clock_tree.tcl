@@ -74,28 +74,35 @@ clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew \
     -max_slew $cts_max_slew \
+    -distance_between_buffers $cts_buffer_distance \
     -no_gate_clones
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# The buffers that the clk root drives keep the largest size (see settings).
+# The trunk of clk keeps the largest buffer (see settings): the root buffer
+# and each buffer below it that drives more tree buffers. The leaf buffers
+# that it drives directly keep the sizes that the tree chose.
 set trunk_net [[$block findBTerm $clock_trunk_root] getNet]
+set trunk_cell [[ord::get_db] findMaster $clock_trunk_cell]
 foreach iterm [$trunk_net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$root_buffer getMaster] getName]]} {
         continue
     }
-    set root_output [[$iterm getInst] findITerm X]
-    if {$root_output eq "NULL"} {
-        continue
-    }
-    foreach load [[$root_output getNet] getITerms] {
+    set trunk [list $root_buffer]
+    foreach load [[[$root_buffer findITerm X] getNet] getITerms] {
         set inst [$load getInst]
         if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && \
-            [[$inst getMaster] getName] ne $clock_trunk_cell} {
+            ![string match clkbuf_leaf_* [$inst getName]]} {
+            lappend trunk $inst
+        }
+    }
+    foreach inst $trunk {
+        if {[$inst getMaster] ne $trunk_cell} {
             puts "Clock trunk driver [$inst getName]: [[$inst getMaster] getName] to $clock_trunk_cell"
-            $inst swapMaster [[ord::get_db] findMaster $clock_trunk_cell]
+            $inst swapMaster $trunk_cell
         }
     }
 }

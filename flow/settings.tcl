@@ -184,6 +184,13 @@ set cts_max_skew      0.10
 set cts_cluster_diameter 100.0
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# The slew aim of the tree holds at register pins only. Its root net drove
+# seven leaf buffers up to 1,200 um apart and reached 0.32 ns once routed,
+# even from the largest buffer, so no wire of the tree may run further than
+# this between two of its cells. At 700 um the routed clock transition was
+# 0.216 ns. At 400 um the tree was 0.5 ns deeper and took 0.63 mW more.
+set cts_buffer_distance 700
+
 # The tree aims its transitions below the 0.30 ns limit of the constraints,
 # which it would take as its aim. Aimed at that limit, a buffer of the
 # largest size that drove leaf buffers 1,100 um apart gave 0.33 ns at its
@@ -199,10 +206,12 @@ set clock_slew_aim    0.24
 set clock_slew_routed 0.27
 set clock_drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# The first level below the clk root drove the net with the worst routed
-# clock transition of release 2.0 (0.281 ns) from the largest buffer. Those
-# drivers keep that size under the higher aim, because slower edges there
-# reach every macro and lengthen its read.
+# The trunk of clk drove the net with the worst routed clock transition of
+# release 2.0 (0.281 ns) from the largest buffer. The trunk keeps that size
+# under the higher aim, because slower edges there reach every macro and
+# lengthen its read. Its leaf buffers keep the tree's sizes, since a large
+# leaf buffer loads the trunk net: in a trial with every buffer below the
+# root on the largest size, the root net reached 0.32 ns once routed.
 set clock_trunk_root  clk
 set clock_trunk_cell  sg13g2_buf_16
 
