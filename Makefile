@@ -376,7 +376,8 @@ drc-extra: $(FINAL_GDS)
 	grep -q '^extra_rules = true$$' $(SIGNOFF_DIR)/drc-extra/$(TOP).toml
 	$(SIGNOFF) run $(SIGNOFF_DIR)/drc-extra/$(TOP).toml --only drc --out $(SIGNOFF_DIR)/drc-extra/run
 
-# The CI run: model, bench and mutants, the period check, the reset runs with
-# the registers without reset scrambled, the flow through placement with its
-# floorplan check, equivalence of the placed netlist, and the early sign-off.
-ci: test-model function check-periods check-reset-scramble place check-floorplan equiv early
+# The CI run: model, bench and mutants, the period check, the power rules in
+# the bench runs, the reset runs with the registers without reset scrambled,
+# the flow through placement with its floorplan check, equivalence of the
+# placed netlist, and the early sign-off.
+ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early

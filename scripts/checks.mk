@@ -51,7 +51,7 @@ AXI_PERIOD_MAX  ?= 15.38
 
 CHECK_TARGETS := check-periods check-floorplan check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
-                 check-reset-scramble check-reset-scramble-synth \
+                 check-power-rules check-reset-scramble check-reset-scramble-synth \
                  check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
@@ -144,6 +144,36 @@ check-xstate-layout:
 	@mkdir -p $(CHECKS_DIR)
 	$(call simulate_check,tb/checks/xstate_tb.sv $(SCAN_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_layout.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_layout.log
+
+# ------------------------------------------------------------------------------
+# Power rules
+# ------------------------------------------------------------------------------
+
+# The runs of the testbench on the RTL with the power rule checkers bound in.
+# The sign-off bench may not reach inside the design, so the rules run here.
+# A run passes when the simulator exits 0, no assertion failed and the last
+# line is BENCH PASS. POWER_RULE_RUNS picks runs by their plusargs.
+POWER_RULE_DIR  := $(CHECKS_DIR)/power_rules
+POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: check-power-rules
+check-power-rules:
+	@mkdir -p $(POWER_RULE_DIR)
+	@test -n "$(POWER_RULE_RUNS)" || { echo "no bench run to check"; exit 1; }
+	@failed=""; \
+	for run in $(POWER_RULE_RUNS); do \
+	    log=$(POWER_RULE_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '._').log; \
+	    status=0; \
+	    ( $(call simulate_check,tb/twfl_tb.sv tb/twfl_power_rules.sv $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb,tb,$$log) ) > /dev/null || status=1; \
+	    if [ $$status -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	        result=FAIL; failed="$$failed $$run"; grep '^ERROR' $$log | sort | uniq -c | head -n 5 || true; \
+	    else \
+	        result=PASS; \
+	    fi; \
+	    echo "$$result  $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Power rules broken in:$$failed"; exit 1; fi; \
+	echo "Power rules held in every run."
 
 # ------------------------------------------------------------------------------
 # Reset scramble

@@ -62,6 +62,12 @@ reason = "asynchronous resets, each released through a two-stage synchronizer of
 [power]
 workload = "test=workload,period_ns=7.69"
 
+# Release 2.1 recovers power at 130 MHz: 10% below the 8.73 mW of release
+# 2.0 (run pnr-23) on the same workload, corner and period
+[[goal]]
+figure = "power_mw"
+max    = 7.85
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
@@ -100,6 +106,72 @@ name    = "periods_of_release_1_2"
 patch   = "tests/cases/faults/periods_release_1_2.patch"
 command = "make check-periods"
 says    = "settings longer than the periods of release 2.0"
+
+# The power rule checkers must fail on a macro enabled without an access, on
+# operands clocked outside a search and on every gate of release 2.1 held
+# open. Each fault runs the shortest run that fails and expects the message of
+# its assertion. The operand faults move a value only after the search that
+# the core reset run cuts short, because every other search ends with the
+# broadcast tree and the lanes at rest.
+[[fault]]
+name    = "macro_enabled_without_access"
+patch   = "tests/cases/faults/sram_enable_without_access.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "macro enabled with no read or write"
+
+[[fault]]
+name    = "lane_shift_clocked_when_idle"
+patch   = "tests/cases/faults/lane_shift_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=reset_core,+period_ns=7.69"
+says    = "lane operand changed outside a search"
+
+[[fault]]
+name    = "broadcast_clocked_when_idle"
+patch   = "tests/cases/faults/broadcast_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=reset_core,+period_ns=7.69"
+says    = "template broadcast changed outside a search"
+
+[[fault]]
+name    = "sample_registers_clocked_without_valid"
+patch   = "tests/cases/faults/sample_registers_clocked_without_valid.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "sample registers changed without smp_valid"
+
+[[fault]]
+name    = "index_clocked_without_arm_or_capture"
+patch   = "tests/cases/faults/index_clocked_without_arm_or_capture.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "write index clock ran without arm or capture"
+
+[[fault]]
+name    = "detector_fit_clocked_when_idle"
+patch   = "tests/cases/faults/detector_fit_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "detector fit clock ran with no arm, compare or fit"
+
+[[fault]]
+name    = "sequence_clocked_outside_search"
+patch   = "tests/cases/faults/sequence_clocked_outside_search.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "search sequence clock ran outside a search"
+
+[[fault]]
+name    = "peak_group_clocked_when_idle"
+patch   = "tests/cases/faults/peak_group_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "peak group clock ran with no search start, group or compare"
+
+[[fault]]
+name    = "distance_job_clocked_when_idle"
+patch   = "tests/cases/faults/distance_job_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "distance job clock ran with no start or job"
+
+[[fault]]
+name    = "event_fifo_clocked_when_idle"
+patch   = "tests/cases/faults/event_fifo_clocked_when_idle.patch"
+command = "make check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
+says    = "event FIFO clock ran without push or unload"
 
 # ----------------------------------------------------------------------------
 # Transition limit
