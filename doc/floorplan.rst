@@ -270,6 +270,7 @@ Release Commit     Build of its commit                      DEF, start of its md
 1.0     75f2eb9    stages 1 to 11                           25a70267
 1.1     c2f5131    release 1.0 with stages 12 and 13        414cce43
 1.2     5a7cbeb    release 1.1 from its commit, stage 14    4ee81932
+2.0     ca91397    stages 1 to 13                           8c184f7b
 ======= ========== ======================================== =========================
 
 9. Clock Trees
@@ -296,15 +297,38 @@ flow, because hold into the macros needs that much at sign-off.
 ---------------------
 
 The constraints limit every clock transition to 0.30 ns, below the 0.38 ns
-that the SRAM clock pins allow. The tree builder would take that limit as
-its aim, and aimed there, a buffer of the largest size that drove leaf
-buffers 1,100 um apart gave 0.33 ns at its loads once routed. The tree is
-therefore built to 0.20 ns. After the tree, each driver of a clock net whose
-worst transition at its loads passes 0.24 ns (80% of the limit) at the slow
-corner takes the next size of buffer, in up to four rounds. The ECO stage
-sizes up in the same way every driver over 0.27 ns (90% of the limit) on the
-extracted layout, and routes its nets again. Repair leaves clock nets alone,
-so these two steps are the only ones that size the tree once it is built.
+that the SRAM clock pins allow, and the routed layout keeps 5% under it
+(0.285 ns, own check ``check-margins``). The tree builder would take the
+limit as its aim, and aimed there, a buffer of the largest size that drove
+leaf buffers 1,100 um apart gave 0.33 ns at its loads once routed. Release
+2.0 built the tree to 0.20 ns, and its worst clock net still grew to
+0.281 ns once routed, 1.17 times the resize point below. Release 2.1 builds
+it to 0.285 ns divided by that growth, 0.24 ns, with fewer and smaller
+buffers (twfl Specification, section 10.2, and design review finding P1).
+After the tree, each driver of a clock net whose worst transition at its
+loads passes 0.24 ns (80% of the limit) at the slow corner takes the next
+size of buffer, in up to four rounds. The ECO stage sizes up in the same way
+every driver over 0.27 ns (90% of the limit) on the extracted layout, and
+routes its nets again. Repair leaves clock nets alone, so these two steps
+are the only ones that size the tree once it is built.
+
+The aim of the tree builder holds at register pins only. With the aim of
+release 2.1 its root net drove seven leaf buffers up to 1,200 um apart and
+reached 0.32 ns once routed, from the largest buffer. No wire of the tree may
+therefore run further than 700 um between two of its cells. A bound of
+400 um made the tree 0.5 ns deeper and took 0.63 mW more. The root buffer of
+``clk`` and each buffer below it that drives more tree buffers stay on the
+largest buffer, as the driver of the 0.281 ns net of release 2.0 was. The
+leaf buffers that the root drives keep the sizes that the tree chose,
+because large leaf buffers load the root net.
+
+Each clock gate starts detailed placement at the mean position of the
+registers that it clocks, and the legalizer takes it to the nearest free
+site. In release 2.0 the gates stood 100 to 500 um from their registers, so
+the tree below a gate ran far, and the tree above the gates was delayed
+elsewhere to balance it. The gates of the SRAM read data registers are fixed
+beside their macro (section 2.1) and stay there. In run pnr-27 the gates
+moved 177 um on average.
 
 A macro clock pin whose driver lies over 100 um away gets a buffer of its
 own beside the macro edge, because in release 1.x a 423 um leaf wire gave an
@@ -336,7 +360,10 @@ layout of run pnr-23.
 Because the macros are clocked ahead on purpose, the own clock tree check
 measures the spread of each clock over its flip-flops only, and lists the
 macro clock pins apart as a range of arrivals. It holds the spread to
-0.30 ns at the slow and fast corners on the extracted layout.
+0.285 ns, 5% under 0.30 ns, at the slow and fast corners on the extracted
+layout. The six shared buffers stay on ``sg13g2_buf_8``, their size of
+release 2.0, because a slower edge at a macro lengthens its read, and the
+routed slice check fails on any other size.
 
 9.3 Balance of the Two Trees
 ----------------------------
@@ -376,6 +403,18 @@ Clock    Sinks  Mean insertion, slow Mean insertion, fast Spread, slow
 ``aclk`` 149    1.778 ns             0.746 ns             0.064 ns
 ======== ====== ==================== ==================== ==============
 
+The trees of release 2.1 are summarized below in the same way, on the
+extracted layout of run pnr-27. The tree builder inserted 1,684 buffers,
+against 1,829 in release 2.0, and the worst routed clock transition is
+0.216 ns at the slow corner, against 0.281 ns.
+
+======== ====== ==================== ==================== ==============
+Clock    Sinks  Mean insertion, slow Mean insertion, fast Spread, slow
+======== ====== ==================== ==================== ==============
+``clk``  7,025  1.849 ns             0.787 ns             0.244 ns
+``aclk`` 148    1.789 ns             0.759 ns             0.156 ns
+======== ====== ==================== ==================== ==============
+
 Every port has a buffer of its own beside its pin, and ``scan_en`` drives a
 buffer tree with a fanout of 8 at most (7,209 sinks in 18 levels in run
 pnr-12).
@@ -390,10 +429,12 @@ them from global placement on, in two ways.
 
 Before global placement, the clear pins of the registers below leave the
 wide net of their domain's internal reset for an ``sg13g2_buf_4`` of their
-own, placed at the driver of that net. Repair later builds the wide net into
-a buffer tree over the whole core, and at 7.69 ns the far end of that tree
-reaches these registers too late for the paths in the table. The early
-branch starts at the root instead.
+own, placed at the driver of that net, and marked so that timing-driven
+global placement keeps it. In release 2.0 the placer took the unmarked
+buffer out again, and the early branches were lost (design review R54). The
+wide net reaches its clear pins through a tree over the whole core (section
+10.1), whose far end would reach these registers too late at 7.69 ns for the
+paths in the table. The early branch starts at the root instead.
 
 ======== ============================================== ===============================
 Reset    Registers on the early branch                  Paths that need the time
@@ -434,6 +475,41 @@ core reset into AXI            +1.026 ns          +1.342 ns
 core reset into the outputs    +0.288 ns          +0.524 ns
 core reset into the macros     +0.147 ns          +0.553 ns
 ============================== ================== ==================
+
+10.1 Reset Trees
+----------------
+
+Detailed placement rebuilds the wide net of each internal reset as a buffer
+tree by location (``flow/reset_tree.tcl``), before any repair. The root is
+the test multiplexer that the reset's register drives, found by tracing the
+clear pins back. Every buffer below it is taken out. The loads are cut by
+recursive bisection across the longer side into groups of at most eight, the
+Liberty fanout limit, with an ``sg13g2_buf_4`` at the centre of each group,
+and the buffers are grouped again, level by level, up to one buffer beside
+the multiplexer. The loads of the early branch get a tree of their own in
+the same way below the branch buffer, which drives its top level directly,
+so that they stay a level nearer the root. Each buffer then takes the next
+size while the transition at its loads, estimated at slow, is over
+0.20 ns. That aim lies far under the data limit, because repair no longer
+touches these nets and a slow reset net is easily disturbed by switching
+neighbours. The tree, its buffers and its nets are then marked so that no
+repair changes them. Unmarked, a tree of four levels came out of placement
+repair as chains of up to 14 small buffers.
+
+The trees of run pnr-27 are given below against the repair-built nets of
+release 2.0 (run pnr-23).
+
+============================= ========================= =========================
+Figure                        Release 2.0               Release 2.1
+============================= ========================= =========================
+core reset, clear pins        1,226                     1,227, 72 of them on the
+                                                        early branch
+core reset, buffers           287, mostly sg13g2_buf_1  181 (162 sg13g2_buf_4,
+                                                        13 sg13g2_buf_8, 6
+                                                        sg13g2_buf_16)
+core reset, depth             up to 20 buffers          4, early branch 3
+AXI reset, depth and buffers  up to 6, 24               3, 16
+============================= ========================= =========================
 
 11. Spare Cells, Decap and Routing
 ==================================
