@@ -333,11 +333,12 @@ signoff:
 	cat $(CHECKS_DIR)/all.log; \
 	exit $$status
 
-# The layout of release 2.0 timed at the periods of release 1.2, in every
-# mode at the slow and the fast corner, from the same parasitics
+# The layout timed at the periods of release 1.2, in every mode at the slow
+# and the fast corner, from the same parasitics, and its power on the
+# workload at 8.51 ns
 .PHONY: timing-grade-117
 timing-grade-117: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/grade-117
+	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack,power -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/grade-117
 
 # Power of a routed stage on the workload of the sign-off, for judging a
 # change before the whole sign-off runs. The sign-off extraction needs routed

@@ -1,10 +1,11 @@
 # ============================================================================
-# twfl_grade_117.toml : release 2.0 layout at the periods of release 1.2
+# twfl_grade_117.toml : the 130 MHz layout at the periods of release 1.2
 # ============================================================================
-# The layout of release 2.0 serves the 117.5 MHz grade too. This run times
-# it at 8.51 and 17.02 ns, in every mode at the slow and the fast corner,
-# with the files and limits of the main configuration. Only its timing checks
-# are run.
+# The layout of the 130 MHz grade serves the 117.5 MHz grade too. This run
+# times it at 8.51 and 17.02 ns, in every mode at the slow and the fast
+# corner, with the files and limits of the main configuration, and measures
+# its power on the workload at 8.51 ns for the integration notes. Only its
+# timing and power checks are run.
 include = "signoff/twfl.limits.toml"
 design  = "design.json"
 patience = 3
@@ -39,6 +40,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "+test=workload +period_ns=8.51"
 
 [timing]
 max_slew_ns = 1.0
