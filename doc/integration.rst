@@ -325,8 +325,10 @@ signal layers Metal1 to Metal5, so it takes the same slot of the chip
 floorplan and the same landing of the chip's TopMetal2 grid. Its base
 layers are new (twfl Specification, section 9).
 
-Each release and the runs that time it are listed below. The layout of
-release 2.0 is timed at both periods.
+Each release and the runs that time it are listed below. The layouts of
+releases 2.0 and 2.1 are timed at both periods. Release 2.1 keeps every
+view's pins, outline and supply pins and replaces release 2.0 in the same
+slot, at lower power (section 4).
 
 ======= ========= ========================= ================== ============
 Release Grade     Layout                    Periods timed      Run
@@ -338,9 +340,13 @@ Release Grade     Layout                    Periods timed      Run
                                             sign-off
 2.0     117.5 MHz the layout of release 2.0 8.51 and 17.02 ns, pnr-24
                                             timing run
+2.1     130 MHz   new base layers, power    7.69 and 15.38 ns, pnr-28
+                  recovery                  sign-off
+2.1     117.5 MHz the layout of release 2.1 8.51 and 17.02 ns, pnr-28
+                                            timing and power
 ======= ========= ========================= ================== ============
 
-A chip that runs release 2.0 at 117.5 MHz uses the same views. The arcs of
+A chip that runs release 2.0 or 2.1 at 117.5 MHz uses the same views. The arcs of
 the timing models do not depend on the period, and the paths inside the
 block at the longer periods are covered by the timing run in the table.
 
@@ -369,7 +375,8 @@ section 9.8), and a metal-only change of release 2.0 starts from its own
 routed layout.
 
 The measured figures of sections 1.3, 2.1, 4.1, 5 and 6 are those of
-release 2.0 (run pnr-23), except where the text names release 1.x. The
+release 2.0 (run pnr-23), except where the text names release 1.x or
+release 2.1. The
 other measured figures are those of release 1.x, and each names its run.
 They are the arcs of the test pins in section 1.1, the input diodes in
 section 1.4, the fall of the AXI outputs in section 2.2, the supply pins,
@@ -448,9 +455,24 @@ The straps run from south to north over the full core height, with ``VDD``
 and ``VSS`` alternating 37.80 um apart. The chip's TopMetal2 grid lands on
 them. TopMetal2 is left to the chip and is not used inside the block.
 
-The power and the static drop of run pnr-19 are given below against their
-limits. The power is that of the testbench's sustained workload at the
-typical corner (1.2 V, 25 C).
+The power of each release on the testbench's sustained workload at the
+typical corner (1.2 V, 25 C) is given below, with the run of each figure.
+Release 2.1 measures its layout at both grades, the 117.5 MHz figure in the
+timing and power run at 8.51 ns.
+
+======= ======================== ============ =========
+Release Grade                    Power        Run
+======= ======================== ============ =========
+1.2     117.5 MHz, 8.51 ns       7.32 mW      pnr-22
+2.0     130 MHz, 7.69 ns         8.73 mW      pnr-23
+2.1     130 MHz, 7.69 ns         6.29 mW      pnr-27
+2.1     117.5 MHz, 8.51 ns       5.69 mW      pnr-27
+======= ======================== ============ =========
+
+Of the 6.29 mW of release 2.1, 2.83 mW is in the clock network, 0.25 mW in
+the six macros and 0.02 mW is leakage. The static drop of release 2.1 is
+0.37 mV (0.031%) on the worse rail (run pnr-27). The power and the static
+drop of run pnr-19 of release 1.x are given below against their limits.
 
 ============================================ ====================== ==============
 Figure                                       Run pnr-19             Limit
@@ -469,7 +491,9 @@ within the share left to the chip on each rail.
 4.1 Decap
 ---------
 
-Release 2.0 carries 13,428 decap cells (``sg13g2_decap_8`` and
+Release 2.1 carries 13,434 decap cells with an area of 156,448 um2 and
+431 pF (run pnr-27), placed the same way. Release 2.0 carries 13,428 decap
+cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``) with an area of 156,394 um2 and a capacitance of 431 pF
 (run pnr-23), placed before detailed routing. Each cell's capacitance comes
 from an AC simulation of its devices with the kit's typical models at 1.2 V

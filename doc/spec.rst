@@ -885,3 +885,12 @@ hold cells                                      1.95%              under 8%
 trigger latency, search                         7, 12,402 cycles   7, 12,402 or fewer
 decap                                           431 pF             430 pF
 =============================================== ================== ==================
+
+10.8 Measured Power
+-------------------
+
+The layout of release 2.1 measured 6.29 mW on the workload at the typical
+corner and 7.69 ns, 2.83 mW of it in the clock network, and 5.69 mW at
+8.51 ns (run pnr-27). Against release 2.0 the registers take 1.75 mW less
+and the tree above the gates 0.75 mW less. The sums by unit and kind before
+and after stand in the run record of release 2.1.

@@ -46,6 +46,20 @@ pnr-24  release 2.0, ca91397   SIGNOFF PASS,      +0.380 0.000  +0.054  as pnr-2
                                release bars
 pnr-25  sums of pnr-23 and     power lists only   n/a    n/a    n/a     n/a                              n/a n/a
         pnr-22
+pnr-26a RTL of 2.0, clock tree stage 13, power    +0.319 0.000  +0.094  0 over the real capacity         0   n/a
+        of 2.1
+pnr-26b as pnr-26a, aim only   stage 13, power    +0.296 0.000  +0.117  0 over the real capacity         0   1,807,254 (59%)
+pnr-26c as pnr-26a, gates only stage 13, power    +0.293 0.000  +0.097  0 over the real capacity         0   1,801,560 (59%)
+pnr-26d sizing trial           stage 13, sign-off +0.385 0.000  +0.042  0 over the real capacity         0   n/a
+                               slack, power
+pnr-26e reset trees, 2.0 RTL   stage 13           +0.404 0.000  +0.092  0 over the real capacity         0   1,808,787 (59%)
+pnr-26f RTL of 2.1, 43,283     stage 13, power,   +0.326 0.000  +0.094  0 over the real capacity         0   1,802,306 (59%)
+                               2 clock slews over
+pnr-26g trunk rule changed     stage 13, power,   +0.261 0.000  +0.099  0 over the real capacity         0   1,803,204 (59%)
+                               2 clock slews over
+pnr-26h tree wires 400 um      stage 13, power    +0.303 0.000  +0.121  0 over the real capacity         0   1,806,684 (59%)
+pnr-26i tree wires 700 um,     trial sign-off,    +0.372 0.000  +0.041  0 over the real capacity         0   1,805,029 (59%)
+        43,277                 record fails only
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -63,4 +77,8 @@ are described in ``runs/pnr_18_base_layer.rst`` and
 change of release 1.2, in ``runs/pnr_21_release_1_2.rst``, and runs pnr-22a
 to pnr-24, the 130 MHz grade of release 2.0, in
 ``runs/pnr_23_release_2_0.rst``. Run pnr-25 sums the power lists of runs
-pnr-23 and pnr-22 by unit and kind (``runs/pnr_25_power_sums.rst``).
+pnr-23 and pnr-22 by unit and kind (``runs/pnr_25_power_sums.rst``). The
+trials pnr-26a to pnr-26i and runs pnr-27 and pnr-28 of release 2.1 are
+described in ``runs/pnr_26_release_2_1.rst``. Trials pnr-26a to pnr-26h
+give the flow's own timing after stage 13, and pnr-26d and pnr-26i the
+sign-off's.

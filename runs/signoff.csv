@@ -2,17 +2,17 @@ name,figure,value
 twfl,bench_lanes,8
 twfl,bench_search_cycles,12402
 twfl,bench_trigger_latency_cycles,7
-twfl,cell_area_um2,907822
+twfl,cell_area_um2,904415
 twfl,core_area_um2,3.06558e+06
 twfl,die_area_um2,3.11257e+06
 twfl,excepted_endpoints,16
 twfl,exceptions,8
-twfl,hold_slack_ns,0.054205
+twfl,hold_slack_ns,0.041454
 twfl,max_delays_ns,23.07
 twfl,period_ns,7.69
-twfl,power_mw,8.73032
+twfl,power_mw,6.29175
 twfl,search_overhead_cycles,114
-twfl,setup_slack_ns,0.37982
-twfl,synth_cells,42918
-twfl,timed_endpoints,33305
-twfl,wire_length_um,2.75149e+06
+twfl,setup_slack_ns,0.371982
+twfl,synth_cells,43277
+twfl,timed_endpoints,33323
+twfl,wire_length_um,2.7352e+06
