@@ -60,15 +60,19 @@ pnr-26g trunk rule changed     stage 13, power,   +0.261 0.000  +0.099  0 over t
 pnr-26h tree wires 400 um      stage 13, power    +0.303 0.000  +0.121  0 over the real capacity         0   1,806,684 (59%)
 pnr-26i tree wires 700 um,     trial sign-off,    +0.372 0.000  +0.041  0 over the real capacity         0   1,805,029 (59%)
         43,277                 record fails only
+pnr-27  release 2.1, 0d589f7   SIGNOFF PASS,      +0.372 0.000  +0.041  0 over the real capacity         0   1,805,029 (59%)
+                               record
+pnr-28  release 2.1, f4bedb4   SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-27                        0   1,805,029 (59%)
+                               release bars
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
 sign-off command's own extraction from run pnr-08 on, except in runs pnr-22a
 and pnr-22b, which give the flow's own timing after its last stage. Runs up
 to pnr-22 are timed at 8.51 ns and the later ones at 7.69 ns.
-``runs/signoff.csv`` holds the main figures of run pnr-23, written by the
+``runs/signoff.csv`` holds the main figures of run pnr-27, written by the
 sign-off command with ``--record``, and later sign-off runs are held within
-2% of it. Runs pnr-16, pnr-18, pnr-19 and pnr-21 wrote it before. From run
+2% of it. Runs pnr-16, pnr-18, pnr-19, pnr-21 and pnr-23 wrote it before. From run
 pnr-18 on the area column leaves out the decap. The pnr-15 row is the
 partial run whose hold miss the input diodes exposed, before the extraction
 was corrected (``runs/pnr_15_reset_and_views.rst``). Runs pnr-18 to pnr-20
