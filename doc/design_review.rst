@@ -348,6 +348,33 @@ R54  Timing-driven global placement took out the  medium   The reset nets are re
      chains up to 20 buffers deep; the reset arcs          against repair. The early branches get trees removal, in the record and release runs of
      still passed through the repair chains                of their own, a level shallower than the     release 2.1
                                                            main tree
+D1   The stream read of twfl reads a run's first  high     A run that starts on the last sample of a    Locked cases with T mod 4 = 3 (ag_fault,
+     word at its first sample and then at every            word reads that word one cycle early, in     close_in, second_crossing) bit-exact on
+     index that is a multiple of 4. With T mod 4           cycle 0 of its group or in a cycle set aside the derivative; the access assertion in
+     = 3 (locked case T = 171) the first two               before the first run (specification, section every bench run; directed searches with T
+     reads of every run fall in consecutive                11.4)                                        mod 4 from 0 to 3
+     cycles, 384 pairs a search, which breaks the
+     two-cycle read of the derivative
+D2   A read data register that loads at the first medium   Two assertions check both halves of the      The assertions in every bench run of the
+     edge after its read passes simulation (the            exception: no access after a read, and each  derivative, and their failing runs on a
+     kit's model gives A_DOUT with no delay), the          read data register loading exactly at the    patch with two reads in consecutive cycles
+     multicycle timing and an assertion on                 second edge after its read. The exception's  and on one with a bank that loads at the
+     accesses alone, and fails in silicon by at            written reason names them                    first edge, also planted by the sign-off
+     least 0.50 ns                                                                                      faults check
+D3   Template reads at counts 0, 2, ..., 16 close medium   The template reads leave a slot at counts 10 A directed run of the derivative that
+     every odd cycle in the derivative, so a host          and 11 (2 search cycles), and a ring grants  measures the host read wait during a
+     read that arrives at the first template read          a host read only where the search requests   search against 16 cycles
+     waits 18 cycles against the bound of 16               no read for the next cycle (specification,
+                                                           section 11.5)
+D4   The plan counted 384 read data registers;    low      The plan and the specification give 288, and The floorplan check's count of read data
+     one macro per ring gives 64-bit host and              the register rows are sized from it          registers beside their macros
+     48-bit search banks of alpha and beta and a
+     64-bit host bank of zero
+D5   No locked run reads a ring while it          low      Directed runs read each ring during capture  Those runs, and a patch that drops the
+     captures, so a holding register that drops            in every phase against a sample set and      held write, seen to fail them
+     the capture write or stores it at the next            compare the frozen record with the model
+     index passes all twelve runs and the
+     assertions
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -363,7 +390,8 @@ came from the review of release 1.1, and R49 and R50 were found while release
 and R51 to R53 were found while release 2.0 was made. P1 to P4 came from the
 review of the power recovery of release 2.1, G1 to G7 are its RTL changes,
 each with the line of the power sums that gave its reason, and R54 was
-found while release 2.1 was made.
+found while release 2.1 was made. D1 to D5 came from the review of the
+derivative ``twfl_compact`` of release 3.0 (specification, section 11).
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run

@@ -846,3 +846,41 @@ release 1.1 had wires up to Metal5 and are routed again whole. A trial that
 routed the patch on Metal2 to Metal4 left 393 router violations and still
 changed Metal5, where the old wires were. TopMetal1 and TopVia1, which carry
 the power grid, do not change.
+
+13. Derivative ``twfl_compact``
+===============================
+
+The derivative of release 3.0 (specification, section 11) has three
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 x 336.46 um, one a
+ring, and a smaller strip. Its floorplan is built by the same scripts, which
+find the macros, slices and registers by query, with the derivative's values
+in the flow settings.
+
+13.1 Outline
+------------
+
+The outline follows the rule of section 1 on the derivative's first
+synthesis, 1.6:1 with the same margins, rounded to rows and sites. With
+about 0.693 mm2 of cells and 0.792 mm2 of macros the plan gives a core of
+about 2.86 mm2 and a die near 2,153 x 1,346 um, under the limit of
+2,940,000 um2. The outline is frozen at the derivative's RTL freeze in the
+flow settings and in the floorplan check, together with the pin order of
+release 2.1, every pin on the north edge.
+
+13.2 Macros
+-----------
+
+The search reads the alpha and beta rings into the lanes, so those two
+macros stand at the south-west and south-east corners with the lane column
+between them, their pins facing the column's channel. The zero ring is
+written by capture and read only by the host, so its macro stands above one
+of the aerial macros with its pins toward the north band, where the front
+end and the register file lie.
+
+13.3 Read Data Registers
+------------------------
+
+The 288 read data registers stand in the rows facing their macro's pins,
+under the shared clock buffer of the macro, as in ``twfl``. Their paths are
+two-cycle paths (specification, section 11.3), so the rows keep the read
+wire short for hold as well as setup.

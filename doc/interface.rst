@@ -423,3 +423,25 @@ so section 1 no longer holds that every output is driven by a register. The
 trigger latency stays 7 cycles. With ``FLAG_MASK`` at its reset value the
 block behaves as release 1.1 at every port, except that an access to 0x0030
 is answered with OKAY. Every other register, record and timing is unchanged.
+
+8. Derivative ``twfl_compact``
+==============================
+
+The derivative of release 3.0 holds each ring in one 1024x64 macro. Its
+ports, pin order, registers, record window, event stream, resets and the
+outcomes of section 5 are those above. The host and the chip see the
+differences in the next table, all of them in timing only.
+
+=============================================== ======================== ========================
+Figure                                          ``twfl``                 ``twfl_compact``
+=============================================== ======================== ========================
+record read, from the grant of the ring to its  3 core cycles            4 core cycles
+data
+longest wait of a record read for its ring      16 core cycles           11 core cycles
+search, sample set to first event word          12,402 core cycles       12,407 core cycles
+=============================================== ======================== ========================
+
+A capture write that meets the cycle after a record read of its ring waits
+one cycle and is never lost, so a record read during capture returns what
+the ring holds at its grant, and the frozen record is the same as without
+the read.

@@ -894,3 +894,195 @@ corner and 7.69 ns, 2.83 mW of it in the clock network, and 5.69 mW at
 8.51 ns (run pnr-27). Against release 2.0 the registers take 1.75 mW less
 and the tree above the gates 0.75 mW less. The sums by unit and kind before
 and after stand in the run record of release 2.1.
+
+11. Release 3.0, Derivative ``twfl_compact``
+============================================
+
+The derivative ``twfl_compact`` fits the locator into a smaller strip. Each
+mode's ring is one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` in place of two
+512x64 macros. Ports, function, register map, event format, ``LANES`` = 8,
+clocks, modes, both grades (7.69/15.38 ns and 8.51/17.02 ns on one layout)
+and pin order are those of release 2.1, so the same testbench judges both
+products. ``twfl`` itself stays at release 2.1.
+
+11.1 Build
+----------
+
+The top module of both products is ``twfl``, built from one RTL tree. The
+define ``TWFL_COMPACT`` selects the larger macro and the two-cycle read of
+this section. Only the derivative's design file sets it, and the testbench
+overrides no parameter. Make builds ``twfl`` by default and the derivative
+with ``PRODUCT=twfl_compact``, in a build folder of its own. The hand-off
+views of both carry the cell name ``twfl``, and a chip uses one set.
+
+11.2 Memories
+-------------
+
+The next table compares the memories of the two products. Read times are
+at the slow corner.
+
+=============================================== ======================== ========================
+Quantity                                        ``twfl``                 ``twfl_compact``
+=============================================== ======================== ========================
+ring macros                                     6 x 512x64               3 x 1024x64
+macro size                                      784.48 x 191.34 um       784.48 x 336.46 um
+macro area                                      0.901 mm2                0.792 mm2
+clock to read data, with 5% derate              6.75 ns                  7.64 to 7.81 ns
+read                                            one cycle                two cycles
+search read latency                             3 cycles                 4 cycles
+read data registers                             576                      288
+=============================================== ======================== ========================
+
+Each aerial ring of the derivative has a 64-bit host bank and a 48-bit
+search bank (bits 4 to 15 of each sample), and the zero ring a host bank
+only, 112 + 112 + 64 = 288 registers.
+
+11.3 Two-Cycle Read
+-------------------
+
+The larger macro's clock-to-output at the slow corner is 7.27 to 7.44 ns,
+7.64 to 7.81 ns with the derate, which a 7.69 ns cycle cannot hold. Every
+read of the three macros is therefore a two-cycle path in both grades. A
+macro edge is a read where ``A_MEN`` and ``A_REN`` are high at the rising
+edge of ``A_CLK``. Two rules make the path safe:
+
+* A macro is never accessed, read or write, at the edge after a read.
+* A read data register loads at the second edge after its macro's read,
+  and at no other edge.
+
+The kit's model keeps ``A_DOUT`` until the next read, but the Liberty arc
+from ``A_CLK`` has no condition, so the first rule and not the model keeps
+the data stable for two cycles. The model also puts ``A_DOUT`` out at the
+read edge with no delay, so a register that loads at the first edge passes
+simulation while it would miss in silicon.
+
+Each ring registers its macro inputs one cycle after it grants a request. A
+request granted in cycle ``c`` is therefore the macro edge at the end of
+cycle ``c + 1``. A ring grants no request in the cycle after it granted a
+read. The bank's clock gate opens in the cycle before its load edge, two
+cycles after the grant.
+
+The functional constraints set a multicycle of 2 for setup and 1 for hold
+from each macro's ``A_CLK`` to its read data registers. Hold at the fast
+corner is then checked against the launch edge with the macro's fast
+clock-to-output of 2.64 ns. The shift mode needs no exception at 40 ns.
+Both rules are assertions in every run of the testbench on the RTL
+(section 11.8).
+
+11.4 Stream Reads
+-----------------
+
+A run of the sample stream reads its first word at its first sample and
+then a word wherever the ring index is a multiple of 4. Every group base has
+the remainder of the trigger index ``T`` modulo 4, so with a remainder of 3
+the first two reads of a run would fall in consecutive cycles. In the
+derivative a run that starts on the last sample of a word reads that word
+one cycle early: the first run in a cycle set aside before it, and every
+later run in cycle 0 of its group, in which no sample enters the stream. The
+search bank keeps the word until the next read lands two cycles later. The
+cycles of a group in which its reads fall are given below.
+
+======================== =============================== =========================
+``T`` mod 4              reads in cycles of a group       gap to the next group
+======================== =============================== =========================
+0                        1, 5, 9, ... 29                  4
+1                        1, 4, 8, ... 28                  5
+2                        1, 3, 7, ... 31                  2
+3                        0, 2, 6, ... 30                  2
+======================== =============================== =========================
+
+Moving the first read early for every remainder would not work, since with
+a remainder of 2 the last read of the previous group falls in cycle 31.
+
+The cycle set aside before the first run is spent in every search, and the
+longer read latency moves the whole stream one cycle later against the
+sequencer. Neither adds a cycle to a group.
+
+11.5 Template Reads and Host Reads
+----------------------------------
+
+The two templates are read from both aerial rings in 9 words, at counts 0,
+2, 4, 6, 8, 12, 14, 16 and 18 of the template phase, where count 0 is the
+cycle in which the search starts. Counts 10 and 11 leave a slot for a host
+read, at a cost of 2 cycles. A ring grants a host read only in a cycle that
+follows no read and in which the search requests no read for the next
+cycle, so that a host read never closes the cycle of a search read. The
+stronger mode is chosen at count 27 (24 in ``twfl``).
+
+A host read that arrives at the first template read is granted at count 11.
+In the sample stream the reads of a ring are at least 2 cycles apart and at
+most 2 in any 4 cycles, so a host read waits at most 7 cycles there. The
+longest wait of a host read for its ring is therefore 11 core cycles,
+within the bound of 16 that the Interface Specification gives.
+
+A record read takes one core cycle more than in ``twfl``, because its bank
+also loads at the second edge.
+
+11.6 Capture Holding Register
+-----------------------------
+
+A capture write has priority over every other request. One that meets the
+cycle after a host read is stored in a holding register with its index and
+sample, and written in the next cycle, which is free, since the ring granted
+nothing in the cycle that it waited. Sample sets come at least 29 cycles
+apart, so the holding register is always empty when a capture write
+arrives, and no capture write is lost or reordered. The search never runs
+while the rings capture.
+
+11.7 Search Count
+-----------------
+
+The search takes 12,407 cycles at 8 lanes in the derivative, from the
+sample set that completes the records to the first word of the fault
+record, against 12,402 in ``twfl`` and the limit of 12,496. The 5 further
+cycles are 1 of read latency in the template phase, 2 of the host slot, 1
+set aside before the first run, and 1 of read latency in the stream. The
+count does not depend on ``T``.
+
+11.8 Verification
+-----------------
+
+The testbench of ``twfl`` judges the derivative unchanged, in all 12 runs.
+The own runs below cover what no run of the testbench reaches.
+
+============================================= ==============================================
+Check                                         Covers
+============================================= ==============================================
+access after a read                           no macro edge follows a read edge with
+                                              ``A_MEN`` high, every run of the testbench
+read data register load                       each bank loads at the second edge after its
+                                              macro's read and never at the first, every run
+searches with ``T`` mod 4 from 0 to 3         the stream schedule of section 11.4, bit-exact
+                                              against the model
+host read during a search                     the host read wait, at most 16 cycles
+ring read during capture, every phase         the holding register of section 11.6, the
+                                              frozen record against the model
+============================================= ==============================================
+
+Each assertion and each directed run is seen to fail on a patch of the RTL:
+two reads in consecutive cycles, a bank that loads at the first edge, and a
+holding register that drops its write.
+
+11.9 Targets
+------------
+
+The derivative meets every limit and own margin of release 2.1 on its own
+layout, with its outline and power target as below.
+
+=============================================== ================== ========================
+Figure                                          ``twfl`` 2.1       ``twfl_compact`` target
+=============================================== ================== ========================
+die area, 1.6:1                                 3,112,569 um2      2,940,000 um2 or less
+power, workload, typical corner, 7.69 ns        6.29 mW            6.60 mW or less
+setup and hold, every mode, slow and fast       0 or more          0 or more
+data transition, routed                         0.95 ns or less    0.95 ns or less
+clock transition and spread, routed             0.285 ns or less   0.285 ns or less
+hold cells                                      under 8%           under 8%
+trigger latency, search                         7, 12,402 cycles   7, 12,407 cycles
+static drop per rail                            36 mV              36 mV
+decap                                           430 pF             430 pF
+=============================================== ================== ========================
+
+The power target is release 2.1 plus 5%. The larger macros take about 1.35
+times the energy of an access, and the tree and the wires shrink with the
+die.
