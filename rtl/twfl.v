@@ -125,6 +125,10 @@ module twfl #(
   wire [9:0]  addr_alpha;
   wire [63:0] data_alpha;
   wire        rd_beta;
+`ifdef TWFL_COMPACT
+  wire        rd_alpha_next;
+  wire        rd_beta_next;
+`endif
   wire [9:0]  addr_beta;
   wire [63:0] data_beta;
   wire        stronger;
@@ -250,7 +254,12 @@ module twfl #(
   // Record rings
   // ==========================================================================
 
+`ifdef TWFL_COMPACT
+  twfl_ring_compact u_ring_alpha (
+    .search_next    (rd_alpha_next),
+`else
   twfl_ring u_ring_alpha (
+`endif
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -269,7 +278,12 @@ module twfl #(
     .host_rdata     (ring_rdata_alpha)
   );
 
+`ifdef TWFL_COMPACT
+  twfl_ring_compact u_ring_beta (
+    .search_next    (rd_beta_next),
+`else
   twfl_ring u_ring_beta (
+`endif
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -289,9 +303,16 @@ module twfl #(
   );
 
   // The search never reads the zero ring
+`ifdef TWFL_COMPACT
+  twfl_ring_compact #(
+    .SEARCHED (0)
+  ) u_ring_zero (
+    .search_next    (1'b0),
+`else
   twfl_ring #(
     .SEARCHED (0)
   ) u_ring_zero (
+`endif
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -327,6 +348,10 @@ module twfl #(
     .addr_alpha  (addr_alpha),
     .data_alpha  (data_alpha),
     .rd_beta     (rd_beta),
+`ifdef TWFL_COMPACT
+    .rd_alpha_next (rd_alpha_next),
+    .rd_beta_next  (rd_beta_next),
+`endif
     .addr_beta   (addr_beta),
     .data_beta   (data_beta),
     .done        (search_done),

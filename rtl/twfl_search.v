@@ -17,6 +17,10 @@ module twfl_search #(
   output wire        rd_beta,
   output wire [9:0]  addr_beta,
   input  wire [63:0] data_beta,
+`ifdef TWFL_COMPACT
+  output wire        rd_alpha_next,
+  output wire        rd_beta_next,
+`endif
   output wire        done,
   output wire        stronger,
   output wire        found,
@@ -48,6 +52,7 @@ module twfl_search #(
   localparam integer       SUM_LAST_VALUE      = 35 - LANES;
 
   localparam signed [15:0] FIRST_TIME          = FIRST_TIME_VALUE[15:0];
+  localparam signed [15:0] PRE_TIME            = FIRST_TIME - 16'sd1;
   localparam signed [15:0] LAST_TIME           = LAST_TIME_VALUE[15:0];
   localparam signed [15:0] END_TIME            = END_TIME_VALUE[15:0];
   localparam signed [15:0] SPAN                = SPAN_VALUE[15:0];
@@ -79,6 +84,26 @@ module twfl_search #(
 
   wire        accept         = start && !busy_q;
   wire [11:0] template_index = trig_index - 12'd8;
+
+`ifdef TWFL_COMPACT
+  // Every read closes the cycle after it, so the reads at counts 10 and 11
+  // are left out for a host read, which would otherwise wait 18 cycles. The
+  // words read after the slot arrive two cycles later, and counts 15 and 16
+  // keep no sample.
+  wire        template_read  = accept || (choosing_q && !count_q[0] && count_q <= 5'd18 && count_q != 5'd10);
+  wire        template_pause = count_q == 5'd15 || count_q == 5'd16;
+
+  wire [4:0]  word_cycle = count_q >= 5'd17 ? count_q - 5'd7 : count_q - 5'd5;
+  wire [5:0]  position_0 = {word_cycle, 1'b0};
+  wire [5:0]  position_1 = {word_cycle, 1'b1};
+  wire [5:0]  offset     = {4'd0, first_index_q[1:0]};
+  wire        keep_0     = !template_pause && position_0 >= offset && position_0 < offset + 6'd32;
+  wire        keep_1     = !template_pause && position_1 >= offset && position_1 < offset + 6'd32;
+  wire [5:0]  lsb_0      = {word_cycle[0], 1'b0, 4'd4};
+  wire [5:0]  lsb_1      = {word_cycle[0], 1'b1, 4'd4};
+  wire        accumulate = count_q >= 5'd7 && count_q <= 5'd26;
+  wire        choose     = choosing_q && count_q == 5'd27;
+`else
   wire        template_read  = accept || (choosing_q && !count_q[0] && count_q <= 5'd16);
 
   wire [4:0]  word_cycle = count_q - 5'd4;
@@ -91,6 +116,7 @@ module twfl_search #(
   wire [5:0]  lsb_1      = {word_cycle[0], 1'b1, 4'd4};
   wire        accumulate = count_q >= 5'd6 && count_q <= 5'd23;
   wire        choose     = choosing_q && count_q == 5'd24;
+`endif
 
   wire choose_clk;
 
@@ -144,9 +170,24 @@ module twfl_search #(
 
   wire [4:0] cycle        = time_q[4:0];
   wire       later_group  = time_q >= 16'sd32;
-  wire       sample_valid = sequence_q && (!later_group || cycle != 5'd0) && time_q <= LAST_TIME;
   wire       run_first    = time_q == FIRST_TIME || (later_group && cycle == 5'd1);
+
+`ifdef TWFL_COMPACT
+  // A run that starts on the last sample of a word reads that word a cycle
+  // early, in cycle 0 of its group or, for the first run, in the cycle set
+  // aside before it, so that no two reads fall in consecutive cycles.
+  wire       set_aside    = time_q == PRE_TIME;
+  wire       sample_valid = sequence_q && !set_aside && (!later_group || cycle != 5'd0) && time_q <= LAST_TIME;
+  wire       stream_read  = sample_valid && ((run_first && ring_index_q[1:0] != 2'd3) || ring_index_q[1:0] == 2'd0);
+  wire       early_first  = set_aside && ring_index_q[1:0] == 2'd3;
+  wire       early_group  = later_group && cycle == 5'd0 && time_q <= LAST_TIME && next_base_q[1:0] == 2'd3;
+  wire       early_read   = sequence_q && (early_first || early_group);
+  wire [9:0] early_word   = later_group ? next_base_q[11:2] : ring_index_q[11:2];
+  wire       stream_next  = stream_read || early_read;
+`else
+  wire       sample_valid = sequence_q && (!later_group || cycle != 5'd0) && time_q <= LAST_TIME;
   wire       stream_read  = sample_valid && (run_first || ring_index_q[1:0] == 2'd0);
+`endif
 
   wire       finished;
 
@@ -183,7 +224,11 @@ module twfl_search #(
         choosing_q    <= 1'b0;
         stronger_q    <= beta_energy_q > alpha_energy_q;
         sequence_q    <= 1'b1;
+`ifdef TWFL_COMPACT
+        time_q        <= PRE_TIME;
+`else
         time_q        <= FIRST_TIME;
+`endif
         ring_index_q  <= first_index_q;
         next_base_q   <= first_index_q + SECOND_RUN;
       end else if (choosing_q) begin
@@ -196,7 +241,11 @@ module twfl_search #(
         if (later_group && cycle == 5'd0) begin
           ring_index_q <= next_base_q;
           next_base_q  <= next_base_q + LANE_STEP;
+`ifdef TWFL_COMPACT
+        end else if (!set_aside) begin
+`else
         end else begin
+`endif
           ring_index_q <= ring_index_q + 12'd1;
         end
       end
@@ -210,6 +259,46 @@ module twfl_search #(
   reg       rd_alpha_q;
   reg       rd_beta_q;
   reg [9:0] addr_q;
+
+`ifdef TWFL_COMPACT
+  // One more select stage for the second cycle of the read
+  reg [1:0] select_q [1:5];
+  reg [5:1] select_valid_q;
+
+  wire      rd_alpha_d = template_read || (stream_next && !stronger_q);
+  wire      rd_beta_d  = template_read || (stream_next && stronger_q);
+
+  always @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_alpha_q     <= 1'b0;
+      rd_beta_q      <= 1'b0;
+      addr_q         <= 10'd0;
+      select_q[1]    <= 2'd0;
+      select_q[2]    <= 2'd0;
+      select_q[3]    <= 2'd0;
+      select_q[4]    <= 2'd0;
+      select_q[5]    <= 2'd0;
+      select_valid_q <= 5'd0;
+    end else begin
+      rd_alpha_q <= rd_alpha_d;
+      rd_beta_q  <= rd_beta_d;
+      if (accept)
+        addr_q <= template_index[11:2];
+      else if (choosing_q && rd_alpha_q)
+        addr_q <= addr_q + 10'd1;
+      else if (early_read)
+        addr_q <= early_word;
+      else if (stream_read)
+        addr_q <= ring_index_q[11:2];
+      select_q[1]    <= ring_index_q[1:0];
+      select_q[2]    <= select_q[1];
+      select_q[3]    <= select_q[2];
+      select_q[4]    <= select_q[3];
+      select_q[5]    <= select_q[4];
+      select_valid_q <= {select_valid_q[4:1], sample_valid};
+    end
+  end
+`else
   reg [1:0] select_q [1:4];
   reg [4:1] select_valid_q;
 
@@ -241,6 +330,7 @@ module twfl_search #(
       select_valid_q <= {select_valid_q[3:1], sample_valid};
     end
   end
+`endif
 
   // ==========================================================================
   // Sample stream
@@ -256,13 +346,25 @@ module twfl_search #(
   );
 
   wire [63:0] stream_word   = stronger_q ? data_beta : data_alpha;
+
+`ifdef TWFL_COMPACT
+  wire [11:0] stream_sample = stream_word[{select_q[5], 4'd4} +: 12];
+  wire        stream_valid  = select_valid_q[5];
+
+  // Every step after the sample register runs a cycle later against the
+  // sequencer than in twfl, because the read takes a cycle more
+  wire signed [15:0] lane_time = time_q - 16'sd1;
+`else
   wire [11:0] stream_sample = stream_word[{select_q[4], 4'd4} +: 12];
+  wire        stream_valid  = select_valid_q[4];
+  wire signed [15:0] lane_time = time_q;
+`endif
 
   reg [11:0] sample_q;
   reg [11:0] entry_q;
 
   always @(posedge stream_clk) begin
-    if (select_valid_q[4])
+    if (stream_valid)
       sample_q <= stream_sample;
     entry_q <= sample_q;
   end
@@ -273,8 +375,8 @@ module twfl_search #(
 
   // The first 32 samples of the stream are the template. It then holds until
   // T[0] is due and rotates one sample a cycle.
-  wire template_load   = sequence_q && time_q >= LOAD_FIRST && time_q <= LOAD_LAST;
-  wire template_rotate = sequence_q && time_q >= 16'sd5 && time_q <= ROTATE_LAST;
+  wire template_load   = sequence_q && lane_time >= LOAD_FIRST && lane_time <= LOAD_LAST;
+  wire template_rotate = sequence_q && lane_time >= 16'sd5 && lane_time <= ROTATE_LAST;
 
   wire template_clk;
 
@@ -306,7 +408,7 @@ module twfl_search #(
 
   // Template and lane controls pass a root register and one branch register
   // per four lanes, the same depth to every lane.
-  wire signed [15:0] head_time = time_q - 16'sd5;
+  wire signed [15:0] head_time = lane_time - 16'sd5;
   wire               head_on   = sequence_q && head_time >= 16'sd0;
 
   wire control_run     = sequence_q && head_time >= RUN_FIRST && head_time <= END_TIME;
@@ -380,7 +482,7 @@ module twfl_search #(
   // Strobes are decoded one cycle ahead, from the lane time of the next
   // cycle, and registered. A step takes the leaving square off the entering
   // one, adds the difference a cycle later and stores the sum a cycle after.
-  wire signed [15:0] next_time    = time_q - 16'sd6;
+  wire signed [15:0] next_time    = lane_time - 16'sd6;
   wire signed [15:0] write_offset = next_time - 16'sd1;
   wire signed [15:0] read_offset  = next_time - READ_FIRST;
   wire signed [15:0] step_offset  = next_time - STEP_FIRST;
@@ -488,5 +590,10 @@ module twfl_search #(
   assign addr_beta  = addr_q;
   assign done       = finished;
   assign stronger   = stronger_q;
+
+`ifdef TWFL_COMPACT
+  assign rd_alpha_next = rd_alpha_d;
+  assign rd_beta_next  = rd_beta_d;
+`endif
 
 endmodule
