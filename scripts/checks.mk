@@ -156,6 +156,10 @@ check-xstate-layout:
 POWER_RULE_DIR  := $(CHECKS_DIR)/power_rules
 POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# The two-cycle read checkers of twfl_compact join the same runs. Their file
+# is empty without the define TWFL_COMPACT.
+RULE_CHECKERS := tb/twfl_power_rules.sv tb/twfl_read_rules.sv
+
 .PHONY: check-power-rules
 check-power-rules:
 	@mkdir -p $(POWER_RULE_DIR)
@@ -164,7 +168,7 @@ check-power-rules:
 	for run in $(POWER_RULE_RUNS); do \
 	    log=$(POWER_RULE_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '._').log; \
 	    status=0; \
-	    ( $(call simulate_check,tb/twfl_tb.sv tb/twfl_power_rules.sv $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb,tb,$$log) ) > /dev/null || status=1; \
+	    ( $(call simulate_check,tb/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb,tb,$$log) ) > /dev/null || status=1; \
 	    if [ $$status -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 	        result=FAIL; failed="$$failed $$run"; grep '^ERROR' $$log | sort | uniq -c | head -n 5 || true; \
 	    else \
