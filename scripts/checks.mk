@@ -51,7 +51,8 @@ AXI_PERIOD_MAX  ?= 15.38
 
 CHECK_TARGETS := check-periods check-floorplan check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
-                 check-power-rules check-reset-scramble check-reset-scramble-synth \
+                 check-power-rules check-stream-cases check-ring-access \
+                 check-reset-scramble check-reset-scramble-synth \
                  check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 
 # Every check runs even after one has failed, each with a log of its own.
@@ -178,6 +179,47 @@ check-power-rules:
 	done; \
 	if [ -n "$$failed" ]; then echo "Power rules broken in:$$failed"; exit 1; fi; \
 	echo "Power rules held in every run."
+
+# ------------------------------------------------------------------------------
+# Ring reads
+# ------------------------------------------------------------------------------
+
+# The searches of tests/cases/directed, one for each remainder of T modulo 4,
+# each run to its end by the testbench after its short registers run. The
+# search count must be the same for every remainder.
+RING_READ_DIR := $(CHECKS_DIR)/ring_reads
+STREAM_CASES  := $(basename $(notdir $(wildcard tests/cases/directed/stream_t*.cfg)))
+
+.PHONY: check-stream-cases check-ring-access
+check-stream-cases:
+	@mkdir -p $(RING_READ_DIR)
+	@test -n "$(STREAM_CASES)" || { echo "no directed stream case"; exit 1; }
+	@failed=""; \
+	for case in $(STREAM_CASES); do \
+	    log=$(RING_READ_DIR)/$$case.log; \
+	    status=0; \
+	    ( $(call simulate_check,tb/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +test=registers +period_ns=$(CORE_PERIOD_MAX) +final_case=directed/$$case,twfl_tb,tb,$$log) ) > /dev/null || status=1; \
+	    if [ $$status -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	        result=FAIL; failed="$$failed $$case"; grep -E '^ERROR|BENCH FAIL' $$log | head -n 5 || true; \
+	    else \
+	        result=PASS; \
+	    fi; \
+	    echo "$$result  $$case  $$(grep -o 'search [0-9]* cycles' $$log)"; \
+	done; \
+	counts=$$(cat $(addprefix $(RING_READ_DIR)/,$(addsuffix .log,$(STREAM_CASES))) | grep -o 'search [0-9]* cycles' | sort -u | wc -l); \
+	if [ $$counts -ne 1 ]; then echo "search count differs between the cases"; failed="$$failed count"; fi; \
+	if [ -n "$$failed" ]; then echo "Directed searches failed:$$failed"; exit 1; fi
+
+# Record reads placed against the capture writes of every ring and across the
+# start of five searches, with each read's wait and data and the frozen
+# record checked by the bench itself
+check-ring-access:
+	@mkdir -p $(RING_READ_DIR)
+	$(call simulate_check,tb/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,tb,$(RING_READ_DIR)/ring_access.log)
+	@grep -E '^(case|ring|read|capture|search) |^FIGURE' $(RING_READ_DIR)/ring_access.log
+	@if grep -q '^ERROR' $(RING_READ_DIR)/ring_access.log || [ "$$(tail -n 1 $(RING_READ_DIR)/ring_access.log)" != "RING PASS" ]; then \
+	    grep '^RING FAIL' $(RING_READ_DIR)/ring_access.log | head -n 10; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Reset scramble
