@@ -375,6 +375,13 @@ D5   No locked run reads a ring while it          low      Directed runs read ea
      the capture write or stores it at the next            compare the frozen record with the model
      index passes all twelve runs and the
      assertions
+D6   check-ring-access, case stream_t3: a record  low      The specification had derived its longest    check-ring-access against 12 cycles, in
+     read of the beta ring that arrives with the           wait from the template reads alone. Sections make checks of the derivative
+     capture write of the freeze set waits 1               11.5 of the specification and 8 of the
+     cycle for it, is refused in the next because          Interface Specification now give 12, within
+     the search requests its first template read,          the bound of 16 of section 3.2. The RTL is
+     and is granted at count 11, 12 cycles                 unchanged
+     against the 11 of the specification
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -391,7 +398,8 @@ and R51 to R53 were found while release 2.0 was made. P1 to P4 came from the
 review of the power recovery of release 2.1, G1 to G7 are its RTL changes,
 each with the line of the power sums that gave its reason, and R54 was
 found while release 2.1 was made. D1 to D5 came from the review of the
-derivative ``twfl_compact`` of release 3.0 (specification, section 11).
+derivative ``twfl_compact`` of release 3.0 (specification, section 11), and
+D6 was found by the own check ``check-ring-access`` on its first RTL.
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run

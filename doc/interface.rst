@@ -437,7 +437,7 @@ Figure                                          ``twfl``                 ``twfl_
 =============================================== ======================== ========================
 record read, from the grant of the ring to its  3 core cycles            4 core cycles
 data
-longest wait of a record read for its ring      16 core cycles           11 core cycles
+longest wait of a record read for its ring      16 core cycles           12 core cycles
 search, sample set to first event word          12,402 core cycles       12,407 core cycles
 =============================================== ======================== ========================
 

@@ -1010,10 +1010,13 @@ cycle, so that a host read never closes the cycle of a search read. The
 stronger mode is chosen at count 27 (24 in ``twfl``).
 
 A host read that arrives at the first template read is granted at count 11.
-In the sample stream the reads of a ring are at least 2 cycles apart and at
-most 2 in any 4 cycles, so a host read waits at most 7 cycles there. The
-longest wait of a host read for its ring is therefore 11 core cycles,
-within the bound of 16 that the Interface Specification gives.
+The capture write of the last sample set can fall in the cycle before the
+search starts, so a host read that arrives with it waits one cycle more and
+is granted at count 11 as well. In the sample stream the reads of a ring
+are at least 2 cycles apart and at most 2 in any 4 cycles, so a host read
+waits at most 7 cycles there. The longest wait of a host read for its ring
+is therefore 12 core cycles, within the bound of 16 that the Interface
+Specification gives.
 
 A record read takes one core cycle more than in ``twfl``, because its bank
 also loads at the second edge.

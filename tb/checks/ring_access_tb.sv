@@ -12,7 +12,7 @@ module ring_access_tb;
 
 `ifdef TWFL_COMPACT
   localparam int SEARCH_CYCLES   = 12407;
-  localparam int WAIT_LIMIT      = 11;
+  localparam int WAIT_LIMIT      = 12;
   localparam int TEMPLATE_READS  = 9;
   localparam int TEMPLATE_OFFSET [TEMPLATE_READS] = '{0, 2, 4, 6, 8, 12, 14, 16, 18};
 `else
