@@ -49,7 +49,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+# Defines of the design file, such as the derivative's TWFL_COMPACT
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 
 # ------------------------------------------------------------------------------
 # Constraints

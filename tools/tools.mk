@@ -42,10 +42,11 @@ SIM_MODELS ?= $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
 # Design
 # ------------------------------------------------------------------------------
 
-TOP       ?= twfl
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-SDC_FUNC  ?= constraints/twfl.sdc
-SDC_SHIFT ?= constraints/twfl_shift.sdc
+TOP         ?= twfl
+RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
+RTL_DEFINES ?=
+SDC_FUNC    ?= constraints/twfl.sdc
+SDC_SHIFT   ?= constraints/twfl_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -59,10 +60,10 @@ SYNTH_EFFORT       ?= medium
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) $(STD_SLOW_LIB) $(SRAM_SLOW_LIB))
+$(SYNTH_NETLIST): $(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS) $(STD_SLOW_LIB) $(SRAM_SLOW_LIB))
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
+	SYNTH_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(SDC_FUNC) \
 	STD_SLOW_LIB=$(STD_SLOW_LIB) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
 	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) \
 	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(TOOL_THREADS) \
@@ -84,9 +85,10 @@ SIM_FLAGS    ?= -nospecify -I tb --seed $(SIM_SEED)
 SIM_PLUSARGS ?=
 SIM_DIR      ?= build/sim
 SIM_NETLIST  ?= $(SYNTH_NETLIST)
+SIM_DEFINES  := $(addprefix +define+,$(RTL_DEFINES))
 
 # $(call simulate,SOURCES,TOP,LOG)
-simulate = $(SIM) sim $(SIM_FLAGS) --top $(2) $(1) $(SIM_MODELS) $(SIM_PLUSARGS) > $(3) 2>&1 \
+simulate = $(SIM) sim $(SIM_FLAGS) $(SIM_DEFINES) --top $(2) $(1) $(SIM_MODELS) $(SIM_PLUSARGS) > $(3) 2>&1 \
 	|| { tail -n 20 $(3); exit 1; }
 
 .PHONY: sim-rtl sim-gate
@@ -112,7 +114,7 @@ EQUIV_WALL_S  ?= 1800
 define equivalence
 	@mkdir -p $(EQUIV_DIR)/$(2)/in
 	rm -f $(EQUIV_DIR)/$(2)/report.json $(EQUIV_DIR)/$(2)/eqcheck.log
-	$(SYNTH) ref --top $(TOP) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix -D,$(RTL_DEFINES)) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/$(2)/in/findings.txt -o $(EQUIV_DIR)/$(2)/in/reference.v $(RTL_FILES) \
 	    2> $(EQUIV_DIR)/$(2)/reference.log || { cat $(EQUIV_DIR)/$(2)/reference.log; exit 1; }
 	tclsh tools/equiv.tcl top $(TOP) netlist $(1) work $(EQUIV_DIR)/$(2) \
@@ -145,5 +147,5 @@ equiv: $$(EQUIV_NETLIST)
 CHECK_SIM_FLAGS ?= -nospecify --seed 1 --threads 4
 
 # $(call simulate_check,SOURCES,TOP,INCLUDE_DIR,LOG)
-simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
+simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) $(SIM_DEFINES) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); exit 1; }
