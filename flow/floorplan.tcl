@@ -47,7 +47,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-set stack_height [expr {3 * $macro_height + $fp_ring_channel + $fp_tier_gap}]
+# Tier 1 stands a ring channel above tier 0, and tier 2 a tier gap above tier 1.
+set tier_offsets [list 0.0 \
+                       [expr {$macro_height + $fp_ring_channel}] \
+                       [expr {2 * $macro_height + $fp_ring_channel + $fp_tier_gap}]]
+set stack_height 0.0
+foreach {pattern column tier orient} $fp_macros {
+    set stack_height [expr {max($stack_height, [lindex $tier_offsets $tier] + $macro_height)}]
+}
 
 # The aspect ratio belongs to the outline, so the die is 1.6 times as wide as it
 # is tall and the core is what lies inside the margins.
@@ -112,9 +119,7 @@ set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
-set tier_y [list $core_y0 \
-                 [expr {$core_y0 + $macro_height + $fp_ring_channel}] \
-                 [expr {$core_y0 + 2 * $macro_height + $fp_ring_channel + $fp_tier_gap}]]
+set tier_y [lmap offset $tier_offsets {expr {$core_y0 + $offset}}]
 
 set placed {}
 foreach {pattern column tier orient} $fp_macros {
@@ -151,11 +156,15 @@ if {[llength [lsort -unique $placed]] != [llength $macros]} {
 lassign $fp_macro_halo halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The ring channels hold the read data registers of their two macros. A density
-# limit keeps room there for the pins of both macros to escape.
+# The ring channel between tiers 0 and 1 of a column holds the read data
+# registers of the macros that face it. A density limit keeps room there for
+# their pins to escape.
 set channel_y0 [expr {$core_y0 + $macro_height}]
 set channel_y1 [expr {$channel_y0 + $fp_ring_channel}]
-foreach x [list $core_x0 [expr {$core_x1 - $macro_width}]] {
+foreach column {west east} x [list $core_x0 [expr {$core_x1 - $macro_width}]] {
+    if {[lsearch -exact [lmap {pattern where tier orient} $fp_macros {list $where $tier}] [list $column 1]] < 0} {
+        continue
+    }
     create_blockage -region [list $x $channel_y0 [expr {$x + $macro_width}] $channel_y1] \
         -max_density $fp_channel_density
 }

@@ -101,7 +101,7 @@ foreach row [$block getRows] {
     }
 }
 set rows [lsort -integer -index 0 $rows]
-set row_pitch [expr {[llength $rows] / [llength $slots]}]
+set row_pitch [expr {min([llength $rows] / [llength $slots], $lane_row_pitch_max)}]
 if {$row_pitch < 1} {
     error "the lane column has [llength $rows] rows for [llength $slots] slots"
 }

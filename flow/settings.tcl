@@ -5,13 +5,30 @@
 set_thread_count 8
 
 # ------------------------------------------------------------------------------
+# Product
+# ------------------------------------------------------------------------------
+
+# twfl holds each ring in two 512x64 macros and the derivative twfl_compact in
+# one 1024x64 macro. Make exports the product, and twfl is the default.
+set product twfl
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne ""} {
+    set product $::env(PRODUCT)
+}
+if {$product ni {twfl twfl_compact}} {
+    error "unknown product $product"
+}
+
+# ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
 
 set kit_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef    $kit_dir/lef/sg13g2_tech.lef
 set cell_lef    $kit_dir/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_master [dict get {
+    twfl          RM_IHPSG13_1P_512x64_c2_bm_bist
+    twfl_compact  RM_IHPSG13_1P_1024x64_c2_bm_bist
+} $product]
 set sram_lef    $kit_dir/lef/$sram_master.lef
 
 # The SRAM timing views are the kit's own, whose read data outputs have a
@@ -42,7 +59,8 @@ set fp_core_margin    {4.80 7.56}
 
 # Macro columns. Each row of the table gives the instance pattern, the column,
 # the tier counted from the south edge and the orientation. The macro's pins lie
-# on its south edge in R0, so MX turns them north.
+# on its south edge in R0, so MX turns them north. Tier 1 stands a ring channel
+# above tier 0, and tier 2 a tier gap above tier 1.
 set fp_macros {
     *u_ring_alpha*u_sram_0*   west  0  MX
     *u_ring_alpha*u_sram_1*   west  1  R0
@@ -57,6 +75,21 @@ set fp_macro_halo     {9.60 11.34}
 set fp_channel_density 50
 set fp_lane_column_min 400.0
 set fp_north_band_min  400.0
+
+# The derivative stands the alpha and beta macros in the south-west and
+# south-east corners with the lane column between them, because the search
+# reads both into the lanes. The zero macro, which only the capture and the
+# host reach, stands one ring channel above alpha with its pins toward the
+# north band, and the channel holds the read data registers of alpha. Until
+# the derivative's RTL freeze the stage derives its outline from the netlist.
+if {$product eq "twfl_compact"} {
+    set fp_core_size {}
+    set fp_macros {
+        *u_ring_alpha*u_sram*   west  0  MX
+        *u_ring_zero*u_sram*    west  1  MX
+        *u_ring_beta*u_sram*    east  0  MX
+    }
+}
 
 # Pins alternate between the two vertical layers, so that neighbours on one
 # layer stand two pitches apart.
@@ -104,6 +137,11 @@ set lane_pattern      {lane_gen\[([0-9]+)\]\.u_lane\.(shift_q|product_q|acc_q)\[
 set lane_widths       {shift_q 12 product_q 24 acc_q 29}
 set lane_count_range  {8 16}
 
+# Slots stand at most two rows apart, as in the lane column of twfl, because
+# the accumulator's carry runs along the slice. The taller column of the
+# derivative would otherwise spread bits 0 to 28 over 600 um instead of 400.
+set lane_row_pitch_max 2
+
 # ------------------------------------------------------------------------------
 # SRAM read data registers
 # ------------------------------------------------------------------------------
@@ -116,6 +154,10 @@ set read_clock_buffer sg13g2_buf_8
 # and the wire of each A_DOUT net.
 set read_register_reach 40.0
 set read_wire_limit     100.0
+
+# Read data registers of every macro: the 64-bit host bank and the 48-bit
+# search bank of each aerial macro, and the host bank of each zero macro
+set read_register_count [dict get {twfl 576 twfl_compact 288} $product]
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -307,6 +349,14 @@ set spare_clearance    16.0
 set spare_clock_vote   16
 set spare_tie          sg13g2_tielo
 set spare_tie_fanout   8
+
+# The lane slices of the derivative stand 68.6 um apart, against 79.1 um in
+# twfl, and a cluster of four rows with 16 um of clearance no longer fits
+# between two of them. Its clusters stand in six rows and keep 12 um.
+if {$product eq "twfl_compact"} {
+    set spare_cluster_rows 6
+    set spare_clearance    12.0
+}
 
 # ------------------------------------------------------------------------------
 # Metal-only change

@@ -17,9 +17,22 @@ set placed_utilization_max 0.65
 set target_chains          {clk 7 aclk 1}
 set pin_layers             {Metal2 Metal4}
 
-set limits [read [open signoff/twfl.limits.toml]]
+set limits [read [open signoff/$product.limits.toml]]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
+
+# The die area goal of the locked limits, with its bounds
+set die_area_bounds [dict create min 0 max inf]
+foreach goal [lrange [split [string map {"\[\[goal\]\]" \x01} $limits] \x01] 1 end] {
+    set goal [lindex [split $goal "\["] 0]
+    if {[regexp {figure\s*=\s*"die_area_um2"} $goal]} {
+        foreach bound {min max} {
+            if {[regexp "\\m$bound\\s*=\\s*(\[0-9.\]+)" $goal -> value]} {
+                dict set die_area_bounds $bound $value
+            }
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Design
@@ -74,6 +87,10 @@ result "outline aspect" [expr {abs($aspect - $target_aspect) < 0.005 * $target_a
     [format "%.4f" $aspect] "$target_aspect"
 result "utilization setting" [expr {$fp_utilization == $target_utilization}] \
     $fp_utilization $target_utilization
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+result "die area" \
+    [expr {$die_area >= [dict get $die_area_bounds min] && $die_area <= [dict get $die_area_bounds max]}] \
+    [format "%.0f um2" $die_area] [expr {[dict get $die_area_bounds min] > 0 ? "[dict get $die_area_bounds min] to [dict get $die_area_bounds max] um2" : "at most [dict get $die_area_bounds max] um2"}]
 
 set macros {}
 set cell_area 0.0
@@ -116,7 +133,9 @@ set macro_height [um [[[$block getDb] findMaster $sram_master] getHeight]]
 set tier_y [list [um [$core yMin]] \
                  [expr {[um [$core yMin]] + $macro_height + $fp_ring_channel}] \
                  [expr {[um [$core yMin]] + 2 * $macro_height + $fp_ring_channel + $fp_tier_gap}]]
-set tier_faces {north south north}
+
+# The pins lie on the south edge in R0, so MX turns them north.
+set orient_faces {R0 south MX north}
 
 foreach {pattern column tier orient} $fp_macros {
     set inst ""
@@ -149,9 +168,9 @@ foreach {pattern column tier orient} $fp_macros {
     set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
     set name [lindex [split [$inst getName] .] 0].[lindex [split [$inst getName] .] 1]
     result "macro $name" \
-        [expr {[$inst getOrient] eq $orient && $face eq [lindex $tier_faces $tier] && $flush_x && $flush_y && $on_grid}] \
+        [expr {[$inst getOrient] eq $orient && $face eq [dict get $orient_faces $orient] && $flush_x && $flush_y && $on_grid}] \
         "[$inst getOrient], pins [format %-5s $face], [format %.2f,%.2f [um [$box xMin]] [um [$box yMin]]]" \
-        "$orient, pins [lindex $tier_faces $tier], $column tier $tier"
+        "$orient, pins [dict get $orient_faces $orient], $column tier $tier"
 }
 
 set macro_overlaps 0
@@ -190,9 +209,19 @@ foreach inst [$block getInsts] {
 }
 result "cells in macro halos" [expr {$intruders == 0}] $intruders 0
 
+# A column has a ring channel where a macro stands in its tier 1.
 set channel_y0 [expr {[$core yMin] + round($macro_height * $dbu)}]
 set channel_y1 [expr {$channel_y0 + round($fp_ring_channel * $dbu)}]
+set channel_columns {}
+foreach {pattern column tier orient} $fp_macros {
+    if {$tier == 1} {
+        lappend channel_columns $column
+    }
+}
 foreach column {west east} {
+    if {$column ni $channel_columns} {
+        continue
+    }
     set x0 [expr {$column eq "west" ? [$core xMin] : [$core xMax] - round([um [[[$block getDb] findMaster $sram_master] getWidth]] * $dbu)}]
     set x1 [expr {$x0 + [[[$block getDb] findMaster $sram_master] getWidth]}]
     set channel [list $x0 $channel_y0 $x1 $channel_y1]
@@ -207,6 +236,39 @@ foreach column {west east} {
     result "$column ring channel density" [expr {$density <= $fp_channel_density + 5}] \
         [format "%.1f %%" $density] "$fp_channel_density % and a 5 % allowance"
 }
+
+# ------------------------------------------------------------------------------
+# SRAM read data registers
+# ------------------------------------------------------------------------------
+
+# Every flip-flop whose D pin is on an A_DOUT net counts, and each must stand
+# within the reach of its pin.
+set read_registers 0
+set far_registers 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm || [[$load getMTerm] getName] ne "D"} {
+                continue
+            }
+            set box [[$load getInst] getBBox]
+            set reach [um [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) + \
+                                 abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+            if {$reach > $read_register_reach} {
+                incr far_registers
+            }
+            incr read_registers
+        }
+    }
+}
+result "read data registers" [expr {$read_registers == $read_register_count}] \
+    $read_registers $read_register_count
+result "read registers off pins" [expr {$far_registers == 0}] $far_registers \
+    "0 beyond $read_register_reach um"
 
 # ------------------------------------------------------------------------------
 # Pins

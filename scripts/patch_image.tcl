@@ -2,10 +2,10 @@
 # patch_image.tcl : picture of the metal-only change on its spares
 # ==============================================================================
 
-set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $kit_dir/lef/sg13g2_tech.lef
-read_lef $kit_dir/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $::env(DEF)
 
 # Used spares from the stage's spare list

@@ -2,10 +2,10 @@
 # spares_image.tcl : picture of the spare cells and decap
 # ==============================================================================
 
-set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_lef $kit_dir/lef/sg13g2_tech.lef
-read_lef $kit_dir/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $::env(DEF)
 
 # Standard cells are hidden, so that the highlighted spare cells and decap
