@@ -7,11 +7,53 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
+# ------------------------------------------------------------------------------
+# Products
+# ------------------------------------------------------------------------------
+
+# One RTL tree builds both products, with the top module twfl. The derivative
+# twfl_compact differs by the define and the macro of its design file, and
+# builds in a folder of its own. twfl keeps the folders of its releases.
+PRODUCTS := twfl twfl_compact
+PRODUCT  ?= twfl
+ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
+$(error PRODUCT is $(PRODUCT), one of $(PRODUCTS) is needed)
+endif
+export PRODUCT
+
+PYTHON ?= python3
+
+ifeq ($(PRODUCT),twfl)
+DESIGN_FILE := design.json
+OUT_DIR     := build
+else
+DESIGN_FILE := designs/$(PRODUCT).json
+OUT_DIR     := build/$(PRODUCT)
+endif
+
+# The defines and the macro come from the design file, which sign-off reads too.
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)") or []))')
+RTL_DEFINES := $(call design_field,defines)
+SRAM        := $(call design_field,macros)
+ifneq ($(words $(SRAM)),1)
+$(error $(DESIGN_FILE) names $(words $(SRAM)) macros, one is needed)
+endif
+
+# The derivative's constraints source those of twfl and add its reads.
+SDC_FUNC     := constraints/$(PRODUCT).sdc
+SDC_SOURCES  := $(sort constraints/twfl.sdc $(SDC_FUNC))
+SYNTH_INPUTS := $(DESIGN_FILE) $(filter-out $(SDC_FUNC),$(SDC_SOURCES))
+SYNTH_DIR   := $(OUT_DIR)/synth
+SIM_DIR     := $(OUT_DIR)/sim
+EQUIV_DIR   := $(OUT_DIR)/equiv
+CHECKS_DIR  := $(OUT_DIR)/checks
+SIGNOFF_DIR := $(OUT_DIR)/signoff-runs
+
 # The placed netlist is named ahead of the tool include, whose equivalence
 # target takes it as its prerequisite.
 TOP           := twfl
-PNR_DIR       := build/$(TOP)/pnr
-STAMPS        := build/$(TOP)/stamps
+PNR_DIR       := build/$(PRODUCT)/pnr
+STAMPS        := build/$(PRODUCT)/stamps
 PLACE_NETLIST := $(PNR_DIR)/9_detail_place.v
 PLACE_DEF     := $(PNR_DIR)/9_detail_place.def
 SLICE_DEF     ?= $(PLACE_DEF)
@@ -77,7 +119,7 @@ $(PNR_DIR)/5_read_place.odb: $(call stamp,$(FLOW_COMMON) flow/read_place.tcl $(P
 # From global placement on, every stage times the arcs through clear pins
 # and holds the transition limits.
 export LIMITS_SDC := constraints/twfl_limits.sdc
-TIMING_INPUTS     := $(SDC) $(LIMITS_SDC)
+TIMING_INPUTS     := $(SDC_SOURCES) $(LIMITS_SDC)
 
 $(PNR_DIR)/6_global_place.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl $(TIMING_INPUTS) $(PNR_DIR)/5_read_place.odb)
 	$(call stage,global_place,6_global_place)
@@ -151,10 +193,10 @@ layout-image: $(PNR_DIR)/9_detail_place.odb
 # Back end
 # ------------------------------------------------------------------------------
 
-FINAL_DIR   := build/$(TOP)/final
+FINAL_DIR   := build/$(PRODUCT)/final
 FINAL_DEF   := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS   := $(FINAL_DIR)/$(TOP).gds
-HANDOFF_DIR := build/$(TOP)/handoff
+HANDOFF_DIR := build/$(PRODUCT)/handoff
 GDS_PYTHON  ?= python3
 KIT_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
@@ -184,6 +226,10 @@ HANDOFF_MODES   := func test
 # line, and the recipe stops if the line was never there or is still there.
 SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 
+# A file of the constraints folder that an SDC sources is written in its place,
+# so that the edits of the views reach the sourced lines too.
+inline_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(1)
+
 .PHONY: gds handoff routed-image floorplan-image spares-image patch-image
 gds: $(FINAL_GDS)
 
@@ -200,7 +246,7 @@ handoff: $(FINAL_GDS)
 	    $(PNR_RUN) flow/handoff_sdc.tcl > $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/handoff_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(PNR_DIR)/model_func.sdc
+	$(call inline_sdc,$(SDC_FUNC)) | sed '/set_driving_cell/d' > $(PNR_DIR)/model_func.sdc
 	grep -Fqx '$(SCAN_EN_CASE)' $(SDC_SHIFT) \
 	    || { echo "$(SDC_SHIFT) has no line '$(SCAN_EN_CASE)'"; exit 1; }
 	sed -e '/set_driving_cell/d' -e '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' \
@@ -255,16 +301,20 @@ routed-image: $(FINAL_DEF)
 # Release 1.0 is the cheapest rebuild and the start of the sign-off's frozen
 # check, since the outline, the pins and the supply pins have not changed
 # since then. Release 1.2 rebuilds release 1.1 in its own folder. Release 2.0
-# is the layout whose power release 2.1 is measured against.
-RELEASES        := 1.0 1.1 1.2 2.0
+# is the layout whose power release 2.1 is measured against. Release 2.1 is
+# the layout of twfl that this tree builds too, and the start of the frozen
+# pin order of the derivative.
+RELEASES        := 1.0 1.1 1.2 2.0 2.1
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
 RELEASE_COMMIT_2.0 := ca9139760bf556ea716e932a62aa22daf2adba73
+RELEASE_COMMIT_2.1 := f4bedb4a4825d225d325573d66ad471403a76c96
 RELEASE_MD5_1.0    := 25a70267
 RELEASE_MD5_1.1    := 414cce43
 RELEASE_MD5_1.2    := 4ee81932
 RELEASE_MD5_2.0    := 8c184f7b
+RELEASE_MD5_2.1    := 40aefe4a
 release_def = build/release-$(1)/build/$(TOP)/final/$(TOP).def
 
 .PHONY: releases $(addprefix release-,$(RELEASES))
@@ -291,39 +341,59 @@ $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 # Cleaning
 # ------------------------------------------------------------------------------
 
-.PHONY: clean-pnr
+.PHONY: clean-pnr clean-build
 clean-pnr:
 	rm -rf $(PNR_DIR) $(STAMPS) $(FINAL_DIR) $(HANDOFF_DIR)
+
+clean-build: clean-pnr
+	rm -f $(SYNTH_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
-SIGNOFF        ?= signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_GRADE_117 := signoff/$(TOP)_grade_117.toml
-SIGNOFF_DIR    := build/signoff-runs
-SIGNOFF_FLAGS  ?=
-PYTHON         ?= python3
+SIGNOFF           ?= signoff
+SIGNOFF_CONFIG    := signoff/$(PRODUCT).toml
+SIGNOFF_GRADE_117 := signoff/$(PRODUCT)_grade_117.toml
+SIGNOFF_FLAGS     ?=
 
-.PHONY: test-model function early ci
+.PHONY: test-model function bench early ci ci-derivative
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_DIR)/bench
+
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
-# The whole sign-off starts from synthesis, rebuilds the earlier releases,
-# and builds the layout to GDS and the hand-off views. The own checks run
-# beside the sign-off command and the timing run at the periods of release
-# 1.2, and the target fails if any of them does.
-.PHONY: signoff
+# The whole sign-off rebuilds the earlier releases, then both products from
+# synthesis to GDS and the hand-off views, and signs off one product after
+# the other. A layout takes TOOL_THREADS for minutes and a sign-off run takes
+# them for most of an hour in up to 31 GB, so none of these run side by side.
+# Only the own checks, one simulation of four threads at a time, run beside
+# the sign-off of their product. Every step runs, and the target fails if
+# any of them did.
+.PHONY: signoff signoff-product
 signoff:
-	rm -rf $(STAMPS) $(PNR_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(SYNTH_NETLIST) $(addprefix build/release-,$(RELEASES))
-	$(MAKE) -j 2 releases handoff
+	rm -rf $(addprefix build/release-,$(RELEASES))
+	status=0; \
+	$(MAKE) -k releases || status=1; \
+	for product in $(PRODUCTS); do \
+	    $(MAKE) PRODUCT=$$product clean-build; \
+	    $(MAKE) PRODUCT=$$product handoff || status=1; \
+	done; \
+	for product in $(PRODUCTS); do \
+	    $(MAKE) PRODUCT=$$product signoff-product || status=1; \
+	done; \
+	exit $$status
+
+# The sign-off command, the own checks and the timing run at the periods of
+# release 1.2 on the layout of one product, as built
+signoff-product:
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
 	$(MAKE) checks > $(CHECKS_DIR)/all.log 2>&1 & checks=$$!; \
@@ -344,7 +414,7 @@ timing-grade-117: $(FINAL_GDS)
 # change before the whole sign-off runs. The sign-off extraction needs routed
 # nets, so stages before detailed routing cannot be measured this way.
 ESTIMATE_STAGE ?= 13_eco
-ESTIMATE_DIR   := build/$(TOP)/estimate/$(ESTIMATE_STAGE)
+ESTIMATE_DIR   := build/$(PRODUCT)/estimate/$(ESTIMATE_STAGE)
 
 .PHONY: power-estimate
 power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
@@ -380,5 +450,9 @@ drc-extra: $(FINAL_GDS)
 # The CI run: model, bench and mutants, the period check, the power rules in
 # the bench runs, the reset runs with the registers without reset scrambled,
 # the flow through placement with its floorplan check, equivalence of the
-# placed netlist, and the early sign-off.
-ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early
+# placed netlist, and the early sign-off. The derivative follows with its
+# bench and the same flow and checks.
+ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early ci-derivative
+
+ci-derivative:
+	$(MAKE) PRODUCT=twfl_compact bench place check-floorplan equiv early

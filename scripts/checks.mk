@@ -2,7 +2,7 @@
 # checks.mk : make rules of the own sign-off checks
 # ==============================================================================
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -77,7 +77,7 @@ checks:
 
 .PHONY: check-periods check-slices-routed check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 check-periods: $(SYNTH_NETLIST)
-	SDC="$(SDC_FUNC)" NETLIST=$(SYNTH_NETLIST) DESIGN=design.json CONFIG=$(SIGNOFF_CONFIG) \
+	SDC="$(SDC_FUNC)" NETLIST=$(SYNTH_NETLIST) DESIGN=$(DESIGN_FILE) CONFIG=$(SIGNOFF_CONFIG) \
 	    CORE_PERIOD_MAX=$(CORE_PERIOD_MAX) AXI_PERIOD_MAX=$(AXI_PERIOD_MAX) \
 	    $(OPENROAD) -no_splash -exit scripts/check_periods.tcl
 
@@ -154,7 +154,7 @@ check-xstate-layout:
 # A run passes when the simulator exits 0, no assertion failed and the last
 # line is BENCH PASS. POWER_RULE_RUNS picks runs by their plusargs.
 POWER_RULE_DIR  := $(CHECKS_DIR)/power_rules
-POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 
 .PHONY: check-power-rules
 check-power-rules:
@@ -185,7 +185,7 @@ check-power-rules:
 # generated from the RTL under test, whose folder is searched ahead of the
 # bench's own, and the committed copy must match it.
 SCRAMBLE_DIR     := $(CHECKS_DIR)/scramble
-SCRAMBLE_LIST    := tb/checks/reset_scramble_registers.svh
+SCRAMBLE_LIST    := tb/checks/$(if $(filter-out twfl,$(PRODUCT)),$(PRODUCT)/)reset_scramble_registers.svh
 SCRAMBLE_RUNS    := reset_core reset_axi
 SCRAMBLE_MODES   := x random
 SCRAMBLE_CASE    := ag_fault
@@ -215,7 +215,8 @@ endef
 .PHONY: check-reset-scramble check-reset-scramble-synth
 check-reset-scramble:
 	@mkdir -p $(SCRAMBLE_DIR)
-	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
+	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) $(addprefix --define ,$(RTL_DEFINES)) \
+	    --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
 	@failed=""; \
 	if ! cmp -s $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST)) $(SCRAMBLE_LIST); then \
 	    echo "$(SCRAMBLE_LIST) differs from the RTL, see $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))"; \
@@ -238,7 +239,7 @@ check-reset-scramble-synth:
 	rm -f $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST))
 	@failed=""; \
 	python3 scripts/no_reset_cells.py --netlist $(SCRAMBLE_NETLIST) --record $(SCRAMBLE_RECORD) \
-	    --rtl $(RTL_FILES) --output $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) \
+	    --rtl $(RTL_FILES) $(addprefix --define ,$(RTL_DEFINES)) --output $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) \
 	    --report $(SCRAMBLE_SYNTH_DIR)/registers.rpt || failed="$$failed list"; \
 	test -f $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) || exit 1; \
 	$(call scramble_runs,$(SCRAMBLE_SYNTH_SOURCES),$(SCRAMBLE_SYNTH_DIR)); \

@@ -302,10 +302,10 @@ def name_source(instance):
 # RTL bits
 # ------------------------------------------------------------------------------
 
-def rtl_bits(files):
+def rtl_bits(files, defines):
     modules = {}
     for path in files:
-        for name, module in rtl.parse_file(path).items():
+        for name, module in rtl.parse_file(path, defines).items():
             if name in modules:
                 raise NetlistError(f"module {name} in {modules[name].path} and {path}")
             modules[name] = module
@@ -477,9 +477,10 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
     parser.add_argument("--output", required=True, help="include file to write")
     parser.add_argument("--report", required=True, help="comparison report to write")
+    parser.add_argument("--define", action="append", help="define of the RTL, NAME or NAME=VALUE")
     arguments = parser.parse_args()
 
-    bits = rtl_bits(arguments.rtl)
+    bits = rtl_bits(arguments.rtl, arguments.define)
     record = read_record(arguments.record)
     netlist = Netlist(arguments.netlist)
     flops, roots, with_reset = reset_free_flops(netlist)

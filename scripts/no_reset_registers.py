@@ -41,6 +41,64 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", "", text)
 
 
+# Conditional text and plain text macros, as the RTL's defines select them.
+# Macros with arguments are not needed by the RTL and are refused.
+DIRECTIVE = re.compile(r"^\s*`(ifdef|ifndef|elsif|else|endif|define|undef)\b\s*(\w*)\s*(.*?)\s*$")
+MACRO_USE = re.compile(r"`([A-Za-z_]\w*)")
+
+
+def preprocess(text, path, defines):
+    macros = dict(defines)
+    lines = []
+    stack = []
+    for number, line in enumerate(text.split("\n"), 1):
+        directive = DIRECTIVE.match(line)
+        active = all(taken for taken, _ in stack)
+        if directive:
+            keyword, name, rest = directive.groups()
+            if keyword in ("ifdef", "ifndef"):
+                taken = (name in macros) == (keyword == "ifdef")
+                stack.append((taken, taken))
+            elif keyword in ("elsif", "else", "endif") and not stack:
+                raise RtlError(f"{path}:{number}: `{keyword} without `ifdef")
+            elif keyword == "elsif":
+                done = stack[-1][1]
+                taken = not done and name in macros
+                stack[-1] = (taken, done or taken)
+            elif keyword == "else":
+                stack[-1] = (not stack[-1][1], True)
+            elif keyword == "endif":
+                stack.pop()
+            elif active and keyword == "define":
+                if rest.startswith("("):
+                    raise RtlError(f"{path}:{number}: macro {name} with arguments")
+                macros[name] = rest
+            elif active and keyword == "undef":
+                macros.pop(name, None)
+            lines.append("")
+            continue
+        if not active:
+            lines.append("")
+            continue
+
+        def expand(match):
+            if match.group(1) not in macros:
+                raise RtlError(f"{path}:{number}: macro {match.group(1)} is not defined")
+            return macros[match.group(1)]
+        for _ in range(16):
+            line, count = MACRO_USE.subn(expand, line)
+            if not count:
+                break
+        lines.append(line)
+    if stack:
+        raise RtlError(f"{path}: `ifdef without `endif")
+    return "\n".join(lines)
+
+
+def define_pairs(words):
+    return dict((word.split("=", 1) + ["1"])[:2] for word in words or ())
+
+
 def tokenize(text, path):
     tokens = []
     position = 0
@@ -550,9 +608,10 @@ def parse_always(stream):
     return ("always", "reset", events[0][1], reset, assigned(body), assigned(statement[2]))
 
 
-def parse_file(path):
+def parse_file(path, defines=()):
     with open(path) as handle:
-        stream = Stream(tokenize(handle.read(), path), path)
+        text = preprocess(strip_comments(handle.read()), path, define_pairs(defines))
+        stream = Stream(tokenize(text, path), path)
     modules = {}
     while stream.peek() is not None:
         if stream.next() == "module":
@@ -854,12 +913,13 @@ def main():
     parser = argparse.ArgumentParser(description="List the registers without reset of the RTL.")
     parser.add_argument("--rtl", nargs="+", help="RTL files (default rtl/*.v)")
     parser.add_argument("--output", required=True, help="include file to write")
+    parser.add_argument("--define", action="append", help="define of the RTL, NAME or NAME=VALUE")
     arguments = parser.parse_args()
 
     files = arguments.rtl or sorted(glob.glob("rtl/*.v"))
     modules = {}
     for path in files:
-        for name, module in parse_file(path).items():
+        for name, module in parse_file(path, arguments.define).items():
             if name in modules:
                 raise RtlError(f"module {name} in {modules[name].path} and {path}")
             modules[name] = module

@@ -1,0 +1,105 @@
+# ============================================================================
+# twfl_compact.toml : sign-off configuration of the derivative
+# ============================================================================
+include = "signoff/twfl_compact.limits.toml"
+design  = "designs/twfl_compact.json"
+patience = 3
+
+# aclk is divided 2:1 from the source of clk, rising edges aligned
+related_clocks = [["aclk", "clk"]]
+
+# The layout folder can name a stage's copy for a power estimate while the
+# flow runs (make power-estimate PRODUCT=twfl_compact). Sign-off reads the
+# final layout.
+[vars]
+layout = "build/twfl_compact/final"
+
+[files]
+synth = "build/twfl_compact/synth/twfl.v"
+def   = "$layout/twfl.def"
+gds   = "$layout/twfl.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The functional SDC of the derivative sources that of twfl and adds the
+# two-cycle reads of the macros.
+[[mode]]
+name = "func"
+sdc  = ["constraints/twfl_compact.sdc", "constraints/twfl_limits.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/twfl_shift.sdc", "constraints/twfl_limits.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "in test mode the reset pins drive the flip-flops directly, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through a two-stage synchronizer of its own domain"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload,period_ns=7.69"
+
+# The larger macros draw more for each access while the tree and the wires
+# shrink with the die: release 2.1 (6.29 mW, run pnr-27) plus 5%
+[[goal]]
+figure = "power_mw"
+max    = 6.60
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of each response is always 0"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# As for twfl, routine runs leave out the kit's extra rules, about an hour on
+# one core, and make drc-extra PRODUCT=twfl_compact runs them alone.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Frozen against release 2.1
+# ----------------------------------------------------------------------------
+# The derivative has its own outline, so its pins stand at other places, but
+# every pin keeps the north edge and the order of release 2.1, whose rebuild
+# (make release-2.1) gives the start.
+[frozen]
+start = "build/release-2.1/build/twfl/final/twfl.def"
+keep  = ["pin_order"]
+
+# ----------------------------------------------------------------------------
+# Transition limit
+# ----------------------------------------------------------------------------
+# The transition limits of every mode: 1.0 ns on data and 0.30 ns on clock nets
+[timing]
+max_slew_ns = 1.0
