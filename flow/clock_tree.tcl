@@ -212,9 +212,26 @@ while {$clk_mean - $aclk_mean > $balance_tolerance} {
         set location [list $x0 [expr {$y0 - 4.0}]]
     }
     set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    set cell [expr {$delay_cells == 0 ? $balance_drive_cell : $balance_cell}]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-        -buffer_name ${balance_prefix}$delay_cells -net_name ${balance_prefix}${delay_cells}_net
+
+    # The Liberty fanout limit holds on clock nets too. Where the tree's root
+    # net has more branches than that, the first cells drive them in groups
+    # from west to east, side by side.
+    set groups [expr {int(ceil(double([llength $loads]) / $max_fanout))}]
+    if {$delay_cells == 0 && $groups > 1} {
+        set by_x [lsort -real -index 0 [lmap pin $loads {
+            list [lindex [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 0] $pin
+        }]]
+        set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set pins [lmap entry [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+            insert_buffer -buffer_cell $balance_drive_cell -load_pins $pins -location $location \
+                -buffer_name ${balance_prefix}0_$group -net_name ${balance_prefix}0_${group}_net
+        }
+    } else {
+        set cell [expr {$delay_cells == 0 ? $balance_drive_cell : $balance_cell}]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+            -buffer_name ${balance_prefix}$delay_cells -net_name ${balance_prefix}${delay_cells}_net
+    }
     incr delay_cells
     detailed_placement
     estimate_parasitics -placement
