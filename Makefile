@@ -365,7 +365,7 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/bench
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
@@ -421,7 +421,8 @@ power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
 	rm -rf $(ESTIMATE_DIR)
 	@mkdir -p $(ESTIMATE_DIR)
 	cp $< $(ESTIMATE_DIR)/$(TOP).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D layout=$(ESTIMATE_DIR) --out $(SIGNOFF_DIR)/power-$(ESTIMATE_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D layout=$(ESTIMATE_DIR) -j $(TOOL_THREADS) \
+	    --out $(SIGNOFF_DIR)/power-$(ESTIMATE_STAGE)
 
 # The power list of a sign-off run summed by unit and cell kind, with the
 # activity of its clock gates and macros. POWER_RUN names the run's folder.
