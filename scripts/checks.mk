@@ -183,7 +183,8 @@ check-power-rules:
 # unknown in one pass and random in the other at each internal reset, and a
 # whole case after the last reset. The runs include the register list
 # generated from the RTL under test, whose folder is searched ahead of the
-# bench's own, and the committed copy must match it.
+# bench's own, and the committed copy must match it. The derivative's rings
+# hold other registers, so its copy stands in a folder of its own.
 SCRAMBLE_DIR     := $(CHECKS_DIR)/scramble
 SCRAMBLE_LIST    := tb/checks/$(if $(filter-out twfl,$(PRODUCT)),$(PRODUCT)/)reset_scramble_registers.svh
 SCRAMBLE_RUNS    := reset_core reset_axi
