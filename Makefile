@@ -353,6 +353,30 @@ power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
 	cp $< $(ESTIMATE_DIR)/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D layout=$(ESTIMATE_DIR) --out $(SIGNOFF_DIR)/power-$(ESTIMATE_STAGE)
 
+# Power and static drop over one search of the workload, the peak that the
+# chip's grid must carry. The sign-off power window takes only numbers, so the
+# workload first runs on the RTL with a probe that prints the busy span of
+# every search, and the span of search SEARCH is written as the window.
+# PRODUCT falls back to the top until the build names products.
+PRODUCT       ?= $(TOP)
+SEARCH        ?= 1
+SEARCH_DIR    := build/$(PRODUCT)/search
+SEARCH_LOG    := $(SEARCH_DIR)/workload.log
+SEARCH_WINDOW := $(SEARCH_DIR)/window_$(SEARCH).toml
+SEARCH_RUN    := +test=workload +period_ns=$(CORE_PERIOD_MAX)
+SEARCH_LAYOUT ?=
+
+.PHONY: search-window power-search
+search-window:
+	@mkdir -p $(SEARCH_DIR)
+	$(call simulate_check,tb/twfl_tb.sv tb/checks/search_window.sv $(RTL_FILES) $(SEARCH_RUN),twfl_tb --top search_window,tb,$(SEARCH_LOG))
+	tclsh scripts/search_window.tcl $(SEARCH_LOG) $(SEARCH) $(SEARCH_WINDOW)
+
+power-search: search-window $(if $(SEARCH_LAYOUT),,$(FINAL_DEF))
+	$(SIGNOFF) run signoff/twfl_search.toml --only power,ir -j $(TOOL_THREADS) \
+	    -D product=$(PRODUCT) -D window=$(SEARCH_WINDOW) $(if $(SEARCH_LAYOUT),-D layout=$(SEARCH_LAYOUT)) \
+	    --out $(SIGNOFF_DIR)/$(PRODUCT)-search-$(SEARCH)
+
 # The power list of a sign-off run summed by unit and cell kind, with the
 # activity of its clock gates and macros. POWER_RUN names the run's folder.
 POWER_RUN   ?= $(SIGNOFF_DIR)/full
