@@ -522,6 +522,60 @@ Metal fill and density are left to the chip. The GDS of the block holds no
 metal fill, and the kit's density rules were not run on it. The SPEF files
 hold no fill capacitance.
 
+4.3 Power During a Search
+-------------------------
+
+The power of section 4 is the mean over the whole workload, in which the
+search is busy for 24,776 of 268,074 core cycles (9.2%). While a search
+runs, the lanes, the peak unit and the reads of two rings switch in every
+cycle, so the search is the block's peak, and the chip's grid must carry it.
+``make power-search`` measures it. The workload is first run on the RTL with
+a probe that prints the busy span of each search, from the ``clk`` edge that
+sets ``busy_q`` of ``twfl_search`` to the edge that clears it. The sign-off
+power and drop checks then count the activity of that span alone on the
+final layout. The RTL run ends at 2,061,493.905 ns, as the sign-off's run of
+the final netlist does, so the spans hold for both. The two searches of the
+workload at 7.69 ns are listed below.
+
+====== ============= ================== ================== ===================
+Search Case          From               To                 Length
+====== ============= ================== ================== ===================
+1      ``ag_fault``  931,086.975 ns     1,026,350.695 ns   95,263.72 ns,
+                                                           12,388 cycles
+2      ``abc_fault`` 1,963,377.195 ns   2,058,640.915 ns   95,263.72 ns,
+                                                           12,388 cycles
+====== ============= ================== ================== ===================
+
+The power and the worst static drop of each rail at the typical corner
+(1.2 V, 25 C) and 7.69 ns are given below, over each search and over the
+whole workload. The ``twfl`` figures are those of the layout of release 2.1
+(DEF md5 40aefe4a). The drop is that of the block alone, fed over its
+TopMetal1 pins, against the limit of 36 mV (3%) on each rail.
+
+================ =========== ======== ================== ================== ==================
+Product          Window      Run      Power              Drop on ``VDD``    Drop on ``VSS``
+================ =========== ======== ================== ================== ==================
+``twfl``         workload    pnr-27   6.29 mW            0.32 mV (0.027%)   0.37 mV (0.031%)
+``twfl``         search 1    pnr-28a  24.82 mW           0.43 mV (0.036%)   0.37 mV (0.031%)
+``twfl``         search 2    pnr-28b  25.02 mW           0.42 mV (0.035%)   0.37 mV (0.031%)
+``twfl_compact`` workload    none     not yet measured   not yet measured   not yet measured
+``twfl_compact`` search 1    none     not yet measured   not yet measured   not yet measured
+``twfl_compact`` search 2    none     not yet measured   not yet measured   not yet measured
+================ =========== ======== ================== ================== ==================
+
+During a search ``twfl`` thus draws about 25 mW, 20.8 mA at 1.2 V, four
+times its mean. The search unit takes 16.06 mW of the 24.82 mW of search 1,
+12.71 mW of it in its registers, the clock network 6.26 mW and the macros
+0.74 mW (run pnr-28a, summed by ``make power-sums``). The worst drop rises
+far less than the power, because it is set locally at a single cell. On
+``VSS`` that cell is the clock leaf buffer ``clkbuf_leaf_1_clk`` in all
+three runs, and on ``VDD`` during a search it lies in the lane column near
+(1,075, 420) um. The mean drop over ``VDD`` rises with the power, from
+0.013 to 0.050 mV. During a search the chip
+keeps 35.57 mV of the 3% on the worse rail. The figures are static averages
+over 95 us, so the current within a cycle and any glitch power are not in
+them.
+
 5. Test
 =======
 

@@ -64,6 +64,10 @@ pnr-27  release 2.1, 0d589f7   SIGNOFF PASS,      +0.372 0.000  +0.041  0 over t
                                record
 pnr-28  release 2.1, f4bedb4   SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-27                        0   1,805,029 (59%)
                                release bars
+pnr-28a layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
+        search 1               only
+pnr-28b layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
+        search 2               only
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -85,4 +89,6 @@ pnr-23 and pnr-22 by unit and kind (``runs/pnr_25_power_sums.rst``). The
 trials pnr-26a to pnr-26i and runs pnr-27 and pnr-28 of release 2.1 are
 described in ``runs/pnr_26_release_2_1.rst``. Trials pnr-26a to pnr-26h
 give the flow's own timing after stage 13, and pnr-26d and pnr-26i the
-sign-off's.
+sign-off's. Runs pnr-28a and pnr-28b measure the power and static drop of
+the layout of release 2.1 over each search of the workload
+(``runs/pnr_28a_search_power.rst``).
