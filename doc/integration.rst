@@ -471,8 +471,9 @@ Release Grade                    Power        Run
 
 Of the 6.29 mW of release 2.1, 2.83 mW is in the clock network, 0.25 mW in
 the six macros and 0.02 mW is leakage. The static drop of release 2.1 is
-0.37 mV (0.031%) on the worse rail (run pnr-27). The power and the static
-drop of run pnr-19 of release 1.x are given below against their limits.
+0.37 mV (0.031%) on the worse rail (run pnr-27). Section 4.3 gives both
+during a search, the block's peak. The power and the static drop of run
+pnr-19 of release 1.x are given below against their limits.
 
 ============================================ ====================== ==============
 Figure                                       Run pnr-19             Limit
