@@ -534,18 +534,24 @@ cycle, so the search is the block's peak, and the chip's grid must carry it.
 a probe that prints the busy span of each search, from the ``clk`` edge that
 sets ``busy_q`` of ``twfl_search`` to the edge that clears it. The sign-off
 power and drop checks then count the activity of that span alone on the
-final layout. The RTL run ends at 2,061,493.905 ns, as the sign-off's run of
-the final netlist does, so the spans hold for both. The two searches of the
-workload at 7.69 ns are listed below.
+final layout. For ``twfl`` the RTL run ends at 2,061,493.905 ns, as the
+sign-off's run of the final netlist does, so the spans hold for both. The
+searches of the workload at 7.69 ns are listed below. Those of
+``twfl_compact`` come from its RTL, built with the define ``TWFL_COMPACT``,
+whose search takes 5 cycles more.
 
-====== ============= ================== ================== ===================
-Search Case          From               To                 Length
-====== ============= ================== ================== ===================
-1      ``ag_fault``  931,086.975 ns     1,026,350.695 ns   95,263.72 ns,
-                                                           12,388 cycles
-2      ``abc_fault`` 1,963,377.195 ns   2,058,640.915 ns   95,263.72 ns,
-                                                           12,388 cycles
-====== ============= ================== ================== ===================
+================ ====== ============= ================== ================== ===================
+Product          Search Case          From               To                 Length
+================ ====== ============= ================== ================== ===================
+``twfl``         1      ``ag_fault``  931,086.975 ns     1,026,350.695 ns   95,263.72 ns,
+                                                                            12,388 cycles
+``twfl``         2      ``abc_fault`` 1,963,377.195 ns   2,058,640.915 ns   95,263.72 ns,
+                                                                            12,388 cycles
+``twfl_compact`` 1      ``ag_fault``  931,086.975 ns     1,026,389.145 ns   95,302.17 ns,
+                                                                            12,393 cycles
+``twfl_compact`` 2      ``abc_fault`` 1,963,407.955 ns   2,058,710.125 ns   95,302.17 ns,
+                                                                            12,393 cycles
+================ ====== ============= ================== ================== ===================
 
 The power and the worst static drop of each rail at the typical corner
 (1.2 V, 25 C) and 7.69 ns are given below, over each search and over the
