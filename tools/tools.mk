@@ -144,6 +144,10 @@ equiv: $$(EQUIV_NETLIST)
 # --x-initial option is given. A bench that calls $error exits with 1.
 CHECK_SIM_FLAGS ?= -nospecify --seed 1 --threads 4
 
+# SIM_DEFINES names the RTL defines of a run, such as those of a product's
+# design file, without the option letter.
+SIM_DEFINES ?=
+
 # $(call simulate_check,SOURCES,TOP,INCLUDE_DIR,LOG)
-simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
+simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) $(addprefix -D,$(SIM_DEFINES)) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); exit 1; }
