@@ -366,8 +366,17 @@ SEARCH_WINDOW := $(SEARCH_DIR)/window_$(SEARCH).toml
 SEARCH_RUN    := +test=workload +period_ns=$(CORE_PERIOD_MAX)
 SEARCH_LAYOUT ?=
 
+# The RTL defines and the macro model come from the product's design file,
+# as in the sign-off bench, so the derivative is simulated as itself.
+SEARCH_DESIGN := $(if $(filter $(TOP),$(PRODUCT)),design.json,designs/$(PRODUCT).json)
+design_field   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SEARCH_DESIGN)")).get("$(1)") or []))' 2>/dev/null)
+
 .PHONY: search-window power-search
+search-window: SIM_DEFINES = $(call design_field,defines)
+search-window: SRAM = $(call design_field,macros)
 search-window:
+	@test -f $(SEARCH_DESIGN) || { echo "$(SEARCH_DESIGN): no design file for product $(PRODUCT)"; exit 1; }
+	@test $(words $(SRAM)) -eq 1 || { echo "$(SEARCH_DESIGN) must name one macro, not '$(SRAM)'"; exit 1; }
 	@mkdir -p $(SEARCH_DIR)
 	$(call simulate_check,tb/twfl_tb.sv tb/checks/search_window.sv $(RTL_FILES) $(SEARCH_RUN),twfl_tb --top search_window,tb,$(SEARCH_LOG))
 	tclsh scripts/search_window.tcl $(SEARCH_LOG) $(SEARCH) $(SEARCH_WINDOW)
