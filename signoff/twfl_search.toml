@@ -11,4 +11,4 @@ include = ["signoff/${product}.toml", "$window"]
 
 [vars]
 product = "twfl"
-window  = "build/twfl/search/window.toml"
+window  = "build/twfl/search/window_1.toml"
