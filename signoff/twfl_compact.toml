@@ -103,3 +103,40 @@ keep  = ["pin_order"]
 # The transition limits of every mode: 1.0 ns on data and 0.30 ns on clock nets
 [timing]
 max_slew_ns = 1.0
+
+# ----------------------------------------------------------------------------
+# Faults of the two-cycle read
+# ----------------------------------------------------------------------------
+# The read checkers must fail on a macro accessed at the edge after a read and
+# on each bank loading at the first edge, the ring access run on a capture
+# write dropped from the holding register, and the directed searches on the
+# early stream read taken out (design review, D1, D2 and D5).
+[[fault]]
+name    = "read_in_closed_cycle"
+patch   = "tests/cases/faults/read_in_closed_cycle.patch"
+command = "make check-power-rules PRODUCT=twfl_compact POWER_RULE_RUNS=+test=upload,+period_ns=7.69"
+says    = "macro accessed at the edge after a read"
+
+[[fault]]
+name    = "host_bank_at_first_edge"
+patch   = "tests/cases/faults/host_bank_at_first_edge.patch"
+command = "make check-power-rules PRODUCT=twfl_compact POWER_RULE_RUNS=+test=upload,+period_ns=7.69"
+says    = "host bank load not at the second edge after its read"
+
+[[fault]]
+name    = "search_bank_at_first_edge"
+patch   = "tests/cases/faults/search_bank_at_first_edge.patch"
+command = "make check-power-rules PRODUCT=twfl_compact POWER_RULE_RUNS=+test=reset_axi,+period_ns=7.69"
+says    = "search bank load not at the second edge after its read"
+
+[[fault]]
+name    = "capture_hold_dropped"
+patch   = "tests/cases/faults/capture_hold_dropped.patch"
+command = "make check-ring-access PRODUCT=twfl_compact"
+says    = "RING FAIL ag_fault ring"
+
+[[fault]]
+name    = "early_stream_read_removed"
+patch   = "tests/cases/faults/early_stream_read_removed.patch"
+command = "make check-stream-cases PRODUCT=twfl_compact"
+says    = "fault record of case directed/stream_t3 differs"
