@@ -475,8 +475,10 @@ drc-extra: $(FINAL_GDS)
 # the bench runs, the reset runs with the registers without reset scrambled,
 # the flow through placement with its floorplan check, equivalence of the
 # placed netlist, and the early sign-off. The derivative follows with its
-# bench, its period check and the same flow and checks.
+# bench, its period check, its read assertions in the bench runs, its
+# directed searches and ring reads, and the same flow and checks.
 ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early ci-derivative
 
 ci-derivative:
-	$(MAKE) PRODUCT=twfl_compact bench check-periods place check-floorplan equiv early
+	$(MAKE) PRODUCT=twfl_compact bench check-periods check-power-rules check-stream-cases check-ring-access \
+	    place check-floorplan equiv early
