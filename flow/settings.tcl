@@ -223,6 +223,16 @@ set repair_slew_margin    10
 set cts_cluster_size  8
 set cts_max_skew      0.10
 
+# The main tree of the derivative is about 0.1 ns shallower than that of
+# twfl, while a branch through a macro's shared buffer, a bank gate and the
+# gated tree below it is as deep. At a skew aim of 0.10 ns the routed spread
+# at slow reached 0.288 ns, with the read banks and the ring's macro input
+# registers latest. At 0.07 ns it is 0.251 ns for 0.06 mW more on the
+# workload (0.08 ns gave 0.241 ns for 0.19 mW more, 0.09 ns gave 0.292 ns).
+if {$product eq "twfl_compact"} {
+    set cts_max_skew  0.07
+}
+
 # Leaf clusters stay within this span. A gated clock whose registers sat in
 # two places 440 um apart got one leaf net across both, with a slew of 353 ps
 # at typical against the limit of 150 ps.
