@@ -49,7 +49,7 @@ AXI_PERIOD_MAX  ?= 15.38
 # All checks
 # ------------------------------------------------------------------------------
 
-CHECK_TARGETS := check-periods check-floorplan check-slices-routed check-scan-shift \
+CHECK_TARGETS := check-periods check-floorplan check-pin-order check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
                  check-power-rules check-reset-scramble check-reset-scramble-synth \
                  check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
@@ -75,11 +75,20 @@ checks:
 # Layout
 # ------------------------------------------------------------------------------
 
-.PHONY: check-periods check-slices-routed check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
+.PHONY: check-periods check-pin-order check-slices-routed check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 check-periods: $(SYNTH_NETLIST)
 	SDC="$(SDC_FUNC)" NETLIST=$(SYNTH_NETLIST) DESIGN=$(DESIGN_FILE) CONFIG=$(SIGNOFF_CONFIG) \
 	    CORE_PERIOD_MAX=$(CORE_PERIOD_MAX) AXI_PERIOD_MAX=$(AXI_PERIOD_MAX) \
 	    $(OPENROAD) -no_splash -exit scripts/check_periods.tcl
+
+# The edge and order of every pin against release 2.1, which make releases
+# rebuilds. The derivative has an outline of its own, so its pins stand at
+# other places, and the sign-off command's frozen check of the pin order
+# cannot read the layout of release 2.1 without the views of its macro.
+PIN_ORDER_START ?= build/release-2.1/build/twfl/final/twfl.def
+
+check-pin-order:
+	tclsh scripts/check_pin_order.tcl $(PIN_ORDER_START) $(CHECK_DEF)
 
 check-slices-routed:
 	$(MAKE) --no-print-directory check-slices SLICE_DEF=$(CHECK_DEF)

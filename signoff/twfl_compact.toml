@@ -88,16 +88,6 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low bit of eac
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Frozen against release 2.1
-# ----------------------------------------------------------------------------
-# The derivative has its own outline, so its pins stand at other places, but
-# every pin keeps the north edge and the order of release 2.1, whose rebuild
-# (make release-2.1) gives the start.
-[frozen]
-start = "build/release-2.1/build/twfl/final/twfl.def"
-keep  = ["pin_order"]
-
-# ----------------------------------------------------------------------------
 # Transition limit
 # ----------------------------------------------------------------------------
 # The transition limits of every mode: 1.0 ns on data and 0.30 ns on clock nets
