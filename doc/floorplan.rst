@@ -854,28 +854,71 @@ The derivative of release 3.0 (specification, section 11) has three
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 x 336.46 um, one a
 ring, and a smaller strip. Its floorplan is built by the same scripts, which
 find the macros, slices and registers by query, with the derivative's values
-in the flow settings.
+in the flow settings. ``make PRODUCT=twfl_compact`` builds it in
+``build/twfl_compact/``.
 
 13.1 Outline
 ------------
 
 The outline follows the rule of section 1 on the derivative's first
-synthesis, 1.6:1 with the same margins, rounded to rows and sites. With
-about 0.693 mm2 of cells and 0.792 mm2 of macros the plan gives a core of
-about 2.86 mm2 and a die near 2,153 x 1,346 um, under the limit of
-2,940,000 um2. The outline is frozen at the derivative's RTL freeze in the
-flow settings and in the floorplan check, together with the pin order of
-release 2.1, every pin on the north edge.
+synthesis, 1.6:1 with the same margins, rounded to rows and sites. The RTL
+of commit 765628e synthesizes to 42,490 cells with ``TWFL_COMPACT``, and the
+floorplan stage derives the outline below from that netlist (run pnr-29a).
+
+====================== ==========================================
+Quantity               First synthesis of the derivative
+====================== ==========================================
+Cell area              0.684 mm2 (684,305 um2)
+Macro area             0.792 mm2 (3 x 784.48 x 336.46 um)
+Core area, target      2.839 mm2
+Die height h           1,342.56 um before rounding
+Core                   2,137.44 x 1,326.78 um (351 rows, 4,453 sites)
+Die                    2,147.04 x 1,341.90 um, 2,881,113 um2
+Utilization            0.521
+Lane column            568.48 um between the macros
+North band             573.86 um above the zero macro
+====================== ==========================================
+
+The die stays 58,887 um2 (2.0%) under the limit of 2,940,000 um2. Until the
+derivative's RTL freeze the stage derives the outline from each new netlist.
+At the freeze the core size is written into the flow settings of the
+derivative, as ``fp_core_size`` is for ``twfl``, and the floorplan check
+holds the die area to the bounds of the derivative's limits file.
 
 13.2 Macros
 -----------
 
 The search reads the alpha and beta rings into the lanes, so those two
 macros stand at the south-west and south-east corners with the lane column
-between them, their pins facing the column's channel. The zero ring is
-written by capture and read only by the host, so its macro stands above one
-of the aerial macros with its pins toward the north band, where the front
-end and the register file lie.
+between them, their pins turned north. The zero ring is written by capture
+and read only by the host. Its macro stands one ring channel of 80 um above
+alpha with its pins toward the north band, under the front end that writes
+all three rings. The channel holds the read data registers of alpha, under
+a density limit of 50%.
+
+The placement of each macro is listed below.
+
+=============================== ====== ==== ============ ======================
+Instance                        Column Tier Orientation  Pins face
+=============================== ====== ==== ============ ======================
+``u_ring_alpha.u_sram.u_macro`` west   0    MX           channel
+``u_ring_zero.u_sram.u_macro``  west   1    MX           north band
+``u_ring_beta.u_sram.u_macro``  east   0    MX           north band
+=============================== ====== ==== ============ ======================
+
+The zero macro was also tried above beta (run pnr-29c). The next table
+compares the two at global route.
+
+=============================== ==================== ====================
+Figure                          Zero above alpha     Zero above beta
+                                (pnr-29b)            (pnr-29c)
+=============================== ==================== ====================
+Global route wire               3,347,592 um         3,436,956 um
+Edges over adjusted capacity    16, by 17 tracks     16, by 19 tracks
+Setup at slow, after the tree   +0.416 ns            +0.068 ns
+Setup at slow, global route     +0.803 ns            +0.844 ns
+Hold cells                      0.71%                0.92%
+=============================== ==================== ====================
 
 13.3 Read Data Registers
 ------------------------
@@ -883,4 +926,52 @@ end and the register file lie.
 The 288 read data registers stand in the rows facing their macro's pins,
 under the shared clock buffer of the macro, as in ``twfl``. Their paths are
 two-cycle paths (specification, section 11.3), so the rows keep the read
-wire short for hold as well as setup.
+wire short for hold as well as setup. The functional constraints of the
+derivative (``constraints/twfl_compact.sdc``) find the registers on each
+macro's ``A_DOUT`` nets and give them a multicycle of 2 for setup and 1 for
+hold from the macro's ``A_CLK``. The floorplan check counts them, and the
+routed check of the slices bounds their distance from the pins (34.8 um at
+most in run pnr-29g) and the ``A_DOUT`` wires (43.6 um at most).
+
+13.4 Lanes, Spares and Clock Tree
+---------------------------------
+
+The lane column of the derivative is 753 um tall against 658 um in
+``twfl``. The slice slots stay two rows apart, as in ``twfl``, because the
+accumulator's carry runs along the slice, and three rows would spread bits
+0 to 28 over 600 um instead of 400. The slices are 68.7 um wide against
+79.1 um, and a spare cluster of four rows with 16 um of clearance no longer
+fits between two of them, so the first placement stopped at the spare stage
+(run pnr-29a). The derivative's clusters stand in six rows and keep 12 um.
+The cluster contents and counts of ``twfl`` are unchanged.
+
+The root net of the ``aclk`` tree had nine branches in the derivative, and
+the first balance cell then drove nine loads against the Liberty fanout
+limit of 8 (run pnr-29d). The balance stage now splits such a root into
+groups of at most eight from west to east, each with a drive cell of its
+own.
+
+The derivative's main clock tree is about 0.1 ns shallower than that of
+``twfl``, while a branch through a macro's shared buffer, a bank gate and the
+gated tree below it is as deep. At a skew aim of 0.10 ns the routed spread
+of ``clk`` at slow was 0.288 ns against the own limit of 0.285 ns, with the
+read banks and the ring's macro input registers latest (run pnr-29e). The
+trials below led to an aim of 0.07 ns for the derivative.
+
+========================================== ============== ============== =======
+Trial                                      Spread at slow Workload power Run
+========================================== ============== ============== =======
+Aim 0.10 ns                                0.288 ns       6.18 mW        pnr-29e
+Aim 0.09 ns                                0.292 ns       not measured   pnr-29f
+Aim 0.08 ns                                0.241 ns       6.37 mW        pnr-29f
+Aim 0.10 ns, shared buffers fed by buf_16  0.283 ns       6.19 mW        pnr-29f
+Aim 0.07 ns                                0.251 ns       6.24 mW        pnr-29g
+========================================== ============== ============== =======
+
+13.5 Pins
+---------
+
+The derivative keeps the pin order of ``flow/pin_order.tcl`` with every pin
+on the north edge, at a pitch of 6.70 um on its narrower core. The own check
+``check-pin-order`` compares the edge and order of every pin with the
+rebuilt layout of release 2.1.
