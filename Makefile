@@ -43,11 +43,12 @@ endif
 SDC_FUNC     := constraints/$(PRODUCT).sdc
 SDC_SOURCES  := $(sort constraints/twfl.sdc $(SDC_FUNC))
 SYNTH_INPUTS := $(DESIGN_FILE) $(filter-out $(SDC_FUNC),$(SDC_SOURCES))
-SYNTH_DIR   := $(OUT_DIR)/synth
-SIM_DIR     := $(OUT_DIR)/sim
-EQUIV_DIR   := $(OUT_DIR)/equiv
-CHECKS_DIR  := $(OUT_DIR)/checks
-SIGNOFF_DIR := $(OUT_DIR)/signoff-runs
+
+SYNTH_DIR    := $(OUT_DIR)/synth
+SIM_DIR      := $(OUT_DIR)/sim
+EQUIV_DIR    := $(OUT_DIR)/equiv
+CHECKS_DIR   := $(OUT_DIR)/checks
+SIGNOFF_DIR  := $(OUT_DIR)/signoff-runs
 
 # The placed netlist is named ahead of the tool include, whose equivalence
 # target takes it as its prerequisite.
@@ -302,8 +303,8 @@ routed-image: $(FINAL_DEF)
 # check, since the outline, the pins and the supply pins have not changed
 # since then. Release 1.2 rebuilds release 1.1 in its own folder. Release 2.0
 # is the layout whose power release 2.1 is measured against. Release 2.1 is
-# the layout of twfl that this tree builds too, and the start of the frozen
-# pin order of the derivative.
+# the layout of twfl that this tree builds too, and the start of the pin
+# order check.
 RELEASES        := 1.0 1.1 1.2 2.0 2.1
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
