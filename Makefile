@@ -372,25 +372,31 @@ early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
 # The whole sign-off rebuilds the earlier releases, then both products from
-# synthesis to GDS and the hand-off views, and signs off one product after
-# the other. A layout takes TOOL_THREADS for minutes and a sign-off run takes
-# them for most of an hour in up to 31 GB, so none of these run side by side.
-# Only the own checks, one simulation of four threads at a time, run beside
-# the sign-off of their product. Every step runs, and the target fails if
-# any of them did.
-.PHONY: signoff signoff-product
+# synthesis to GDS and the hand-off views, and signs off both products side by
+# side. A layout build takes 8 threads, so two run at a time, a release beside
+# a product. A sign-off run takes SIGNOFF_JOBS threads and about 15 GB, so the
+# two products' runs and their own checks, one simulation of four threads at
+# a time each, share the 15 cores. Every step runs, and the target fails if
+# any of them did. Each product's log is printed at the end.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff signoff-product handoff-products
 signoff:
 	rm -rf $(addprefix build/release-,$(RELEASES))
+	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product clean-build; done
 	status=0; \
-	$(MAKE) -k releases || status=1; \
+	$(MAKE) -k -j 2 releases handoff-products || status=1; \
+	pids=""; \
 	for product in $(PRODUCTS); do \
-	    $(MAKE) PRODUCT=$$product clean-build; \
-	    $(MAKE) PRODUCT=$$product handoff || status=1; \
+	    $(MAKE) PRODUCT=$$product SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-product > build/signoff_$$product.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	for product in $(PRODUCTS); do \
-	    $(MAKE) PRODUCT=$$product signoff-product || status=1; \
-	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for product in $(PRODUCTS); do cat build/signoff_$$product.log; done; \
 	exit $$status
+
+handoff-products:
+	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product handoff || exit 1; done
 
 # The sign-off command, the own checks and the timing run at the periods of
 # release 1.2 on the layout of one product, as built
@@ -398,7 +404,7 @@ signoff-product:
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
 	$(MAKE) checks > $(CHECKS_DIR)/all.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	$(MAKE) timing-grade-117 || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/all.log; \
@@ -409,7 +415,7 @@ signoff-product:
 # workload at 8.51 ns
 .PHONY: timing-grade-117
 timing-grade-117: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack,power -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/grade-117
+	$(SIGNOFF) run $(SIGNOFF_GRADE_117) --only slack,power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/grade-117
 
 # Power of a routed stage on the workload of the sign-off, for judging a
 # change before the whole sign-off runs. The sign-off extraction needs routed
