@@ -879,11 +879,12 @@ Lane column            568.48 um between the macros
 North band             573.86 um above the zero macro
 ====================== ==========================================
 
-The die stays 58,887 um2 (2.0%) under the limit of 2,940,000 um2. Until the
-derivative's RTL freeze the stage derives the outline from each new netlist.
-At the freeze the core size is written into the flow settings of the
-derivative, as ``fp_core_size`` is for ``twfl``, and the floorplan check
-holds the die area to the bounds of the derivative's limits file.
+The die stays 58,887 um2 (2.0%) under the limit of 2,940,000 um2. The
+derivative's RTL is frozen with release 3.0, and this outline with it. The
+core size stands in the flow settings of the derivative, as ``fp_core_size``
+does for ``twfl``, so the floorplan stage no longer derives it. The
+floorplan check holds the core of each product to its frozen size and the
+die area to the bounds of the product's limits file.
 
 13.2 Macros
 -----------

@@ -83,10 +83,11 @@ set fp_north_band_min  400.0
 # north band, under the front end that writes all three rings. Above beta
 # it took 2.7% more wire at global route, and the setup slack after the
 # clock tree fell from 0.42 to 0.07 ns. The channel holds the read data
-# registers of alpha. Until the derivative's RTL freeze the stage derives its
-# outline from the netlist.
+# registers of alpha. The core size is the outline that this stage derived
+# from the derivative's first synthesis (42,490 cells, commit 765628e), frozen
+# at its RTL freeze for release 3.0.
 if {$product eq "twfl_compact"} {
-    set fp_core_size {}
+    set fp_core_size {2137.44 1326.78}
     set fp_macros {
         *u_ring_alpha*u_sram*   west  0  MX
         *u_ring_zero*u_sram*    west  1  MX

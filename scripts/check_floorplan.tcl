@@ -82,6 +82,11 @@ puts [format "%-4s  %-28s %-34s %s" "" "check" "design" "target"]
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
+# The core frozen at each product's RTL freeze
+set frozen_core [dict get {twfl {2221.92 1379.70} twfl_compact {2137.44 1326.78}} $product]
+set core_size [list [format "%.2f" [um [$core dx]]] [format "%.2f" [um [$core dy]]]]
+result "frozen core" [expr {$core_size eq $frozen_core}] "$core_size um" "$frozen_core um"
+
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result "outline aspect" [expr {abs($aspect - $target_aspect) < 0.005 * $target_aspect}] \
     [format "%.4f" $aspect] "$target_aspect"
