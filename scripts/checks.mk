@@ -222,12 +222,15 @@ check-stream-cases:
 # Record reads placed against the capture writes of every ring and across the
 # start of five searches, with each read's wait and data and the frozen
 # record checked by the bench itself
+# A failing read stops the simulator with an error, so its lines are printed
+# from the log whatever the simulator's exit status.
 check-ring-access:
 	@mkdir -p $(RING_READ_DIR)
-	$(call simulate_check,tb/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,tb,$(RING_READ_DIR)/ring_access.log)
-	@grep -E '^(case|ring|read|capture|search) |^FIGURE' $(RING_READ_DIR)/ring_access.log
-	@if grep -q '^ERROR' $(RING_READ_DIR)/ring_access.log || [ "$$(tail -n 1 $(RING_READ_DIR)/ring_access.log)" != "RING PASS" ]; then \
-	    grep '^RING FAIL' $(RING_READ_DIR)/ring_access.log | head -n 10; exit 1; \
+	@status=0; \
+	( $(call simulate_check,tb/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,tb,$(RING_READ_DIR)/ring_access.log) ) > /dev/null || status=1; \
+	grep -E '^(case|ring|read|capture|search) |^FIGURE' $(RING_READ_DIR)/ring_access.log || true; \
+	if [ $$status -ne 0 ] || grep -q '^ERROR' $(RING_READ_DIR)/ring_access.log || [ "$$(tail -n 1 $(RING_READ_DIR)/ring_access.log)" != "RING PASS" ]; then \
+	    grep '^RING FAIL' $(RING_READ_DIR)/ring_access.log | head -n 10; tail -n 5 $(RING_READ_DIR)/ring_access.log; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

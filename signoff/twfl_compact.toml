@@ -123,7 +123,7 @@ says    = "search bank load not at the second edge after its read"
 name    = "capture_hold_dropped"
 patch   = "tests/cases/faults/capture_hold_dropped.patch"
 command = "make check-ring-access PRODUCT=twfl_compact"
-says    = "RING FAIL ag_fault ring"
+says    = "ag_fault ring 0 word 314 half 0"
 
 [[fault]]
 name    = "early_stream_read_removed"
