@@ -16,3 +16,21 @@ twfl,setup_slack_ns,0.371982
 twfl,synth_cells,43277
 twfl,timed_endpoints,33323
 twfl,wire_length_um,2.7352e+06
+twfl_compact,bench_lanes,8
+twfl_compact,bench_search_cycles,12407
+twfl_compact,bench_trigger_latency_cycles,7
+twfl_compact,cell_area_um2,888757
+twfl_compact,core_area_um2,2.83591e+06
+twfl_compact,die_area_um2,2.88111e+06
+twfl_compact,excepted_endpoints,592
+twfl_compact,exceptions,10
+twfl_compact,hold_slack_ns,0.055474
+twfl_compact,max_delays_ns,23.07
+twfl_compact,multicycles,3
+twfl_compact,period_ns,7.69
+twfl_compact,power_mw,6.23813
+twfl_compact,search_overhead_cycles,119
+twfl_compact,setup_slack_ns,0.727124
+twfl_compact,synth_cells,42487
+twfl_compact,timed_endpoints,31687
+twfl_compact,wire_length_um,2.48418e+06
