@@ -2,21 +2,25 @@
 .. pnr_28a_search_power.rst : power and drop over each search of the workload
 .. ===========================================================================
 
-====================================================
-Runs pnr-28a and pnr-28b: Power During Each Search
-====================================================
+==================================================
+Runs pnr-28a to pnr-29b: Power During Each Search
+==================================================
 
 Runs pnr-28a and pnr-28b build nothing. They measure the power and static
 drop of the layout of release 2.1 (DEF md5 40aefe4a, the layout of runs
 pnr-27 and pnr-28) over the busy span of the first and the second search of
 the sustained workload, for the chip's grid (integration notes, section
-4.3). Each is one call of the target below, with the layout left by the
-release build.
+4.3). Runs pnr-29a and pnr-29b measure the same for the derivative
+``twfl_compact`` on the layout of run pnr-29, the record run of release 3.0
+(DEF md5 1bc38992). Each is one call of the target below, with the layout
+left by the release or record build.
 
 .. code-block:: text
 
    make power-search SEARCH=1 SEARCH_LAYOUT=<release 2.1>/build/twfl/final TOOL_THREADS=4
    make power-search SEARCH=2 SEARCH_LAYOUT=<release 2.1>/build/twfl/final TOOL_THREADS=4
+   make power-search PRODUCT=twfl_compact SEARCH=1 SEARCH_LAYOUT=<pnr-29>/build/twfl_compact/final TOOL_THREADS=4
+   make power-search PRODUCT=twfl_compact SEARCH=2 SEARCH_LAYOUT=<pnr-29>/build/twfl_compact/final TOOL_THREADS=4
 
 1. Window
 =========
@@ -42,8 +46,26 @@ that completes the records to the first word of the fault record. The
 sign-off activity run of each window confirmed it with the note "activity
 is counted from 931087 to 1.02635e+06 ns of the run's 2.06149e+06".
 
-2. Results
-==========
+The derivative's RTL, built with the define ``TWFL_COMPACT`` from
+``designs/twfl_compact.json``, printed the following.
+
+.. code-block:: text
+
+   SEARCH 1 FROM_NS 931086.975 TO_NS 1026389.145
+   case ag_fault: search 12407 cycles, limit 12496
+   SEARCH 2 FROM_NS 1963407.955 TO_NS 2058710.125
+   case abc_fault: search 12407 cycles, limit 12496
+   BENCH PASS
+   RUN END_NS 2061555.425 SEARCHES 2
+
+Each span is 95,302.17 ns, or 12,393 cycles, 5 cycles longer than in
+``twfl``, as is the bench's search time. The second search starts 4 cycles
+later. The sign-off's run of the derivative's netlist ends at the same
+time, and run pnr-29a noted "activity is counted from 931087 to 1.02639e+06
+ns of the run's 2.06156e+06".
+
+2. Results of ``twfl``
+======================
 
 Both runs read SIGNOFF PARTIAL with the power and drop checks passed, with
 100% of 189,237 pins annotated. The power check took 224 and 201 s, the
@@ -92,10 +114,70 @@ decap and fill              112194    -0.000      0.000    0.010   0.010    0.0
 total                       166405                         0.023  24.821  100.0
 ==========================  ======  ========  =========  =======  ======  =====
 
-3. Not Covered
+3. Results of ``twfl_compact``
+==============================
+
+Runs pnr-29a and pnr-29b read SIGNOFF PARTIAL with the power and drop
+checks passed, with 100% of 184,372 pins annotated. The power check took
+240 and 209 s, the drop check 488 and 454 s, and each target 8.3 and 7.7
+minutes with 4 threads. The figures are given below against run pnr-28a.
+
+========================== ================= ================= =================
+Figure                     pnr-28a, search 1 pnr-29a, search 1 pnr-29b, search 2
+========================== ================= ================= =================
+Power                      24.82 mW          25.52 mW          25.65 mW
+Clock network              6.26 mW           6.65 mW           6.63 mW
+Sequential cells           14.25 mW          14.31 mW          14.46 mW
+Macros                     0.74 mW           0.96 mW           0.76 mW
+Energy                     2,365 nJ          2,432 nJ          2,444 nJ
+Worst drop, ``VDD``        0.429 mV          0.447 mV          0.452 mV
+Worst drop, ``VSS``        0.368 mV          0.615 mV          0.621 mV
+Mean drop, ``VDD``         0.050 mV          0.052 mV          0.053 mV
+========================== ================= ================= =================
+
+The report lines of the drop check of run pnr-29a are the following.
+
+.. code-block:: text
+
+   drop/VDD 0.03725 % (at most 3), 0.447 mV at _51017_ (1175.26, 389.675)
+   drop/VSS 0.05125 % (at most 3), 0.615 mV at clkbuf_0__00327_ (1429.2, 377.61)
+
+The worst ``VSS`` node is the root buffer of the tree of the template gate
+``u_search.u_gate_template``, which is open in 99.4% of the cycles of a
+search. In the derivative this root is a ``sg13g2_buf_16`` placed beside
+the gate and its registers, where ``twfl`` has a ``sg13g2_buf_8``, whose
+``VSS`` node drops 0.286 mV in run pnr-28a. In run pnr-29b the worst
+``VSS`` node is the same, and the worst ``VDD`` node (``rebuffer3640``) lies
+1.7 um from that of run pnr-29a.
+
+The power list of run pnr-29a summed by ``make power-sums`` gives the
+following by cell kind (mW). The search unit takes 16.06 mW, as in
+``twfl``, 12.73 mW of it in its registers. The 0.70 mW more than run
+pnr-28a lies in the tree below the clock gates (0.42 mW) and in the macro
+of ``u_ring_alpha`` (0.22 mW), enabled in 28% of the cycles, as the two
+macros of ``twfl`` together are.
+
+==========================  ======  ========  =========  =======  ======  =====
+kind                         cells  internal  switching  leakage   total      %
+==========================  ======  ========  =========  =======  ======  =====
+tree above the clock gates     176     0.970      1.137    0.000   2.107    8.3
+clock gates                    117     0.282      0.040    0.000   0.322    1.3
+tree below the clock gates    1530     1.880      2.338    0.001   4.218   16.5
+registers                     6909    13.335      0.624    0.005  13.963   54.7
+logic                        34274     1.220      1.789    0.004   3.014   11.8
+hold buffers                  1583     0.017      0.009    0.000   0.026    0.1
+repair buffers                6979     0.098      0.448    0.001   0.547    2.1
+macros                           3     0.958      0.002    0.002   0.962    3.8
+spares                        1152     0.348      0.000    0.000   0.348    1.4
+decap and fill              105833    -0.000      0.000    0.010   0.010    0.0
+total                       158556                         0.023  25.517  100.0
+==========================  ======  ========  =========  =======  ======  =====
+
+4. Not Covered
 ==============
 
 The figures are averages over 95 us at the typical corner with ideal
 supplies at the TopMetal1 pins. The current within a cycle, glitch power
-and the slow and fast corners are not measured. The derivative
-``twfl_compact`` was not measured, because its layout does not exist yet.
+and the slow and fast corners are not measured. Runs pnr-29a and pnr-29b
+were made while the sign-off of run pnr-29 was still running, so its
+verdict on the same layout was not known to them.
