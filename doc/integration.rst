@@ -534,11 +534,11 @@ cycle, so the search is the block's peak, and the chip's grid must carry it.
 a probe that prints the busy span of each search, from the ``clk`` edge that
 sets ``busy_q`` of ``twfl_search`` to the edge that clears it. The sign-off
 power and drop checks then count the activity of that span alone on the
-final layout. For ``twfl`` the RTL run ends at 2,061,493.905 ns, as the
-sign-off's run of the final netlist does, so the spans hold for both. The
-searches of the workload at 7.69 ns are listed below. Those of
-``twfl_compact`` come from its RTL, built with the define ``TWFL_COMPACT``,
-whose search takes 5 cycles more.
+final layout. The RTL run ends at 2,061,493.905 ns for ``twfl`` and at
+2,061,555.425 ns for ``twfl_compact``, as the sign-off's run of each final
+netlist does, so the spans hold for both. The searches of the workload at
+7.69 ns are listed below. Those of ``twfl_compact`` come from its RTL, built
+with the define ``TWFL_COMPACT``, whose search takes 5 cycles more.
 
 ================ ====== ============= ================== ================== ===================
 Product          Search Case          From               To                 Length
@@ -556,8 +556,10 @@ Product          Search Case          From               To                 Leng
 The power and the worst static drop of each rail at the typical corner
 (1.2 V, 25 C) and 7.69 ns are given below, over each search and over the
 whole workload. The ``twfl`` figures are those of the layout of release 2.1
-(DEF md5 40aefe4a). The drop is that of the block alone, fed over its
-TopMetal1 pins, against the limit of 36 mV (3%) on each rail.
+(DEF md5 40aefe4a), and the ``twfl_compact`` figures those of the layout of
+run pnr-29 of release 3.0 (DEF md5 1bc38992). The drop is that of the block
+alone, fed over its TopMetal1 pins, against the limit of 36 mV (3%) on each
+rail.
 
 ================ =========== ======== ================== ================== ==================
 Product          Window      Run      Power              Drop on ``VDD``    Drop on ``VSS``
@@ -566,8 +568,8 @@ Product          Window      Run      Power              Drop on ``VDD``    Drop
 ``twfl``         search 1    pnr-28a  24.82 mW           0.43 mV (0.036%)   0.37 mV (0.031%)
 ``twfl``         search 2    pnr-28b  25.02 mW           0.42 mV (0.035%)   0.37 mV (0.031%)
 ``twfl_compact`` workload    none     not yet measured   not yet measured   not yet measured
-``twfl_compact`` search 1    none     not yet measured   not yet measured   not yet measured
-``twfl_compact`` search 2    none     not yet measured   not yet measured   not yet measured
+``twfl_compact`` search 1    pnr-29a  25.52 mW           0.45 mV (0.037%)   0.62 mV (0.051%)
+``twfl_compact`` search 2    pnr-29b  25.65 mW           0.45 mV (0.038%)   0.62 mV (0.052%)
 ================ =========== ======== ================== ================== ==================
 
 During a search ``twfl`` thus draws about 25 mW, 20.8 mA at 1.2 V, four
@@ -579,9 +581,22 @@ far less than the power, because it is set locally at a single cell. On
 three runs, and on ``VDD`` during a search it lies in the lane column near
 (1,075, 420) um. The mean drop over ``VDD`` rises with the power, from
 0.013 to 0.050 mV. During a search the chip
-keeps 35.57 mV of the 3% on the worse rail. The figures are static averages
-over 95 us, so the current within a cycle and any glitch power are not in
-them.
+keeps 35.57 mV of the 3% on the worse rail.
+
+``twfl_compact`` draws 0.70 mW more than ``twfl`` in search 1 and 0.63 mW
+more in search 2, about 3%. Its search unit takes the same 16.06 mW (run
+pnr-29a). The difference lies in the clock tree below the gates, 4.22 mW
+against 3.80 mW, and in the one 1024x64 macro that the search reads,
+0.96 mW against 0.74 mW for the two 512x64 macros of the ring in ``twfl``.
+On ``VSS`` the worst drop of the derivative lies at the root buffer of the
+tree of the search's template gate (``clkbuf_0__00327_``, a
+``sg13g2_buf_16`` at (1,429, 378) um), whose gate is open in 99.4% of the
+cycles of a search. On ``VDD`` it lies in the lane column near
+(1,176, 390) um. During a search the derivative keeps 35.38 mV of the 3% on
+the worse rail.
+
+The figures are static averages over 95 us, so the current within a cycle
+and any glitch power are not in them.
 
 5. Test
 =======
