@@ -120,20 +120,24 @@ total                       166405                         0.023  24.821  100.0
 Runs pnr-29a and pnr-29b read SIGNOFF PARTIAL with the power and drop
 checks passed, with 100% of 184,372 pins annotated. The power check took
 240 and 209 s, the drop check 488 and 454 s, and each target 8.3 and 7.7
-minutes with 4 threads. The figures are given below against run pnr-28a.
+minutes with 4 threads. The figures are given below against run pnr-29,
+which covers the whole workload on the same layout, and run pnr-28a of
+``twfl``.
 
-========================== ================= ================= =================
-Figure                     pnr-28a, search 1 pnr-29a, search 1 pnr-29b, search 2
-========================== ================= ================= =================
-Power                      24.82 mW          25.52 mW          25.65 mW
-Clock network              6.26 mW           6.65 mW           6.63 mW
-Sequential cells           14.25 mW          14.31 mW          14.46 mW
-Macros                     0.74 mW           0.96 mW           0.76 mW
-Energy                     2,365 nJ          2,432 nJ          2,444 nJ
-Worst drop, ``VDD``        0.429 mV          0.447 mV          0.452 mV
-Worst drop, ``VSS``        0.368 mV          0.615 mV          0.621 mV
-Mean drop, ``VDD``         0.050 mV          0.052 mV          0.053 mV
-========================== ================= ================= =================
+========================== ================= ================= ================= =================
+Figure                     pnr-28a, search 1 pnr-29, workload  pnr-29a, search 1 pnr-29b, search 2
+========================== ================= ================= ================= =================
+Power                      24.82 mW          6.24 mW           25.52 mW          25.65 mW
+Clock network              6.26 mW           2.87 mW           6.65 mW           6.63 mW
+Sequential cells           14.25 mW          2.73 mW           14.31 mW          14.46 mW
+Macros                     0.74 mW           0.17 mW           0.96 mW           0.76 mW
+Energy                     2,365 nJ          12,860 nJ         2,432 nJ          2,444 nJ
+Worst drop, ``VDD``        0.429 mV          0.260 mV          0.447 mV          0.452 mV
+Worst drop, ``VSS``        0.368 mV          0.423 mV          0.615 mV          0.621 mV
+Mean drop, ``VDD``         0.050 mV          0.013 mV          0.052 mV          0.053 mV
+========================== ================= ================= ================= =================
+
+The two searches take 37.9% of the derivative's workload energy.
 
 The report lines of the drop check of run pnr-29a are the following.
 
@@ -179,5 +183,7 @@ total                       158556                         0.023  25.517  100.0
 The figures are averages over 95 us at the typical corner with ideal
 supplies at the TopMetal1 pins. The current within a cycle, glitch power
 and the slow and fast corners are not measured. Runs pnr-29a and pnr-29b
-were made while the sign-off of run pnr-29 was still running, so its
-verdict on the same layout was not known to them.
+were made while the sign-off of run pnr-29 was still running. That sign-off
+later read SIGNOFF FAIL on its fault check alone, whose planted fault
+``capture_hold_dropped`` was not caught, and passed its power and drop
+checks on the same layout.
