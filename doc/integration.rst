@@ -567,7 +567,7 @@ Product          Window      Run      Power              Drop on ``VDD``    Drop
 ``twfl``         workload    pnr-27   6.29 mW            0.32 mV (0.027%)   0.37 mV (0.031%)
 ``twfl``         search 1    pnr-28a  24.82 mW           0.43 mV (0.036%)   0.37 mV (0.031%)
 ``twfl``         search 2    pnr-28b  25.02 mW           0.42 mV (0.035%)   0.37 mV (0.031%)
-``twfl_compact`` workload    none     not yet measured   not yet measured   not yet measured
+``twfl_compact`` workload    pnr-29   6.24 mW            0.26 mV (0.022%)   0.42 mV (0.035%)
 ``twfl_compact`` search 1    pnr-29a  25.52 mW           0.45 mV (0.037%)   0.62 mV (0.051%)
 ``twfl_compact`` search 2    pnr-29b  25.65 mW           0.45 mV (0.038%)   0.62 mV (0.052%)
 ================ =========== ======== ================== ================== ==================
