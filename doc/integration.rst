@@ -557,7 +557,7 @@ The power and the worst static drop of each rail at the typical corner
 (1.2 V, 25 C) and 7.69 ns are given below, over each search and over the
 whole workload. The ``twfl`` figures are those of the layout of release 2.1
 (DEF md5 40aefe4a), and the ``twfl_compact`` figures those of the layout of
-run pnr-29 of release 3.0 (DEF md5 1bc38992). The drop is that of the block
+run pnr-30 of release 3.0 (DEF md5 1bc38992). The drop is that of the block
 alone, fed over its TopMetal1 pins, against the limit of 36 mV (3%) on each
 rail.
 
@@ -567,9 +567,9 @@ Product          Window      Run      Power              Drop on ``VDD``    Drop
 ``twfl``         workload    pnr-27   6.29 mW            0.32 mV (0.027%)   0.37 mV (0.031%)
 ``twfl``         search 1    pnr-28a  24.82 mW           0.43 mV (0.036%)   0.37 mV (0.031%)
 ``twfl``         search 2    pnr-28b  25.02 mW           0.42 mV (0.035%)   0.37 mV (0.031%)
-``twfl_compact`` workload    pnr-29   6.24 mW            0.26 mV (0.022%)   0.42 mV (0.035%)
-``twfl_compact`` search 1    pnr-29a  25.52 mW           0.45 mV (0.037%)   0.62 mV (0.051%)
-``twfl_compact`` search 2    pnr-29b  25.65 mW           0.45 mV (0.038%)   0.62 mV (0.052%)
+``twfl_compact`` workload    pnr-30   6.24 mW            0.26 mV (0.022%)   0.42 mV (0.035%)
+``twfl_compact`` search 1    pnr-30a  25.52 mW           0.45 mV (0.037%)   0.62 mV (0.051%)
+``twfl_compact`` search 2    pnr-30b  25.65 mW           0.45 mV (0.038%)   0.62 mV (0.052%)
 ================ =========== ======== ================== ================== ==================
 
 During a search ``twfl`` thus draws about 25 mW, 20.8 mA at 1.2 V, four
@@ -585,7 +585,7 @@ keeps 35.57 mV of the 3% on the worse rail.
 
 ``twfl_compact`` draws 0.70 mW more than ``twfl`` in search 1 and 0.63 mW
 more in search 2, about 3%. Its search unit takes the same 16.06 mW (run
-pnr-29a). The difference lies in the clock tree below the gates, 4.22 mW
+pnr-30a). The difference lies in the clock tree below the gates, 4.22 mW
 against 3.80 mW, and in the one 1024x64 macro that the search reads,
 0.96 mW against 0.74 mW for the two 512x64 macros of the ring in ``twfl``.
 On ``VSS`` the worst drop of the derivative lies at the root buffer of the

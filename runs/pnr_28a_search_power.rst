@@ -3,15 +3,15 @@
 .. ===========================================================================
 
 ==================================================
-Runs pnr-28a to pnr-29b: Power During Each Search
+Runs pnr-28a to pnr-30b: Power During Each Search
 ==================================================
 
 Runs pnr-28a and pnr-28b build nothing. They measure the power and static
 drop of the layout of release 2.1 (DEF md5 40aefe4a, the layout of runs
 pnr-27 and pnr-28) over the busy span of the first and the second search of
 the sustained workload, for the chip's grid (integration notes, section
-4.3). Runs pnr-29a and pnr-29b measure the same for the derivative
-``twfl_compact`` on the layout of run pnr-29, the record run of release 3.0
+4.3). Runs pnr-30a and pnr-30b measure the same for the derivative
+``twfl_compact`` on the layout of run pnr-30, the record run of release 3.0
 (DEF md5 1bc38992). Each is one call of the target below, with the layout
 left by the release or record build.
 
@@ -19,8 +19,8 @@ left by the release or record build.
 
    make power-search SEARCH=1 SEARCH_LAYOUT=<release 2.1>/build/twfl/final TOOL_THREADS=4
    make power-search SEARCH=2 SEARCH_LAYOUT=<release 2.1>/build/twfl/final TOOL_THREADS=4
-   make power-search PRODUCT=twfl_compact SEARCH=1 SEARCH_LAYOUT=<pnr-29>/build/twfl_compact/final TOOL_THREADS=4
-   make power-search PRODUCT=twfl_compact SEARCH=2 SEARCH_LAYOUT=<pnr-29>/build/twfl_compact/final TOOL_THREADS=4
+   make power-search PRODUCT=twfl_compact SEARCH=1 SEARCH_LAYOUT=<pnr-30>/build/twfl_compact/final TOOL_THREADS=4
+   make power-search PRODUCT=twfl_compact SEARCH=2 SEARCH_LAYOUT=<pnr-30>/build/twfl_compact/final TOOL_THREADS=4
 
 1. Window
 =========
@@ -61,7 +61,7 @@ The derivative's RTL, built with the define ``TWFL_COMPACT`` from
 Each span is 95,302.17 ns, or 12,393 cycles, 5 cycles longer than in
 ``twfl``, as is the bench's search time. The second search starts 4 cycles
 later. The sign-off's run of the derivative's netlist ends at the same
-time, and run pnr-29a noted "activity is counted from 931087 to 1.02639e+06
+time, and run pnr-30a noted "activity is counted from 931087 to 1.02639e+06
 ns of the run's 2.06156e+06".
 
 2. Results of ``twfl``
@@ -117,15 +117,15 @@ total                       166405                         0.023  24.821  100.0
 3. Results of ``twfl_compact``
 ==============================
 
-Runs pnr-29a and pnr-29b read SIGNOFF PARTIAL with the power and drop
+Runs pnr-30a and pnr-30b read SIGNOFF PARTIAL with the power and drop
 checks passed, with 100% of 184,372 pins annotated. The power check took
 240 and 209 s, the drop check 488 and 454 s, and each target 8.3 and 7.7
-minutes with 4 threads. The figures are given below against run pnr-29,
+minutes with 4 threads. The figures are given below against run pnr-30,
 which covers the whole workload on the same layout, and run pnr-28a of
 ``twfl``.
 
 ========================== ================= ================= ================= =================
-Figure                     pnr-28a, search 1 pnr-29, workload  pnr-29a, search 1 pnr-29b, search 2
+Figure                     pnr-28a, search 1 pnr-30, workload  pnr-30a, search 1 pnr-30b, search 2
 ========================== ================= ================= ================= =================
 Power                      24.82 mW          6.24 mW           25.52 mW          25.65 mW
 Clock network              6.26 mW           2.87 mW           6.65 mW           6.63 mW
@@ -139,7 +139,7 @@ Mean drop, ``VDD``         0.050 mV          0.013 mV          0.052 mV         
 
 The two searches take 37.9% of the derivative's workload energy.
 
-The report lines of the drop check of run pnr-29a are the following.
+The report lines of the drop check of run pnr-30a are the following.
 
 .. code-block:: text
 
@@ -150,11 +150,11 @@ The worst ``VSS`` node is the root buffer of the tree of the template gate
 ``u_search.u_gate_template``, which is open in 99.4% of the cycles of a
 search. In the derivative this root is a ``sg13g2_buf_16`` placed beside
 the gate and its registers, where ``twfl`` has a ``sg13g2_buf_8``, whose
-``VSS`` node drops 0.286 mV in run pnr-28a. In run pnr-29b the worst
+``VSS`` node drops 0.286 mV in run pnr-28a. In run pnr-30b the worst
 ``VSS`` node is the same, and the worst ``VDD`` node (``rebuffer3640``) lies
-1.7 um from that of run pnr-29a.
+1.7 um from that of run pnr-30a.
 
-The power list of run pnr-29a summed by ``make power-sums`` gives the
+The power list of run pnr-30a summed by ``make power-sums`` gives the
 following by cell kind (mW). The search unit takes 16.06 mW, as in
 ``twfl``, 12.73 mW of it in its registers. The 0.70 mW more than run
 pnr-28a lies in the tree below the clock gates (0.42 mW) and in the macro
@@ -182,8 +182,9 @@ total                       158556                         0.023  25.517  100.0
 
 The figures are averages over 95 us at the typical corner with ideal
 supplies at the TopMetal1 pins. The current within a cycle, glitch power
-and the slow and fast corners are not measured. Runs pnr-29a and pnr-29b
-were made while the sign-off of run pnr-29 was still running. That sign-off
-later read SIGNOFF FAIL on its fault check alone, whose planted fault
-``capture_hold_dropped`` was not caught, and passed its power and drop
-checks on the same layout.
+and the slow and fast corners are not measured. Runs pnr-30a and pnr-30b
+were made while the sign-off of run pnr-30 was still running. That sign-off
+later read SIGNOFF FAIL on its fault check alone: the planted fault
+``capture_hold_dropped`` failed its check, but the expected message was cut
+from the check's output (run record of release 3.0). It passed its power
+and drop checks on the same layout.

@@ -68,9 +68,9 @@ pnr-28a layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a     
         search 1               only
 pnr-28b layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         search 2               only
-pnr-29a layout of pnr-29,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
+pnr-30a layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 1 only
-pnr-29b layout of pnr-29,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
+pnr-30b layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 2 only
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
@@ -95,6 +95,6 @@ described in ``runs/pnr_26_release_2_1.rst``. Trials pnr-26a to pnr-26h
 give the flow's own timing after stage 13, and pnr-26d and pnr-26i the
 sign-off's. Runs pnr-28a and pnr-28b measure the power and static drop of
 the layout of release 2.1 over each search of the workload, and runs
-pnr-29a and pnr-29b those of the derivative ``twfl_compact`` on the layout
-of run pnr-29, the record run of release 3.0
+pnr-30a and pnr-30b those of the derivative ``twfl_compact`` on the layout
+of run pnr-30, the record run of release 3.0
 (``runs/pnr_28a_search_power.rst``).
