@@ -68,6 +68,24 @@ pnr-28a layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a     
         search 1               only
 pnr-28b layout of pnr-28,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         search 2               only
+pnr-29a twfl_compact, 42,490   spare stage,       n/a    n/a    n/a     n/a                              n/a n/a
+                               stopped
+pnr-29b zero above alpha       global route       +0.803 n/a    n/a     16 edges over the adjusted       n/a n/a
+                                                                        capacity
+pnr-29c zero above beta        global route       +0.844 n/a    n/a     16 edges over the adjusted       n/a n/a
+                                                                        capacity
+pnr-29d aclk root of 9         stage 13           n/a    n/a    n/a     n/a                              n/a n/a
+        branches
+pnr-29e clock aim 0.10 ns      stage 13, power    n/a    n/a    n/a     n/a                              n/a n/a
+pnr-29f clock aims 0.09, 0.08  stage 13, power    n/a    n/a    n/a     n/a                              n/a n/a
+        ns
+pnr-29g clock aim 0.07 ns,     trial sign-off,    +0.727 0.000  +0.055  0 over the real capacity         0   1,680,595 (59%)
+        c5baf7a                SIGNOFF PASS
+pnr-30  twfl, bd6bf13          SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-27                        0   1,805,029 (59%)
+                               record
+pnr-30  twfl_compact, bd6bf13  faults fail,       +0.727 0.000  +0.055  as pnr-29g                       0   1,680,595 (59%)
+                               record
+pnr-30c twfl_compact, 7b84acf  faults only, pass  n/a    n/a    n/a     n/a                              n/a n/a
 pnr-30a layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 1 only
 pnr-30b layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
@@ -78,7 +96,9 @@ Setup is at the slow corner and hold at the fast corner, both from the
 sign-off command's own extraction from run pnr-08 on, except in runs pnr-22a
 and pnr-22b, which give the flow's own timing after its last stage. Runs up
 to pnr-22 are timed at 8.51 ns and the later ones at 7.69 ns.
-``runs/signoff.csv`` holds the main figures of run pnr-27, written by the
+``runs/signoff.csv`` holds the main figures of ``twfl`` from run pnr-27,
+written again unchanged by run pnr-30, and those of ``twfl_compact`` from run
+pnr-30, written by the
 sign-off command with ``--record``, and later sign-off runs are held within
 2% of it. Runs pnr-16, pnr-18, pnr-19, pnr-21 and pnr-23 wrote it before. From run
 pnr-18 on the area column leaves out the decap. The pnr-15 row is the
@@ -97,4 +117,8 @@ sign-off's. Runs pnr-28a and pnr-28b measure the power and static drop of
 the layout of release 2.1 over each search of the workload, and runs
 pnr-30a and pnr-30b those of the derivative ``twfl_compact`` on the layout
 of run pnr-30, the record run of release 3.0
-(``runs/pnr_28a_search_power.rst``).
+(``runs/pnr_28a_search_power.rst``). The trials pnr-29a to pnr-29g of the
+derivative's floorplan and runs pnr-30 to pnr-31 of release 3.0 are described
+in ``runs/pnr_29_release_3_0.rst``. The setup of trials pnr-29b and pnr-29c
+is the flow's own at global route. From run pnr-30 the table has a row for
+each product where a run signs off both.
