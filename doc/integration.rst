@@ -52,6 +52,17 @@ File                      Content
 ``views.txt``             result of the read-back
 ========================= ======================================================
 
+The derivative ``twfl_compact`` of release 3.0 is built with
+``make handoff PRODUCT=twfl_compact`` into ``build/twfl_compact/handoff/``,
+with the same files under the same names and the cell name ``twfl``. A chip
+uses one set. Its die is 2,147.04 x 1,341.90 um against 2,231.52 x
+1,394.82 um. Its pins keep the order and layers of ``twfl`` on the north
+edge at a pitch of 6.70 um, so their places differ, and its supply pins lie
+on TopMetal1 as in ``twfl``. Its record reads take one core cycle more and
+its search five cycles more (twfl Interface Specification, section 8). Its
+functional SDC adds the two-cycle reads of its macros, which stay inside the
+block.
+
 1.1 Content of the Views
 ------------------------
 
@@ -467,6 +478,10 @@ Release Grade                    Power        Run
 2.0     130 MHz, 7.69 ns         8.73 mW      pnr-23
 2.1     130 MHz, 7.69 ns         6.29 mW      pnr-27
 2.1     117.5 MHz, 8.51 ns       5.69 mW      pnr-27
+3.0     ``twfl_compact``,        6.24 mW      pnr-30
+        130 MHz, 7.69 ns
+3.0     ``twfl_compact``,        5.64 mW      pnr-30
+        117.5 MHz, 8.51 ns
 ======= ======================== ============ =========
 
 Of the 6.29 mW of release 2.1, 2.83 mW is in the clock network, 0.25 mW in

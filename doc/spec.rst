@@ -1089,3 +1089,13 @@ decap                                           430 pF             430 pF
 The power target is release 2.1 plus 5%. The larger macros take about 1.35
 times the energy of an access, and the tree and the wires shrink with the
 die.
+
+11.10 Measured
+--------------
+
+The derivative's layout of run pnr-30 takes 6.24 mW on the workload at the
+typical corner and 7.69 ns, and 5.64 mW at 8.51 ns, with setup at +0.727 ns
+and +1.547 ns at the slow corner and hold at +0.055 ns at the fast corner.
+Its die is 2,881,113 um2. The bench measured a trigger latency of 7 cycles
+and a search of 12,407 cycles, and the own ring access run a longest host
+read wait of 12 cycles. The run record of release 3.0 gives the rest.
