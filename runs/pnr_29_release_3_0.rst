@@ -13,7 +13,7 @@ review rows D1 to D5 were committed before the RTL (commit 61853f8), and
 the RTL of commit 765628e left the synthesized netlist of ``twfl`` unchanged
 (md5 91b05c60). The trials pnr-29a to pnr-29g built the derivative's
 floorplan, the record run pnr-30 signed off both products, and the release
-run pnr-31 repeated it from a fresh clone with the release bars.
+run pnr-31 repeated it from a fresh clone with the release bars (section 6).
 
 1. Trials
 =========
@@ -89,12 +89,7 @@ Runs pnr-30a and pnr-30b measured the derivative's power and drop over each
 search of the workload on the layout of pnr-30
 (``runs/pnr_28a_search_power.rst``).
 
-3. Release Run pnr-31
-=====================
-
-See section 7.
-
-4. Power by Unit and Kind
+3. Power by Unit and Kind
 =========================
 
 The power lists of the record run were summed by ``make power-sums``. The
@@ -123,7 +118,7 @@ The units of the rings take 0.880 mW in ``twfl`` and 0.761 mW in the
 derivative. Each macro is enabled in 3.1% (zero) to 4.4% (alpha) of the
 workload's cycles, its capture writes in 3.1%.
 
-5. Report Excerpts
+4. Report Excerpts
 ==================
 
 The worst items of the derivative's sign-off in run pnr-30 are the
@@ -155,7 +150,7 @@ following.
    SRAM read data registers 288, furthest 34.8 um from its pin (limit 40), longest A_DOUT wire 43.6 um (limit 100).
    Decap: 13364 cells, 156300 um2, 431 pF of a target of 430 pF
 
-6. Before and After
+5. Before and After
 ===================
 
 The next table compares the two products in run pnr-30.
@@ -184,16 +179,36 @@ The setup of ``twfl`` stays on the ``aclk`` to ``clk`` crossing of release
 2.1. The derivative's reads no longer bind, and its worst path runs from
 ``evt_ready`` into the event output register.
 
-7. Release Run pnr-31
+6. Release Run pnr-31
 =====================
 
-Not yet run.
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--release`` ran from a fresh
+clone of the release commit 7b28a9b beside the locked files, with an empty
+``build/``, in 63 minutes.
 
-8. Not Checked
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  faults       11 of 11 items passed, 38 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS twfl: 32 passed; not applicable: rebuilt, levels
+   Own checks: all passed.
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  faults       5 of 5 items passed, 54 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS twfl_compact: 31 passed; not applicable: frozen, rebuilt, levels
+   Own checks: all passed.
+
+Releases 1.0 to 2.1 rebuilt with the DEF md5 of their release runs, the
+layouts of ``twfl`` (40aefe4a) and ``twfl_compact`` (1bc38992) equal those
+of run pnr-30, and every figure of both sign-offs and of both timing and
+power runs at 8.51 ns equals that of run pnr-30.
+
+7. Not Checked
 ==============
 
 The extra DRC rules of the kit ran on the derivative's layout outside the
-sign-off run (section 7). The SRAMs are black boxes to DRC and LVS, and
+sign-off run (section 7.1). The SRAMs are black boxes to DRC and LVS, and
 their read paths rest on the kit's timing views. The mutant draws of both
 products now include ``lane_time[0]`` stuck at 1 in the compare with
 ``LOAD_FIRST``, which is equivalent, since ``LOAD_FIRST`` is even. The

@@ -86,6 +86,10 @@ pnr-30  twfl, bd6bf13          SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-2
 pnr-30  twfl_compact, bd6bf13  faults fail,       +0.727 0.000  +0.055  as pnr-29g                       0   1,680,595 (59%)
                                record
 pnr-30c twfl_compact, 7b84acf  faults only, pass  n/a    n/a    n/a     n/a                              n/a n/a
+pnr-31  twfl, 7b28a9b          SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-27                        0   1,805,029 (59%)
+                               release bars
+pnr-31  twfl_compact, 7b28a9b  SIGNOFF PASS,      +0.727 0.000  +0.055  as pnr-29g                       0   1,680,595 (59%)
+                               release bars
 pnr-30a layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 1 only
 pnr-30b layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
