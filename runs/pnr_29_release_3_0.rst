@@ -114,6 +114,30 @@ decap and fill             0.010 mW 112,194    0.010 mW         105,833
 total                      6.292 mW            6.238 mW
 ========================== ======== ========== ================ ============
 
+The same lists by unit are given below. Top level holds the cells of no
+unit: most of the clock tree, port and repair buffers and the spares.
+
+====================== ============ ================ ==========
+Unit                   ``twfl``     ``twfl_compact`` Change
+====================== ============ ================ ==========
+``u_search``           2.180 mW     2.136 mW         -0.044 mW
+top level              1.727 mW     1.797 mW         +0.070 mW
+``u_axi``              0.340 mW     0.333 mW         -0.007 mW
+``u_ring_alpha``       0.301 mW     0.255 mW         -0.046 mW
+``u_ring_beta``        0.293 mW     0.294 mW         +0.001 mW
+``u_ring_zero``        0.286 mW     0.212 mW         -0.074 mW
+``u_regs``             0.244 mW     0.287 mW         +0.043 mW
+``u_frontend``         0.193 mW     0.183 mW         -0.010 mW
+``u_detector_alpha``   0.178 mW     0.180 mW         +0.002 mW
+``u_detector_beta``    0.152 mW     0.145 mW         -0.007 mW
+``u_detector_zero``    0.108 mW     0.134 mW         +0.026 mW
+``u_event``            0.111 mW     0.139 mW         +0.028 mW
+``u_distance``         0.106 mW     0.066 mW         -0.040 mW
+``u_core_reset``       0.060 mW     0.057 mW         -0.003 mW
+``u_reset_sync_axi``   0.006 mW     0.010 mW         +0.004 mW
+``u_reset_async_axi``  0.006 mW     0.010 mW         +0.004 mW
+====================== ============ ================ ==========
+
 The units of the rings take 0.880 mW in ``twfl`` and 0.761 mW in the
 derivative. Each macro is enabled in 3.1% (zero) to 4.4% (alpha) of the
 workload's cycles, its capture writes in 3.1%.
