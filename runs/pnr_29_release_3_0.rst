@@ -231,8 +231,20 @@ power runs at 8.51 ns equals that of run pnr-30.
 7. Not Checked
 ==============
 
-The extra DRC rules of the kit ran on the derivative's layout outside the
-sign-off run (section 7.1). The SRAMs are black boxes to DRC and LVS, and
+The routine sign-off leaves out the kit's extra DRC rules. ``make drc-extra
+PRODUCT=twfl_compact`` ran them alone on the derivative's layout, whose DEF
+md5 1bc38992 equals that of runs pnr-30 and pnr-31 (run pnr-31d, 72 minutes,
+mostly on one core):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4318 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
+
+The layout of ``twfl`` is that of release 2.1, whose extra rules ran clean
+in release 2.1. Density rules were not run. The SRAMs are black boxes to DRC and LVS, and
 their read paths rest on the kit's timing views. The mutant draws of both
 products now include ``lane_time[0]`` stuck at 1 in the compare with
 ``LOAD_FIRST``, which is equivalent, since ``LOAD_FIRST`` is even. The

@@ -90,6 +90,8 @@ pnr-31  twfl, 7b28a9b          SIGNOFF PASS,      +0.372 0.000  +0.041  as pnr-2
                                release bars
 pnr-31  twfl_compact, 7b28a9b  SIGNOFF PASS,      +0.727 0.000  +0.055  as pnr-29g                       0   1,680,595 (59%)
                                release bars
+pnr-31d twfl_compact, layout   extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        of pnr-31              only, clean
 pnr-30a layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 1 only
 pnr-30b layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
