@@ -233,8 +233,7 @@ power runs at 8.51 ns equals that of run pnr-30.
 
 The routine sign-off leaves out the kit's extra DRC rules. ``make drc-extra
 PRODUCT=twfl_compact`` ran them alone on the derivative's layout, whose DEF
-md5 1bc38992 equals that of runs pnr-30 and pnr-31 (run pnr-31d, 72 minutes,
-mostly on one core):
+md5 1bc38992 equals that of runs pnr-30 and pnr-31 (run pnr-31d, 72 minutes):
 
 .. code-block:: text
 
