@@ -226,7 +226,8 @@ clone of the release commit 7b28a9b beside the locked files, with an empty
 Releases 1.0 to 2.1 rebuilt with the DEF md5 of their release runs, the
 layouts of ``twfl`` (40aefe4a) and ``twfl_compact`` (1bc38992) equal those
 of run pnr-30, and every figure of both sign-offs and of both timing and
-power runs at 8.51 ns equals that of run pnr-30.
+power runs at 8.51 ns equals that of run pnr-30. CI, ``.ci/run`` on a
+clean clone of 7b28a9b with an empty ``HOME``, passed in 13 min 10 s.
 
 7. Not Checked
 ==============
