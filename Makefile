@@ -23,12 +23,45 @@ export PRODUCT
 
 PYTHON ?= python3
 
-ifeq ($(PRODUCT),twfl)
+# ECO=crossings builds a product with the threshold crossing counters of
+# release 3.1, as a functional change of the routed layout of its release
+# (floorplan notes, section 14). The RTL, model and testbench of the change
+# are the patch eco/crossings.patch, applied to a copy of the tree in
+# build/crossings/tree. The variant has a folder and a design file of its own.
+ECO ?=
+ifeq ($(ECO),)
+VARIANT := $(PRODUCT)
+else ifeq ($(ECO),crossings)
+VARIANT := $(PRODUCT)_crossings
+else
+$(error ECO is $(ECO), only crossings is known)
+endif
+export ECO
+
+ifeq ($(VARIANT),twfl)
 DESIGN_FILE := design.json
 OUT_DIR     := build
 else
-DESIGN_FILE := designs/$(PRODUCT).json
-OUT_DIR     := build/$(PRODUCT)
+DESIGN_FILE := designs/$(VARIANT).json
+OUT_DIR     := build/$(VARIANT)
+endif
+
+# Sources of the patched copy: the tree's files, with those that the patch
+# adds
+ECO_TREE      := build/crossings/tree
+ECO_TREE_MARK := $(ECO_TREE)/.patched
+CROSSINGS_PATCH := eco/crossings.patch
+ECO_SOURCES   := $(shell find rtl model tb tests -type f | sort)
+ECO_ADDED_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.v\).*|\1|p' $(CROSSINGS_PATCH))
+ifneq ($(ECO),)
+RTL_FILES := $(addprefix $(ECO_TREE)/,$(sort $(wildcard rtl/*.v) $(ECO_ADDED_RTL)))
+TB_DIR    := $(ECO_TREE)/tb
+CASES_DIR := $(ECO_TREE)/tests/cases
+TB_FILES  := $(addprefix $(ECO_TREE)/,$(sort $(wildcard tb/*.sv)))
+SIM_FLAGS  = -nospecify -I $(TB_DIR) --seed $(SIM_SEED)
+else
+TB_DIR    := tb
+CASES_DIR := tests/cases
 endif
 
 # The defines and the macro come from the design file, which sign-off reads too.
@@ -53,8 +86,8 @@ SIGNOFF_DIR  := $(OUT_DIR)/signoff-runs
 # The placed netlist is named ahead of the tool include, whose equivalence
 # target takes it as its prerequisite.
 TOP           := twfl
-PNR_DIR       := build/$(PRODUCT)/pnr
-STAMPS        := build/$(PRODUCT)/stamps
+PNR_DIR       := build/$(VARIANT)/pnr
+STAMPS        := build/$(VARIANT)/stamps
 PLACE_NETLIST := $(PNR_DIR)/9_detail_place.v
 PLACE_DEF     := $(PNR_DIR)/9_detail_place.def
 SLICE_DEF     ?= $(PLACE_DEF)
@@ -71,6 +104,7 @@ $(STAMPS)/%.md5: % FORCE
 FORCE:
 
 include tools/tools.mk
+include tools/eco.mk
 -include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
@@ -161,6 +195,67 @@ $(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.
 	test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch"; exit 1; }
 	$(call stage,metal_eco,14_metal_eco)
 
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+
+# The patched copy of the RTL, model, testbench and cases, made anew when the
+# patch or a source changes
+$(ECO_TREE_MARK): $(call stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
+	rm -rf $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)
+	cp -r rtl model tb tests $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(CROSSINGS_PATCH)
+	touch $@
+
+.PHONY: crossings-tree
+crossings-tree: $(ECO_TREE_MARK)
+
+ifneq ($(ECO),)
+# The routed layout of the product's release, rebuilt by this tree, is the
+# start of the change. Its DEF must have the checksum of its release run.
+START_DIR    := build/$(PRODUCT)
+START_PNR    := $(START_DIR)/pnr
+START_MD5    := $(if $(filter twfl,$(PRODUCT)),40aefe4a,1bc38992)
+START_CHECK  := $(OUT_DIR)/start.md5
+BLOCK_DIR    := build/crossings/block
+BLOCK_NETLIST := $(BLOCK_DIR)/twfl_crossings.v
+
+.PHONY: start-layout
+start-layout:
+	$(MAKE) ECO= PRODUCT=$(PRODUCT) gds
+
+$(START_CHECK): start-layout
+	@mkdir -p $(@D)
+	md5sum $(START_DIR)/final/$(TOP).def | grep -q '^$(START_MD5)' \
+	    || { md5sum $(START_DIR)/final/$(TOP).def; echo "the start layout of $(VARIANT) differs from its release"; exit 1; }
+	md5sum $(START_DIR)/final/$(TOP).def > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The counters alone, synthesized from the patched copy, are the cells that
+# the stage places.
+$(BLOCK_NETLIST): $(ECO_TREE_MARK) $(call stamp,eco/crossings.sdc tools/synth.tcl tools/eco.mk)
+	$(call synthesize_block,twfl_crossings,$(ECO_TREE)/rtl/twfl_crossings.v $(ECO_TREE)/rtl/twfl_clock_gate.v,eco/crossings.sdc,$(BLOCK_DIR))
+
+.PHONY: crossings-block
+crossings-block: $(BLOCK_NETLIST)
+
+ECO_STAGE := 14_crossings
+$(PNR_DIR)/$(ECO_STAGE).odb $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).v $(PNR_DIR)/$(ECO_STAGE).spef $(PNR_DIR)/$(ECO_STAGE).chains $(call ROUTED_SPEF,$(ECO_STAGE)) &: $(call stamp,$(FLOW_COMMON) flow/reset_tree.tcl flow/spare_list.tcl eco/crossings.tcl $(TIMING_INPUTS) $(BLOCK_NETLIST) $(START_CHECK))
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(ECO_STAGE)"
+	@start=$$(date +%s); \
+	START_DB=$(START_PNR)/13_eco.odb START_SPEF=$(START_PNR)/13_eco START_CHAINS=$(START_PNR)/8_scan_stitch.chains \
+	BLOCK_NETLIST=$(BLOCK_NETLIST) ECO_STAGE=$(ECO_STAGE) \
+	$(PNR_RUN) eco/crossings.tcl > $(PNR_DIR)/logs/$(ECO_STAGE).log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/$(ECO_STAGE).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/logs/$(ECO_STAGE).log"
+	@cat $(PNR_DIR)/$(ECO_STAGE).eco.rpt | head -n 3
+
+.PHONY: crossings
+crossings: $(PNR_DIR)/$(ECO_STAGE).odb
+endif
+
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco metal-eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power-grid:   $(PNR_DIR)/3_power_grid.odb
@@ -178,8 +273,12 @@ metal-eco:    $(PNR_DIR)/14_metal_eco.odb
 
 # These read the DEF in the open tool, so they hold whatever tool placed it.
 .PHONY: check-floorplan check-slices layout-image
-check-floorplan: $(PNR_DIR)/9_detail_place.odb
-	DEF=$(PLACE_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+# A functional change is checked on its final layout, since it has no
+# placement stage of its own.
+FLOORPLAN_DEF := $(if $(ECO),$(PNR_DIR)/14_$(ECO).def,$(PLACE_DEF))
+
+check-floorplan: $(FLOORPLAN_DEF)
+	DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 check-slices:
 	DEF=$(SLICE_DEF) $(OPENROAD) -no_splash -exit scripts/check_slices.tcl
@@ -194,10 +293,10 @@ layout-image: $(PNR_DIR)/9_detail_place.odb
 # Back end
 # ------------------------------------------------------------------------------
 
-FINAL_DIR   := build/$(PRODUCT)/final
+FINAL_DIR   := build/$(VARIANT)/final
 FINAL_DEF   := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS   := $(FINAL_DIR)/$(TOP).gds
-HANDOFF_DIR := build/$(PRODUCT)/handoff
+HANDOFF_DIR := build/$(VARIANT)/handoff
 GDS_PYTHON  ?= python3
 KIT_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds
 GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
@@ -206,7 +305,7 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 # sign-off configuration reads.
 # The last stage of the build is the ECO stage, or the metal-only change
 # where a patch is named.
-FINAL_STAGE := $(if $(ECO_PATCH),14_metal_eco,13_eco)
+FINAL_STAGE := $(if $(ECO),14_$(ECO),$(if $(ECO_PATCH),14_metal_eco,13_eco))
 
 $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/$(FINAL_STAGE).odb)
 	@mkdir -p $(FINAL_DIR)
@@ -305,17 +404,24 @@ routed-image: $(FINAL_DEF)
 # is the layout whose power release 2.1 is measured against. Release 2.1 is
 # the layout of twfl that this tree builds too, and the start of the pin
 # order check.
-RELEASES        := 1.0 1.1 1.2 2.0 2.1
+RELEASES        := 1.0 1.1 1.2 2.0 2.1 3.0
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
 RELEASE_COMMIT_2.0 := ca9139760bf556ea716e932a62aa22daf2adba73
 RELEASE_COMMIT_2.1 := f4bedb4a4825d225d325573d66ad471403a76c96
+RELEASE_COMMIT_3.0 := 7b28a9b3db56a02f99dc4562eed5f9759bab1e4b
 RELEASE_MD5_1.0    := 25a70267
 RELEASE_MD5_1.1    := 414cce43
 RELEASE_MD5_1.2    := 4ee81932
 RELEASE_MD5_2.0    := 8c184f7b
 RELEASE_MD5_2.1    := 40aefe4a
+RELEASE_MD5_3.0    := 40aefe4a
+
+# Release 3.0 holds two products. Its derivative is rebuilt too, beside
+# twfl, and checked against its own DEF.
+RELEASE_PRODUCT_3.0 := twfl_compact
+RELEASE_PRODUCT_MD5_3.0 := 1bc38992
 release_def = build/release-$(1)/build/$(TOP)/final/$(TOP).def
 
 .PHONY: releases $(addprefix release-,$(RELEASES))
@@ -335,6 +441,10 @@ $(call release_def,$(1)):
 	md5sum $$@ | grep -q '^$$(RELEASE_MD5_$(1))' \
 	    || { md5sum $$@; echo "the rebuilt layout of release $(1) differs from its release run"; exit 1; }
 	md5sum $$@
+	$$(if $$(RELEASE_PRODUCT_$(1)),GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds PRODUCT=$$(RELEASE_PRODUCT_$(1)) TOOL_THREADS=$$(TOOL_THREADS) >> build/release-$(1).log 2>&1 \
+	    || { tail -n 20 build/release-$(1).log; exit 1; })
+	$$(if $$(RELEASE_PRODUCT_$(1)),md5sum build/release-$(1)/build/$$(RELEASE_PRODUCT_$(1))/final/$(TOP).def | grep -q '^$$(RELEASE_PRODUCT_MD5_$(1))' \
+	    || { md5sum build/release-$(1)/build/$$(RELEASE_PRODUCT_$(1))/final/$(TOP).def; echo "the rebuilt derivative of release $(1) differs from its release run"; exit 1; })
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
@@ -354,11 +464,11 @@ clean-build: clean-pnr
 # ------------------------------------------------------------------------------
 
 SIGNOFF           ?= signoff
-SIGNOFF_CONFIG    := signoff/$(PRODUCT).toml
-SIGNOFF_GRADE_117 := signoff/$(PRODUCT)_grade_117.toml
+SIGNOFF_CONFIG    := signoff/$(VARIANT).toml
+SIGNOFF_GRADE_117 := signoff/$(VARIANT)_grade_117.toml
 SIGNOFF_FLAGS     ?=
 
-.PHONY: test-model function bench early ci ci-derivative
+.PHONY: test-model function bench early ci ci-derivative ci-crossings
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
@@ -371,32 +481,40 @@ bench:
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
-# The whole sign-off rebuilds the earlier releases, then both products from
-# synthesis to GDS and the hand-off views, and signs off both products side by
-# side. A layout build takes 8 threads, so two run at a time, a release beside
-# a product. A sign-off run takes SIGNOFF_JOBS threads and about 15 GB, so the
-# two products' runs and their own checks, one simulation of four threads at
-# a time each, share the 15 cores. Every step runs, and the target fails if
-# any of them did. Each product's log is printed at the end.
-SIGNOFF_JOBS ?= 6
+# The whole sign-off rebuilds the earlier releases, then both products of
+# release 3.1: each start layout from synthesis to GDS with its release's
+# checksum, the change of the crossing counters on it and the hand-off views.
+# It signs off both changed products side by side. A layout build takes 8
+# threads, so two run at a time, a release beside a product. A sign-off run
+# takes SIGNOFF_JOBS threads and about 15 GB, so the two products' runs and
+# their own checks, one simulation of four threads at a time each, share the
+# 15 cores. Every step runs, and the target fails if any of them did. Each
+# product's log is printed at the end.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_ECO     := crossings
+SIGNED_PRODUCTS := $(addsuffix _$(SIGNOFF_ECO),$(PRODUCTS))
 
 .PHONY: signoff signoff-product handoff-products
 signoff:
-	rm -rf $(addprefix build/release-,$(RELEASES))
-	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product clean-build; done
+	rm -rf $(addprefix build/release-,$(RELEASES)) build/crossings
+	for product in $(PRODUCTS); do \
+	    $(MAKE) PRODUCT=$$product clean-build; \
+	    $(MAKE) PRODUCT=$$product ECO=$(SIGNOFF_ECO) clean-build; \
+	done
 	status=0; \
 	$(MAKE) -k -j 2 releases handoff-products || status=1; \
 	pids=""; \
 	for product in $(PRODUCTS); do \
-	    $(MAKE) PRODUCT=$$product SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-product > build/signoff_$$product.log 2>&1 & \
+	    $(MAKE) PRODUCT=$$product ECO=$(SIGNOFF_ECO) SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-product \
+	        > build/signoff_$${product}_$(SIGNOFF_ECO).log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for product in $(PRODUCTS); do cat build/signoff_$$product.log; done; \
+	for product in $(SIGNED_PRODUCTS); do cat build/signoff_$$product.log; done; \
 	exit $$status
 
 handoff-products:
-	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product handoff || exit 1; done
+	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product ECO=$(SIGNOFF_ECO) handoff || exit 1; done
 
 # The sign-off command, the own checks and the timing run at the periods of
 # release 1.2 on the layout of one product, as built
@@ -421,7 +539,7 @@ timing-grade-117: $(FINAL_GDS)
 # change before the whole sign-off runs. The sign-off extraction needs routed
 # nets, so stages before detailed routing cannot be measured this way.
 ESTIMATE_STAGE ?= 13_eco
-ESTIMATE_DIR   := build/$(PRODUCT)/estimate/$(ESTIMATE_STAGE)
+ESTIMATE_DIR   := build/$(VARIANT)/estimate/$(ESTIMATE_STAGE)
 
 .PHONY: power-estimate
 power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
@@ -436,7 +554,7 @@ power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
 # workload first runs on the RTL with a probe that prints the busy span of
 # every search, and the span of search SEARCH is written as the window.
 SEARCH        ?= 1
-SEARCH_DIR    := build/$(PRODUCT)/search
+SEARCH_DIR    := build/$(VARIANT)/search
 SEARCH_LOG    := $(SEARCH_DIR)/workload.log
 SEARCH_WINDOW := $(SEARCH_DIR)/window_$(SEARCH).toml
 SEARCH_RUN    := +test=workload +period_ns=$(CORE_PERIOD_MAX)
@@ -483,9 +601,15 @@ drc-extra: $(FINAL_GDS)
 # the flow through placement with its floorplan check, equivalence of the
 # placed netlist, and the early sign-off. The derivative follows with its
 # bench, its period check, its read assertions in the bench runs, its
-# directed searches and ring reads, and the same flow and checks.
-ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early ci-derivative
+# directed searches and ring reads, and the same flow and checks. Last come
+# the design files and bench of both products with the crossing counters.
+ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early ci-derivative ci-crossings
 
 ci-derivative:
 	$(MAKE) PRODUCT=twfl_compact bench check-periods check-power-rules check-stream-cases check-ring-access \
 	    place check-floorplan equiv early
+
+# Both products with the crossing counters of release 3.1: the design files
+# and the bench on the patched copy
+ci-crossings: crossings-tree
+	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product ECO=crossings bench || exit 1; done

@@ -13,7 +13,7 @@ CHECKS_DIR ?= build/checks
 # so that a check can run on a layout that another run left. A missing input
 # fails the check.
 SCAN_NETLIST ?= $(PNR_DIR)/$(FINAL_STAGE).v
-SCAN_CHAINS  ?= $(PNR_DIR)/$(if $(ECO_PATCH),14_metal_eco,8_scan_stitch).chains
+SCAN_CHAINS  ?= $(PNR_DIR)/$(if $(ECO),$(FINAL_STAGE),$(if $(ECO_PATCH),14_metal_eco,8_scan_stitch)).chains
 CHECK_DEF    ?= $(PNR_DIR)/$(FINAL_STAGE).def
 CHECK_SPEF   ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_SDC    ?= $(SDC_FUNC)
@@ -113,10 +113,14 @@ check-margins:
 	    $(OPENROAD) -no_splash -exit scripts/check_margins.tcl || exit 1; \
 	done
 
-# After the clock tree, with wires estimated from the placement
+# After the clock tree, with wires estimated from the placement. A
+# functional change has no tree stage of its own, so its final layout is
+# taken with estimated wires.
+RESET_TREE_DEF ?= $(if $(ECO),$(CHECK_DEF),$(PNR_DIR)/10_clock_tree.def)
+
 check-reset-arcs-tree:
 	for corner in slow fast; do \
-	    DEF=$(PNR_DIR)/10_clock_tree.def SPEF=placement SDC=$(CHECK_SDC) CORNER=$$corner \
+	    DEF=$(RESET_TREE_DEF) SPEF=placement SDC=$(CHECK_SDC) CORNER=$$corner \
 	    RESET_OUTPUT_LIMIT=$(RESET_OUTPUT_LIMIT) $(OPENROAD) -no_splash -exit scripts/check_reset_arcs.tcl \
 	    || exit 1; \
 	done
@@ -137,22 +141,22 @@ check-reset-arcs:
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
 	tclsh scripts/scan_chains.tcl $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_chains.svh
-	$(call simulate_check,tb/checks/scan_shift_tb.sv $(SCAN_NETLIST),scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan_shift.log)
+	$(call simulate_check,$(TB_DIR)/checks/scan_shift_tb.sv $(SCAN_NETLIST),scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan_shift.log)
 	@grep -A20 '^chain ' $(CHECKS_DIR)/scan_shift.log
 
 check-xstate-rtl:
 	@mkdir -p $(CHECKS_DIR)
-	$(call simulate_check,tb/checks/xstate_tb.sv $(RTL_FILES),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_rtl.log)
+	$(call simulate_check,$(TB_DIR)/checks/xstate_tb.sv $(RTL_FILES),xstate_tb,$(TB_DIR)/checks,$(CHECKS_DIR)/xstate_rtl.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_rtl.log
 
 check-xstate-synth:
 	@mkdir -p $(CHECKS_DIR)
-	$(call simulate_check,tb/checks/xstate_tb.sv $(SYNTH_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_synth.log)
+	$(call simulate_check,$(TB_DIR)/checks/xstate_tb.sv $(SYNTH_NETLIST),xstate_tb,$(TB_DIR)/checks,$(CHECKS_DIR)/xstate_synth.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_synth.log
 
 check-xstate-layout:
 	@mkdir -p $(CHECKS_DIR)
-	$(call simulate_check,tb/checks/xstate_tb.sv $(SCAN_NETLIST),xstate_tb,tb/checks,$(CHECKS_DIR)/xstate_layout.log)
+	$(call simulate_check,$(TB_DIR)/checks/xstate_tb.sv $(SCAN_NETLIST),xstate_tb,$(TB_DIR)/checks,$(CHECKS_DIR)/xstate_layout.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_layout.log
 
 # ------------------------------------------------------------------------------
@@ -168,7 +172,7 @@ POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace
 
 # The two-cycle read checkers of twfl_compact join the same runs. Their file
 # is empty without the define TWFL_COMPACT.
-RULE_CHECKERS := tb/twfl_power_rules.sv tb/twfl_read_rules.sv
+RULE_CHECKERS := $(TB_DIR)/twfl_power_rules.sv $(TB_DIR)/twfl_read_rules.sv
 
 .PHONY: check-power-rules
 check-power-rules:
@@ -178,7 +182,7 @@ check-power-rules:
 	for run in $(POWER_RULE_RUNS); do \
 	    log=$(POWER_RULE_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '._').log; \
 	    status=0; \
-	    ( $(call simulate_check,tb/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb,tb,$$log) ) > /dev/null || status=1; \
+	    ( $(call simulate_check,$(TB_DIR)/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb,$(TB_DIR),$$log) ) > /dev/null || status=1; \
 	    if [ $$status -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 	        result=FAIL; failed="$$failed $$run"; grep '^ERROR' $$log | sort | uniq -c | head -n 5 || true; \
 	    else \
@@ -207,7 +211,7 @@ check-stream-cases:
 	for case in $(STREAM_CASES); do \
 	    log=$(RING_READ_DIR)/$$case.log; \
 	    status=0; \
-	    ( $(call simulate_check,tb/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +test=registers +period_ns=$(CORE_PERIOD_MAX) +final_case=directed/$$case,twfl_tb,tb,$$log) ) > /dev/null || status=1; \
+	    ( $(call simulate_check,$(TB_DIR)/twfl_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +test=registers +period_ns=$(CORE_PERIOD_MAX) +final_case=directed/$$case,twfl_tb,$(TB_DIR),$$log) ) > /dev/null || status=1; \
 	    if [ $$status -ne 0 ] || grep -q '^ERROR' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 	        result=FAIL; failed="$$failed $$case"; grep -E '^ERROR|BENCH FAIL' $$log | head -n 5 || true; \
 	    else \
@@ -227,7 +231,7 @@ check-stream-cases:
 check-ring-access:
 	@mkdir -p $(RING_READ_DIR)
 	@status=0; \
-	( $(call simulate_check,tb/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,tb,$(RING_READ_DIR)/ring_access.log) ) > /dev/null || status=1; \
+	( $(call simulate_check,$(TB_DIR)/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,$(TB_DIR),$(RING_READ_DIR)/ring_access.log) ) > /dev/null || status=1; \
 	grep -E '^(case|ring|read|capture|search) |^FIGURE' $(RING_READ_DIR)/ring_access.log || true; \
 	if [ $$status -ne 0 ] || grep -q '^ERROR' $(RING_READ_DIR)/ring_access.log || [ "$$(tail -n 1 $(RING_READ_DIR)/ring_access.log)" != "RING PASS" ]; then \
 	    grep '^RING FAIL' $(RING_READ_DIR)/ring_access.log | head -n 10; tail -n 5 $(RING_READ_DIR)/ring_access.log; exit 1; \
@@ -244,11 +248,11 @@ check-ring-access:
 # bench's own, and the committed copy must match it. The derivative's rings
 # hold other registers, so its copy stands in a folder of its own.
 SCRAMBLE_DIR     := $(CHECKS_DIR)/scramble
-SCRAMBLE_LIST    := tb/checks/$(if $(filter-out twfl,$(PRODUCT)),$(PRODUCT)/)reset_scramble_registers.svh
+SCRAMBLE_LIST    := $(TB_DIR)/checks/$(if $(filter-out twfl,$(PRODUCT)),$(PRODUCT)/)reset_scramble_registers.svh
 SCRAMBLE_RUNS    := reset_core reset_axi
 SCRAMBLE_MODES   := x random
 SCRAMBLE_CASE    := ag_fault
-SCRAMBLE_SOURCES := -I $(SCRAMBLE_DIR) tb/twfl_tb.sv tb/checks/reset_scramble.sv $(RTL_FILES)
+SCRAMBLE_SOURCES := -I $(SCRAMBLE_DIR) $(TB_DIR)/twfl_tb.sv $(TB_DIR)/checks/reset_scramble.sv $(RTL_FILES)
 
 # $(call scramble_runs,SOURCES,DIR) adds each failed run to the shell's failed
 define scramble_runs
@@ -256,7 +260,7 @@ define scramble_runs
 	    for mode in $(SCRAMBLE_MODES); do \
 	        log=$(2)/$${run}_$${mode}.log; \
 	        start=$$(date +%s%N); \
-	        ( $(call simulate_check,$(1) +test=$$run +period_ns=$(CORE_PERIOD_MAX) +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,tb,$$log) ) > /dev/null || true; \
+	        ( $(call simulate_check,$(1) +test=$$run +period_ns=$(CORE_PERIOD_MAX) +scramble=$$mode +final_case=$(SCRAMBLE_CASE),twfl_tb --top reset_scramble,$(TB_DIR),$$log) ) > /dev/null || true; \
 	        seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	        if grep -q -E 'BENCH FAIL|SCRAMBLE FAIL|^ERROR' $$log || ! grep -q '^BENCH PASS' $$log || \
 	           ! grep -q '^SCRAMBLE PASS' $$log; then \
@@ -291,7 +295,7 @@ check-reset-scramble:
 SCRAMBLE_SYNTH_DIR     := $(CHECKS_DIR)/scramble_synth
 SCRAMBLE_NETLIST       ?= $(SYNTH_NETLIST)
 SCRAMBLE_RECORD        ?= $(SYNTH_DIR)/registers.tsv
-SCRAMBLE_SYNTH_SOURCES := -I $(SCRAMBLE_SYNTH_DIR) tb/twfl_tb.sv tb/checks/reset_scramble.sv $(SCRAMBLE_NETLIST)
+SCRAMBLE_SYNTH_SOURCES := -I $(SCRAMBLE_SYNTH_DIR) $(TB_DIR)/twfl_tb.sv $(TB_DIR)/checks/reset_scramble.sv $(SCRAMBLE_NETLIST)
 
 check-reset-scramble-synth:
 	@mkdir -p $(SCRAMBLE_SYNTH_DIR)
@@ -303,3 +307,29 @@ check-reset-scramble-synth:
 	test -f $(SCRAMBLE_SYNTH_DIR)/$(notdir $(SCRAMBLE_LIST)) || exit 1; \
 	$(call scramble_runs,$(SCRAMBLE_SYNTH_SOURCES),$(SCRAMBLE_SYNTH_DIR)); \
 	if [ -n "$$failed" ]; then echo "Reset scramble of the netlist failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Crossing counters
+# ------------------------------------------------------------------------------
+
+# Saturation of the three crossing counters, which needs 65,536 sample sets
+# at 29 cycles, about 1.9 million cycles, more than a bench run can hold.
+# The run prints its counts and the seconds it took.
+CROSSINGS_DIR := $(CHECKS_DIR)/crossings
+
+ifneq ($(ECO),)
+CHECK_TARGETS += check-crossings-saturation
+endif
+
+.PHONY: check-crossings-saturation
+check-crossings-saturation: $(ECO_TREE_MARK)
+	@mkdir -p $(CROSSINGS_DIR)
+	@status=0; start=$$(date +%s); \
+	( $(call simulate_check,$(TB_DIR)/checks/crossings_saturation.sv $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),crossings_saturation,$(TB_DIR),$(CROSSINGS_DIR)/saturation.log) ) > /dev/null || status=1; \
+	grep -E '^mode ' $(CROSSINGS_DIR)/saturation.log || true; \
+	echo "simulation $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CROSSINGS_DIR)/saturation.log)" != "CROSSINGS PASS" ]; then \
+	    grep '^CROSSINGS FAIL' $(CROSSINGS_DIR)/saturation.log | head -n 10; \
+	    echo "CROSSINGS FAIL"; exit 1; \
+	fi; \
+	echo "CROSSINGS PASS"
