@@ -139,7 +139,8 @@ Daubechies-2 wavelet scaled by 256 and rounded to integers, undecimated:
 
 The coefficients sum to zero. The filter runs on every sample set from reset
 on, and its history is zero after reset. Sample ``n`` crosses when
-``y[n] >= THRESHOLD`` of its mode (a 16-bit unsigned register).
+``y[n] >= THRESHOLD`` of its mode (a 16-bit unsigned register). From
+release 3.1 every crossing is also counted (section 4.5).
 
 3.4 Arrival Time
 ----------------
@@ -312,6 +313,32 @@ starts nothing and is only stored. The host must write it after the fault.
 The result is stored in ``DE_DISTANCE`` and sent as a double-ended record.
 Each further write of ``REMOTE_HI`` computes and sends the distance again.
 
+4.5 Threshold Crossing Counters
+-------------------------------
+
+From release 3.1 the block counts the crossings of each mode, so that the
+host can measure the noise of a healthy line against a threshold before it
+arms. A mode's counter holds the number of sample sets with
+``y[n] >= THRESHOLD`` of that mode (section 3.3), as found by the threshold
+compare of cycle 7 (section 5). These are not the crossings that count in
+section 4.1. Every sample set is counted from reset on, whether the block is
+armed or not, whether the mode is enabled or not, and whatever
+``FLAG_MASK`` holds. The counts of alpha, beta and zero are read in
+``CROSSINGS_ALPHA``, ``CROSSINGS_BETA`` and ``CROSSINGS_ZERO`` at 0x0034,
+0x0038 and 0x003C (twfl Interface Specification, section 3.4).
+
+A sample set is counted at the ``clk`` edge at which its trigger flag would
+be set, 7 cycles after its ``smp_valid`` cycle. It is compared with the
+threshold register as it stands before that edge, so a threshold write
+applies from the first compare after the edge that takes the write, as it
+does for the trigger flag. A count stops at 65,535 and holds there until it
+is cleared.
+
+A write with all four strobes clears its counter, whatever its data. When a
+clear and a count fall on the same edge the clear wins, and that sample set
+is lost. A core reset clears all three counters. An AXI reset alone leaves
+the counts and the counting unchanged, and arming does not clear them.
+
 5. Pipeline and Latency
 =======================
 
@@ -356,6 +383,7 @@ Module                   Instances  Work
 ``twfl_event``           1          record FIFO and 64-bit event stream
 ``twfl_axi``             1          AXI4-Lite slave in ``aclk``
 ``twfl_regs``            1          registers, control sequence, record window
+``twfl_crossings``       1          crossing counters, inside ``twfl_regs`` (3.1)
 ``twfl_clock_gate``      many       wrapper of the kit's clock gate with test enable
 ``twfl_reset_sync``      1          AXI reset synchronizer with test bypass
 ``twfl_reset_async``     1          AXI port reset, asserted by the pin, test bypass
@@ -1099,3 +1127,91 @@ and +1.547 ns at the slow corner and hold at +0.055 ns at the fast corner.
 Its die is 2,881,113 um2. The bench measured a trigger latency of 7 cycles
 and a search of 12,407 cycles, and the own ring access run a longest host
 read wait of 12 cycles. The run record of release 3.0 gives the rest.
+
+12. Changes in Release 3.1
+==========================
+
+12.1 Requirement
+----------------
+
+The relay's firmware sets each mode's threshold from the noise of the
+healthy line, and until release 3.0 it could see only whether a mode had
+crossed since arming (STATUS CROSSED). Release 3.1 adds a count of the
+crossings of each mode to both products (section 4.5). Every other
+register, the trigger path, ``trig_flag`` and its latency of 7 cycles, the
+event stream and the search are unchanged.
+
+12.2 Design
+-----------
+
+The counters are the module ``twfl_crossings``, with one instance inside the
+register file (``u_regs.u_crossings``). It decodes its own three words from
+the request that the register file passes on, and gives the register map
+its read data and whether it takes the request. The register map answers a
+request at these words with SLVERR where the module does not take it, as it
+does for an unmapped address.
+
+Each detector passes its level register, which holds ``y[n]`` in the
+compare stage, and the valid bit of that stage. Whenever the stage holds a
+sample set, the module compares the level with the mode's threshold
+register, and the mode's counter steps where the level is at or above the
+threshold and the count is below 65,535. This compare is separate from that
+of the trigger flag, which also depends on arming, the mode enable and the
+flag itself.
+
+The three 16-bit counters, 48 flip-flops, stand behind one clock gate,
+``u_gate_counters``, a ``twfl_clock_gate`` with ``scan_en`` as its test
+enable. It is open while a count or a clear is due or the core is in reset,
+like the gates of section 10.4. The counters take the core reset on their
+clear pins.
+
+12.3 Functional ECO
+-------------------
+
+Both layouts are closed and released, so the counters are added as a
+functional ECO on the routed databases of ``twfl`` release 2.1 (DEF md5
+40aefe4a) and ``twfl_compact`` release 3.0 (DEF md5 1bc38992), and not as
+a new implementation. The RTL of those releases stays as it is, and the
+change to the RTL, the model and the testbench is one patch that the build
+applies to a copy. The products with the counters are signed off as
+``twfl_crossings`` and ``twfl_compact_crossings``, each with a sign-off
+configuration of its own. The plan on the layout is given in the twfl
+Floorplan, section 14.
+
+12.4 Verification
+-----------------
+
+The testbench holds twelve runs, the most that the sign-off bench check
+takes, so the counter tests join the register run of the patched
+testbench: counts against the model, a clear by a write with all four
+strobes, a write with a strobe clear refused, a clear that meets a counted
+sample set, reads of 0x0034 to 0x003C, each reset alone and an access in
+the first cycle after it. Saturation needs 65,536 counted sample sets, about
+1.9 million cycles at the minimum spacing of 29 cycles, which no bench run
+can hold. The directed run ``make check-crossings-saturation``, which
+``make signoff`` runs, sets every threshold to 0, sends 65,536 sample sets,
+reads 65,535 from all three counters, clears them and reads 0.
+
+12.5 Targets
+------------
+
+Each product with the counters meets every limit and own margin of its
+start layout on the ECO'd layout, at 7.69/15.38 ns and at 8.51/17.02 ns.
+The figures that the ECO must keep are listed below.
+
+======================================== ========================== ==========================
+Figure                                   ``twfl_crossings``         ``twfl_compact_crossings``
+======================================== ========================== ==========================
+start layout                             ``twfl`` 2.1, 40aefe4a     ``twfl_compact`` 3.0,
+                                                                    1bc38992
+trigger latency, search                  7, 12,402 cycles           7, 12,407 cycles
+power, workload, typical corner, 7.69 ns within 0.05 mW of the      within 0.05 mW of the
+                                         start layout (6.29 mW,     start layout (6.24 mW,
+                                         run pnr-30)                run pnr-30)
+decap                                    430 pF                     430 pF
+kept from the start layout               pins, pin order, outline,  pins, pin order, outline,
+                                         the place of every cell,   the place of every cell,
+                                         plain fill the only cells  plain fill the only cells
+                                         removed                    removed
+hand-off views                           rebuilt and read back      rebuilt and read back
+======================================== ========================== ==========================
