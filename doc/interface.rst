@@ -137,6 +137,9 @@ Offset  Name                Access Reset       Content
                                                double-ended computation
 0x0030  ``FLAG_MASK``       RW     0           [2:0] mask of ``trig_flag`` (alpha, beta,
                                                zero), see section 3.3
+0x0034  ``CROSSINGS_ALPHA`` RC     0           [15:0] crossings of alpha, see section 3.4
+0x0038  ``CROSSINGS_BETA``  RC     0           [15:0] crossings of beta
+0x003C  ``CROSSINGS_ZERO``  RC     0           [15:0] crossings of zero
 0x0040  ``ARRIVAL_LO_m``    RO     0           ``tod_ns`` [31:0] of mode m's arrival
 0x0044  ``ARRIVAL_HI_m``    RO     0           ``tod_ns`` [63:32]
 0x0048  ``ARRIVAL_FRAC_m``  RO     0           [8:0] frac, sign-extended to 32 bits
@@ -150,7 +153,8 @@ Offset  Name                Access Reset       Content
 ======= =================== ====== =========== ============================================
 
 The arrival registers of mode m (0 alpha, 1 beta, 2 zero) lie at
-``0x0040 + 16*m``.
+``0x0040 + 16*m``. A register marked RC reads like a read-only register,
+and a write with all four strobes clears it (section 3.4).
 
 3.1 Control and Status
 ----------------------
@@ -248,6 +252,34 @@ Until the write's last handshake has been registered by the slave, one
 ``clk`` edge after it, ``trig_flag`` shows the old mask. Releases before 1.2
 answer an access to 0x0030 with SLVERR, which is how software tells them
 apart.
+
+3.4 Threshold Crossing Counters
+-------------------------------
+
+``CROSSINGS_ALPHA``, ``CROSSINGS_BETA`` and ``CROSSINGS_ZERO`` count the
+sample sets of their mode with ``y[n] >= THRESHOLD`` (specification,
+sections 3.3 and 4.5). Every sample set that the sample port takes is
+compared, from reset on, whether the block is armed or not, whether the
+mode is enabled or not, and whatever ``FLAG_MASK`` holds. Bits 15 to 0 hold
+the count and bits 31 to 16 read 0. A count stops at 65,535 and holds there
+until it is cleared.
+
+A sample set is counted at the ``clk`` edge at which its trigger flag would
+be set, 7 cycles after its ``smp_valid`` cycle (section 2). It is compared
+with the threshold register as it stood before that edge. A threshold write
+therefore applies from the first compare after the edge at which the core
+acknowledges the write, as it does for ``trig_flag``.
+
+A read returns the count of every sample set counted at a ``clk`` edge
+before the edge at which the core acknowledges the read. A sample set
+counted at that edge is not included, and the next read shows it.
+
+A write with all four strobes clears the counter, whatever its data, and is
+answered with OKAY. The counter reads 0 from the edge at which the core
+acknowledges the write, and a sample set counted at that same edge is lost.
+A write with any strobe clear is answered with SLVERR and changes nothing.
+Arming and disarming leave the counters as they are. Section 6 gives what
+each reset does to them.
 
 4. Event Stream
 ===============
@@ -360,6 +392,18 @@ acknowledged at the ``clk`` edge at which its flag  trigger is taken as usual
 rises
 ``LINE_LENGTH`` or ``VELOCITY`` written during a     a computation reads both in its first 3
 distance computation                                cycles; a later write applies to the next one
+a write with all four strobes to a crossing counter the counter reads 0 and that sample set is
+acknowledged at the ``clk`` edge at which a sample  lost, OKAY
+set of its mode is counted
+a read of a crossing counter acknowledged at the    the count before that edge, without that
+``clk`` edge at which a sample set of its mode is   sample set, which the next read includes
+counted
+a threshold write acknowledged at the ``clk`` edge  that sample set is compared with the old
+at which a sample set of its mode is compared       threshold for the flag and the counter alike,
+                                                    and the new one applies from the next sample
+                                                    set
+a write with any strobe clear to a crossing counter SLVERR, the count is unchanged and counting
+                                                    goes on
 =================================================== ==============================================
 
 6. Resets
@@ -386,7 +430,9 @@ Reset         Effect
               disarmed, flags low, FIFO empty, ``evt_valid`` low, search
               stopped, registers at reset values. A record that was being sent
               ends without ``evt_last``, and the sink must drop it. Ring contents
-              are kept. The internal reset releases at the third ``clk`` edge
+              are kept. The crossing counters read 0, and a sample set that is
+              still in the pipeline when the internal reset asserts is not
+              counted. The internal reset releases at the third ``clk`` edge
               after the first one at which ``rst_n`` is high (edge R), or two
               cycles after it asserted when that is later. The readies stay low
               from the first ``aclk`` edge after the request until the first
@@ -405,7 +451,8 @@ Reset         Effect
               of at least 1 ns that spans no ``aclk`` edge. A request to the core
               that is withdrawn before its acknowledge is abandoned by the core,
               except a record write already granted to its ring, which lands. The
-              core keeps running. The slave raises its readies again at the fourth
+              core keeps running, and the crossing counters keep their counts
+              and go on counting. The slave raises its readies again at the fourth
               ``aclk`` edge after the first one at which ``aresetn`` is high, when
               the core is ready. When ``aresetn`` is released while the core is in
               reset, the readies stay low until the core has left reset.
@@ -413,6 +460,9 @@ Reset         Effect
 
 The first access after a reset ends is served normally. The ring contents are
 not reset, so a record read after a core reset returns what the SRAM holds.
+A read or a clear of a crossing counter that was passed to the core before
+the core reset request is served before the internal reset asserts, like
+every other request, and the reset then clears the counters.
 
 7. Changes in Release 1.2
 =========================
@@ -445,3 +495,19 @@ A capture write that meets the cycle after a record read of its ring waits
 one cycle and is never lost, so a record read during capture returns what
 the ring holds at its grant, and the frozen record is the same as without
 the read.
+
+9. Changes in Release 3.1
+=========================
+
+Release 3.1 adds the crossing counters ``CROSSINGS_ALPHA``,
+``CROSSINGS_BETA`` and ``CROSSINGS_ZERO`` at 0x0034, 0x0038 and 0x003C
+(section 3.4), which were unmapped before. They are read like read-only
+registers, and a write with all four strobes clears them. Both products,
+``twfl`` and ``twfl_compact``, have the counters from release 3.1 on. Every
+other register, the record window, the event stream, ``trig_flag`` and its
+latency, the resets apart from the counters, and the figures of section 8
+are unchanged.
+
+Releases 1.0 to 3.0 answer an access to 0x0034, 0x0038 or 0x003C with
+SLVERR, and a read there with data 0, which is how software tells them
+apart from release 3.1.
