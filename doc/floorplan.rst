@@ -976,3 +976,163 @@ The derivative keeps the pin order of ``flow/pin_order.tcl`` with every pin
 on the north edge, at a pitch of 6.70 um on its narrower core. The own check
 ``check-pin-order`` compares the edge and order of every pin with the
 rebuilt layout of release 2.1.
+
+14. Threshold Crossing Counters by Functional ECO
+=================================================
+
+Release 3.1 adds the crossing counters of the twfl Specification, section
+12, to both products as a functional ECO on their routed layouts. Unlike
+the metal-only change of section 12, it adds cells of its own and leaves
+the spares free. It starts from the routed database of ``twfl`` release 2.1
+and of ``twfl_compact`` release 3.0. The RTL, the flow and the scripts of
+those releases stay as they are, so make rebuilds each start layout and
+checks its DEF md5 (40aefe4a and 1bc38992) before the ECO runs.
+
+The change to the RTL, the model and the testbench is one patch,
+``eco/crossings.patch``, which make applies to a copy under ``build/``. It
+adds tests and changes expected values only at the three new addresses,
+and removes no check, while the locked testbench in ``tb/`` keeps judging
+the start designs. The ECO itself is one script, ``eco/crossings.tcl``,
+run on each product's routed database. It finds every tap point and
+placement anchor by query, so the same script serves both layouts. Each
+product with the counters has its own sign-off configuration, which
+includes the product's locked limits unchanged and adds a frozen table
+against the start layout and its own targets (specification, section
+12.5). Equivalence compares the netlist of the ECO with the patched RTL,
+synthesized again.
+
+14.1 Sizes
+----------
+
+The three counters are 3 x 16 = 48 flip-flops. The Liberty fanout limit of
+8 holds on every net, clock nets included, so each wide net of the ECO is
+cut into leaves of eight below one driver of its own. The nets are derived
+below.
+
+=============================== ================== ========= ==============================
+Net                             Loads              Leaves    Driver of the leaves
+=============================== ================== ========= ==============================
+gated clock of the counters     48 clock pins      6         ``u_gate_counters``
+core reset                      48 clear pins      6         one branch buffer on the tree
+scan enable                     48 scan enables,   7         one branch buffer on the
+                                1 test enable                ``scan_en`` tree
+=============================== ================== ========= ==============================
+
+Each compare reads 16 bits of a level register and 16 of a threshold
+register, so 96 register outputs gain one load each, and every tap keeps
+its net within the limit of 8. The new cells take about 10,000 um2 by
+estimate, against more than 1 mm2 of plain fill on either layout.
+
+14.2 Placement
+--------------
+
+New cells go only on plain fill sites near ``u_regs`` and the detectors.
+No start cell is moved, none is resized outside the ECO's own fan-in, and
+none is removed other than plain fill. Decap therefore stays at 431 pF
+against its target of 430 pF (section 11.2), and the frozen placement item
+of the sign-off, which compares the cells with signal pins, is met.
+
+The 896 spares stay unused, for later metal-only fixes. The counters alone
+would take 48 of the 64 spare flip-flops, which are spread over the die.
+
+14.3 Count Enable
+-----------------
+
+A mode counts where its detector's compare stage holds a sample set and the
+level register is at or above the threshold register. In the start
+netlists, synthesis may have merged the compare of ``level_q`` and the
+threshold into the cone of ``flag_q``, together with the arming, enable and
+flag terms. The script looks for a net that carries the compare alone, and
+where none does, the ECO builds its own 16-bit compare from the outputs of
+the level and threshold registers. The valid bit of the compare stage is
+taken from its register.
+
+14.4 Clock
+----------
+
+The counters stand behind one clock gate, as in the patched RTL, because a
+free-running clock on 48 flip-flops would cost about 0.25 mW. One gate
+driving all 48 clock pins would break the fanout limit and give a clock
+transition of about 1.1 ns, so the gate drives six leaf buffers of eight
+flip-flops, two cells below its input (design review E1).
+
+Hung from an existing leaf net, that gate would put the counters about
+0.58 ns after the leaf at the slow corner with the derate: about 0.32 ns
+from the gate into six ``sg13g2_buf_4`` inputs and about 0.23 ns from a
+``sg13g2_buf_4`` into eight clock pins. The ``clk`` arrivals of ``twfl``
+span 1.679 to 1.923 ns at slow (run pnr-27), so with the spread margin of
+0.285 ns no flip-flop may arrive after 1.964 ns, and the counters would
+arrive at 2.26 ns or later. The derivative fails the same way, with a bound
+of 1.766 ns against about 2.06 ns. At the fast corner the late counters
+would also take about 0.24 ns from the hold of the ``aclk`` clear decode.
+
+The gate's clock therefore joins the tree about one gate and one leaf
+ahead of the mean leaf arrival, as the existing gates of ``u_regs`` do. On
+``twfl`` that is a tree net whose arrival at slow lies about 0.58 ns before
+the mean of 1.849 ns (run pnr-27). The script finds that net on each layout
+from the arrivals of the placed database. The gate stands at the centre of
+its six leaf buffers, and each leaf buffer at the centre of its eight
+flip-flops. The spread, the clock transitions and hold at the fast corner
+are checked on the placed ECO before routing, against the margins of
+sections 9.1 and 9.2.
+
+14.5 Reset and Scan Enable
+--------------------------
+
+The reset tree script cuts the loads into groups of at most eight (section
+10.1), so the 1,155 clear pins of the main core reset tree fill about 145
+leaves and leave 5 to 7 free slots over the whole die. The tree's nets are
+marked against repair, and the 48 new clear pins need six leaves, so they
+cannot join the existing ones (design review E2). The ECO builds its own
+branch instead: one buffer on a net of the tree's level 3 that has a free
+slot, and six leaves of eight clear pins below it, sized and marked as the
+reset tree script does. The counters are not on the early branches of
+section 10, because their outputs reach only registers of the core domain
+that the same reset clears.
+
+The ``scan_en`` tree is held to eight loads a net in the same way. The 48
+scan enables and the test enable of the gate get a branch built like the
+reset branch, with seven leaves. The buffers of both branches are counted
+in the ECO's figures. Recovery and removal at the new clear pins are timed
+in the sign-off, and ``check-reset-arcs`` runs again on the ECO'd layout.
+
+14.6 Scan
+---------
+
+The new flip-flops are scan flip-flops. The stitch cut each clock's order
+into equal parts, about 1,004 flip-flops in each of the seven ``clk``
+chains (section 7). The counters stand together under one gate, so the
+nearest chain alone would grow to about 1,052, 4.8% longer than the others,
+and every pattern would shift 48 cycles more (design review E4). The
+counters are therefore spliced in about equal shares into the two or three
+``clk`` chains whose segments pass their rows. The chain order is written
+again beside the ECO's database, and ``check-scan-shift`` shifts through
+every chain.
+
+14.7 Read Path
+--------------
+
+The read value of the three addresses joins the ``D`` inputs of
+``u_regs.rdata_q`` and the error decode of ``u_regs.error_q``. Every
+address, strobe and write bit from the ``aclk`` side is taken after the
+hold delay cells of the existing decode, as the change of release 1.2 did
+(section 12.1), so the ECO adds no delay cells on the crossing into
+``clk``. That crossing holds the worst setup path of ``twfl`` (+0.372 ns,
+``u_axi.wdata_q[7]`` into ``u_regs.error_q``, run pnr-30), and about
++0.2 ns remains with the one gate that the ECO adds before ``error_q``, by
+the design review's estimate.
+
+14.8 Routing
+------------
+
+Only the changed nets are routed, incrementally, and every other wire stays
+as it was. Repair after routing is limited to the cells of the ECO's own
+fan-in. The extracted layout is then timed at both grades and signed off
+with the product's own configuration.
+
+14.9 Results
+------------
+
+The results of the ECO on both products, with the cells added, removed,
+resized and moved, the nets routed again, the chain lengths and the
+sign-off figures, are given in the run record of release 3.1.
