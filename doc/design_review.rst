@@ -382,6 +382,40 @@ D6   check-ring-access, case stream_t3: a record  low      The specification had
      the search requests its first template read,          the bound of 16 of section 3.2. The RTL is
      and is granted at count 11, 12 cycles                 unchanged
      against the 11 of the specification
+E1   The counters' gate hung from an existing     high     The gate's clock joins the tree about one    check-clock-tree (spread 0.285 ns) and the
+     leaf net puts 48 flip-flops two cells below           gate and one leaf ahead of the mean leaf     sign-off clock transition and hold checks
+     it under the fanout limit of 8 (six buf_4             arrival, as the existing gates of u_regs do, on each ECO'd layout, at 7.69 and 8.51 ns
+     leaves), about 0.58 ns after that leaf at             with each leaf at the centre of its
+     slow with the derate. On twfl the clk                 flip-flops. Spread, clock transitions and
+     arrivals span 1.679 to 1.923 ns (spread               hold at fast are checked on the placed ECO
+     margin 0.285 ns, nothing after 1.964 ns),             before routing (floorplan, section 14.4)
+     and the counters arrive at 2.26 ns or later.
+     The derivative fails the same way (bound
+     1.766 ns, counters at 2.06 ns). At fast the
+     late counters take about 0.24 ns from the
+     hold of the aclk clear decode
+E2   The reset tree script cuts loads into groups medium   The ECO builds its own reset branch, one     Sign-off recovery and removal and its
+     of eight, so the 1,155 loads of the main              buffer on a level-3 net with a free slot and fanout check, check-reset-arcs and
+     core reset tree leave 5 to 7 free slots on            leaves of eight clear pins below it, sized   check-scan-shift on each ECO'd layout
+     the die, and its nets are marked against              and marked as the reset tree script does,
+     repair. The 48 clear pins need six leaves,            and a scan_en branch the same way. Its
+     and joining existing ones fails the fanout            figures count these buffers (floorplan,
+     check. The scan_en tree meets the same limit          section 14.5)
+     for 48 scan enables and the gate's test
+     enable
+E3   Saturation needs 65,536 counted sample sets, medium   The short counter tests join the register    make check-crossings-saturation. A mutant
+     about 1.9 million cycles at the minimum               run of the patched testbench. Saturation is  of the saturation compare that the bench
+     spacing, and the bench already holds twelve           tested by a directed run of the project's    cannot kill is listed with that reason,
+     runs, the most that the sign-off bench check          own that make signoff runs: every threshold  since no bench run reaches 65,535
+     takes. Without a test a mutant of the                 0, 65,536 sample sets, 65,535 read from all
+     saturation compare survives                           three counters, a clear, then 0
+                                                           (specification, section 12.4)
+E4   The scan stitch cuts each clock's order into low      The counters are spliced in about equal      check-scan-shift through every chain, and
+     equal parts, about 1,004 flip-flops in each           shares into the two or three clk chains      the chain lengths in the run record of
+     of the seven clk chains. All 48 counters in           whose segments pass their rows (floorplan,   release 3.1 (runs/pnr_32_release_3_1.rst)
+     the nearest chain make it about 1,052, 4.8%           section 14.6)
+     longer, and every pattern shifts 48 cycles
+     more
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -399,7 +433,10 @@ review of the power recovery of release 2.1, G1 to G7 are its RTL changes,
 each with the line of the power sums that gave its reason, and R54 was
 found while release 2.1 was made. D1 to D5 came from the review of the
 derivative ``twfl_compact`` of release 3.0 (specification, section 11), and
-D6 was found by the own check ``check-ring-access`` on its first RTL.
+D6 was found by the own check ``check-ring-access`` on its first RTL. E1 to
+E4 came from the review of the threshold crossing counters that release 3.1
+adds to both products by a functional ECO (specification, section 12, and
+twfl Floorplan, section 14).
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run
