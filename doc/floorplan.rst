@@ -1018,9 +1018,10 @@ scan enable                     48 scan enables,   7         one branch buffer o
                                 1 test enable                ``scan_en`` tree
 =============================== ================== ========= ==============================
 
-Each compare reads 16 bits of a level register and 16 of a threshold
-register, so 96 register outputs gain one load each, and every tap keeps
-its net within the limit of 8. The new cells take about 10,000 um2 by
+Where the ECO builds its own compares (section 14.3), 16 bits of a level
+register and 16 of a threshold register gain one load each for every mode,
+96 register outputs in all, and every tap keeps its net within the limit
+of 8. The new cells take about 10,000 um2 by
 estimate, against more than 1 mm2 of plain fill on either layout.
 
 14.2 Placement
@@ -1069,7 +1070,7 @@ would also take about 0.24 ns from the hold of the ``aclk`` clear decode.
 The gate's clock therefore joins the tree about one gate and one leaf
 ahead of the mean leaf arrival, as the existing gates of ``u_regs`` do. On
 ``twfl`` that is a tree net whose arrival at slow lies about 0.58 ns before
-the mean of 1.849 ns (run pnr-27). The script finds that net on each layout
+the mean of 1.849 ns (run pnr-27), near 1.27 ns. The script finds that net on each layout
 from the arrivals of the placed database. The gate stands at the centre of
 its six leaf buffers, and each leaf buffer at the centre of its eight
 flip-flops. The spread, the clock transitions and hold at the fast corner
