@@ -11,11 +11,12 @@ twfl Release History
 
 Every release of ``twfl`` keeps the outline of 3,112,569 um2, the pins and
 their order of release 1.0, and ``twfl_compact`` keeps the pins and their
-order on an outline of its own. Each release was signed off twice: a record run,
-``make signoff`` with ``SIGNOFF_FLAGS=--record`` from a clean clone, which
-wrote ``runs/signoff.csv``, and a release run with ``SIGNOFF_FLAGS=--release``
-from a fresh clone of the release commit with an empty ``build/``. The
-releases are listed below. ``make releases`` rebuilds releases 1.0 to 2.1
+order on an outline of its own. Each release was signed off twice, in a
+record run and a release run. The record run is ``make signoff`` with
+``SIGNOFF_FLAGS=--record`` from a clean clone, and it writes
+``runs/signoff.csv``. The release run uses ``SIGNOFF_FLAGS=--release`` from
+a fresh clone of the release commit with an empty ``build/``. The releases
+are listed below. ``make releases`` rebuilds releases 1.0 to 2.1
 from their commits and checks each DEF against the md5 below.
 
 ======= =========== ============================ ============ ============ ===========================
@@ -296,8 +297,9 @@ The figures of both products stand in the table of targets of
 ``README.rst``. Setup of ``twfl`` is worst on the ``aclk`` to ``clk`` path
 from ``u_axi.wdata_q[7]`` into ``u_regs.error_q``, as in release 2.1. The
 derivative's worst setup path runs from ``evt_ready`` into the event output
-register, and its reads, two-cycle paths, keep +7.19 ns and more at slow. Hold of both products is worst at the fast
-corner in the shift mode on ``aresetn``. The power in a search is measured
+register, and its reads, two-cycle paths, keep +7.19 ns and more at slow.
+Hold of both products is worst at the fast corner in the shift mode on
+``aresetn``. The power in a search is measured
 over each search window of the workload (runs pnr-28a, pnr-28b, pnr-30a and
 pnr-30b, twfl Integration Notes, section 4.3). The static drop is 0.031%
 (0.37 mV) of the supply in ``twfl`` and 0.035% (0.42 mV) in the derivative
