@@ -383,7 +383,7 @@ Module                   Instances  Work
 ``twfl_event``           1          record FIFO and 64-bit event stream
 ``twfl_axi``             1          AXI4-Lite slave in ``aclk``
 ``twfl_regs``            1          registers, control sequence, record window
-``twfl_crossings``       1          crossing counters, inside ``twfl_regs`` (3.1)
+``twfl_crossings``       1          crossing counters in ``twfl_regs``, release 3.1
 ``twfl_clock_gate``      many       wrapper of the kit's clock gate with test enable
 ``twfl_reset_sync``      1          AXI reset synchronizer with test bypass
 ``twfl_reset_async``     1          AXI port reset, asserted by the pin, test bypass
