@@ -969,6 +969,115 @@ Aim 0.10 ns, shared buffers fed by buf_16  0.283 ns       6.19 mW        pnr-29f
 Aim 0.07 ns                                0.251 ns       6.24 mW        pnr-29g
 ========================================== ============== ============== =======
 
+The trials were repeated at commit a550c27 from synthesis to stage 13, each
+with 8 threads (runs pnr-32a to pnr-32e). The spread is measured as the own
+clock tree check measures it, from the late rising arrival at the clock pin
+of every flip-flop of ``clk`` at slow on the extracted layout of stage 13.
+Spare flip-flops count, and macro clock pins do not. Every run gave the
+spread of its trial, and run pnr-32e gave the released layout again (DEF md5
+1bc38992). The flip-flops that set each spread are listed below, with their
+arrival. In the fourth row the buffer that drives alpha's shared clock
+buffer is an ``sg13g2_buf_16``, as in the trial of that name. The buffers
+that drive the other two shared buffers were of that size already, so the
+trial changed one cell. Power was not measured again.
+
+==================== ======== ======================================= ======================================= =======
+Aim                  Spread   Earliest sinks                          Latest sinks                            Run
+==================== ======== ======================================= ======================================= =======
+0.10 ns              0.288 ns the 20 registers behind                 east end of alpha's search bank         pnr-32a
+                              ``u_distance.u_gate_se`` (1.564 ns),    (1.852 ns), then alpha's host bank
+                              then free leaves (1.571 ns)
+0.09 ns              0.292 ns free leaves south of the lanes,         west end of alpha's host bank           pnr-32b
+                              ``u_search.branch_control_q``,          (1.837 ns), then alpha's search bank
+                              ``spare_07`` and ``spare_12``
+                              (1.545 ns)
+0.08 ns              0.241 ns free leaves, ``spare_20``,              alpha's request register                pnr-32c
+                              ``spare_09`` and                        ``data_q[8]`` alone (1.937 ns), then
+                              ``u_ring_beta.host_load_q``             alpha's search bank (1.902 ns)
+                              (1.696 ns)
+0.10 ns, buf_16 feed 0.283 ns ``spare_07`` and                        alpha's request registers in the        pnr-32d
+                              ``u_search.branch_control_q``           channel, ``half_q``, ``word_q`` and
+                              (1.557 ns)                              ``data_q[8]`` (1.841 ns)
+0.07 ns              0.251 ns free leaves at the centre of the die,   west end of alpha's search bank         pnr-32e
+                              ``spare_27``,                           (1.732 ns), then alpha's host bank
+                              ``u_distance.se_pending_q`` and
+                              alpha's host control (1.481 ns)
+==================== ======== ======================================= ======================================= =======
+
+At every aim the latest flip-flops stand in the ring channel of 80 um
+between the alpha macro and the zero macro above it. They are the 112 read
+data registers of alpha, whose shared buffer, bank gate and three levels of
+tree along the 784 um of the macro add 0.80 to 0.90 ns, and the request
+registers of alpha that stand in the channel. Their clock comes down into
+the channel from north of the zero macro. The channel is open to the lane
+column at its east end. To the west only the core margin of 4.8 um lies
+between the macros and the die edge, and the macros block Metal1 to Metal4.
+The nets were therefore routed round the east end of the zero macro, or at
+0.08 ns through that margin. Routed, the net that takes the clock into
+alpha's read data registers was 1.3 to 2.2 times its half-perimeter
+(1,649 um against 824 um at 0.07 ns), and the slow edge at its end also
+slowed the buffer that it drives. The tree builder balances on wires
+estimated from the placement, which have no detour. From stage 10 with
+placement parasitics to stage 13 extracted at slow, routing added 0.165 to
+0.188 ns on average to alpha's read data registers, against 0.105 to
+0.111 ns to the rest of the gated tree and 0.115 to 0.132 ns to beta's read
+data registers, whose macro has open rows above it.
+
+The earliest flip-flops are on free-running leaves near the middle of the
+die, which the tree reaches through fewer cells than a branch behind a
+clock gate. Only a few flip-flops stand near either end, so each spread is
+set by one or two branches (13 flip-flops lie within 10 ps of the earliest
+and 23 within 10 ps of the latest at 0.07 ns).
+
+The shape of each tree and its spread after three stages of the flow are
+given below, by the same measure. Levels count the buffers and gates from
+the clock port to a flip-flop. The builder's skew is its own figure once the
+tree is built. The last column leaves out the 159 flip-flops behind alpha's
+shared buffer and its request gate.
+
+======= ======== ======== ======== =========== =========== ======== ==============
+Aim     Levels   Tree     Builder  Stage 10,   Stage 11,   Routed   Routed without
+                 buffers  skew     placement   global      (ns)     alpha's
+                          (ns)     (ns)        route (ns)           branches (ns)
+======= ======== ======== ======== =========== =========== ======== ==============
+0.10 ns 8 to 9   1,613    0.254    0.257       0.276       0.288    0.263
+0.09 ns 8 to 9   1,612    0.228    0.246       0.272       0.292    0.261
+0.08 ns 8 to 10  1,597    0.185    0.181       0.214       0.241    0.180
+0.07 ns 6 to 8   1,648    0.161    0.178       0.222       0.251    0.220
+======= ======== ======== ======== =========== =========== ======== ==============
+
+The aim steers the builder's own estimate, and there the spread falls with
+the aim, to 0.178 ns at 0.07 ns. Routing then adds 31, 46, 60 and 73 ps.
+These additions differ by more than the steps of 10 ps between the aims, so
+the routed order follows the shape of the tree more than its aim. That shape
+changes in steps. At 0.10 and 0.09 ns the trees have the same levels and
+nearly the same buffers, and their routed spreads differ by 4 ps. At
+0.08 ns the buffer below the root drives six branches instead of two or
+three, and the tree is one level deeper. It is the best balanced tree
+outside alpha's channel (0.180 ns), but its branch into the channel ends at
+``data_q[8]``, a request register that stands alone near alpha's pins under
+a leaf buffer of its own, 35 ps after the next flip-flop. At 0.07 ns the
+root drives its four branches directly over 2,131 um of routed wire, the
+tree is up to two levels shallower, and its mean insertion delay is 0.12 ns
+less than at 0.10 ns. The delay that the detour adds depends on which
+buffer drives into the channel and what it carries beyond, so it too
+changes in steps, from 25 to 61 ps of the routed spread.
+
+With alpha's shared buffer fed by ``sg13g2_buf_16`` (run pnr-32d), alpha's
+read data registers came 32 ps earlier. The larger input loads the detoured
+net, which also feeds alpha's request gate, so the request registers in the
+channel came 27 ps later and became the latest, and the spread fell by
+5 ps only.
+
+The cause points to a better tree, one balanced on wires that include the
+detour into alpha's channel. Global routing already sees part of it, since
+alpha's branches are latest after stage 11 at every aim. A tree balanced
+again after global routing, or one that enters the channel from its open
+east end, could recover most of the 25 to 61 ps. Without alpha's branches
+the routed spread is 0.180 ns at an aim of 0.08 ns, 0.105 ns under the
+limit. This was not tried, and the released layouts keep the aim of
+0.07 ns.
+
 13.5 Pins
 ---------
 

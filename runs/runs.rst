@@ -96,6 +96,16 @@ pnr-30a layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a     
         twfl_compact, search 1 only
 pnr-30b layout of pnr-30,      power and drop     n/a    n/a    n/a     n/a                              n/a n/a
         twfl_compact, search 2 only
+pnr-32a aim 0.10 ns, a550c27   stage 13, clock    +0.832 0.000  +0.097  0 over the real capacity         0   1,675,150 (59%)
+                               spread
+pnr-32b aim 0.09 ns, a550c27   stage 13, clock    +0.542 0.000  +0.094  0 over the real capacity         0   1,676,678 (59%)
+                               spread
+pnr-32c aim 0.08 ns, a550c27   stage 13, clock    +0.652 0.000  +0.097  0 over the real capacity         0   1,681,918 (59%)
+                               spread
+pnr-32d aim 0.10 ns, buf_16    stage 13, clock    +0.779 0.000  +0.093  0 over the real capacity         0   1,674,098 (59%)
+        feed, a550c27          spread
+pnr-32e aim 0.07 ns, a550c27   stage 13, clock    +0.697 0.000  +0.118  0 over the real capacity         0   1,680,595 (59%)
+                               spread
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -127,4 +137,7 @@ of run pnr-30, the record run of release 3.0
 derivative's floorplan and runs pnr-30 to pnr-31 of release 3.0 are described
 in ``runs/pnr_29_release_3_0.rst``. The setup of trials pnr-29b and pnr-29c
 is the flow's own at global route. From run pnr-30 the table has a row for
-each product where a run signs off both.
+each product where a run signs off both. Trials pnr-32a to pnr-32e rebuild
+the derivative at commit a550c27 with the clock aims of trials pnr-29e to
+pnr-29g and give the flow's own timing after stage 13. The floorplan notes,
+section 13.4, name the flip-flops that set their clock spread.
