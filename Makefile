@@ -330,7 +330,7 @@ SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 # so that the edits of the views reach the sourced lines too.
 inline_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(1)
 
-.PHONY: gds handoff routed-image floorplan-image spares-image patch-image
+.PHONY: gds handoff routed-image floorplan-image spares-image patch-image crossings-image
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
@@ -378,6 +378,16 @@ patch-image: $(FINAL_DEF)
 	    DETAIL_IMAGE=$(FINAL_DIR)/patch_detail.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/patch_image.tcl
 	for image in patch patch_detail; do \
+	    $(MAGICK) $(FINAL_DIR)/$$image.png -colors 16 PNG8:$(FINAL_DIR)/$$image.png; \
+	done
+
+# The cells that the change of the crossing counters added, over the
+# layout and around the counters
+crossings-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) CELLS=$(PNR_DIR)/$(FINAL_STAGE).cells IMAGE=$(FINAL_DIR)/crossings.png \
+	    DETAIL_IMAGE=$(FINAL_DIR)/crossings_detail.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/crossings_image.tcl
+	for image in crossings crossings_detail; do \
 	    $(MAGICK) $(FINAL_DIR)/$$image.png -colors 16 PNG8:$(FINAL_DIR)/$$image.png; \
 	done
 
