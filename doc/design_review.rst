@@ -412,7 +412,7 @@ E3   Saturation needs 65,536 counted sample sets, medium   The short counter tes
                                                            (specification, section 12.4)
 E4   The scan stitch cuts each clock's order into low      The counters are spliced in about equal      check-scan-shift through every chain, and
      equal parts, about 1,004 flip-flops in each           shares into the two or three clk chains      the chain lengths in the run record of
-     of the seven clk chains. All 48 counters in           whose segments pass their rows (floorplan,   release 3.1 (runs/pnr_32_release_3_1.rst)
+     of the seven clk chains. All 48 counters in           whose segments pass their rows (floorplan,   release 3.1 (record run pnr-34)
      the nearest chain make it about 1,052, 4.8%           section 14.6)
      longer, and every pattern shifts 48 cycles
      more

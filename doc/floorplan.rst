@@ -1121,16 +1121,19 @@ below.
 =============================== ================== ========= ==============================
 Net                             Loads              Leaves    Driver of the leaves
 =============================== ================== ========= ==============================
-gated clock of the counters     48 clock pins      6         ``u_gate_counters``
-core reset                      48 clear pins      6         one branch buffer on the tree
+gated clock of the counters     48 clock pins      6         one ``sg13g2_buf_16`` below
+                                                             ``u_gate_counters``
+core reset                      48 clear pins,     7         one branch buffer on the tree
+                                1 gate enable term
 scan enable                     48 scan enables,   7         one branch buffer on the
                                 1 test enable                ``scan_en`` tree
 =============================== ================== ========= ==============================
 
-Where the ECO builds its own compares (section 14.3), 16 bits of a level
-register and 16 of a threshold register gain one load each for every mode,
-96 register outputs in all, and every tap keeps its net within the limit
-of 8. The new cells take about 10,000 um2 by
+The ECO builds its own compares (section 14.3), so 16 bits of a level
+register and 16 of a threshold register feed it for every mode, 96 register
+outputs in all. Each is taken on the net of its buffer tree that has room
+for all the loads of the block, or through a buffer of its own where no net
+has, so that every tap keeps its net within the limit of 8. The new cells take about 10,000 um2 by
 estimate, against more than 1 mm2 of plain fill on either layout.
 
 14.2 Placement
@@ -1145,6 +1148,16 @@ of the sign-off, which compares the cells with signal pins, is met.
 The 896 spares stay unused, for later metal-only fixes. The counters alone
 would take 48 of the 64 spare flip-flops, which are spread over the die.
 
+The cells come from the counters synthesized alone from the patched RTL
+(``eco/crossings.sdc`` leaves about half the period to the wires between
+the detectors and ``u_regs``, which the block cannot see). The script takes
+out all plain fill, locks every start cell and places each new cell at the
+mean of its nets' centres until the places settle. A flip-flop is 16.8 um
+wide, and near ``u_regs`` few runs of free sites are that wide, so the
+counters go to the window of 100 um nearest their centre that has room for
+all 48 with a quarter to spare, each to the nearest such site. Legalization
+moves only the new cells, and plain fill closes the gaps after routing.
+
 14.3 Count Enable
 -----------------
 
@@ -1152,10 +1165,10 @@ A mode counts where its detector's compare stage holds a sample set and the
 level register is at or above the threshold register. In the start
 netlists, synthesis may have merged the compare of ``level_q`` and the
 threshold into the cone of ``flag_q``, together with the arming, enable and
-flag terms. The script looks for a net that carries the compare alone, and
-where none does, the ECO builds its own 16-bit compare from the outputs of
-the level and threshold registers. The valid bit of the compare stage is
-taken from its register.
+flag terms, and in both start netlists no net carries the compare alone.
+The ECO therefore builds its own 16-bit compares, as part of the counters'
+block, from the outputs of the level and threshold registers. The valid bit
+of the compare stage is taken from its register.
 
 14.4 Clock
 ----------
@@ -1163,8 +1176,11 @@ taken from its register.
 The counters stand behind one clock gate, as in the patched RTL, because a
 free-running clock on 48 flip-flops would cost about 0.25 mW. One gate
 driving all 48 clock pins would break the fanout limit and give a clock
-transition of about 1.1 ns, so the gate drives six leaf buffers of eight
-flip-flops, two cells below its input (design review E1).
+transition of about 1.1 ns, so the clock reaches six leaf buffers of eight
+flip-flops (design review E1). The gate itself is a small cell: driving the
+six leaves, its transition was 0.61 ns against the limit of 0.30 ns in the
+first trial (run pnr-33a). It therefore drives one ``sg13g2_buf_16`` beside
+it, which drives the leaves.
 
 Hung from an existing leaf net, that gate would put the counters about
 0.58 ns after the leaf at the slow corner with the derate: about 0.32 ns
@@ -1176,15 +1192,20 @@ arrive at 2.26 ns or later. The derivative fails the same way, with a bound
 of 1.766 ns against about 2.06 ns. At the fast corner the late counters
 would also take about 0.24 ns from the hold of the ``aclk`` clear decode.
 
-The gate's clock therefore joins the tree about one gate and one leaf
-ahead of the mean leaf arrival, as the existing gates of ``u_regs`` do. On
-``twfl`` that is a tree net whose arrival at slow lies about 0.58 ns before
-the mean of 1.849 ns (run pnr-27), near 1.27 ns. The script finds that net on each layout
-from the arrivals of the placed database. The gate stands at the centre of
-its six leaf buffers, and each leaf buffer at the centre of its eight
-flip-flops. The spread, the clock transitions and hold at the fast corner
-are checked on the placed ECO before routing, against the margins of
-sections 9.1 and 9.2.
+The gate's clock therefore joins the tree ahead of the leaf arrivals by
+the delay of the gate, its buffer and a leaf, as the existing gates of
+``u_regs`` join it ahead by a gate and a leaf. The script first hangs the
+gate where those gates take their clock, measures the delay from the tap
+to the counters on the placed database, and then takes the tree net,
+within 450 um of the gate, whose arrival brings the counters to the middle
+of the start flip-flops' arrivals, which leaves the spread as small as it
+can be. Only nets of the main tree with room under the fanout limit are
+taken, none behind a gate or a macro's clock buffer. The gate and its
+buffer stand at the centre of the six leaf buffers, and each leaf buffer at
+the centre of its eight flip-flops. The spread, the clock transitions and
+hold at the fast corner are checked on the placed ECO before routing,
+against the margins of sections 9.1 and 9.2, and reported beside the
+routed figures.
 
 14.5 Reset and Scan Enable
 --------------------------
@@ -1223,11 +1244,14 @@ every chain.
 --------------
 
 The read value of the three addresses joins the ``D`` inputs of
-``u_regs.rdata_q`` and the error decode of ``u_regs.error_q``. Every
-address, strobe and write bit from the ``aclk`` side is taken after the
-hold delay cells of the existing decode, as the change of release 1.2 did
-(section 12.1), so the ECO adds no delay cells on the crossing into
-``clk``. That crossing holds the worst setup path of ``twfl`` (+0.372 ns,
+``u_regs.rdata_q`` by an OR in front of each of the 16 bits, since it is 0
+unless the counters take a read. The error decode joins ``u_regs.error_q``
+by an AND of the old value with the inverted ``taken``, placed beside the
+register after its hold delay cells. Every address, strobe, write and
+request bit from the ``aclk`` side is taken after the hold delay cells of
+the existing decode, as the change of release 1.2 did (section 12.1), each
+through a buffer of its own so that the existing decode sees one load more
+at most. That crossing holds the worst setup path of ``twfl`` (+0.372 ns,
 ``u_axi.wdata_q[7]`` into ``u_regs.error_q``, run pnr-30), and about
 +0.2 ns remains with the one gate that the ECO adds before ``error_q``, by
 the design review's estimate.
@@ -1236,9 +1260,15 @@ the design review's estimate.
 ------------
 
 Only the changed nets are routed, incrementally, and every other wire stays
-as it was. Repair after routing is limited to the cells of the ECO's own
-fan-in. The extracted layout is then timed at both grades and signed off
-with the product's own configuration.
+as it was, apart from what the router moves to make room. Repair, before
+and after routing, sizes and buffers only the cells and nets that the ECO
+added: every start cell and net is marked against it for the while. Before
+routing, setup is repaired with a margin of 0.40 ns, because the wires
+between the detectors and ``u_regs`` come out longer once routed than
+placement estimates them. After routing, rounds of repair on the extracted
+wires run until setup and hold keep 0.03 ns at both corners, at most three.
+The extracted layout is then timed at both grades and signed off with the
+product's own configuration.
 
 14.9 Results
 ------------
