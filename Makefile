@@ -524,7 +524,7 @@ signoff:
 	exit $$status
 
 handoff-products:
-	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product ECO=$(SIGNOFF_ECO) handoff || exit 1; done
+	for product in $(PRODUCTS); do $(MAKE) PRODUCT=$$product ECO=$(SIGNOFF_ECO) synth handoff || exit 1; done
 
 # The sign-off command, the own checks and the timing run at the periods of
 # release 1.2 on the layout of one product, as built
