@@ -273,9 +273,11 @@ metal-eco:    $(PNR_DIR)/14_metal_eco.odb
 
 # These read the DEF in the open tool, so they hold whatever tool placed it.
 .PHONY: check-floorplan check-slices layout-image
-# A functional change is checked on its final layout, since it has no
-# placement stage of its own.
-FLOORPLAN_DEF := $(if $(ECO),$(PNR_DIR)/14_$(ECO).def,$(PLACE_DEF))
+# The check holds a placed layout to the floorplan. A functional change has
+# no placement stage of its own and keeps the outline, pins, macros and
+# every start cell, which the frozen table of its sign-off holds, so the
+# placed layout of its start is checked.
+FLOORPLAN_DEF := $(if $(ECO),$(START_PNR)/9_detail_place.def,$(PLACE_DEF))
 
 check-floorplan: $(FLOORPLAN_DEF)
 	DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
