@@ -50,6 +50,7 @@ endif
 # adds
 ECO_TREE      := build/crossings/tree
 ECO_TREE_MARK := $(ECO_TREE)/.patched
+ECO_TREE_DEP  := $(if $(ECO),$(ECO_TREE_MARK))
 CROSSINGS_PATCH := eco/crossings.patch
 ECO_SOURCES   := $(shell find rtl model tb tests -type f | sort)
 ECO_ADDED_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.v\).*|\1|p' $(CROSSINGS_PATCH))
@@ -200,8 +201,17 @@ $(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.
 # ------------------------------------------------------------------------------
 
 # The patched copy of the RTL, model, testbench and cases, made anew when the
-# patch or a source changes
-$(ECO_TREE_MARK): $(call stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
+# patch or a source changes. Both products share it, so its stamps stand in
+# a folder of their own.
+TREE_STAMPS := build/crossings/stamps
+tree_stamp   = $(patsubst %,$(TREE_STAMPS)/%.md5,$(1))
+
+$(TREE_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
 	rm -rf $(ECO_TREE)
 	@mkdir -p $(ECO_TREE)
 	cp -r rtl model tb tests $(ECO_TREE)/
@@ -234,7 +244,7 @@ $(START_CHECK): start-layout
 
 # The counters alone, synthesized from the patched copy, are the cells that
 # the stage places.
-$(BLOCK_NETLIST): $(ECO_TREE_MARK) $(call stamp,eco/crossings.sdc tools/synth.tcl tools/eco.mk)
+$(BLOCK_NETLIST): $(ECO_TREE_MARK) $(call tree_stamp,eco/crossings.sdc tools/synth.tcl tools/eco.mk)
 	$(call synthesize_block,twfl_crossings,$(ECO_TREE)/rtl/twfl_crossings.v $(ECO_TREE)/rtl/twfl_clock_gate.v,eco/crossings.sdc,$(BLOCK_DIR))
 
 .PHONY: crossings-block

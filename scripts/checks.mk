@@ -144,7 +144,7 @@ check-scan-shift:
 	$(call simulate_check,$(TB_DIR)/checks/scan_shift_tb.sv $(SCAN_NETLIST),scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan_shift.log)
 	@grep -A20 '^chain ' $(CHECKS_DIR)/scan_shift.log
 
-check-xstate-rtl:
+check-xstate-rtl: $(ECO_TREE_DEP)
 	@mkdir -p $(CHECKS_DIR)
 	$(call simulate_check,$(TB_DIR)/checks/xstate_tb.sv $(RTL_FILES),xstate_tb,$(TB_DIR)/checks,$(CHECKS_DIR)/xstate_rtl.log)
 	@tail -n 2 $(CHECKS_DIR)/xstate_rtl.log
@@ -175,7 +175,7 @@ POWER_RULE_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace
 RULE_CHECKERS := $(TB_DIR)/twfl_power_rules.sv $(TB_DIR)/twfl_read_rules.sv
 
 .PHONY: check-power-rules
-check-power-rules:
+check-power-rules: $(ECO_TREE_DEP)
 	@mkdir -p $(POWER_RULE_DIR)
 	@test -n "$(POWER_RULE_RUNS)" || { echo "no bench run to check"; exit 1; }
 	@failed=""; \
@@ -204,7 +204,7 @@ RING_READ_DIR := $(CHECKS_DIR)/ring_reads
 STREAM_CASES  := $(basename $(notdir $(wildcard tests/cases/directed/stream_t*.cfg)))
 
 .PHONY: check-stream-cases check-ring-access
-check-stream-cases:
+check-stream-cases: $(ECO_TREE_DEP)
 	@mkdir -p $(RING_READ_DIR)
 	@test -n "$(STREAM_CASES)" || { echo "no directed stream case"; exit 1; }
 	@failed=""; \
@@ -228,7 +228,7 @@ check-stream-cases:
 # record checked by the bench itself
 # A failing read stops the simulator with an error, so its lines are printed
 # from the log whatever the simulator's exit status.
-check-ring-access:
+check-ring-access: $(ECO_TREE_DEP)
 	@mkdir -p $(RING_READ_DIR)
 	@status=0; \
 	( $(call simulate_check,$(TB_DIR)/checks/ring_access_tb.sv $(RULE_CHECKERS) $(RTL_FILES) +period_ns=$(CORE_PERIOD_MAX),ring_access_tb,$(TB_DIR),$(RING_READ_DIR)/ring_access.log) ) > /dev/null || status=1; \
@@ -276,7 +276,7 @@ define scramble_runs
 endef
 
 .PHONY: check-reset-scramble check-reset-scramble-synth
-check-reset-scramble:
+check-reset-scramble: $(ECO_TREE_DEP)
 	@mkdir -p $(SCRAMBLE_DIR)
 	python3 scripts/no_reset_registers.py --rtl $(RTL_FILES) $(addprefix --define ,$(RTL_DEFINES)) \
 	    --output $(SCRAMBLE_DIR)/$(notdir $(SCRAMBLE_LIST))
@@ -317,8 +317,10 @@ check-reset-scramble-synth:
 # The run prints its counts and the seconds it took.
 CROSSINGS_DIR := $(CHECKS_DIR)/crossings
 
+# A functional change has no clock tree stage of its own, so its reset arcs
+# are checked on the routed layout with extracted parasitics only.
 ifneq ($(ECO),)
-CHECK_TARGETS += check-crossings-saturation
+CHECK_TARGETS := $(filter-out check-reset-arcs-tree,$(CHECK_TARGETS)) check-crossings-saturation
 endif
 
 .PHONY: check-crossings-saturation
