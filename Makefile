@@ -221,6 +221,11 @@ $(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
 .PHONY: crossings-tree
 crossings-tree: $(ECO_TREE_MARK)
 
+# Every file of the copy comes with it.
+ifneq ($(ECO),)
+$(RTL_FILES) $(TB_FILES): $(ECO_TREE_MARK) ;
+endif
+
 ifneq ($(ECO),)
 # The routed layout of the product's release, rebuilt by this tree, is the
 # start of the change. Its DEF must have the checksum of its release run.
