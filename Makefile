@@ -95,12 +95,14 @@ SLICE_DEF     ?= $(PLACE_DEF)
 
 # A stamp holds the checksum of one input and is rewritten only when that
 # changes, so a stage runs again on new content, never on a new date alone.
+# Two makes can check one stamp at once (the two products' sign-offs share
+# the stamps of the patched copy), so each writes its checksum to a file of
+# its own.
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
 
 $(STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -202,14 +204,14 @@ $(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.
 
 # The patched copy of the RTL, model, testbench and cases, made anew when the
 # patch or a source changes. Both products share it, so its stamps stand in
-# a folder of their own.
+# a folder of their own. make signoff makes it before the two products'
+# sign-offs run side by side.
 TREE_STAMPS := build/crossings/stamps
 tree_stamp   = $(patsubst %,$(TREE_STAMPS)/%.md5,$(1))
 
 $(TREE_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
 	rm -rf $(ECO_TREE)
