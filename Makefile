@@ -606,13 +606,16 @@ power-search: search-window $(if $(SEARCH_LAYOUT),,$(FINAL_DEF))
 POWER_RUN   ?= $(SIGNOFF_DIR)/full
 POWER_LABEL ?= $(notdir $(POWER_RUN))
 
+# With ECO set the cells that the ECO added are summed as well.
+POWER_CELLS := $(if $(ECO),--cells $(PNR_DIR)/$(FINAL_STAGE).cells)
+
 .PHONY: power-sums
 power-sums:
 	DEF=$(POWER_RUN)/layout/final.def OUT=$(POWER_RUN)/power/kinds.tsv \
 	    $(OPENROAD) -no_splash -exit scripts/power_kinds.tcl > $(POWER_RUN)/power/kinds.log 2>&1 \
 	    || { tail -n 20 $(POWER_RUN)/power/kinds.log; exit 1; }
 	$(PYTHON) scripts/power_sums.py --power $(POWER_RUN)/power/instances.tsv --kinds $(POWER_RUN)/power/kinds.tsv \
-	    --activity $(POWER_RUN)/activity/activity.tcl --label "$(POWER_LABEL)" > $(POWER_RUN)/power/sums.rst
+	    --activity $(POWER_RUN)/activity/activity.tcl --label "$(POWER_LABEL)" $(POWER_CELLS) > $(POWER_RUN)/power/sums.rst
 	cat $(POWER_RUN)/power/sums.rst
 
 # The kit's extra DRC rules are left out of the routine sign-off (the reason

@@ -68,12 +68,44 @@ def mw(value):
     return f"{value * 1e3:.3f}"
 
 
+def uw(value):
+    return f"{value * 1e6:.2f}"
+
+
+def added_cells(path, power, kinds, label):
+    with open(path) as handle:
+        names = {plain(line.split()[0]) for line in handle if line.strip()}
+    sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    found = set()
+    for row in read_table(power):
+        name = plain(row["instance"])
+        if name not in names:
+            continue
+        found.add(name)
+        entry = sums[kinds[name]["kind"]]
+        entry[0] += 1
+        for index, key in enumerate(("internal_w", "switching_w", "leakage_w", "total_w")):
+            entry[index + 1] += float(row[key])
+    if found != names:
+        sys.exit(f"power_sums: {len(names - found)} listed cells are not in the power list")
+    rows = []
+    for key, kind_label in KINDS:
+        if key in sums:
+            count, internal, switching, leak, total = sums[key]
+            rows.append([kind_label, count, uw(internal), uw(switching), uw(leak), uw(total)])
+    totals = [sum(entry[index] for entry in sums.values()) for index in range(5)]
+    rows.append(["total", totals[0]] + [uw(value) for value in totals[1:]])
+    return table(f"Power of the listed cells by kind, {label} (uW):",
+                 ["kind", "cells", "internal", "switching", "leakage", "total"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="instances.tsv of the sign-off power run")
     parser.add_argument("--kinds", required=True, help="output of power_kinds.tcl on the same layout")
     parser.add_argument("--activity", required=True, help="activity.tcl of the same sign-off run")
     parser.add_argument("--label", required=True)
+    parser.add_argument("--cells", help="list of added cells, one instance name first on each line")
     args = parser.parse_args()
 
     kinds = {plain(row["instance"]): row for row in read_table(args.kinds)}
@@ -168,6 +200,9 @@ def main():
         rows.append([name.split(".u_macro")[0]] + [f"{duty:.4f}" for duty in duties] + [mw(power)])
     out.append(table(f"Macros, share of cycles with each control high, {args.label}:",
                      ["macro", "enabled", "read", "write", "mW"], rows))
+
+    if args.cells:
+        out.append(added_cells(args.cells, args.power, kinds, args.label))
 
     print("\n".join(out))
 
