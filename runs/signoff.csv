@@ -34,3 +34,38 @@ twfl_compact,setup_slack_ns,0.727124
 twfl_compact,synth_cells,42487
 twfl_compact,timed_endpoints,31687
 twfl_compact,wire_length_um,2.48418e+06
+twfl_compact_crossings,bench_lanes,8
+twfl_compact_crossings,bench_search_cycles,12407
+twfl_compact_crossings,bench_trigger_latency_cycles,7
+twfl_compact_crossings,cell_area_um2,896520
+twfl_compact_crossings,core_area_um2,2.83591e+06
+twfl_compact_crossings,die_area_um2,2.88111e+06
+twfl_compact_crossings,excepted_endpoints,592
+twfl_compact_crossings,exceptions,10
+twfl_compact_crossings,hold_slack_ns,0.055505
+twfl_compact_crossings,max_delays_ns,23.07
+twfl_compact_crossings,multicycles,3
+twfl_compact_crossings,period_ns,7.69
+twfl_compact_crossings,power_mw,6.25329
+twfl_compact_crossings,search_overhead_cycles,119
+twfl_compact_crossings,setup_slack_ns,0.534508
+twfl_compact_crossings,synth_cells,43307
+twfl_compact_crossings,timed_endpoints,31977
+twfl_compact_crossings,wire_length_um,2.52818e+06
+twfl_crossings,bench_lanes,8
+twfl_crossings,bench_search_cycles,12402
+twfl_crossings,bench_trigger_latency_cycles,7
+twfl_crossings,cell_area_um2,912280
+twfl_crossings,core_area_um2,3.06558e+06
+twfl_crossings,die_area_um2,3.11257e+06
+twfl_crossings,excepted_endpoints,16
+twfl_crossings,exceptions,8
+twfl_crossings,hold_slack_ns,0.042249
+twfl_crossings,max_delays_ns,23.07
+twfl_crossings,period_ns,7.69
+twfl_crossings,power_mw,6.3027
+twfl_crossings,search_overhead_cycles,114
+twfl_crossings,setup_slack_ns,0.106854
+twfl_crossings,synth_cells,43444
+twfl_crossings,timed_endpoints,33613
+twfl_crossings,wire_length_um,2.77598e+06
