@@ -106,6 +106,26 @@ pnr-32d aim 0.10 ns, buf_16    stage 13, clock    +0.779 0.000  +0.093  0 over t
         feed, a550c27          spread
 pnr-32e aim 0.07 ns, a550c27   stage 13, clock    +0.697 0.000  +0.118  0 over the real capacity         0   1,680,595 (59%)
                                spread
+pnr-33a ECO trial, both        stage 14, flow     -2.90  n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-33b ECO trial, both        stage 14, flow     -0.34  n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-33c ECO trial, both        stage 14, flow     -0.50  n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-33d ECO trial, both        stage 14, flow     +0.07, n/a    n/a     incremental                      n/a n/a
+                               timing             -0.09
+pnr-33e ECO trial, both        stage 14, flow     +0.46  n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-33f ECO trial, both        stage 14, flow     +0.10, n/a    n/a     incremental                      n/a n/a
+                               timing             +0.38
+pnr-33g ECO, both, fd76063     whole sign-off,    n/a    n/a    n/a     incremental                      0   n/a
+                               5 checks failed
+pnr-34  twfl_crossings,        SIGNOFF PASS,      +0.107 0.000  +0.042  incremental, 744 nets            0   1,812,894 (59%)
+        9ff7b76                record
+pnr-34  twfl_compact_crossings SIGNOFF PASS,      +0.535 0.000  +0.056  incremental, 738 nets            0   1,688,358 (60%)
+        9ff7b76                record
+pnr-34a twfl_crossings, layout check-periods      n/a    n/a    n/a     n/a                              n/a n/a
+        of pnr-34              only, pass
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -140,4 +160,11 @@ is the flow's own at global route. From run pnr-30 the table has a row for
 each product where a run signs off both. Trials pnr-32a to pnr-32e rebuild
 the derivative at commit a550c27 with the clock aims of trials pnr-29e to
 pnr-29g and give the flow's own timing after stage 13. The floorplan notes,
-section 13.4, name the flip-flops that set their clock spread.
+section 13.4, name the flip-flops that set their clock spread. The trials
+pnr-33a to pnr-33g and runs pnr-34 to pnr-35 of release 3.1, the crossing
+counters by functional ECO, are described in ``runs/pnr_34_release_3_1.rst``.
+The trials give the flow's own setup of the routed ECO stage, for both
+products where two figures stand (``twfl`` first). The trial notes of
+pnr-33a to pnr-33c kept one figure each, without its product, and that of
+pnr-33e from the derivative. From
+run pnr-34 the record table holds the products with the counters.
