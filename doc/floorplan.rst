@@ -1273,6 +1273,25 @@ product's own configuration.
 14.9 Results
 ------------
 
-The results of the ECO on both products, with the cells added, removed,
-resized and moved, the nets routed again, the chain lengths and the
-sign-off figures, are given in the run record of release 3.1.
+The main results of the ECO in the record run pnr-34 are given below. The
+run record of release 3.1 gives the rest, with the chain lengths, the new
+paths and the power of the added cells.
+
+=============================== ======================= ==========================
+Figure                          ``twfl_crossings``      ``twfl_compact_crossings``
+=============================== ======================= ==========================
+cells added                     591                     585
+cells removed, resized, moved   0, 0, 0                 0, 0, 0
+nets routed by the stage        744                     738
+gate clock tap                  ``clknet_leaf_21_clk``  ``clknet_leaf_9_clk``
+tap arrival at slow             1.080 ns                0.854 ns
+counters' clock at slow         1.737 to 1.750 ns       1.562 to 1.577 ns
+``clk`` spread, placed, routed  0.245, 0.243 ns         0.219, 0.251 ns
+reset branch tap                ``reset_tree_clk_3_2``  ``reset_tree_clk_3_1``
+``clk`` chains with counters    4 to 6, 1,019 to 1,020  2 to 4, 991 each
+setup, sign-off, slow           +0.107 ns               +0.535 ns
+power, workload                 6.303 mW                6.253 mW
+=============================== ======================= ==========================
+
+The counters arrive inside the span of the start flip-flops on both
+products, so the spread stays that of the start layout.

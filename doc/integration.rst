@@ -63,6 +63,15 @@ its search five cycles more (twfl Interface Specification, section 8). Its
 functional SDC adds the two-cycle reads of its macros, which stay inside the
 block.
 
+The products of release 3.1 with the crossing counters are built with
+``make handoff ECO=crossings`` and ``PRODUCT=twfl`` or
+``PRODUCT=twfl_compact`` into ``build/twfl_crossings/handoff/`` and
+``build/twfl_compact_crossings/handoff/``, with the same files, names and
+cell name. Each keeps the die, pins, supply pins and SDC of its start
+product, so it replaces that product in the same slot. Software tells them
+apart by a read of 0x0034, which earlier releases answer with SLVERR (twfl
+Interface Specification, section 9).
+
 1.1 Content of the Views
 ------------------------
 
@@ -355,6 +364,10 @@ Release Grade     Layout                    Periods timed      Run
                   recovery                  sign-off
 2.1     117.5 MHz the layout of release 2.1 8.51 and 17.02 ns, pnr-28
                                             timing and power
+3.1     130 MHz   functional ECO of 2.1 and 7.69 and 15.38 ns, pnr-34
+                  of ``twfl_compact`` 3.0   sign-off
+3.1     117.5 MHz the layouts of release    8.51 and 17.02 ns, pnr-34
+                  3.1                       timing and power
 ======= ========= ========================= ================== ============
 
 A chip that runs release 2.0 or 2.1 at 117.5 MHz uses the same views. The arcs of
@@ -482,6 +495,14 @@ Release Grade                    Power        Run
         130 MHz, 7.69 ns
 3.0     ``twfl_compact``,        5.64 mW      pnr-30
         117.5 MHz, 8.51 ns
+3.1     ``twfl_crossings``,      6.30 mW      pnr-34
+        130 MHz, 7.69 ns
+3.1     ``twfl_crossings``,      5.70 mW      pnr-34
+        117.5 MHz, 8.51 ns
+3.1     ``twfl_compact_          6.25 mW      pnr-34
+        crossings``, 130 MHz
+3.1     ``twfl_compact_          5.65 mW      pnr-34
+        crossings``, 117.5 MHz
 ======= ======================== ============ =========
 
 Of the 6.29 mW of release 2.1, 2.83 mW is in the clock network, 0.25 mW in

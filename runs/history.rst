@@ -16,7 +16,7 @@ record run and a release run. The record run is ``make signoff`` with
 ``SIGNOFF_FLAGS=--record`` from a clean clone, and it writes
 ``runs/signoff.csv``. The release run uses ``SIGNOFF_FLAGS=--release`` from
 a fresh clone of the release commit with an empty ``build/``. The releases
-are listed below. ``make releases`` rebuilds releases 1.0 to 2.1
+are listed below. ``make releases`` rebuilds releases 1.0 to 3.0
 from their commits and checks each DEF against the md5 below.
 
 ======= =========== ============================ ============ ============ ===========================
@@ -31,11 +31,13 @@ Release Commit      Record run, commit           Release run  DEF md5      Chang
 2.1     f4bedb4     pnr-27, 0d589f7              pnr-28       40aefe4a     power recovery at 130 MHz
 3.0     7b28a9b     pnr-30, bd6bf13              pnr-31       40aefe4a,    derivative ``twfl_compact``
                                                               1bc38992
+3.1     pending     pnr-34, 9ff7b76              pending      860e7e58,    crossing counters by
+                                                              6c28f50e     functional ECO on both
 ======= =========== ============================ ============ ============ ===========================
 
 Release 3.1 adds the threshold crossing counters to both products by a
-functional ECO (twfl Specification, section 12). Its sign-off is pending
-until its release run.
+functional ECO (twfl Specification, section 12), as ``twfl_crossings`` and
+``twfl_compact_crossings``, whose DEF md5 the table gives in that order.
 
 The status of a release as it was shipped, with every point then left open,
 stands in ``README.rst`` at its release commit. The sections below keep the
@@ -352,3 +354,50 @@ The changes of release 3.0 are the following.
 * Power and static drop over each search window of the workload
   (``make power-search``), and the branch arms that no bench run reaches,
   with their reasons (twfl Testbench, section 11), for both products.
+
+8. Release 3.1
+==============
+
+Release 3.1 adds a 16-bit saturating count of threshold crossings for each
+mode at 0x0034 to 0x003C (twfl Interface Specification, section 3.4) to
+both products, by one scripted stage on the routed layouts of ``twfl``
+release 2.1 and ``twfl_compact`` release 3.0. The RTL, the flow and the
+scripts of those releases are unchanged, and make rebuilds each start
+layout and checks its DEF md5 before the stage runs. The record run pnr-34
+gave SIGNOFF PASS for both changed products. Its figures are given below,
+and ``runs/pnr_34_release_3_1.rst`` gives the rest.
+
+=============================== ===================== ===================== ==========================
+Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``
+=============================== ===================== ===================== ==========================
+Setup at slow, 7.69 and 8.51 ns 0 ns                  +0.107, +0.927 ns     +0.535, +1.355 ns
+Hold, worst of all modes        0 ns                  +0.042 ns             +0.056 ns
+Power, workload                 start + 0.05 mW       6.303 mW              6.253 mW
+Cells added, removed, resized,  fill the only removed 591, 0, 0, 0          585, 0, 0, 0
+moved
+Clock spread, transition        0.285 ns              0.243, 0.216 ns       0.251, 0.245 ns
+Trigger latency, search         7, unchanged          7, 12,402 cycles      7, 12,407 cycles
+Decap                           430 pF                431 pF                431 pF
+=============================== ===================== ===================== ==========================
+
+The changes of release 3.1 are the following.
+
+* ``eco/crossings.patch`` changes the RTL, model and testbench in a copy
+  under ``build/crossings/tree``: the counters in ``rtl/twfl_crossings.v``
+  behind a clock gate of their own, the detectors' level outputs, the
+  register decode of the three addresses, the model's counters, and the
+  counter tests in the register run. ``tb/`` keeps judging the start
+  products.
+* ``eco/crossings.tcl`` is stage 14 of each changed product. It places the
+  counters synthesized alone on plain fill, taps the detectors, thresholds
+  and request by query, joins the clock tree where the counters arrive at
+  the middle of the start arrivals, builds its own reset and ``scan_en``
+  branches, splices the counters into three ``clk`` chains, routes the
+  changed nets incrementally, and repairs only what it added.
+* ``signoff/twfl_crossings.toml`` and ``signoff/twfl_compact_crossings.toml``
+  include the locked limits of the start product and add the frozen table
+  against its layout, the power goal, and the faults ``crossings_wrap`` and
+  ``crossings_clear_loses``. ``check-crossings-saturation`` sends 65,536
+  sample sets with every threshold 0.
+* ``make signoff`` signs off the two changed products, and ``make
+  releases`` also rebuilds release 3.0. CI adds the bench of both.
