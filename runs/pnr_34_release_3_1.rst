@@ -330,6 +330,21 @@ those of the start products. No mutant of the saturation compare was
 drawn, and the bench could not catch one, so the fault ``crossings_wrap``
 shows that the directed run does.
 
+The kit's extra DRC rules ran on the GDS of each changed layout of the
+record run, by the DRC check alone from a copy of the product's
+configuration with ``extra_rules = true``, as ``make drc-extra`` makes it.
+Both were clean.
+
+.. code-block:: text
+
+   run pnr-34d, twfl_crossings          PASS  drc  3 of 3 items passed, 3070 s
+                                        deck : ran 862 KLayout rules (0 violations)
+   run pnr-34e, twfl_compact_crossings  PASS  drc  3 of 3 items passed, 2857 s
+                                        deck : ran 862 KLayout rules (0 violations)
+
+The hand-off views of both changed products were built from their layouts
+and read back, each with the result ``All views read and consistent``.
+
 6. Power
 ========
 

@@ -126,6 +126,10 @@ pnr-34  twfl_compact_crossings SIGNOFF PASS,      +0.535 0.000  +0.056  incremen
         9ff7b76                record
 pnr-34a twfl_crossings, layout check-periods      n/a    n/a    n/a     n/a                              n/a n/a
         of pnr-34              only, pass
+pnr-34d twfl_crossings, layout extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        of pnr-34              only, clean
+pnr-34e twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        layout of pnr-34       only, clean
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
