@@ -501,10 +501,10 @@ SIGNOFF_FLAGS     ?=
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-function:
+function: $(ECO_TREE_DEP)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
-bench:
+bench: $(ECO_TREE_DEP)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(TOOL_THREADS) --out $(SIGNOFF_DIR)/bench
 
 early: $(PLACE_DEF)
