@@ -183,11 +183,17 @@ max_slew_ns = 1.0
 # Faults of the crossing counters
 # ----------------------------------------------------------------------------
 # Each patch goes on top of the patched copy. A clear that loses to a count
-# at the same edge must fail the register run of the bench, and a count that
-# wraps past 65,535 the own saturation run.
+# at the same edge and a threshold that applies one compare late must fail
+# the register run of the bench, and a count that wraps past 65,535 the own
+# saturation run.
 [[fault]]
 name  = "crossings_clear_loses"
 build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/crossings_clear_loses.patch"
+fails = "bench"
+
+[[fault]]
+name  = "crossings_threshold_late"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/crossings_threshold_late.patch"
 fails = "bench"
 
 [[fault]]
