@@ -372,12 +372,42 @@ the rise is in the tree above the gates (2.139 to 2.147 mW on ``twfl`` and
 2.107 to 2.119 mW on the derivative), whose leaf now also drives the gate's
 clock pin, and the rest in the existing nets that the taps load.
 
-7. Release Run pnr-35
+7. Threshold Writes Against a Compare
+=====================================
+
+After run pnr-34 the register run of the patched bench gained placed writes
+of ``THRESHOLD_ALPHA`` from 0xFFFF to 0 on the counting edge of a set, a
+cycle before it and a cycle after it (commit cf2097d). The interface
+specification gives that a write applies from the first compare after the
+edge at which the core takes it, and the bench found the following on both
+products.
+
+.. code-block:: text
+
+   THRESHOLD_ALPHA written 4 cycles before the count shows: CROSSINGS_ALPHA 0
+   THRESHOLD_ALPHA written 5 cycles before the count shows: CROSSINGS_ALPHA 1
+   THRESHOLD_ALPHA written 3 cycles before the count shows: CROSSINGS_ALPHA 0
+
+The fault ``crossings_threshold_late``, whose alpha compare takes its
+threshold one cycle late, fails the register run alone and joined both
+sign-off configurations. The faults check of ``twfl_crossings`` then
+passed 14 of 14 (run pnr-34f, ``--only faults`` at commit cf2097d).
+
+.. code-block:: text
+
+   crossings_threshold_late caught by bench:run/test=registers,period_ns=7.69: BENCH FAIL at
+   165970000 ps, cycle 21582: CROSSINGS_ALPHA after THRESHOLD_ALPHA written 5 cycles before the
+   count shows: expected 0x1, seen 0x0
+
+A first release run from commit 695b91f was stopped 20 minutes in, during
+its sign-off, since the bench had changed. It decided nothing.
+
+8. Release Run pnr-35
 =====================
 
 The release run of release 3.1 is pending.
 
-8. Before and After
+9. Before and After
 ===================
 
 The next table compares each start layout (run pnr-30) with the changed
@@ -403,8 +433,8 @@ coverage, lines and branches    99.7%, 98.9%       99.9%, 99.1%       99.4%, 98.
 
 
 
-9. Pictures
-===========
+10. Pictures
+============
 
 The new cells are marked in green on each routed layout, with the start
 cells hidden, and a square of 600 um around their median place with the
@@ -426,12 +456,12 @@ The compares stand near the detectors at the west of the north band, and
 the counters and the read joins near ``u_regs``. The cells between are the
 tap buffers and the repair buffers of the long nets.
 
-10. Not Run or Not Checked
+11. Not Run or Not Checked
 ==========================
 
-The bench does not test a threshold write that meets a counted compare, nor
-a clear in flight when the core reset asserts, whose outcomes the interface
-specification gives. The power and drop over a search were not measured on
+The bench places threshold writes against a counted compare for alpha only
+(section 7), and does not test a clear in flight when the core reset
+asserts, whose outcome the interface specification gives. The power and drop over a search were not measured on
 the changed layouts. The placed figures of section 3.2 come from the
 stage's own timing with estimated wires, and only the routed ones from
 extracted parasitics. The reset arc check of the changed layouts ran on the

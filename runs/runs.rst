@@ -130,6 +130,8 @@ pnr-34d twfl_crossings, layout extra DRC rules    n/a    n/a    n/a     n/a     
         of pnr-34              only, clean
 pnr-34e twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
         layout of pnr-34       only, clean
+pnr-34f twfl_crossings,        faults only, 14 of n/a    n/a    n/a     n/a                              n/a n/a
+        cf2097d                14
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
