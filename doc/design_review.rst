@@ -385,7 +385,7 @@ D6   check-ring-access, case stream_t3: a record  low      The specification had
 E1   The counters' gate hung from an existing     high     The gate's clock joins the tree about one    check-clock-tree (spread 0.285 ns) and the
      leaf net puts 48 flip-flops two cells below           gate and one leaf ahead of the mean leaf     sign-off clock transition and hold checks
      it under the fanout limit of 8 (six buf_4             arrival, as the existing gates of u_regs do, on each ECO'd layout, at 7.69 and 8.51 ns
-     leaves), about 0.58 ns after that leaf at             with each leaf at the centre of its          (record run pnr-34)
+     leaves), about 0.58 ns after that leaf at             with each leaf at the centre of its          (record run pnr-34, release run pnr-35)
      slow with the derate. On twfl the clk                 flip-flops. Spread, clock transitions and
      arrivals span 1.679 to 1.923 ns (spread               hold at fast are checked on the placed ECO
      margin 0.285 ns, nothing after 1.964 ns),             before routing (floorplan, section 14.4)
@@ -397,7 +397,7 @@ E1   The counters' gate hung from an existing     high     The gate's clock join
 E2   The reset tree script cuts loads into groups medium   The ECO builds its own reset branch, one     Sign-off recovery and removal and its
      of eight, so the 1,155 loads of the main              buffer on a level-3 net with a free slot and fanout check, check-reset-arcs and
      core reset tree leave 5 to 7 free slots on            leaves of eight clear pins below it, sized   check-scan-shift on each ECO'd layout
-     the die, and its nets are marked against              and marked as the reset tree script does,    (record run pnr-34)
+     the die, and its nets are marked against              and marked as the reset tree script does,    (record run pnr-34, release run pnr-35)
      repair. The 48 clear pins need six leaves,            and a scan_en branch the same way. Its
      and joining existing ones fails the fanout            figures count these buffers (floorplan,
      check. The scan_en tree meets the same limit          section 14.5)
@@ -407,12 +407,12 @@ E3   Saturation needs 65,536 counted sample sets, medium   The short counter tes
      about 1.9 million cycles at the minimum               run of the patched testbench. Saturation is  of the saturation compare that the bench
      spacing, and the bench already holds twelve           tested by a directed run of the project's    cannot kill is listed with that reason,
      runs, the most that the sign-off bench check          own that make signoff runs: every threshold  since no bench run reaches 65,535
-     takes. Without a test a mutant of the                 0, 65,536 sample sets, 65,535 read from all  (record run pnr-34), and the fault
+     takes. Without a test a mutant of the                 0, 65,536 sample sets, 65,535 read from all  (runs pnr-34 and pnr-35), and the fault
      saturation compare survives                           three counters, a clear, then 0              crossings_wrap seen to fail it
                                                            (specification, section 12.4)
 E4   The scan stitch cuts each clock's order into low      The counters are spliced in about equal      check-scan-shift through every chain, and
      equal parts, about 1,004 flip-flops in each           shares into the two or three clk chains      the chain lengths in the run record of
-     of the seven clk chains. All 48 counters in           whose segments pass their rows (floorplan,   release 3.1 (record run pnr-34)
+     of the seven clk chains. All 48 counters in           whose segments pass their rows (floorplan,   release 3.1 (runs pnr-34 and pnr-35)
      the nearest chain make it about 1,052, 4.8%           section 14.6)
      longer, and every pattern shifts 48 cycles
      more

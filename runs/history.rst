@@ -31,7 +31,7 @@ Release Commit      Record run, commit           Release run  DEF md5      Chang
 2.1     f4bedb4     pnr-27, 0d589f7              pnr-28       40aefe4a     power recovery at 130 MHz
 3.0     7b28a9b     pnr-30, bd6bf13              pnr-31       40aefe4a,    derivative ``twfl_compact``
                                                               1bc38992
-3.1     pending     pnr-34, 9ff7b76              pending      860e7e58,    crossing counters by
+3.1     e183146     pnr-34, 9ff7b76              pnr-35       860e7e58,    crossing counters by
                                                               6c28f50e     functional ECO on both
 ======= =========== ============================ ============ ============ ===========================
 
@@ -364,8 +364,10 @@ both products, by one scripted stage on the routed layouts of ``twfl``
 release 2.1 and ``twfl_compact`` release 3.0. The RTL, the flow and the
 scripts of those releases are unchanged, and make rebuilds each start
 layout and checks its DEF md5 before the stage runs. The record run pnr-34
-gave SIGNOFF PASS for both changed products. Its figures are given below,
-and ``runs/pnr_34_release_3_1.rst`` gives the rest.
+gave SIGNOFF PASS for both changed products, and the release run pnr-35,
+from a fresh clone of the release commit e183146, repeated it with the
+release bars and the same figures. They are given below, and
+``runs/pnr_34_release_3_1.rst`` gives the rest.
 
 =============================== ===================== ===================== ==========================
 Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``
@@ -396,8 +398,8 @@ The changes of release 3.1 are the following.
   changed nets incrementally, and repairs only what it added.
 * ``signoff/twfl_crossings.toml`` and ``signoff/twfl_compact_crossings.toml``
   include the locked limits of the start product and add the frozen table
-  against its layout, the power goal, and the faults ``crossings_wrap`` and
-  ``crossings_clear_loses``. ``check-crossings-saturation`` sends 65,536
+  against its layout, the power goal, and the faults ``crossings_wrap``,
+  ``crossings_clear_loses`` and ``crossings_threshold_late``. ``check-crossings-saturation`` sends 65,536
   sample sets with every threshold 0.
 * ``make signoff`` signs off the two changed products, and ``make
   releases`` also rebuilds release 3.0. CI adds the bench of both.

@@ -15,7 +15,7 @@ model and testbench is ``eco/crossings.patch``, and the layout change is the
 stage ``14_crossings`` of ``eco/crossings.tcl`` (twfl Floorplan, section
 14). The trials pnr-33a to pnr-33f built the stage, the whole sign-off
 pnr-33g found five faults of the first version, and the record run pnr-34
-signed off both products. Section 7 gives the release run pnr-35.
+signed off both products. Section 8 gives the release run pnr-35.
 
 1. Trials
 =========
@@ -405,7 +405,36 @@ its sign-off, since the bench had changed. It decided nothing.
 8. Release Run pnr-35
 =====================
 
-The release run of release 3.1 is pending.
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--release`` ran from a fresh
+clone of the release commit e183146 beside the locked files, with an empty
+``build/``, in 64 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  faults       14 of 14 items passed, 334 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS twfl_crossings: 32 passed; not applicable: rebuilt, levels
+   figures: power_mw=5.6976 period_ns=8.51 setup_slack_ns=0.92685 hold_slack_ns=0.042249
+   Own checks: all passed.
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  faults       8 of 8 items passed, 305 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS twfl_compact_crossings: 32 passed; not applicable: rebuilt, levels
+   figures: power_mw=5.653 period_ns=8.51 setup_slack_ns=1.3545 hold_slack_ns=0.055505
+   Own checks: all passed.
+
+Both start layouts rebuilt with the DEF md5 of their releases (40aefe4a and
+1bc38992) before the ECO ran, and releases 1.0 to 3.0 rebuilt from their
+commits with 25a70267, 414cce43, 4ee81932, 8c184f7b, 40aefe4a, and
+40aefe4a and 1bc38992. The changed layouts have the DEF md5 of run pnr-34
+(860e7e58 and 6c28f50e), and every figure of both sign-offs, of both runs
+at 8.51 ns and of the own checks' clock, margin, hold cell, scan and
+saturation lines equals that of run pnr-34. Its own checks include
+``check-periods``, which passed in this run with the stamps written per
+process. The hand-off views of both products were built and read back. The
+bench runs took 59 s in all on each product, with both sign-offs side by
+side, against the sign-off's warning at 40 s.
 
 9. Before and After
 ===================

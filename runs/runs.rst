@@ -132,6 +132,10 @@ pnr-34e twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a     
         layout of pnr-34       only, clean
 pnr-34f twfl_crossings,        faults only, 14 of n/a    n/a    n/a     n/a                              n/a n/a
         cf2097d                14
+pnr-35  twfl_crossings,        SIGNOFF PASS,      +0.107 0.000  +0.042  as pnr-34                        0   1,812,894 (59%)
+        e183146                release
+pnr-35  twfl_compact_crossings SIGNOFF PASS,      +0.535 0.000  +0.056  as pnr-34                        0   1,688,358 (60%)
+        e183146                release
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
