@@ -497,7 +497,7 @@ SIGNOFF_CONFIG    := signoff/$(VARIANT).toml
 SIGNOFF_GRADE_117 := signoff/$(VARIANT)_grade_117.toml
 SIGNOFF_FLAGS     ?=
 
-.PHONY: test-model function bench early ci ci-derivative ci-crossings
+.PHONY: test-model function bench early ci ci-twfl ci-derivative ci-crossings
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
@@ -633,9 +633,28 @@ drc-extra: $(FINAL_GDS)
 # the flow through placement with its floorplan check, equivalence of the
 # placed netlist, and the early sign-off. The derivative follows with its
 # bench, its period check, its read assertions in the bench runs, its
-# directed searches and ring reads, and the same flow and checks. Last come
+# directed searches and ring reads, and the same flow and checks, and then
 # the design files and bench of both products with the crossing counters.
-ci: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early ci-derivative ci-crossings
+# The three parts share no build folder and run side by side, as the two
+# products of the sign-off do; each part's log follows that of twfl, and
+# a part that fails fails the run.
+CI_MAIN  := ci-twfl
+CI_PARTS := ci-derivative ci-crossings
+
+ci:
+	@mkdir -p build
+	status=0; pids=""; \
+	for part in $(CI_PARTS); do \
+	    $(MAKE) $$part > build/$$part.log 2>&1 & pids="$$pids $$part:$$!"; \
+	done; \
+	$(MAKE) $(CI_MAIN) || status=1; \
+	for entry in $$pids; do \
+	    wait $${entry#*:} || { status=1; echo "$${entry%%:*} failed"; }; \
+	done; \
+	for part in $(CI_PARTS); do echo "== $$part"; cat build/$$part.log; done; \
+	exit $$status
+
+ci-twfl: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early
 
 ci-derivative:
 	$(MAKE) PRODUCT=twfl_compact bench check-periods check-power-rules check-stream-cases check-ring-access \
