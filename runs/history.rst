@@ -366,7 +366,9 @@ scripts of those releases are unchanged, and make rebuilds each start
 layout and checks its DEF md5 before the stage runs. The record run pnr-34
 gave SIGNOFF PASS for both changed products, and the release run pnr-35,
 from a fresh clone of the release commit e183146, repeated it with the
-release bars and the same figures. They are given below, and
+release bars and the same figures, in 64 minutes. CI passed in 20 min 24 s
+on the release commit, and in 11 min 53 s once its parts ran side by side
+(commit fe670c6). The figures are given below, and
 ``runs/pnr_34_release_3_1.rst`` gives the rest.
 
 =============================== ===================== ===================== ==========================

@@ -436,6 +436,12 @@ process. The hand-off views of both products were built and read back. The
 bench runs took 59 s in all on each product, with both sign-offs side by
 side, against the sign-off's warning at 40 s.
 
+CI, ``.ci/run`` on a clean clone with an empty ``HOME``, passed on the
+release commit e183146 in 20 min 24 s, its three parts in sequence. Commit
+fe670c6 runs the derivative's part and the bench of both products with the
+counters beside the part of ``twfl``, and CI then passed on a clean clone of
+fe670c6 in 11 min 53 s.
+
 9. Before and After
 ===================
 
