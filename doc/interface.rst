@@ -114,7 +114,9 @@ the record window. A write with any strobe clear is answered with SLVERR and
 changes nothing. An address that is not a multiple of 4 counts as unmapped.
 An unmapped address, a write to a read-only register, or a write that this
 section refuses is answered with SLVERR and changes nothing. A read of an
-unmapped address returns 0 with SLVERR. Reserved bits read 0.
+unmapped address returns 0 with SLVERR. Reserved bits read 0. An idle slave
+raises each of its readies for one ``aclk`` cycle at a time, so a request
+may wait one ``aclk`` cycle for its ready.
 
 The registers are listed in the following table.
 
@@ -160,16 +162,21 @@ and a write with all four strobes clears it (section 3.4).
 ----------------------
 
 Writing ``CTRL`` with ARM = 1 arms the block (specification, section 4.1),
-and writing it again while armed arms it afresh. The sample set that arrives
-in the cycle of the arming write is not captured, so sample set 0 is the first
-one after the write's response. Writing ARM = 0 while armed disarms it, and
-capture stops. Reading ARM gives 1 from arming until the records freeze or
+and writing it again while armed arms it afresh. Sample set 0 is the first
+set taken at or after the ``clk`` edge two cycles before the edge at which
+the core acknowledges the arming write (section 3.3). When the core
+acknowledges at edge A, the set taken at edge A-2 is sample set 0 and the
+one taken at A-3 is not captured. Writing ARM = 0 while armed disarms it, and
+capture stops. While the block is neither armed nor searching, a write with
+ARM = 0 changes only the mode enables, and FROZEN, DONE and the results
+stay. Reading ARM gives 1 from arming until the records freeze or
 the block is disarmed. Before the common trigger the host may arm afresh or
 disarm at any time. From the common trigger until the records freeze, a
 write to ``CTRL`` with ARM = 1 is answered with SLVERR and changes nothing,
 so a captured fault is never discarded by arming again. A write with ARM = 0
 is accepted and abandons the capture, for example when the sample sets have
-stopped. The arrivals stay, and ``REMOTE_HI`` can still start a double-ended
+stopped. The arrivals stay, a fit in progress at the disarm still finishes
+(only arming stops a fit), and ``REMOTE_HI`` can still start a double-ended
 computation. From the freeze until the fault record of the search is queued
 (STATUS SEARCHING set), every write to ``CTRL`` is answered with SLVERR, so
 a search that has started always completes. A write to ``PRETRIGGER`` while
@@ -177,7 +184,7 @@ armed or searching, or with a value outside 8 to 969 (the whole 32-bit value
 is compared), is answered with SLVERR and changes nothing, so the
 post-trigger count of a capture never changes. In the cycle in which the
 common trigger is taken, STATUS shows the crossed mode with TRIGGERED still
-clear, and TRIGGERED is set one cycle later.
+clear, and TRIGGERED and TRIGGER_MODE are set one cycle later.
 
 The search results (``RESULT_LAG``, ``SE_DISTANCE``, ``BEST_CORR``,
 ``BEST_ENERGY``, and the status bits FOUND and STRONGER) read 0 until DONE is
@@ -185,6 +192,25 @@ set. When no reflection was found, ``RESULT_LAG``, ``SE_DISTANCE``,
 ``BEST_CORR`` and ``BEST_ENERGY`` read 0, as do the same fields of the fault
 record. ``DE_DISTANCE`` reads 0 until DE_DONE is set. A mode's arrival registers
 read 0 until that mode's fit has finished. Arming clears all of them.
+
+A write of ``REMOTE_HI`` that the core acknowledges at ``clk`` edge E while
+ARRIVAL is held starts a double-ended computation. When the distance unit is
+idle and the event unit can queue the record at once (no record being
+queued, no fault record waiting, room for two words), DE_BUSY is set
+from edge E+1, the computation ends at E+15, and the record is queued at
+E+17, where DE_BUSY clears and DE_DONE is set. ``DE_DISTANCE`` and
+OUT_OF_LINE take each result at the end of its computation, not when its
+record is queued, so while DE_DONE is still set from an earlier record they
+can show a result whose record waits for room.
+
+Arming leaves the distance unit as it is. A double-ended computation that
+runs at the arming completes, and a record that waits is still sent. Each
+such record carries the previous fault's result, and when it is queued it
+sets DE_DONE, ``DE_DISTANCE`` and OUT_OF_LINE again after the arming. A
+computation that still waits to start at the arming reads the local arrival
+when it starts. Until a new trigger is taken that is the time of day held by
+the alpha detector with a frac of 0, so the result is not the previous
+fault's. To avoid this, the host arms only while DE_BUSY is clear.
 
 The status bits are listed below.
 
@@ -294,6 +320,11 @@ record goes ahead of a double-ended record that waits at the same time.
 ``SEQUENCE`` counts records from 0 after reset, modulo 2^16, across both
 types.
 
+A record is queued at the ``clk`` edge at which its last word enters the
+FIFO. At that edge a fault record sets DONE and clears SEARCHING, and a
+double-ended record sets DE_DONE. A fault record that enters an empty FIFO
+is queued 3 cycles after its first word appears on ``evt_data``.
+
 The fault record (type 0x01, 4 words) is sent when a search completes.
 
 ==== ========= ==============================================================
@@ -331,8 +362,11 @@ All bits that the tables do not name are 0.
 5. Requests That Meet
 =====================
 
-The following table gives the outcome wherever requests meet on one address
-or resource.
+A request reaches the core in the ``clk`` cycle that ends at the edge at
+which the core acknowledges it (section 3.3). A register write, ``CTRL``
+included, takes effect at that edge, and the flags that an arming clears
+fall one ``clk`` cycle after it. The following table gives the outcome
+wherever requests meet on one address or resource.
 
 =================================================== ==============================================
 Case                                                Outcome
@@ -352,9 +386,13 @@ and before the freeze                               search starts; the arrivals 
 ``CTRL`` written during the search                  SLVERR, nothing changes
 ``CTRL`` with ARM = 1 reaching the core in the      SLVERR, the trigger is taken
 cycle in which the common trigger is taken
+``CTRL`` with ARM = 0 reaching the core in the      OKAY, the trigger is taken (flag, TRIGGERED,
+cycle in which the common trigger is taken, or one  arrival fit), and the capture is then
+cycle before                                        abandoned as after the trigger; a disarm two
+                                                    cycles before prevents the trigger
 ``CTRL`` with ARM = 1 reaching the core one cycle   OKAY, the block is armed afresh; the flag of
 before the common trigger would be taken            the crossing shows for one cycle and falls
-``CTRL`` reaching the core in the cycle in which    SLVERR, DONE is set
+``CTRL`` acknowledged at the ``clk`` edge at which  SLVERR, DONE is set at that edge
 the fault record is queued
 ``PRETRIGGER`` written during the post-trigger      SLVERR, the register and the post-trigger
 capture                                             count keep their values
@@ -369,6 +407,9 @@ event FIFO full                                     the record waits, nothing is
 ``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY; a remote
 (before the fault, or left from the previous one)   time written before the fault must be
                                                     written again after it
+``REMOTE_HI`` acknowledged at the ``clk`` edge at   value stored, no computation, OKAY; a write
+which the trigger mode's fit finishes               starts a computation only when ARRIVAL was
+                                                    set before the edge that acknowledges it
 ``REMOTE_LO`` written with a held arrival           value stored, no computation, OKAY
 a transfer accepted by the AXI slave in the cycle   SLVERR (read data 0), not passed to the core
 in which it first sees the core reset request
@@ -431,13 +472,15 @@ Reset         Effect
               stopped, registers at reset values. A record that was being sent
               ends without ``evt_last``, and the sink must drop it. Ring contents
               are kept. The crossing counters read 0, and a sample set that is
-              still in the pipeline when the internal reset asserts is not
-              counted. The internal reset releases at the third ``clk`` edge
-              after the first one at which ``rst_n`` is high (edge R), or two
-              cycles after it asserted when that is later. The readies stay low
-              from the first ``aclk`` edge after the request until the first
-              ``aclk`` edge after the release plus one cycle (edge R+4 when the
-              reset asserted before R), at which an idle slave raises them.
+              still in the pipeline when the internal reset asserts is neither
+              counted nor written to its ring. With edge R the first ``clk``
+              edge at which ``rst_n`` is sampled high, the internal reset
+              releases at edge R+3, or two cycles after it asserted when that
+              is later. The readies stay low from the first ``aclk`` edge after
+              the request. An idle slave raises them at the first ``aclk`` edge
+              after the ``clk`` edge that follows the release, which is the
+              first ``aclk`` edge after R+4 (R+5 or R+6) when the internal
+              reset asserted before R.
 ``aresetn``   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
               ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 3 ns after
               ``aresetn`` falls, without waiting for an ``aclk`` edge, and stay

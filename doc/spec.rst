@@ -159,8 +159,10 @@ its arrival is timed by a three-point parabolic fit around the peak of ``y``:
 ``frac`` is a signed fraction in 1/256 sample (9 bits). A positive ``frac``
 places the peak after sample ``p``. The arrival time of the mode is the
 ``tod_ns`` value of sample set ``p`` together with ``frac``. The fit needs
-samples up to ``n0 + 2``, so it finishes after the next two sample sets and
-never delays the trigger flag.
+samples up to ``p + 1``, so it finishes after the next sample set when
+``p = n0`` and after the next two when ``p = n0 + 1``. The mode's arrival
+registers read the result from then on. The fit never delays the trigger
+flag.
 
 For the double-ended distance the arrival is expressed in units of 1/256 ns
 (one sample is 250 ns at 4 MS/s):

@@ -65,8 +65,8 @@ reason = "asynchronous resets, each released through a two-stage synchronizer of
 [power]
 workload = "test=workload,period_ns=7.69"
 
-# The larger macros draw more for each access while the tree and the wires
-# shrink with the die: release 2.1 (6.29 mW, run pnr-27) plus 5%
+# At most 0.05 mW above the start layout, twfl_compact 3.0 at 6.24 mW (run
+# pnr-30), on the same workload, corner and period
 [[goal]]
 figure = "power_mw"
 max    = 6.29

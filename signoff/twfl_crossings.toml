@@ -62,8 +62,8 @@ reason = "asynchronous resets, each released through a two-stage synchronizer of
 [power]
 workload = "test=workload,period_ns=7.69"
 
-# Release 2.1 recovers power at 130 MHz: 10% below the 8.73 mW of release
-# 2.0 (run pnr-23) on the same workload, corner and period
+# At most 0.05 mW above the start layout, twfl 2.1 at 6.29 mW (run pnr-30),
+# on the same workload, corner and period
 [[goal]]
 figure = "power_mw"
 max    = 6.34
