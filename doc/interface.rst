@@ -203,6 +203,21 @@ OUT_OF_LINE take each result at the end of its computation, not when its
 record is queued, so while DE_DONE is still set from an earlier record they
 can show a result whose record waits for room.
 
+A ``REMOTE_HI`` write acknowledged while a distance computation runs, or
+while the previous double-ended record waits for room in the FIFO, makes its
+computation wait. It starts once no computation runs and no double-ended
+record waits, and at most one computation waits. While one waits, DE_BUSY
+is set, and every write to ``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and
+``REMOTE_HI`` is answered with SLVERR and changes nothing. A computation
+reads the remote time at the first ``clk`` edge after it starts and
+``LINE_LENGTH`` and ``VELOCITY`` at the second. Each ``REMOTE_HI`` write
+answered with OKAY while ARRIVAL is held therefore gives exactly one record,
+computed from the remote time that it wrote and from the line length and
+velocity that stood at its write. The one exception is a write of
+``LINE_LENGTH`` or ``VELOCITY`` acknowledged at the first ``clk`` edge after
+a waiting computation starts, which is answered with OKAY and applies to
+that computation.
+
 Arming leaves the distance unit as it is. A double-ended computation that
 runs at the arming completes, and a record that waits is still sent. Each
 such record carries the previous fault's result, and when it is queued it
@@ -225,7 +240,9 @@ Bit   Name          Meaning
 5     FOUND         the search found a reflection
 6     STRONGER      the searched mode (0 alpha, 1 beta)
 7     ARRIVAL       the trigger mode's arrival fit has finished
-8     DE_BUSY       a double-ended computation is running or waiting
+8     DE_BUSY       a double-ended computation runs or waits to start, or its
+                    record waits for room in the FIFO; clears at the edge at
+                    which that record is queued
 9     DE_DONE       the double-ended record has been queued
 10    OUT_OF_LINE   the double-ended result lay outside the line
 13:11 CROSSED       modes that crossed since arming (alpha, beta, zero)
@@ -315,8 +332,10 @@ cycle in which ``evt_valid`` and ``evt_ready`` are both high. ``evt_data`` and
 ``evt_last`` are stable while ``evt_valid`` is high and ``evt_ready`` is low.
 ``evt_last`` marks the last word of a record. Records are queued in a FIFO of
 16 words, the output register included. When the FIFO cannot take a whole
-record, the unit that makes the record waits, so no record is lost. A fault
-record goes ahead of a double-ended record that waits at the same time.
+record, the unit that makes the record waits, so no record is lost. While a
+fault record waits for room, no double-ended record starts, so the fault
+record goes first even when the two words of a waiting double-ended record
+would fit.
 ``SEQUENCE`` counts records from 0 after reset, modulo 2^16, across both
 types.
 
@@ -405,22 +424,28 @@ remote time giving a distance outside the line      distance clamped to 0 or the
 event FIFO full                                     the record waits, nothing is lost; the search
                                                     and double-ended units hold their result
 ``REMOTE_HI`` written without a held arrival        value stored, no computation, OKAY; a remote
-(before the fault, or left from the previous one)   time written before the fault must be
-                                                    written again after it
+(before the fault, or left from the previous one),  time written before the fault must be
+none waiting                                        written again after it
 ``REMOTE_HI`` acknowledged at the ``clk`` edge at   value stored, no computation, OKAY; a write
 which the trigger mode's fit finishes               starts a computation only when ARRIVAL was
                                                     set before the edge that acknowledges it
-``REMOTE_LO`` written with a held arrival           value stored, no computation, OKAY
+``REMOTE_LO`` written with a held arrival, none     value stored, no computation, OKAY
+waiting
 a transfer accepted by the AXI slave in the cycle   SLVERR (read data 0), not passed to the core
 in which it first sees the core reset request
-a write whose address or data alone was accepted    the other half is still accepted, and the
-before the core reset request                       write is answered with SLVERR
+a write whose address or data alone the slave       the other half is still accepted, also after
+holds while the readies are kept low for a core     the core reset has ended, and the write is
+reset (section 6)                                   answered with SLVERR; nothing is written
 a read accepted before the core reset request but   SLVERR (read data 0), because it is not
-still waiting behind a write                        passed to the core
+still waiting behind a write, or held with a write  passed to the core
+half of the row above
 a request passed to the core before the core reset  served normally; the internal reset waits
 request                                             for it
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
-computation                                         completes, and one more starts after it
+computation, none waiting                           completes, and one more starts after it
+``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` or     SLVERR, nothing changes; DE_BUSY is set
+``REMOTE_HI`` written while a double-ended          whenever one waits, so these writes are never
+computation waits to start                          refused while it is clear
 a first crossing on the sample set that completes   ignored, because the block disarms as that
 the records                                         sample is written
 ``FLAG_MASK`` bit set while its flag is high        ``trig_flag`` falls at the edge at which the
@@ -431,8 +456,10 @@ the records                                         sample is written
 ``FLAG_MASK`` bit set by a write that is            the flag is never seen at the port; the
 acknowledged at the ``clk`` edge at which its flag  trigger is taken as usual
 rises
-``LINE_LENGTH`` or ``VELOCITY`` written during a     a computation reads both in its first 3
-distance computation                                cycles; a later write applies to the next one
+``LINE_LENGTH`` or ``VELOCITY`` written during a    OKAY; a computation has read both by the
+distance computation, none waiting                  second ``clk`` edge after it starts, and a
+                                                    write acknowledged from that edge on applies
+                                                    to the next one (section 3.1)
 a write with all four strobes to a crossing counter the counter reads 0 and that sample set is
 acknowledged at the ``clk`` edge at which a sample  lost, OKAY
 set of its mode is counted
@@ -460,27 +487,30 @@ Reset         Effect
               ``clk`` edge at which ``rst_n`` is low, and holds it until the
               internal reset asserts. From the next ``aclk`` edge the AXI slave
               starts no new transfer and passes no new request to the core. A
-              write of which only the address or only the data was accepted
-              still takes its other half. A transfer that the slave has accepted
-              but not passed on is answered with SLVERR (read data 0). A request
-              already passed to the core is served normally. The internal reset
-              asserts 3 core cycles after the request, and not before the slave
-              has taken the answer to its last request, at most 32 core cycles
-              after the first edge at which ``rst_n`` is low. It lasts at least 2
-              core cycles. Every core register then goes to its reset value:
-              disarmed, flags low, FIFO empty, ``evt_valid`` low, search
-              stopped, registers at reset values. A record that was being sent
-              ends without ``evt_last``, and the sink must drop it. Ring contents
-              are kept. The crossing counters read 0, and a sample set that is
-              still in the pipeline when the internal reset asserts is neither
-              counted nor written to its ring. With edge R the first ``clk``
-              edge at which ``rst_n`` is sampled high, the internal reset
-              releases at edge R+3, or two cycles after it asserted when that
-              is later. The readies stay low from the first ``aclk`` edge after
-              the request. An idle slave raises them at the first ``aclk`` edge
-              after the ``clk`` edge that follows the release, which is the
-              first ``aclk`` edge after R+4 (R+5 or R+6) when the internal
-              reset asserted before R.
+              write of which the slave holds only the address or only the data at
+              an ``aclk`` edge while the readies are kept low for the core reset
+              still takes its other half, also after the core reset has ended, and
+              is answered with SLVERR without being written. Any other transfer
+              that the slave has accepted but not passed on is answered with
+              SLVERR (read data 0), as is a read address held with such a write
+              half. A request already passed to the core is served normally. The
+              internal reset asserts 3 core cycles after the request, and not
+              before the slave has taken the answer to its last request, at most
+              32 core cycles after the first edge at which ``rst_n`` is low. It
+              lasts at least 2 core cycles. Every core register then goes to its
+              reset value: disarmed, flags low, FIFO empty, ``evt_valid`` low,
+              search stopped, registers at reset values. A record that was being
+              sent ends without ``evt_last``, and the sink must drop it. Ring
+              contents are kept. The crossing counters read 0, and a sample set
+              that is still in the pipeline when the internal reset asserts is
+              neither counted nor written to its ring. With edge R the first
+              ``clk`` edge at which ``rst_n`` is sampled high, the internal reset
+              releases at edge R+3, or two cycles after it asserted when that is
+              later. The readies stay low from the first ``aclk`` edge after the
+              request. An idle slave raises them at the first ``aclk`` edge after
+              the ``clk`` edge that follows the release, which is the first
+              ``aclk`` edge after R+4 (R+5 or R+6) when the internal reset
+              asserted before R.
 ``aresetn``   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
               ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 3 ns after
               ``aresetn`` falls, without waiting for an ``aclk`` edge, and stay
@@ -554,3 +584,34 @@ are unchanged.
 Releases 1.0 to 3.0 answer an access to 0x0034, 0x0038 or 0x003C with
 SLVERR, and a read there with data 0, which is how software tells them
 apart from release 3.1.
+
+10. Changes in Release 3.2
+==========================
+
+Release 3.2 changes four outcomes at the ports of both products with the
+crossing counters, ``twfl_crossings`` and ``twfl_compact_crossings``. The
+changed outcomes are listed below with those of release 3.1.
+
+=== =============================== =============================== ===============================
+No. Case                            Release 3.2                     Release 3.1
+=== =============================== =============================== ===============================
+1   ``LINE_LENGTH``, ``VELOCITY``,  SLVERR, nothing changes, so     OKAY; the value was stored, a
+    ``REMOTE_LO`` or ``REMOTE_HI``  each ``REMOTE_HI`` write        second request joined the
+    written while a double-ended    answered with OKAY gives one    waiting one, and the computation
+    computation waits to start      record (section 3.1)            read the registers as they stood
+                                                                    when it started
+2   DE_BUSY while a double-ended    set until the record is queued  clear from the end of the
+    record waits for room                                           computation
+3   a fault record and a double-    the fault record goes first     the double-ended record went
+    ended record both waiting for                                   first once its two words fitted
+    room
+4   a write with one half held      SLVERR, nothing is written; a   done on the core after the
+    while the readies are kept low  read address held with the      reset and answered with OKAY
+    for a core reset and the other  half is answered with SLVERR
+    half after the reset
+=== =============================== =============================== ===============================
+
+Every other outcome, the register map, the record formats, the resets apart
+from case 4 and the figures of section 8 are unchanged. Releases up to 3.1
+give the outcomes of the last column in these four cases, and no register
+tells them apart from release 3.2.

@@ -313,7 +313,11 @@ common trigger is held (``STATUS.ARRIVAL``). Arming clears that arrival, so a
 remote time written before the fault, or one left from the previous fault,
 starts nothing and is only stored. The host must write it after the fault.
 The result is stored in ``DE_DISTANCE`` and sent as a double-ended record.
-Each further write of ``REMOTE_HI`` computes and sends the distance again.
+Each further write of ``REMOTE_HI`` that is answered with OKAY computes and
+sends the distance again, from the remote time that it wrote. A computation
+that cannot start at once waits, one at most, and while it waits the writes
+of ``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and ``REMOTE_HI`` are
+refused (twfl Interface Specification, section 3.1).
 
 4.5 Threshold Crossing Counters
 -------------------------------
