@@ -52,6 +52,7 @@ ECO_TREE      := build/crossings/tree
 ECO_TREE_MARK := $(ECO_TREE)/.patched
 ECO_TREE_DEP  := $(if $(ECO),$(ECO_TREE_MARK))
 CROSSINGS_PATCH := eco/crossings.patch
+PORT_FAULTS_PATCH := eco/port_faults.patch
 ECO_SOURCES   := $(shell find rtl model tb tests -type f | sort)
 ECO_ADDED_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.v\).*|\1|p' $(CROSSINGS_PATCH))
 ifneq ($(ECO),)
@@ -202,9 +203,10 @@ $(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.
 # Functional ECO
 # ------------------------------------------------------------------------------
 
-# The patched copy of the RTL, model, testbench and cases, made anew when the
-# patch or a source changes. Both products share it, so its stamps stand in
-# a folder of their own. make signoff makes it before the two products'
+# The patched copy of the RTL, model, testbench and cases, made anew when a
+# patch or a source changes. The mends of release 3.2 apply on top of the
+# counters of release 3.1. Both products share the copy, so its stamps stand
+# in a folder of their own. make signoff makes it before the two products'
 # sign-offs run side by side.
 TREE_STAMPS := build/crossings/stamps
 tree_stamp   = $(patsubst %,$(TREE_STAMPS)/%.md5,$(1))
@@ -213,11 +215,12 @@ $(TREE_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(ECO_SOURCES))
+$(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(PORT_FAULTS_PATCH) $(ECO_SOURCES))
 	rm -rf $(ECO_TREE)
 	@mkdir -p $(ECO_TREE)
 	cp -r rtl model tb tests $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(CROSSINGS_PATCH)
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(PORT_FAULTS_PATCH)
 	touch $@
 
 .PHONY: crossings-tree

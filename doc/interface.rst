@@ -206,17 +206,15 @@ can show a result whose record waits for room.
 A ``REMOTE_HI`` write acknowledged while a distance computation runs, or
 while the previous double-ended record waits for room in the FIFO, makes its
 computation wait. It starts once no computation runs and no double-ended
-record waits, and at most one computation waits. While one waits, DE_BUSY
-is set, and every write to ``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and
-``REMOTE_HI`` is answered with SLVERR and changes nothing. A computation
-reads the remote time at the first ``clk`` edge after it starts and
-``LINE_LENGTH`` and ``VELOCITY`` at the second. Each ``REMOTE_HI`` write
-answered with OKAY while ARRIVAL is held therefore gives exactly one record,
-computed from the remote time that it wrote and from the line length and
-velocity that stood at its write. The one exception is a write of
-``LINE_LENGTH`` or ``VELOCITY`` acknowledged at the first ``clk`` edge after
-a waiting computation starts, which is answered with OKAY and applies to
-that computation.
+record waits, and at most one computation waits. A computation reads the
+remote time at the first ``clk`` edge after it starts and ``LINE_LENGTH``
+and ``VELOCITY`` at the second. While one waits, and in the first cycle of
+every double-ended computation, DE_BUSY is set, and every write to
+``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and ``REMOTE_HI`` is answered
+with SLVERR and changes nothing. Each ``REMOTE_HI`` write answered with OKAY
+while ARRIVAL is held therefore gives exactly one record, computed from the
+remote time that it wrote and from the line length and velocity that stood
+at its write.
 
 Arming leaves the distance unit as it is. A double-ended computation that
 runs at the arming completes, and a record that waits is still sent. Each
@@ -443,9 +441,10 @@ a request passed to the core before the core reset  served normally; the interna
 request                                             for it
 ``REMOTE_HI`` written during a double-ended         value stored; the running computation
 computation, none waiting                           completes, and one more starts after it
-``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` or     SLVERR, nothing changes; DE_BUSY is set
-``REMOTE_HI`` written while a double-ended          whenever one waits, so these writes are never
-computation waits to start                          refused while it is clear
+``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` or     SLVERR, nothing changes; DE_BUSY is set in
+``REMOTE_HI`` written while a double-ended          both cases, so these writes are never
+computation waits to start, or in the first cycle   refused while it is clear
+of a double-ended computation
 a first crossing on the sample set that completes   ignored, because the block disarms as that
 the records                                         sample is written
 ``FLAG_MASK`` bit set while its flag is high        ``trig_flag`` falls at the edge at which the

@@ -1,5 +1,5 @@
 # ============================================================================
-# twfl_compact_crossings.toml : twfl_compact with the crossing counters of release 3.1
+# twfl_compact_crossings.toml : twfl_compact with the counters and mends of 3.2
 # ============================================================================
 include = "signoff/twfl_compact.limits.toml"
 design  = "designs/twfl_compact_crossings.json"
@@ -101,6 +101,8 @@ max_slew_ns = 1.0
 # start release, which make rebuilds with its DEF checksum. Pins, their
 # order, the outline and the place of every start cell stay. Plain fill is
 # the only kind of cell that the change removes.
+# The mends of release 3.2 take spare cells of that layout, which stay in
+# place, so the table holds for them as it is.
 [frozen]
 start  = "build/twfl_compact/final/twfl.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
@@ -164,3 +166,28 @@ name    = "crossings_wrap"
 build   = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/crossings_wrap.patch"
 command = "make ECO=crossings PRODUCT=twfl_compact check-crossings-saturation"
 says    = "CROSSINGS FAIL"
+
+# ----------------------------------------------------------------------------
+# Faults of the mends of release 3.2
+# ----------------------------------------------------------------------------
+# Each patch goes on top of the patched copy and undoes one mend, and the
+# bench must fail on it.
+[[fault]]
+name  = "operand_writes_while_waiting"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/operand_writes_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+name  = "de_busy_without_record"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/de_busy_without_record.patch"
+fails = "bench"
+
+[[fault]]
+name  = "double_ahead_of_fault"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/double_ahead_of_fault.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stale_write_issued"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/stale_write_issued.patch"
+fails = "bench"

@@ -1,5 +1,5 @@
 # ============================================================================
-# twfl_crossings.toml : twfl with the crossing counters of release 3.1
+# twfl_crossings.toml : twfl with the counters and mends of 3.2
 # ============================================================================
 include = "signoff/twfl.limits.toml"
 design  = "designs/twfl_crossings.json"
@@ -92,6 +92,8 @@ extra_rules = false
 # start release, which make rebuilds with its DEF checksum. Pins, their
 # order, the outline and the place of every start cell stay. Plain fill is
 # the only kind of cell that the change removes.
+# The mends of release 3.2 take spare cells of that layout, which stay in
+# place, so the table holds for them as it is.
 [frozen]
 start  = "build/twfl/final/twfl.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
@@ -201,3 +203,28 @@ name    = "crossings_wrap"
 build   = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/crossings_wrap.patch"
 command = "make ECO=crossings check-crossings-saturation"
 says    = "CROSSINGS FAIL"
+
+# ----------------------------------------------------------------------------
+# Faults of the mends of release 3.2
+# ----------------------------------------------------------------------------
+# Each patch goes on top of the patched copy and undoes one mend, and the
+# bench must fail on it.
+[[fault]]
+name  = "operand_writes_while_waiting"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/operand_writes_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+name  = "de_busy_without_record"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/de_busy_without_record.patch"
+fails = "bench"
+
+[[fault]]
+name  = "double_ahead_of_fault"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/double_ahead_of_fault.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stale_write_issued"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/stale_write_issued.patch"
+fails = "bench"
