@@ -274,6 +274,25 @@ $(PNR_DIR)/$(ECO_STAGE).odb $(PNR_DIR)/$(ECO_STAGE).def $(PNR_DIR)/$(ECO_STAGE).
 
 .PHONY: crossings
 crossings: $(PNR_DIR)/$(ECO_STAGE).odb
+
+# Release 3.2 mends four outcomes at the ports by a metal-only change of
+# the layout of release 3.1 onto its spares (floorplan notes, section 15).
+# The patch of each product names the cells and nets of its own layout.
+FIX_STAGE := 15_port_faults
+FIX_PATCH := eco/port_faults_$(PRODUCT).tcl
+
+$(PNR_DIR)/$(FIX_STAGE).odb $(PNR_DIR)/$(FIX_STAGE).def $(PNR_DIR)/$(FIX_STAGE).v $(PNR_DIR)/$(FIX_STAGE).spef $(PNR_DIR)/$(FIX_STAGE).chains $(call ROUTED_SPEF,$(FIX_STAGE)) &: $(call stamp,$(FLOW_COMMON) flow/metal_eco.tcl flow/spare_list.tcl $(FIX_PATCH) $(TIMING_INPUTS) $(PNR_DIR)/$(ECO_STAGE).odb $(PNR_DIR)/$(ECO_STAGE).chains)
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(FIX_STAGE)"
+	@start=$$(date +%s); \
+	START_DB=$(PNR_DIR)/$(ECO_STAGE).odb START_CHAINS=$(PNR_DIR)/$(ECO_STAGE).chains \
+	ECO_PATCH=$(FIX_PATCH) ECO_STAGE=$(FIX_STAGE) \
+	$(PNR_RUN) flow/metal_eco.tcl > $(PNR_DIR)/logs/$(FIX_STAGE).log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/$(FIX_STAGE).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/logs/$(FIX_STAGE).log"
+
+.PHONY: port-faults
+port-faults: $(PNR_DIR)/$(FIX_STAGE).odb
 endif
 
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco metal-eco
@@ -327,7 +346,7 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 # sign-off configuration reads.
 # The last stage of the build is the ECO stage, or the metal-only change
 # where a patch is named.
-FINAL_STAGE := $(if $(ECO),14_$(ECO),$(if $(ECO_PATCH),14_metal_eco,13_eco))
+FINAL_STAGE := $(if $(ECO),15_port_faults,$(if $(ECO_PATCH),14_metal_eco,13_eco))
 
 $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/$(FINAL_STAGE).odb)
 	@mkdir -p $(FINAL_DIR)
@@ -406,7 +425,7 @@ patch-image: $(FINAL_DEF)
 # The cells that the change of the crossing counters added, over the
 # layout and around the counters
 crossings-image: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) CELLS=$(PNR_DIR)/$(FINAL_STAGE).cells IMAGE=$(FINAL_DIR)/crossings.png \
+	DEF=$(FINAL_DEF) CELLS=$(PNR_DIR)/14_crossings.cells IMAGE=$(FINAL_DIR)/crossings.png \
 	    DETAIL_IMAGE=$(FINAL_DIR)/crossings_detail.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/crossings_image.tcl
 	for image in crossings crossings_detail; do \
@@ -435,26 +454,37 @@ routed-image: $(FINAL_DEF)
 # since then. Release 1.2 rebuilds release 1.1 in its own folder. Release 2.0
 # is the layout whose power release 2.1 is measured against. Release 2.1 is
 # the layout of twfl that this tree builds too, and the start of the pin
-# order check.
-RELEASES        := 1.0 1.1 1.2 2.0 2.1 3.0
+# order check. Release 3.1 is the layout of both products that the
+# metal-only change of release 3.2 starts from.
+RELEASES        := 1.0 1.1 1.2 2.0 2.1 3.0 3.1
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
 RELEASE_COMMIT_2.0 := ca9139760bf556ea716e932a62aa22daf2adba73
 RELEASE_COMMIT_2.1 := f4bedb4a4825d225d325573d66ad471403a76c96
 RELEASE_COMMIT_3.0 := 7b28a9b3db56a02f99dc4562eed5f9759bab1e4b
+RELEASE_COMMIT_3.1 := e183146dab2395840a41c902195174264df6e8fc
 RELEASE_MD5_1.0    := 25a70267
 RELEASE_MD5_1.1    := 414cce43
 RELEASE_MD5_1.2    := 4ee81932
 RELEASE_MD5_2.0    := 8c184f7b
 RELEASE_MD5_2.1    := 40aefe4a
 RELEASE_MD5_3.0    := 40aefe4a
+RELEASE_MD5_3.1    := 860e7e58
 
 # Release 3.0 holds two products. Its derivative is rebuilt too, beside
 # twfl, and checked against its own DEF.
 RELEASE_PRODUCT_3.0 := twfl_compact
 RELEASE_PRODUCT_MD5_3.0 := 1bc38992
-release_def = build/release-$(1)/build/$(TOP)/final/$(TOP).def
+
+# Release 3.1 holds both products with the crossing counters, each built
+# with ECO=crossings in a folder named after its variant.
+RELEASE_ECO_3.1 := crossings
+RELEASE_PRODUCT_3.1 := twfl_compact
+RELEASE_PRODUCT_MD5_3.1 := 6c28f50e
+
+release_variant = $(1)$(if $(RELEASE_ECO_$(2)),_$(RELEASE_ECO_$(2)))
+release_def = build/release-$(1)/build/$(call release_variant,$(TOP),$(1))/final/$(TOP).def
 
 .PHONY: releases $(addprefix release-,$(RELEASES))
 releases: $(addprefix release-,$(RELEASES))
@@ -468,15 +498,15 @@ $(call release_def,$(1)):
 	rm -rf build/release-$(1)
 	@mkdir -p build/release-$(1)
 	git archive $$(RELEASE_COMMIT_$(1)) | tar -x -C build/release-$(1)
-	GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds TOOL_THREADS=$$(TOOL_THREADS) > build/release-$(1).log 2>&1 \
+	GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds ECO=$$(RELEASE_ECO_$(1)) TOOL_THREADS=$$(TOOL_THREADS) > build/release-$(1).log 2>&1 \
 	    || { tail -n 20 build/release-$(1).log; exit 1; }
 	md5sum $$@ | grep -q '^$$(RELEASE_MD5_$(1))' \
 	    || { md5sum $$@; echo "the rebuilt layout of release $(1) differs from its release run"; exit 1; }
 	md5sum $$@
-	$$(if $$(RELEASE_PRODUCT_$(1)),GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds PRODUCT=$$(RELEASE_PRODUCT_$(1)) TOOL_THREADS=$$(TOOL_THREADS) >> build/release-$(1).log 2>&1 \
+	$$(if $$(RELEASE_PRODUCT_$(1)),GIT_DIR=$$$$(git rev-parse --absolute-git-dir) $$(MAKE) -C build/release-$(1) gds PRODUCT=$$(RELEASE_PRODUCT_$(1)) ECO=$$(RELEASE_ECO_$(1)) TOOL_THREADS=$$(TOOL_THREADS) >> build/release-$(1).log 2>&1 \
 	    || { tail -n 20 build/release-$(1).log; exit 1; })
-	$$(if $$(RELEASE_PRODUCT_$(1)),md5sum build/release-$(1)/build/$$(RELEASE_PRODUCT_$(1))/final/$(TOP).def | grep -q '^$$(RELEASE_PRODUCT_MD5_$(1))' \
-	    || { md5sum build/release-$(1)/build/$$(RELEASE_PRODUCT_$(1))/final/$(TOP).def; echo "the rebuilt derivative of release $(1) differs from its release run"; exit 1; })
+	$$(if $$(RELEASE_PRODUCT_$(1)),md5sum build/release-$(1)/build/$$(call release_variant,$$(RELEASE_PRODUCT_$(1)),$(1))/final/$(TOP).def | grep -q '^$$(RELEASE_PRODUCT_MD5_$(1))' \
+	    || { md5sum build/release-$(1)/build/$$(call release_variant,$$(RELEASE_PRODUCT_$(1)),$(1))/final/$(TOP).def; echo "the rebuilt derivative of release $(1) differs from its release run"; exit 1; })
 endef
 $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
@@ -610,7 +640,7 @@ POWER_RUN   ?= $(SIGNOFF_DIR)/full
 POWER_LABEL ?= $(notdir $(POWER_RUN))
 
 # With ECO set the cells that the ECO added are summed as well.
-POWER_CELLS := $(if $(ECO),--cells $(PNR_DIR)/$(FINAL_STAGE).cells)
+POWER_CELLS := $(if $(ECO),--cells $(PNR_DIR)/14_crossings.cells)
 
 .PHONY: power-sums
 power-sums:

@@ -1295,3 +1295,55 @@ power, workload                 6.303 mW                6.253 mW
 
 The counters arrive inside the span of the start flip-flops on both
 products, so the spread stays that of the start layout.
+
+15. Mends of Release 3.2 on the Spares
+======================================
+
+Release 3.2 changes four outcomes at the ports of both products (twfl
+Interface Specification, section 10). The change is metal-only (section
+12): stage 15 runs ``flow/metal_eco.tcl`` on the routed database of stage
+14 of release 3.1, wires spare cells into the logic and routes again only
+the nets that it touches. No cell is added, removed, moved or resized, so
+the frozen table of each product's sign-off holds as it did for release
+3.1. The RTL and test change is the patch ``eco/port_faults.patch``, which
+make applies after ``eco/crossings.patch`` to the same copy. Synthesis gave
+the logic of the two products different cell and net names, so each has a
+spare patch of its own, ``eco/port_faults_twfl.tcl`` and
+``eco/port_faults_twfl_compact.tcl``, with the same logic. Equivalence
+compares the netlist of stage 15 with the patched RTL, synthesized again.
+
+15.1 Logic
+----------
+
+Each mend is a small change of a term that the routed netlist already
+holds, found from the registers and clock gates whose names synthesis
+keeps. The terms and the spares that change them are listed below.
+
+============================ ============================================== ======================================
+Mend                         Term of the routed netlist                     Spares
+============================ ============================================== ======================================
+operand writes refused       write enables of the four clock gates take     2 ``nor2``, 2 ``inv``
+while a computation waits    ``register_write & ~de_waiting``, where
+                             ``de_waiting`` is ``de_pending_q`` or state
+                             DELTA
+                             the error term of the same writes,             2 ``nand2``, ``nor2``, ``a22oi``,
+                             ``register_write & de_waiting & word``, ORed   ``buf_4``, ``mux2``, ``tiehi``
+                             into ``error_q``
+DE_BUSY with the waiting     ``de_pending_q`` into the status decode takes  ``mux2``, ``tiehi``
+record                       ``de_pending_q | de_valid_q``
+fault record first           the event unit reads ``de_valid_q &            ``nand2``
+                             ~fault_valid_q`` as ``de_rec_valid``; the
+                             distance unit keeps ``de_valid_q``
+write half held through a    new flop ``write_stale_q`` on a free-running   ``sdfrbp``, 3 ``nor2``, ``mux2``
+core reset                   ``aclk`` leaf; every load of ``core_ready``    (``twfl`` adds a ``tiehi``)
+                             takes ``core_ready & ~write_stale_q``
+============================ ============================================== ======================================
+
+The error term joins ``error_q`` about 0.9 mm from the write decode on
+``twfl``, so a ``buf_4`` drives the long wire. On the old error path the
+mux takes the place of hold buffers after the existing delay cells, two on
+``twfl`` and one on ``twfl_compact``, which are bypassed with their inputs
+tied low: the old path has no room for the mux and those buffers, and its
+hold check keeps room without them. The new flip-flop reads ``core_ready``
+after the delay cells that the slave's other registers read it through, so
+the crossing from ``clk`` keeps its hold margin.
