@@ -172,7 +172,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=ties``                 ``tie_flat``, ``peak_neighbour``,              R1 R6    3.4 s
                                 ``no_reflection``, ``scaled_tie``,
                                 ``common_mode``
-@@ -174,12 +176,14 @@
+@@ -174,12 +176,17 @@
  ``+test=backpressure +seed=1`` ``de_out_of_line`` with random readies and     R3 R6    1.0 s
                                 spacing of 29 to 34 cycles. Eight
                                 double-ended records fill the FIFO during
@@ -182,16 +182,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                                 Two ``REMOTE_HI`` writes in a row give two
 -                               records in order
 +                               records in order. Then ``pretrig_8`` with
-+                               requests while a record waits, see 4.13
++                               requests while a record waits, and operand
++                               writes swept across the start of a waiting
++                               computation, see 4.13
  ``+test=reset_core``           ``rst_n`` alone in mid-traffic, against held   R4       2.3 s
 -                               valids and in pulses of 1 to 5 cycles, see
 -                               4.1
-+                               valids and half-taken writes, and in pulses
-+                               of 1 to 5 cycles, see 4.1
++                               valids, half-taken writes and a record
++                               write in flight, and in pulses of 1 to 5
++                               cycles, see 4.1
  ``+test=reset_axi``            ``aresetn`` with responses waiting, with held  R4       0.8 s
                                 valids and in a 3 ns pulse, alone in
                                 mid-traffic, and released during a core
-@@ -237,6 +241,12 @@
+@@ -237,6 +244,26 @@
  Next, a write of ``CTRL`` whose address alone is taken before ``rst_n``
  falls, and one whose data alone is taken, must take the other half during
  the reset and be answered with SLVERR, and ``CTRL`` must read 0 after it.
@@ -201,10 +204,24 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +first, once the reset has ended and the readies are up again. The write of
 +0x0681_C1BD must still be answered with SLVERR, and the word must read back
 +its old value, because the ring contents outlive the core reset.
++
++A record write to an idle beta ring word is then placed against a core reset
++of 4 cycles. The word is written with its old value first. The new value is
++raised just after the sixth ``clk`` edge from an AXI edge A, and ``rst_n``
++falls at one of 20 points, with edge S 3 to 22 ``clk`` edges after A. Edge T
++is the edge that takes both halves of the write. Each write must get one
++response and end either with OKAY and the new value in the word or with
++SLVERR and the old value kept. A write taken before ``rst_n`` falls may
++already have been passed to the core, which then serves it before its
++internal reset asserts. At least one point must fall after edge T and before
++the response and still be answered with OKAY. The run prints S relative to T, the outcome and
++the response edge of each point. A slave that refuses a write while its
++request to the core is still up answers SLVERR although the word takes the
++new value, and then answers a second time.
  
  Then ``pretrig_8`` is armed and run to its last crossing, a double-ended
  record is left waiting with ``evt_ready`` low, and ``rst_n`` is applied at
-@@ -573,6 +583,63 @@
+@@ -573,6 +600,81 @@
  such a read must lie between the counts of the sets whose flags would show by
  those two edges. The same bounds apply to the count left after a clear.
  
@@ -242,6 +259,24 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +read 967 and ``STATUS`` must show DE_DONE with DE_BUSY clear, and
 +``REMOTE_LO`` must take writes again.
 +
++A write of ``LINE_LENGTH`` 3,000 and then one of ``VELOCITY`` 3 * 2^18 are
++swept across the start of A, in 16 repetitions each. Every repetition fills
++the FIFO again with the nine records, writes A as above, raises the swept
++write just after an AXI edge and lets ``evt_ready`` rise so that the write
++is taken 5 cycles before to 10 cycles after the edge at which the first word
++leaves, one cycle later in each repetition. The write must be taken at the
++planned offset, and A's record must hold 967 m every time. After a write
++answered with SLVERR both registers must read A's values, and after one
++answered with OKAY the swept register must read the new value. A further
++``REMOTE_HI`` write (request C) must then give a record computed from the
++values read back, which is 1,467 m with the new length and 901 m with the
++new velocity. Over each sweep the responses must turn once from SLVERR to
++OKAY, at the same offset for both registers, and the run prints the offset
++and response of every write. In the RTL the writes up to offset 2 are
++refused and those from offset 3 on accepted. A design that refuses these
++writes only while A waits, and not in its first cycle, accepts the write at
++offset 2 and puts it into A's record (1,467 m or 901 m).
++
 +4.14 Status of a Double-Ended Computation
 +-----------------------------------------
 +
@@ -268,13 +303,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  5. Building
  ===========
  
-@@ -606,9 +673,14 @@
+@@ -606,11 +708,17 @@
  * The wait of a host read for its ring is not measured against the
    16-cycle bound, only that the read is served and correct. The own run
    ``check-ring-access`` measures it (section 10.2).
 -* Three or more ``REMOTE_HI`` writes during one double-ended computation,
 -  for which the specification does not say how many results follow.
 -* A ``VELOCITY`` write during a double-ended computation, and a
+-  ``LINE_LENGTH`` write that reaches the core within the first 3 cycles of
+-  one.
 +* A ``REMOTE_HI`` write while one computation runs and another waits to
 +  start. The refusal of operand writes is checked only where the waiting
 +  computation waits behind a record that has no room (4.13).
@@ -282,10 +319,51 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  write. In the RTL a read issued with the write reaches the core 4 core
 +  cycles after it, a later read 8 cycles after it at the earliest, and reads
 +  reach the core only on every other core edge (4.14).
-+* A ``VELOCITY`` write while a double-ended computation runs, and a
-   ``LINE_LENGTH`` write that reaches the core within the first 3 cycles of
-   one.
++* A ``LINE_LENGTH`` or ``VELOCITY`` write that reaches the core within the
++  first 3 cycles of a computation that was started at once by its
++  ``REMOTE_HI`` write. Writes at the start of a computation are checked only
++  for one that waited (4.13).
  * Writes to the aerial ring that is not searched, and to the zero ring,
+   while a search runs.
+ * The core cycle that a placed ``CTRL`` write reaches. The bench infers it
+@@ -817,13 +925,15 @@
+ 
+ The runs and their deposits are listed below. The times are the median of
+ three, each from the build of the bench to its end in the simulator with 4
+-threads, and together the four runs take about 45 s.
++threads, and together the four runs take about 45 s. They were measured
++before the reset tests of release 3.2 added 22 core resets to ``reset_core``,
++and were not measured again.
+ 
+ ================ ============ =========== =========== ======
+ Run              Values       Core resets AXI resets  Time
+ ================ ============ =========== =========== ======
+-``reset_core``   unknown      65          0           12.4 s
+-``reset_core``   random       65          0           14.8 s
++``reset_core``   unknown      87          0           12.4 s
++``reset_core``   random       87          0           14.8 s
+ ``reset_axi``    unknown      8           37          8.2 s
+ ``reset_axi``    random       8           37          7.8 s
+ ================ ============ =========== =========== ======
+@@ -898,14 +1008,15 @@
+ 10 to 30 times, whether or not a deposit is made. A plain netlist run of
+ ``reset_core`` with the case takes 26 s, and of ``reset_axi`` 14 s. The times
+ below are from one run each with 4 threads, on a machine shared with layout
+-runs, and the four runs took 33 minutes. ``SCRAMBLE_MODES=x`` on the make
++runs, and the four runs took 33 minutes, before release 3.2 added 22 core
++resets to ``reset_core``. ``SCRAMBLE_MODES=x`` on the make
+ command line runs the unknown passes alone.
+ 
+ ================ ============ =========== =========== =======
+ Run              Values       Core resets AXI resets  Time
+ ================ ============ =========== =========== =======
+-``reset_core``   unknown      65          0           577.0 s
+-``reset_core``   random       65          0           666.9 s
++``reset_core``   unknown      87          0           577.0 s
++``reset_core``   random       87          0           666.9 s
+ ``reset_axi``    unknown      8           37          359.9 s
+ ``reset_axi``    random       8           37          392.8 s
+ ================ ============ =========== =========== =======
 diff -ruN a/tb/twfl_tb_steps.svh b/tb/twfl_tb_steps.svh
 --- a/tb/twfl_tb_steps.svh
 +++ b/tb/twfl_tb_steps.svh
@@ -446,7 +524,7 @@ diff -ruN a/tb/twfl_tb_tests.svh b/tb/twfl_tb_tests.svh
    endtask
  
    static task test_ties();
-@@ -767,6 +873,149 @@
+@@ -767,6 +873,305 @@
      return trigger_local_time() - 64'(delta);
    endfunction
  
@@ -593,10 +671,166 @@ diff -ruN a/tb/twfl_tb_tests.svh b/tb/twfl_tb_tests.svh
 +    check_register(ADDR_REMOTE_LO, remote_b[31:0], "after request A");
 +  endtask
 +
++  // Nine REMOTE_HI writes with the sink stopped queue eight records and
++  // leave the ninth waiting for room
++  static task fill_double_ended(input logic [63:0] remote);
++    write_register(ADDR_REMOTE_LO, remote[31:0]);
++    for (int index = 0; index < 9; index++) begin
++      write_register(ADDR_REMOTE_HI, remote[63:32]);
++      repeat (40) @(posedge clk);
++    end
++  endtask
++
++  // Request A waits behind the ninth record, and the sink is released at a
++  // different distance from a LINE_LENGTH or VELOCITY write in each
++  // repetition, so that the write meets A before, at and after its start.
++  // The offset is the number of cycles from the edge at which the first
++  // word leaves to the edge that takes the write. A refused write must
++  // change nothing, and an accepted one must read back and apply to
++  // request C, the next computation, only. A's record must carry A's own
++  // operands in every repetition.
++  static task run_operand_at_start(input int first_offset, input int offsets);
++    logic [19:0]  fill_length     = 20'd1000;
++    logic [19:0]  fill_velocity   = 20'h8_0000;
++    logic [19:0]  a_length        = 20'd2000;
++    logic [19:0]  a_velocity      = 20'h4_0000;
++    logic [15:0]  addresses [2]   = '{ADDR_LINE_LENGTH, ADDR_VELOCITY};
++    logic [19:0]  new_values [2]  = '{20'd3000, 20'hC_0000};
++    logic [63:0]  fill_remote;
++    logic [63:0]  remote_a;
++    logic [63:0]  fill_words [4];
++    logic [63:0]  words_a [4];
++    logic [63:0]  words_c [4];
++    logic [255:0] words;
++    logic [31:0]  status;
++    logic [19:0]  next_length;
++    logic [19:0]  next_velocity;
++    logic [1:0]   response;
++    longint       handshake;
++    longint       release_edge;
++    longint       shown;
++    int           length;
++    int           offset;
++    int           accepted;
++    int           first_accepted [2];
++    bit           refused_late;
++    bit           aborted;
++    bit           arrived;
++    string        what;
++    string        pattern;
++
++    read_status(status);
++    check_equal("STATUS ARRIVAL and DE_BUSY before the operand sweep",
++                64'({status[STATUS_ARRIVAL], status[STATUS_DE_BUSY]}), 64'b10);
++    fill_remote = remote_for(9216);
++    remote_a    = fill_remote + 64'd76800;
++    double_ended_words(fill_remote, fill_length, fill_velocity, fill_words[0], fill_words[1]);
++    double_ended_words(remote_a, a_length, a_velocity, words_a[0], words_a[1]);
++    for (int word = 2; word < 4; word++) begin
++      fill_words[word] = '0;
++      words_a[word]    = '0;
++      words_c[word]    = '0;
++    end
++
++    for (int target = 0; target < 2; target++) begin
++      pattern      = "";
++      accepted     = 0;
++      refused_late = 1'b0;
++      for (int planned = first_offset; planned < first_offset + offsets; planned++) begin
++        write_register(ADDR_LINE_LENGTH, 32'(fill_length));
++        write_register(ADDR_VELOCITY, 32'(fill_velocity));
++        evt_ready_mode = READY_LOW;
++        fill_double_ended(fill_remote);
++        write_register(ADDR_LINE_LENGTH, 32'(a_length));
++        write_register(ADDR_VELOCITY, 32'(a_velocity));
++        write_remote(remote_a);
++        repeat (20) @(posedge clk);
++
++        // An idle slave raises awready in every other aclk cycle, so a write
++        // raised just after an aclk edge is taken on the next one or the one
++        // after
++        go_to_phase(0);
++        handshake = cycle + (s_axi_awready ? 17 : 19);
++        fork
++          begin
++            repeat (8) @(posedge aclk);
++            #(0.2);
++            axi_write(addresses[target], 32'(new_values[target]), 4'hF, response, aborted);
++          end
++          begin
++            while (cycle < handshake - longint'(planned) - 1) begin
++              @(posedge clk);
++              #(0.2);
++            end
++            release_edge   = cycle + 1;
++            evt_ready_mode = READY_HIGH;
++          end
++        join
++        offset = int'(write_taken_cycle - release_edge);
++        what   = $sformatf("%s write at offset %0d", register_name(addresses[target]), offset);
++        $display("%s: %s", what, choose(response === OKAY, "OKAY",
++                                        choose(response === SLVERR, "SLVERR", "other")));
++        if (offset != planned)
++          fail($sformatf("%s, planned at offset %0d", what, planned));
++        if (aborted || (response !== OKAY && response !== SLVERR))
++          fail($sformatf("%s: response %0d", what, response));
++        pattern = {pattern, choose(response === OKAY, "O", "S")};
++        if (response === OKAY && accepted == 0)
++          first_accepted[target] = offset;
++        if (response === OKAY)
++          accepted++;
++        else if (accepted > 0)
++          refused_late = 1'b1;
++
++        // Nine records, then A's with its own operands
++        for (int index = 0; index < 9; index++) begin
++          wait_record(2000, $sformatf("double-ended %0d", index), words, length, shown,
++                      arrived);
++          if (arrived)
++            check_record_words($sformatf("double-ended %0d", index), words, length,
++                               fill_words, 2);
++        end
++        wait_record(2000, {"request A's, ", what}, words, length, shown, arrived);
++        if (arrived)
++          check_record_words({"request A's, ", what}, words, length, words_a, 2);
++
++        // Request C takes the accepted value, or A's after a refusal
++        next_length   = a_length;
++        next_velocity = a_velocity;
++        if (response === OKAY && target == 0)
++          next_length = new_values[target];
++        if (response === OKAY && target == 1)
++          next_velocity = new_values[target];
++        check_register(ADDR_LINE_LENGTH, 32'(next_length), {"after the ", what});
++        check_register(ADDR_VELOCITY, 32'(next_velocity), {"after the ", what});
++        double_ended_words(remote_a, next_length, next_velocity, words_c[0], words_c[1]);
++        write_register(ADDR_REMOTE_HI, remote_a[63:32]);
++        wait_record(2000, {"request C's, after the ", what}, words, length, shown, arrived);
++        if (arrived)
++          check_record_words({"request C's, after the ", what}, words, length, words_c, 2);
++      end
++
++      // The sweep must cross the start, refused first and accepted after
++      $display("%s responses from offset %0d to %0d (S SLVERR, O OKAY): %s",
++               register_name(addresses[target]), first_offset, first_offset + offsets - 1,
++               pattern);
++      if (accepted == 0 || accepted == offsets || refused_late)
++        fail($sformatf("%s responses %s do not turn once from SLVERR to OKAY",
++                       register_name(addresses[target]), pattern));
++      else
++        pass_check();
++    end
++
++    // One refusal window holds for all four operands
++    check_equal("offset of the first accepted VELOCITY write against LINE_LENGTH",
++                64'(first_accepted[1]), 64'(first_accepted[0]));
++    expect_no_record(200, "after the operand sweep");
++  endtask
++
    static task test_backpressure();
      longint      deltas [10] = '{0, 1000000, -1000000, 40000000, -51000000, 60000000,
                                   -60000000, 64'sd1 <<< 41, -(64'sd1 <<< 41) - 5, 12345};
-@@ -795,7 +1044,8 @@
+@@ -795,7 +1200,8 @@
      trigger = trigger_sample();
      start_sets(0, case_sets - 1);
  
@@ -606,7 +840,7 @@ diff -ruN a/tb/twfl_tb_tests.svh b/tb/twfl_tb_tests.svh
      wait_sets(last_crossing() + 4);
      check_register(ADDR_STATUS, armed_status(), "before the double-ended records");
      evt_ready_mode = READY_LOW;
-@@ -807,17 +1057,25 @@
+@@ -807,17 +1213,25 @@
        if (!reached)
          fail($sformatf("double-ended computation %0d still busy", index));
      end
@@ -633,17 +867,18 @@ diff -ruN a/tb/twfl_tb_tests.svh b/tb/twfl_tb_tests.svh
      wait_sets(case_sets);
      run_double_ended();
      check_results(1'b1);
-@@ -840,6 +1098,9 @@
+@@ -840,6 +1254,10 @@
      set_axi_ready(READY_HIGH);
      evt_ready_mode = READY_HIGH;
      expect_no_record(500, "after the last double-ended record");
 +
 +    spacing_max = 36;
 +    run_remote_while_waiting("pretrig_8");
++    run_operand_at_start(-5, 16);
    endtask
  
    // ==========================================================================
-@@ -1073,6 +1334,43 @@
+@@ -1073,6 +1491,128 @@
      check_reset_values($sformatf("after a core reset %s", context_text));
    endtask
  
@@ -684,15 +919,129 @@ diff -ruN a/tb/twfl_tb_tests.svh b/tb/twfl_tb_tests.svh
 +    check_register(address, old_value, {"after a record write ", context_text});
 +  endtask
 +
++  // Edge name relative to edge T, on which the slave takes a write
++  static function string edge_from_taken(input longint offset);
++    return $sformatf("T%s%0d", choose(offset < 0, "-", "+"), offset < 0 ? -offset : offset);
++  endfunction
++
++  // A record write to an idle ring is raised just after edge A+6, where A is
++  // an aclk edge, and rst_n is low for 4 cycles from edge S = A+fall_edge.
++  // The write must end with OKAY and the new data or with SLVERR and the old
++  // data, with one response. straddled tells that S came after edge T, which
++  // took both halves, and not after edge B, which took the response.
++  static task core_reset_around_record_write(input int fall_edge, output bit straddled,
++                                             output bit served);
++    logic [15:0] address   = record_address(1, 400 + fall_edge, fall_edge % 2);
++    logic [31:0] old_value = 32'h3C5A_0000 | 32'(fall_edge);
++    logic [31:0] new_value = 32'hC3A5_8000 | 32'(fall_edge);
++    logic [31:0] read_back;
++    logic [1:0]  response;
++    bit          aborted;
++    int          responses      = 0;
++    longint      response_cycle = -1;
++    string       taken_text;
++    string       outcome;
++    bit          allowed;
++
++    write_register(address, old_value);
++    go_to_phase(0);
++    fork
++      begin
++        #(6.0 * period_ns);
++        axi_write(address, new_value, 4'hF, response, aborted);
++      end
++      begin
++        #(real'(fall_edge - 1) * period_ns);
++        rst_n = 1'b0;
++        repeat (4) @(posedge clk);
++        #(0.2);
++        rst_n = 1'b1;
++      end
++      begin
++        repeat (64) begin
++          @(posedge aclk);
++          if (s_axi_bvalid && s_axi_bready) begin
++            responses++;
++            if (responses == 1)
++              response_cycle = cycle;
++          end
++        end
++      end
++    join
++    read_register(address, read_back);
++
++    taken_text = edge_from_taken(reset_edge_cycle - write_taken_cycle);
++    straddled  = write_taken_cycle < reset_edge_cycle && response_cycle >= reset_edge_cycle;
++    served     = straddled && !aborted && response === OKAY;
++
++    allowed = 1'b1;
++    if (aborted) begin
++      outcome = "aborted";
++      allowed = 1'b0;
++    end else if (response === OKAY && read_back === new_value) begin
++      outcome = "OKAY, written";
++    end else if (response === SLVERR && read_back === old_value) begin
++      outcome = "SLVERR, old data kept";
++    end else begin
++      outcome = $sformatf("%s, word 0x%08h",
++                          choose(response === OKAY, "OKAY",
++                                 choose(response === SLVERR, "SLVERR", "no valid response")),
++                          read_back);
++      allowed = 1'b0;
++    end
++    $display("core reset from edge %s of a record write: %s, %0d response%s%s%s", taken_text,
++             outcome, responses, choose(responses == 1, "", "s"),
++             choose(responses == 0, "", {", first on edge ",
++                                         edge_from_taken(response_cycle - write_taken_cycle)}),
++             choose(straddled, ", fall between the handshake and the response", ""));
++
++    if (!allowed)
++      fail($sformatf("record write with rst_n low from edge %s: %s, old 0x%08h, new 0x%08h",
++                     taken_text, outcome, old_value, new_value));
++    else
++      pass_check();
++    check_equal($sformatf("write responses to a record write with rst_n low from edge %s",
++                          taken_text), 64'(responses), 64'(1));
++  endtask
++
    // Flags and a waiting double-ended record show when the internal reset
    // asserts.
    static task core_reset_with_outputs_high(input int phase);
-@@ -1209,6 +1507,8 @@
+@@ -1189,6 +1729,10 @@
+     bit          reached;
+     int          trigger;
+     int          searched;
++    bit          straddled;
++    bit          served;
++    int          straddled_points;
++    int          served_points;
+ 
+     watchdog_cycles = 1200000;
+     spacing_min = 29;
+@@ -1209,6 +1753,26 @@
        core_reset_around_arm_write(offset);
      core_reset_with_half_write(1'b0);
      core_reset_with_half_write(1'b1);
 +    core_reset_before_record_half(1'b0);
 +    core_reset_before_record_half(1'b1);
++
++    // Record write against the fall of rst_n
++    straddled_points = 0;
++    served_points    = 0;
++    for (int fall_edge = 3; fall_edge <= 22; fall_edge++) begin
++      core_reset_around_record_write(fall_edge, straddled, served);
++      straddled_points += int'(straddled);
++      served_points    += int'(served);
++    end
++    $display("record write sweep: %0d of 20 falls between handshake and response, %0d OKAY",
++             straddled_points, served_points);
++    if (straddled_points == 0)
++      fail("no fall of rst_n between a record write handshake and its response");
++    else if (served_points == 0)
++      fail("no record write taken before rst_n fell was answered with OKAY");
++    else
++      pass_check();
++
      for (int phase = 0; phase < 4; phase++)
        core_reset_with_outputs_high(phase);
  

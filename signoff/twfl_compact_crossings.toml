@@ -170,11 +170,17 @@ says    = "CROSSINGS FAIL"
 # ----------------------------------------------------------------------------
 # Faults of the mends of release 3.2
 # ----------------------------------------------------------------------------
-# Each patch goes on top of the patched copy and undoes one mend, and the
+# Each patch goes on top of the patched copy and undoes one mend or a part
+# of one, and the
 # bench must fail on it.
 [[fault]]
 name  = "operand_writes_while_waiting"
 build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/operand_writes_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+name  = "operand_writes_at_job_start"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/operand_writes_at_job_start.patch"
 fails = "bench"
 
 [[fault]]
