@@ -1347,3 +1347,22 @@ tied low: the old path has no room for the mux and those buffers, and its
 hold check keeps room without them. The new flip-flop reads ``core_ready``
 after the delay cells that the slave's other registers read it through, so
 the crossing from ``clk`` keeps its hold margin.
+
+15.2 Results
+------------
+
+The main results of stage 15 in the record run pnr-36 are given below. The
+run record of release 3.2 gives the rest.
+
+=============================== ======================= ==========================
+Figure                          ``twfl_crossings``      ``twfl_compact_crossings``
+=============================== ======================= ==========================
+spares used                     20                      19
+cells added, removed, resized,  0, 0, 0, 0              0, 0, 0, 0
+moved by the stage
+nets routed by the stage        51                      51
+``write_stale_q`` clock leaf    ``clknet_leaf_6_aclk``  ``clknet_leaf_9_aclk``
+setup, sign-off, slow           +0.103 ns               +0.534 ns
+hold, sign-off, fast            +0.042 ns               +0.056 ns
+power, workload                 6.303 mW                6.254 mW
+=============================== ======================= ==========================

@@ -16,7 +16,7 @@ record run and a release run. The record run is ``make signoff`` with
 ``SIGNOFF_FLAGS=--record`` from a clean clone, and it writes
 ``runs/signoff.csv``. The release run uses ``SIGNOFF_FLAGS=--release`` from
 a fresh clone of the release commit with an empty ``build/``. The releases
-are listed below. ``make releases`` rebuilds releases 1.0 to 3.0
+are listed below. ``make releases`` rebuilds releases 1.0 to 3.1
 from their commits and checks each DEF against the md5 below.
 
 ======= =========== ============================ ============ ============ ===========================

@@ -136,6 +136,24 @@ pnr-35  twfl_crossings,        SIGNOFF PASS,      +0.107 0.000  +0.042  as pnr-3
         e183146                release
 pnr-35  twfl_compact_crossings SIGNOFF PASS,      +0.535 0.000  +0.056  as pnr-34                        0   1,688,358 (60%)
         e183146                release
+pnr-36a spare patch, twfl      stage 15, flow     -0.847 n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-36b spare patch, twfl      stage 15, flow     +0.005 n/a    n/a     incremental                      n/a n/a
+                               timing
+pnr-36c spare patch, both      stage 15, flow     +0.118 0.000  +0.093  incremental                      0   n/a
+                               timing             +0.471        +0.072
+pnr-36d both, working tree     whole sign-off,    +0.102 0.000  +0.042  incremental                      0   n/a
+                               pass               +0.535        +0.056
+pnr-36e both, bd3bbaa          record, faults     +0.103 0.000  +0.042  incremental                      0   n/a
+                               failed             +0.534        +0.056
+pnr-36  twfl_crossings,        SIGNOFF PASS,      +0.103 0.000  +0.042  incremental, 51 nets             0   1,812,894 (59%)
+        4c4752f                record
+pnr-36  twfl_compact_crossings SIGNOFF PASS,      +0.534 0.000  +0.056  incremental, 51 nets             0   1,688,358 (60%)
+        4c4752f                record
+pnr-36f twfl_crossings, layout extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        of pnr-36              only, clean
+pnr-36g twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        layout of pnr-36       only, clean
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -177,4 +195,8 @@ The trials give the flow's own setup of the routed ECO stage, for both
 products where two figures stand (``twfl`` first). The trial notes of
 pnr-33a to pnr-33c kept one figure each, without its product, and that of
 pnr-33e from the derivative. From
-run pnr-34 the record table holds the products with the counters.
+run pnr-34 the record table holds the products with the counters. The
+trials pnr-36a to pnr-36e and runs pnr-36 to pnr-37 of release 3.2, the
+mends on the spares, are described in ``runs/pnr_36_release_3_2.rst``. The
+trials give the stage's own setup of the extracted layout, ``twfl`` first
+where two figures stand, and pnr-36d and pnr-36e the sign-off's.

@@ -42,16 +42,16 @@ twfl_compact_crossings,core_area_um2,2.83591e+06
 twfl_compact_crossings,die_area_um2,2.88111e+06
 twfl_compact_crossings,excepted_endpoints,592
 twfl_compact_crossings,exceptions,10
-twfl_compact_crossings,hold_slack_ns,0.055505
+twfl_compact_crossings,hold_slack_ns,0.055514
 twfl_compact_crossings,max_delays_ns,23.07
 twfl_compact_crossings,multicycles,3
 twfl_compact_crossings,period_ns,7.69
-twfl_compact_crossings,power_mw,6.25329
+twfl_compact_crossings,power_mw,6.25401
 twfl_compact_crossings,search_overhead_cycles,119
-twfl_compact_crossings,setup_slack_ns,0.534508
-twfl_compact_crossings,synth_cells,43307
-twfl_compact_crossings,timed_endpoints,31977
-twfl_compact_crossings,wire_length_um,2.52818e+06
+twfl_compact_crossings,setup_slack_ns,0.534254
+twfl_compact_crossings,synth_cells,43007
+twfl_compact_crossings,timed_endpoints,31979
+twfl_compact_crossings,wire_length_um,2.53088e+06
 twfl_crossings,bench_lanes,8
 twfl_crossings,bench_search_cycles,12402
 twfl_crossings,bench_trigger_latency_cycles,7
@@ -60,12 +60,12 @@ twfl_crossings,core_area_um2,3.06558e+06
 twfl_crossings,die_area_um2,3.11257e+06
 twfl_crossings,excepted_endpoints,16
 twfl_crossings,exceptions,8
-twfl_crossings,hold_slack_ns,0.042249
+twfl_crossings,hold_slack_ns,0.042178
 twfl_crossings,max_delays_ns,23.07
 twfl_crossings,period_ns,7.69
-twfl_crossings,power_mw,6.3027
+twfl_crossings,power_mw,6.30338
 twfl_crossings,search_overhead_cycles,114
-twfl_crossings,setup_slack_ns,0.106854
-twfl_crossings,synth_cells,43444
-twfl_crossings,timed_endpoints,33613
-twfl_crossings,wire_length_um,2.77598e+06
+twfl_crossings,setup_slack_ns,0.103052
+twfl_crossings,synth_cells,43505
+twfl_crossings,timed_endpoints,33615
+twfl_crossings,wire_length_um,2.77888e+06
