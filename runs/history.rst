@@ -33,11 +33,15 @@ Release Commit      Record run, commit           Release run  DEF md5      Chang
                                                               1bc38992
 3.1     e183146     pnr-34, 9ff7b76              pnr-35       860e7e58,    crossing counters by
                                                               6c28f50e     functional ECO on both
+3.2     2f6f2a7     pnr-36, 4c4752f              pnr-37       f121b27e,    four mends at the ports,
+                                                              38d85fd3     metal-only on both
 ======= =========== ============================ ============ ============ ===========================
 
 Release 3.1 adds the threshold crossing counters to both products by a
 functional ECO (twfl Specification, section 12), as ``twfl_crossings`` and
 ``twfl_compact_crossings``, whose DEF md5 the table gives in that order.
+Release 3.2 mends four outcomes at the ports of the same products by a
+metal-only change on their spares.
 
 The status of a release as it was shipped, with every point then left open,
 stands in ``README.rst`` at its release commit. The sections below keep the
@@ -405,3 +409,44 @@ The changes of release 3.1 are the following.
   sample sets with every threshold 0.
 * ``make signoff`` signs off the two changed products, and ``make
   releases`` also rebuilds release 3.0. CI adds the bench of both.
+
+9. Release 3.2
+==============
+
+Release 3.2 mends four outcomes at the ports of both products of release
+3.1 (twfl Interface Specification, section 10), by a metal-only stage on
+the spares of each layout of release 3.1, which adds, removes, moves and
+resizes no cell. The record run pnr-36 gave SIGNOFF PASS for both, and the
+release run pnr-37, from a fresh clone of the release commit 2f6f2a7,
+repeated it with the release bars and the same figures, in 28 minutes. The
+figures are given below, and ``runs/pnr_36_release_3_2.rst`` gives the
+rest.
+
+=============================== ===================== ===================== ==========================
+Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``
+=============================== ===================== ===================== ==========================
+Setup at slow, 7.69 and 8.51 ns 0 ns                  +0.103, +0.923 ns     +0.534, +1.354 ns
+Hold, worst of all modes        0 ns                  +0.042 ns             +0.056 ns
+Power, workload                 start + 0.05 mW       6.303 mW              6.254 mW
+Spares used, cells added by the none                  20, 0                 19, 0
+stage
+Clock spread, transition        0.285 ns              0.242, 0.216 ns       0.251, 0.245 ns
+Trigger latency, search         7, unchanged          7, 12,402 cycles      7, 12,407 cycles
+Faults of the sign-off          all caught            19 of 19              13 of 13
+=============================== ===================== ===================== ==========================
+
+The changes of release 3.2 are the following.
+
+* ``eco/port_faults.patch`` changes the RTL and testbench in the same copy
+  as ``eco/crossings.patch``, after it: the operand writes refused while a
+  double-ended computation waits or is in its first cycle, DE_BUSY with the
+  waiting record, the fault record ahead of a waiting double-ended record,
+  and ``write_stale_q`` in the AXI slave, with a test of each in the
+  faults, backpressure and reset_core runs.
+* ``eco/port_faults_twfl.tcl`` and ``eco/port_faults_twfl_compact.tcl`` are
+  the spare patches of stage 15 (twfl Floorplan, section 15).
+* Both sign-off configurations add the faults
+  ``operand_writes_while_waiting``, ``operand_writes_at_job_start``,
+  ``de_busy_without_record``, ``double_ahead_of_fault`` and
+  ``stale_write_issued``.
+* ``make releases`` also rebuilds release 3.1.

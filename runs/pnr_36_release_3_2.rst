@@ -243,7 +243,25 @@ control mutants caught          19 of 20              19 of 20              19 o
 7. Release Run pnr-37
 =====================
 
-The release run is described once it has run.
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--release`` ran from a fresh
+clone of the release commit 2f6f2a7 with an empty ``build/``, beside the
+locked files, in 28 minutes. It rebuilt releases 1.0 to 3.1 and both start
+layouts with the DEF md5 of their release runs, and stage 15 gave
+f121b27e and 38d85fd3 again.
+
+.. code-block:: text
+
+   SIGNOFF PASS twfl_crossings: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS twfl_compact_crossings: 32 passed; not applicable: rebuilt, levels
+   PASS  lock     files : 0 of 147 locked files are missing or changed
+   PASS  faults   19 of 19 items passed                       (twfl_crossings)
+   PASS  faults   13 of 13 items passed                       (twfl_compact_crossings)
+   PASS  record   19 of 19 items passed                       (twfl_crossings)
+
+Every own check passed on both, the runs at 8.51 and 17.02 ns passed with
+the figures of run pnr-36, and the hand-off views of both were built and
+read back (``All views read and consistent``). Every sign-off figure equals
+that of the record run pnr-36.
 
 8. Pictures
 ===========

@@ -154,6 +154,10 @@ pnr-36f twfl_crossings, layout extra DRC rules    n/a    n/a    n/a     n/a     
         of pnr-36              only, clean
 pnr-36g twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
         layout of pnr-36       only, clean
+pnr-37  twfl_crossings,        SIGNOFF PASS,      +0.103 0.000  +0.042  as pnr-36                        0   1,812,894 (59%)
+        2f6f2a7                release
+pnr-37  twfl_compact_crossings SIGNOFF PASS,      +0.534 0.000  +0.056  as pnr-36                        0   1,688,358 (60%)
+        2f6f2a7                release
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
