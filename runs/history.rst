@@ -418,9 +418,9 @@ Release 3.2 mends four outcomes at the ports of both products of release
 the spares of each layout of release 3.1, which adds, removes, moves and
 resizes no cell. The record run pnr-36 gave SIGNOFF PASS for both, and the
 release run pnr-37, from a fresh clone of the release commit 2f6f2a7,
-repeated it with the release bars and the same figures, in 28 minutes. The
-figures are given below, and ``runs/pnr_36_release_3_2.rst`` gives the
-rest.
+repeated it with the release bars and the same figures, in 28 minutes. CI
+passed in 4 min 43 s on a clean clone of commit 1476b3d. The figures are
+given below, and ``runs/pnr_36_release_3_2.rst`` gives the rest.
 
 =============================== ===================== ===================== ==========================
 Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``

@@ -263,6 +263,10 @@ the figures of run pnr-36, and the hand-off views of both were built and
 read back (``All views read and consistent``). Every sign-off figure equals
 that of the record run pnr-36.
 
+CI (``.ci/run``) then passed on a clean clone of commit 1476b3d, started
+with ``env -i`` and an empty ``HOME``, in 4 min 43 s with exit code 0, its
+three parts side by side.
+
 8. Pictures
 ===========
 
