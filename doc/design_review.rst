@@ -83,12 +83,11 @@ R15  A common-mode surge leaves both aerial       high     A lag whose correlati
      templates at zero. Every later lag with               candidate, in the specification, the model
      energy scores zero, and the first is                  and the peak unit
      reported as a reflection 2.5 km away
-R16  A write whose address alone is taken as the  medium   The slave takes the missing half of such a   ``test=reset_core``: a ``CTRL`` write
-     core reset request arrives cannot take its            write and answers it with SLVERR. Up to      with only its address taken, and one with
-     data, stalls through the reset and is then            release 3.1 this held only for a half that   only its data taken; from release 3.2 a
-     done on the reset core                                came during the reset request. From 3.2 a    ring write whose other half comes 30
-                                                           held half marks the write stale, also for    ``aclk`` cycles after the reset, address
-                                                           a half that comes after the reset            first and data first
+R16  A write whose address alone is taken as the  medium   A half that the slave holds while the core   ``test=reset_core``: a ``CTRL`` write
+     core reset request arrives cannot take its            is not ready marks the write stale. The      with only its address taken, one with only
+     data, stalls through the reset and is then            slave takes the missing half, during the     its data taken, and a ring write whose
+     done on the reset core                                reset or after it, writes nothing and        other half comes 30 ``aclk`` cycles after
+                                                           answers with SLVERR                          the reset, address first and data first
 R17  With every ``CTRL`` write refused after the  medium   Only arming is refused after the trigger.    ``test=reset_core`` (disarm after the
      trigger, a block whose sample sets stop               Disarming abandons the capture and keeps     trigger, then a double-ended record) and
      before the freeze can be disarmed only by             the arrivals. Every ``CTRL`` write is        ``test=faults``

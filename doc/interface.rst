@@ -400,6 +400,8 @@ a crossing of another mode after the trigger        raises its flag and times it
 trigger until the fault record is queued            search complete
 ``CTRL`` with ARM = 0 written after the trigger     OKAY, the capture is abandoned and no
 and before the freeze                               search starts; the arrivals stay
+``CTRL`` with ARM = 0 acknowledged at the ``clk``   OKAY, ARMED clears and the mode enables
+edge at which the records freeze                    change, and the search starts and completes
 ``CTRL`` written during the search                  SLVERR, nothing changes
 ``CTRL`` with ARM = 1 reaching the core in the      SLVERR, the trigger is taken
 cycle in which the common trigger is taken
