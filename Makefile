@@ -53,6 +53,7 @@ ECO_TREE_MARK := $(ECO_TREE)/.patched
 ECO_TREE_DEP  := $(if $(ECO),$(ECO_TREE_MARK))
 CROSSINGS_PATCH := eco/crossings.patch
 PORT_FAULTS_PATCH := eco/port_faults.patch
+HELD_ARRIVAL_PATCH := eco/held_arrival.patch
 ECO_SOURCES   := $(shell find rtl model tb tests -type f | sort)
 ECO_ADDED_RTL := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.v\).*|\1|p' $(CROSSINGS_PATCH))
 ifneq ($(ECO),)
@@ -205,7 +206,8 @@ $(PNR_DIR)/14_metal_eco.odb $(PNR_DIR)/14_metal_eco.def $(PNR_DIR)/14_metal_eco.
 
 # The patched copy of the RTL, model, testbench and cases, made anew when a
 # patch or a source changes. The mends of release 3.2 apply on top of the
-# counters of release 3.1. Both products share the copy, so its stamps stand
+# counters of release 3.1, and the held arrival of release 3.3 on top of
+# those. Both products share the copy, so its stamps stand
 # in a folder of their own. make signoff makes it before the two products'
 # sign-offs run side by side.
 TREE_STAMPS := build/crossings/stamps
@@ -215,12 +217,13 @@ $(TREE_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(PORT_FAULTS_PATCH) $(ECO_SOURCES))
+$(ECO_TREE_MARK): $(call tree_stamp,$(CROSSINGS_PATCH) $(PORT_FAULTS_PATCH) $(HELD_ARRIVAL_PATCH) $(ECO_SOURCES))
 	rm -rf $(ECO_TREE)
 	@mkdir -p $(ECO_TREE)
 	cp -r rtl model tb tests $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(CROSSINGS_PATCH)
 	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(PORT_FAULTS_PATCH)
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch -s < $(HELD_ARRIVAL_PATCH)
 	touch $@
 
 .PHONY: crossings-tree

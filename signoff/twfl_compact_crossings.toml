@@ -1,5 +1,5 @@
 # ============================================================================
-# twfl_compact_crossings.toml : twfl_compact with the counters and mends of 3.2
+# twfl_compact_crossings.toml : twfl_compact with the counters and mends of 3.3
 # ============================================================================
 include = "signoff/twfl_compact.limits.toml"
 design  = "designs/twfl_compact_crossings.json"
@@ -102,7 +102,8 @@ max_slew_ns = 1.0
 # order, the outline and the place of every start cell stay. Plain fill is
 # the only kind of cell that the change removes.
 # The mends of release 3.2 take spare cells of that layout, which stay in
-# place, so the table holds for them as it is.
+# place, and the held arrival of release 3.3 adds cells on plain fill only,
+# so the table holds for both as it is.
 [frozen]
 start  = "build/twfl_compact/final/twfl.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
@@ -196,4 +197,14 @@ fails = "bench"
 [[fault]]
 name  = "stale_write_issued"
 build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/stale_write_issued.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Fault of the mend of release 3.3
+# ----------------------------------------------------------------------------
+# A computation that reads the arrival when it starts, as in release 3.2,
+# must fail the bench.
+[[fault]]
+name  = "arrival_read_at_start"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/arrival_read_at_start.patch"
 fails = "bench"

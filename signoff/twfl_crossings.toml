@@ -1,5 +1,5 @@
 # ============================================================================
-# twfl_crossings.toml : twfl with the counters and mends of 3.2
+# twfl_crossings.toml : twfl with the counters and mends of 3.3
 # ============================================================================
 include = "signoff/twfl.limits.toml"
 design  = "designs/twfl_crossings.json"
@@ -93,7 +93,8 @@ extra_rules = false
 # order, the outline and the place of every start cell stay. Plain fill is
 # the only kind of cell that the change removes.
 # The mends of release 3.2 take spare cells of that layout, which stay in
-# place, so the table holds for them as it is.
+# place, and the held arrival of release 3.3 adds cells on plain fill only,
+# so the table holds for both as it is.
 [frozen]
 start  = "build/twfl/final/twfl.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
@@ -233,4 +234,14 @@ fails = "bench"
 [[fault]]
 name  = "stale_write_issued"
 build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/stale_write_issued.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Fault of the mend of release 3.3
+# ----------------------------------------------------------------------------
+# A computation that reads the arrival when it starts, as in release 3.2,
+# must fail the bench.
+[[fault]]
+name  = "arrival_read_at_start"
+build = "make ECO=crossings crossings-tree && patch -d build/crossings/tree -p1 < tests/cases/faults/arrival_read_at_start.patch"
 fails = "bench"
