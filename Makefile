@@ -296,6 +296,30 @@ $(PNR_DIR)/$(FIX_STAGE).odb $(PNR_DIR)/$(FIX_STAGE).def $(PNR_DIR)/$(FIX_STAGE).
 
 .PHONY: port-faults
 port-faults: $(PNR_DIR)/$(FIX_STAGE).odb
+
+# Release 3.3 holds the arrival of each double-ended request in new
+# flip-flops, added to the layout of release 3.2 as a functional change
+# (floorplan notes, section 16). The plan names the pins of the distance
+# logic that read the trigger mode's arrival in that layout's netlist.
+HOLD_STAGE := 16_held_arrival
+HOLD_PLAN  := $(PNR_DIR)/$(HOLD_STAGE).plan
+
+$(HOLD_PLAN): $(call stamp,eco/held_arrival_plan.py $(PNR_DIR)/$(FIX_STAGE).v)
+	$(PYTHON) eco/held_arrival_plan.py --netlist $(PNR_DIR)/$(FIX_STAGE).v --liberty $(STD_SLOW_LIB) --output $@
+
+$(PNR_DIR)/$(HOLD_STAGE).odb $(PNR_DIR)/$(HOLD_STAGE).def $(PNR_DIR)/$(HOLD_STAGE).v $(PNR_DIR)/$(HOLD_STAGE).spef $(PNR_DIR)/$(HOLD_STAGE).chains $(call ROUTED_SPEF,$(HOLD_STAGE)) &: $(call stamp,$(FLOW_COMMON) flow/reset_tree.tcl flow/spare_list.tcl eco/held_arrival.tcl $(TIMING_INPUTS) $(HOLD_PLAN) $(PNR_DIR)/$(FIX_STAGE).odb $(PNR_DIR)/$(FIX_STAGE).chains)
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(HOLD_STAGE)"
+	@start=$$(date +%s); \
+	START_DB=$(PNR_DIR)/$(FIX_STAGE).odb START_SPEF=$(PNR_DIR)/$(FIX_STAGE) START_CHAINS=$(PNR_DIR)/$(FIX_STAGE).chains \
+	HOLD_PLAN=$(HOLD_PLAN) ECO_STAGE=$(HOLD_STAGE) \
+	$(PNR_RUN) eco/held_arrival.tcl > $(PNR_DIR)/logs/$(HOLD_STAGE).log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/logs/$(HOLD_STAGE).log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/logs/$(HOLD_STAGE).log"
+	@cat $(PNR_DIR)/$(HOLD_STAGE).eco.rpt | head -n 3
+
+.PHONY: held-arrival
+held-arrival: $(PNR_DIR)/$(HOLD_STAGE).odb
 endif
 
 .PHONY: floorplan power-grid place-global place clock-tree route-global route eco metal-eco
@@ -349,7 +373,7 @@ GDS_MAP     := $(PLATFORM_DIR)/sg13g2.map
 # sign-off configuration reads.
 # The last stage of the build is the ECO stage, or the metal-only change
 # where a patch is named.
-FINAL_STAGE := $(if $(ECO),15_port_faults,$(if $(ECO_PATCH),14_metal_eco,13_eco))
+FINAL_STAGE := $(if $(ECO),16_held_arrival,$(if $(ECO_PATCH),14_metal_eco,13_eco))
 
 $(FINAL_GDS) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).odb &: $(call stamp,scripts/merge_gds.py $(PNR_DIR)/$(FINAL_STAGE).odb)
 	@mkdir -p $(FINAL_DIR)
@@ -374,7 +398,7 @@ SCAN_EN_CASE := set_case_analysis 1 [get_ports scan_en]
 # so that the edits of the views reach the sourced lines too.
 inline_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' $(1)
 
-.PHONY: gds handoff routed-image floorplan-image spares-image patch-image crossings-image
+.PHONY: gds handoff routed-image floorplan-image spares-image patch-image crossings-image held-arrival-image
 gds: $(FINAL_GDS)
 
 handoff: $(FINAL_GDS)
@@ -435,6 +459,16 @@ crossings-image: $(FINAL_DEF)
 	    $(MAGICK) $(FINAL_DIR)/$$image.png -colors 16 PNG8:$(FINAL_DIR)/$$image.png; \
 	done
 
+# The cells of the held arrival of release 3.3, drawn as those of the
+# crossing counters
+held-arrival-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) CELLS=$(PNR_DIR)/16_held_arrival.cells IMAGE=$(FINAL_DIR)/held_arrival.png \
+	    DETAIL_IMAGE=$(FINAL_DIR)/held_arrival_detail.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/crossings_image.tcl
+	for image in held_arrival held_arrival_detail; do \
+	    $(MAGICK) $(FINAL_DIR)/$$image.png -colors 16 PNG8:$(FINAL_DIR)/$$image.png; \
+	done
+
 spares-image: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/spares_image.tcl
@@ -458,8 +492,9 @@ routed-image: $(FINAL_DEF)
 # is the layout whose power release 2.1 is measured against. Release 2.1 is
 # the layout of twfl that this tree builds too, and the start of the pin
 # order check. Release 3.1 is the layout of both products that the
-# metal-only change of release 3.2 starts from.
-RELEASES        := 1.0 1.1 1.2 2.0 2.1 3.0 3.1
+# metal-only change of release 3.2 starts from, and release 3.2 the layout
+# that the held arrival of release 3.3 is added to.
+RELEASES        := 1.0 1.1 1.2 2.0 2.1 3.0 3.1 3.2
 RELEASE_COMMIT_1.0 := 75f2eb9db6ccb9bad138317878d04b46e3551669
 RELEASE_COMMIT_1.1 := c2f5131f9fb9ccdc662ec2183b9a8c556faf4686
 RELEASE_COMMIT_1.2 := 5a7cbeb35c42702a5aea6f1504db12c6fd1f4aed
@@ -467,6 +502,7 @@ RELEASE_COMMIT_2.0 := ca9139760bf556ea716e932a62aa22daf2adba73
 RELEASE_COMMIT_2.1 := f4bedb4a4825d225d325573d66ad471403a76c96
 RELEASE_COMMIT_3.0 := 7b28a9b3db56a02f99dc4562eed5f9759bab1e4b
 RELEASE_COMMIT_3.1 := e183146dab2395840a41c902195174264df6e8fc
+RELEASE_COMMIT_3.2 := 2f6f2a76a1bedac74bc06ced38dcf3a1fc6ca038
 RELEASE_MD5_1.0    := 25a70267
 RELEASE_MD5_1.1    := 414cce43
 RELEASE_MD5_1.2    := 4ee81932
@@ -474,17 +510,21 @@ RELEASE_MD5_2.0    := 8c184f7b
 RELEASE_MD5_2.1    := 40aefe4a
 RELEASE_MD5_3.0    := 40aefe4a
 RELEASE_MD5_3.1    := 860e7e58
+RELEASE_MD5_3.2    := f121b27e
 
 # Release 3.0 holds two products. Its derivative is rebuilt too, beside
 # twfl, and checked against its own DEF.
 RELEASE_PRODUCT_3.0 := twfl_compact
 RELEASE_PRODUCT_MD5_3.0 := 1bc38992
 
-# Release 3.1 holds both products with the crossing counters, each built
-# with ECO=crossings in a folder named after its variant.
+# Releases 3.1 and 3.2 hold both products with the crossing counters, each
+# built with ECO=crossings in a folder named after its variant.
 RELEASE_ECO_3.1 := crossings
 RELEASE_PRODUCT_3.1 := twfl_compact
 RELEASE_PRODUCT_MD5_3.1 := 6c28f50e
+RELEASE_ECO_3.2 := crossings
+RELEASE_PRODUCT_3.2 := twfl_compact
+RELEASE_PRODUCT_MD5_3.2 := 38d85fd3
 
 release_variant = $(1)$(if $(RELEASE_ECO_$(2)),_$(RELEASE_ECO_$(2)))
 release_def = build/release-$(1)/build/$(call release_variant,$(TOP),$(1))/final/$(TOP).def
