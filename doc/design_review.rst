@@ -417,6 +417,14 @@ E4   The scan stitch cuts each clock's order into low      The counters are spli
      the nearest chain make it about 1,052, 4.8%           section 14.6)
      longer, and every pattern shifts 48 cycles
      more
+E5   A double-ended computation that waits when   high     The distance unit holds the arrival in 65    ``test=backpressure``: arming with a
+     the block is armed reads the trigger mode's           flip-flops behind a gate of their own, at    computation waiting, for a beta and an
+     arrival when it starts. Arming set that mode          the cycle after the ``REMOTE_HI``            alpha trigger and with a new fault
+     to alpha and cleared the fracs, so the                acknowledge (specification, section 4.4),    captured before the record leaves;
+     record of a beta fault came out of line at            added to both layouts by a functional ECO    sign-off fault ``arrival_read_at_start``
+     0 m, that of an alpha fault 4 m off (frac             (floorplan, section 16)
+     read as 0), and after a new trigger it took
+     the new fault's arrival
 ==== ============================================ ======== ============================================ ==========================================
 
 Findings R10 to R15 came from a second review of the plan, R16 to R19 from
@@ -437,7 +445,9 @@ derivative ``twfl_compact`` of release 3.0 (specification, section 11), and
 D6 was found by the own check ``check-ring-access`` on its first RTL. E1 to
 E4 came from the review of the threshold crossing counters that release 3.1
 adds to both products by a functional ECO (specification, section 12, and
-twfl Floorplan, section 14).
+twfl Floorplan, section 14). E5 is the mend of release 3.3, added to both
+products by a functional ECO on the layouts of release 3.2 (twfl Floorplan,
+section 16).
 
 The run names are those of the twfl testbench. Every run named in this
 table, and the own check ``check-reset-arcs``, passed in the sign-off run

@@ -1366,3 +1366,104 @@ setup, sign-off, slow           +0.103 ns               +0.534 ns
 hold, sign-off, fast            +0.042 ns               +0.056 ns
 power, workload                 6.303 mW                6.254 mW
 =============================== ======================= ==========================
+
+16. Held Arrival of Release 3.3 by Functional ECO
+=================================================
+
+Release 3.3 makes each double-ended computation use the arrival that was
+held when its ``REMOTE_HI`` write was acknowledged (twfl Specification,
+section 4.4, and twfl Interface Specification, section 10). The distance
+unit holds the trigger mode's arrival, 56 bits of time of day and 9 of
+frac, in 65 flip-flops behind a clock gate of their own, which opens for
+the cycle after the acknowledge. Stage 16 adds them to the routed layout of
+release 3.2 of each product, ``eco/held_arrival.tcl`` after a plan made by
+``eco/held_arrival_plan.py``, in the manner of section 14. No start cell is
+moved, resized or removed other than plain fill, so the frozen table of each
+product's sign-off holds as it is. The RTL and test change is the patch
+``eco/held_arrival.patch``, which make applies after
+``eco/port_faults.patch`` to the same copy, and equivalence compares the
+netlist of stage 16 with the patched RTL, synthesized again.
+
+16.1 Cut
+--------
+
+Synthesis keeps the names of registers but not of the trigger mode's mux,
+and in both netlists the mux feeds the subtraction of the distance unit
+and the event unit's fault record through shared cells. The plan therefore
+finds the cut by function. It takes every cell in the fan-in of
+``u_distance.acc_q`` whose output depends only on the arrival registers of
+one bit and ``trigger_mode_q``, evaluates it from the cell functions of the
+Liberty file over every mode and arrival value, and marks it the mux (T), its
+complement (N) or only a part of it (P). Each pin of the distance logic
+that reads a T or N net of the cut reads the held bit from Q or Q_N. A P
+net meets the rest of the mux in a term with other nets, and that term is
+built again from the held bit by one cell, found by its truth table, which
+takes over the term's loads. Each held bit is loaded from the T net of its
+bit with the most room under the fanout limit, or from an N net through an
+inverter, through a tap cell beside the net's driver. The plan stops on a
+bit without a cut net and on any cell after the cut that reaches logic
+outside the distance unit's subtraction.
+
+======================================= ======================= ==========================
+Figure                                  ``twfl_crossings``      ``twfl_compact_crossings``
+======================================= ======================= ==========================
+cells in the fan-in of ``acc_q``        1,979                   2,024
+pins rewired                            187                     196
+terms rebuilt                           0                       1 (``a21o``, ``tod[46]``)
+held bits loaded through an inverter    2                       5
+complements read on Q_N                 14                      22
+======================================= ======================= ==========================
+
+16.2 Placement and Clock
+------------------------
+
+The distance logic stands in the densest part of the north band, where
+hardly a free site is wide enough for a flip-flop. The held bits therefore
+gather, as the counters of section 14.2 did, in the window of
+100 um nearest their centre that holds room for all of them with a quarter
+to spare, about 0.5 mm from the logic that reads them. The tap cells stand
+beside the mux outputs, so the start nets keep short wires and the long
+ones are new nets that repair drives. Before routing, repair takes the new
+nets with a slew margin of 30% in place of 10%, because placement estimates
+the long wires short, and after routing it runs again on the new logic
+while a limit is violated.
+
+The 65 clock pins need nine leaves of ``sg13g2_buf_4``, one more than a
+buffer drives, so each half has an ``sg13g2_buf_16`` at the centre of its
+leaves. The gate stands beside its tap on the tree with a trunk
+``sg13g2_buf_16``, which drives the wire to both halves, so the long wire
+toggles only while the gate is open. With the gate beside the held bits,
+the free-running clock crossed that wire, and the workload took 6.327 mW on
+``twfl`` (trial pnr-38a) against 6.313 mW with the gate beside its tap
+(trial pnr-38b). The tap is
+taken as in section 14.4, among nets of the main tree with room and within
+900 um, none behind a gate or on the branch of a macro's own buffer, so that
+the held bits arrive in the middle of the start flip-flops' arrivals. The
+gate's test enable comes from a net of the ``scan_en`` tree five levels
+above the branches of the flip-flops, because the gate takes its clock
+ahead of its leaves. The scan enables take two branches of one level, as in
+section 14.5, and the flip-flops go into the four shortest ``clk`` chains.
+
+16.3 Results
+------------
+
+The main results of stage 16 are given below, from the stage report and the
+sign-off of trial pnr-38c. The run record of release 3.3 gives the rest.
+
+=============================== ======================= ==========================
+Figure                          ``twfl_crossings``      ``twfl_compact_crossings``
+=============================== ======================= ==========================
+cells added by the stage        225                     238
+flip-flops, gate, clock         65, 1, 3 ``buf_16`` and 65, 1, 3 ``buf_16`` and
+buffers                         9 leaves                9 leaves
+nets routed by the stage        345                     378
+cells removed, resized, moved   0, 0, 0                 0, 0, 0
+gate clock tap                  ``clknet_leaf_17_clk``  ``clknet_leaf_5_clk``
+clk at the held bits, slow      1.785 to 1.801 ns       1.607 to 1.627 ns
+clk spread, slow, all registers 0.240 ns                0.246 ns
+``clk`` chains 0 to 6           1,019 to 1,020          991
+power of the stage's cells      2.06 uW                 2.06 uW
+setup, sign-off, slow           +0.118 ns               +0.504 ns
+hold, sign-off, fast            +0.042 ns               +0.056 ns
+power, workload                 6.316 mW                6.269 mW
+=============================== ======================= ==========================

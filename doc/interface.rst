@@ -206,24 +206,23 @@ can show a result whose record waits for room.
 A ``REMOTE_HI`` write acknowledged while a distance computation runs, or
 while the previous double-ended record waits for room in the FIFO, makes its
 computation wait. It starts once no computation runs and no double-ended
-record waits, and at most one computation waits. A computation reads the
-remote time at the first ``clk`` edge after it starts and ``LINE_LENGTH``
-and ``VELOCITY`` at the second. While one waits, and in the first cycle of
-every double-ended computation, DE_BUSY is set, and every write to
-``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and ``REMOTE_HI`` is answered
-with SLVERR and changes nothing. Each ``REMOTE_HI`` write answered with OKAY
-while ARRIVAL is held therefore gives exactly one record, computed from the
-remote time that it wrote and from the line length and velocity that stood
-at its write.
+record waits, and at most one computation waits. The distance unit holds the
+local arrival of the trigger mode at edge E+1, so a computation uses the
+arrival that was held when its write was acknowledged, whether it waits or
+not. A computation reads the remote time at the first ``clk`` edge after it
+starts and ``LINE_LENGTH`` and ``VELOCITY`` at the second. While one waits,
+and in the first cycle of every double-ended computation, DE_BUSY is set,
+and every write to ``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and
+``REMOTE_HI`` is answered with SLVERR and changes nothing. Each
+``REMOTE_HI`` write answered with OKAY while ARRIVAL is held therefore gives
+exactly one record, computed from the arrival held and the remote time
+written at its write and from the line length and velocity that stood then.
 
 Arming leaves the distance unit as it is. A double-ended computation that
-runs at the arming completes, and a record that waits is still sent. Each
-such record carries the previous fault's result, and when it is queued it
-sets DE_DONE, ``DE_DISTANCE`` and OUT_OF_LINE again after the arming. A
-computation that still waits to start at the arming reads the local arrival
-when it starts. Until a new trigger is taken that is the time of day held by
-the alpha detector with a frac of 0, so the result is not the previous
-fault's. To avoid this, the host arms only while DE_BUSY is clear.
+runs or waits to start at the arming completes, and a record that waits is
+still sent. Each such record carries the previous fault's result, and when it
+is queued it sets DE_DONE, ``DE_DISTANCE`` and OUT_OF_LINE again after the
+arming.
 
 The status bits are listed below.
 
@@ -586,12 +585,33 @@ Releases 1.0 to 3.0 answer an access to 0x0034, 0x0038 or 0x003C with
 SLVERR, and a read there with data 0, which is how software tells them
 apart from release 3.1.
 
-10. Changes in Release 3.2
-==========================
+10. Changes from Release 3.1
+============================
 
-Release 3.2 changes four outcomes at the ports of both products with the
-crossing counters, ``twfl_crossings`` and ``twfl_compact_crossings``. The
-changed outcomes are listed below with those of release 3.1.
+Releases 3.2 and 3.3 change outcomes at the ports of both products with the
+crossing counters, ``twfl_crossings`` and ``twfl_compact_crossings``. Each
+changed outcome is listed with that of the release before it.
+
+10.1 Release 3.3
+----------------
+
+Release 3.3 changes one outcome, listed below with that of release 3.2.
+
+=== =============================== =============================== ===============================
+No. Case                            Release 3.3                     Release 3.2
+=== =============================== =============================== ===============================
+5   ``CTRL`` written with ARM = 1   the computation completes with  the computation read the local
+    while a double-ended            the previous fault's result,    arrival when it started: the
+    computation waits to start      from the arrival held at its    alpha detector's time of day
+                                    ``REMOTE_HI`` write (section    with frac 0, or the new
+                                    3.1)                            capture's arrival once a new
+                                                                    trigger was taken
+=== =============================== =============================== ===============================
+
+10.2 Release 3.2
+----------------
+
+Release 3.2 changes four outcomes, listed below with those of release 3.1.
 
 === =============================== =============================== ===============================
 No. Case                            Release 3.2                     Release 3.1
@@ -614,5 +634,5 @@ No. Case                            Release 3.2                     Release 3.1
 
 Every other outcome, the register map, the record formats, the resets apart
 from case 4 and the figures of section 8 are unchanged. Releases up to 3.1
-give the outcomes of the last column in these four cases, and no register
-tells them apart from release 3.2.
+give the outcomes of the last column in cases 1 to 4, and release 3.2 that
+of case 5. No register tells the releases apart.

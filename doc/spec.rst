@@ -317,7 +317,9 @@ Each further write of ``REMOTE_HI`` that is answered with OKAY computes and
 sends the distance again, from the remote time that it wrote. A computation
 that cannot start at once waits, one at most, and while it waits the writes
 of ``LINE_LENGTH``, ``VELOCITY``, ``REMOTE_LO`` and ``REMOTE_HI`` are
-refused (twfl Interface Specification, section 3.1).
+refused (twfl Interface Specification, section 3.1). Each computation uses
+the arrival that was held when its ``REMOTE_HI`` write was acknowledged, so
+arming while one waits does not change its result.
 
 4.5 Threshold Crossing Counters
 -------------------------------
