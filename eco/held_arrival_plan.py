@@ -345,8 +345,10 @@ def plan(netlist):
     cone = accumulator_cone(netlist)
     support = Support(netlist, cone)
 
+    # Sets are walked in sorted order, so that the plan is the same in
+    # every run whatever the hash seed
     single = {}
-    for cell in cone:
+    for cell in sorted(cone):
         net = netlist.output(cell)
         positions = arrival_positions(support(net)) if net else None
         if positions and len(positions) == 1:
@@ -364,7 +366,7 @@ def plan(netlist):
 
     # Everything after a cut must stay inside the cone
     changed = set()
-    stack = [cell for entries in cuts.values() for net, cell, pin in entries]
+    stack = sorted(cell for entries in cuts.values() for net, cell, pin in entries)
     while stack:
         cell = stack.pop()
         if cell in changed:
@@ -398,7 +400,7 @@ def plan(netlist):
             lines.append(f"hold {register} {source} {'buffer' if kinds[source] == 'T' else 'invert'}")
             counts["invert" if kinds[source] == "N" else "direct"] += 1
 
-            for net, cell, pin in cuts[position]:
+            for net, cell, pin in sorted(cuts[position]):
                 if kinds[net] in "TN":
                     lines.append(f"rewire {register} {cell} {pin} {'Q' if kinds[net] == 'T' else 'QN'}")
                     counts["pins"] += 1
