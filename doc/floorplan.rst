@@ -1447,8 +1447,8 @@ section 14.5, and the flip-flops go into the four shortest ``clk`` chains.
 16.3 Results
 ------------
 
-The main results of stage 16 are given below, from the stage report and the
-sign-off of trial pnr-38c. The run record of release 3.3 gives the rest.
+The main results of stage 16 in the record run pnr-38 are given below. The
+run record of release 3.3 gives the rest.
 
 =============================== ======================= ==========================
 Figure                          ``twfl_crossings``      ``twfl_compact_crossings``
@@ -1463,7 +1463,7 @@ clk at the held bits, slow      1.785 to 1.801 ns       1.607 to 1.627 ns
 clk spread, slow, all registers 0.240 ns                0.246 ns
 ``clk`` chains 0 to 6           1,019 to 1,020          991
 power of the stage's cells      2.06 uW                 2.06 uW
-setup, sign-off, slow           +0.118 ns               +0.504 ns
+setup, sign-off, slow           +0.119 ns               +0.504 ns
 hold, sign-off, fast            +0.042 ns               +0.056 ns
 power, workload                 6.316 mW                6.269 mW
 =============================== ======================= ==========================

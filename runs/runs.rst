@@ -158,6 +158,16 @@ pnr-37  twfl_crossings,        SIGNOFF PASS,      +0.103 0.000  +0.042  as pnr-3
         2f6f2a7                release
 pnr-37  twfl_compact_crossings SIGNOFF PASS,      +0.534 0.000  +0.056  as pnr-36                        0   1,688,358 (60%)
         2f6f2a7                release
+pnr-38a both, working tree     products' sign-off +0.111 0.000  +0.042  incremental                      0   n/a
+                               record failed      +0.505        +0.056
+pnr-38b both, working tree     products' sign-off +0.113 0.000  +0.042  incremental                      0   n/a
+                               compact failed     n/a           n/a
+pnr-38c both, working tree     products' sign-off +0.118 0.000  +0.042  incremental                      0   n/a
+                               record failed      +0.504        +0.056
+pnr-38  twfl_crossings,        SIGNOFF PASS,      +0.119 0.000  +0.042  incremental, 345 nets            0   1,818,978 (59%)
+        49ecb30                record
+pnr-38  twfl_compact_crossings SIGNOFF PASS,      +0.504 0.000  +0.056  incremental, 378 nets            0   1,694,585 (60%)
+        49ecb30                record
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -203,4 +213,10 @@ run pnr-34 the record table holds the products with the counters. The
 trials pnr-36a to pnr-36e and runs pnr-36 to pnr-37 of release 3.2, the
 mends on the spares, are described in ``runs/pnr_36_release_3_2.rst``. The
 trials give the stage's own setup of the extracted layout, ``twfl`` first
-where two figures stand, and pnr-36d and pnr-36e the sign-off's.
+where two figures stand, and pnr-36d and pnr-36e the sign-off's. The
+sign-off trials pnr-38a to pnr-38c and runs pnr-38 to pnr-39 of release 3.3,
+the held arrival by functional ECO, are described in
+``runs/pnr_38_release_3_3.rst``, with the six stage trials before them. The
+trials ran the sign-off of both products without the release rebuilds, so
+the record check and the pin order check could not pass, and pnr-38b failed
+on ``twfl_compact`` (equivalence, gate-level simulation and power).

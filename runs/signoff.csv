@@ -37,7 +37,7 @@ twfl_compact,wire_length_um,2.48418e+06
 twfl_compact_crossings,bench_lanes,8
 twfl_compact_crossings,bench_search_cycles,12407
 twfl_compact_crossings,bench_trigger_latency_cycles,7
-twfl_compact_crossings,cell_area_um2,896520
+twfl_compact_crossings,cell_area_um2,902747
 twfl_compact_crossings,core_area_um2,2.83591e+06
 twfl_compact_crossings,die_area_um2,2.88111e+06
 twfl_compact_crossings,excepted_endpoints,592
@@ -46,16 +46,16 @@ twfl_compact_crossings,hold_slack_ns,0.055514
 twfl_compact_crossings,max_delays_ns,23.07
 twfl_compact_crossings,multicycles,3
 twfl_compact_crossings,period_ns,7.69
-twfl_compact_crossings,power_mw,6.25401
+twfl_compact_crossings,power_mw,6.26846
 twfl_compact_crossings,search_overhead_cycles,119
-twfl_compact_crossings,setup_slack_ns,0.534254
-twfl_compact_crossings,synth_cells,43007
-twfl_compact_crossings,timed_endpoints,31979
-twfl_compact_crossings,wire_length_um,2.53088e+06
+twfl_compact_crossings,setup_slack_ns,0.503964
+twfl_compact_crossings,synth_cells,43021
+twfl_compact_crossings,timed_endpoints,32241
+twfl_compact_crossings,wire_length_um,2.6522e+06
 twfl_crossings,bench_lanes,8
 twfl_crossings,bench_search_cycles,12402
 twfl_crossings,bench_trigger_latency_cycles,7
-twfl_crossings,cell_area_um2,912280
+twfl_crossings,cell_area_um2,918364
 twfl_crossings,core_area_um2,3.06558e+06
 twfl_crossings,die_area_um2,3.11257e+06
 twfl_crossings,excepted_endpoints,16
@@ -63,9 +63,9 @@ twfl_crossings,exceptions,8
 twfl_crossings,hold_slack_ns,0.042178
 twfl_crossings,max_delays_ns,23.07
 twfl_crossings,period_ns,7.69
-twfl_crossings,power_mw,6.30338
+twfl_crossings,power_mw,6.31625
 twfl_crossings,search_overhead_cycles,114
-twfl_crossings,setup_slack_ns,0.103052
-twfl_crossings,synth_cells,43505
-twfl_crossings,timed_endpoints,33615
-twfl_crossings,wire_length_um,2.77888e+06
+twfl_crossings,setup_slack_ns,0.118707
+twfl_crossings,synth_cells,43512
+twfl_crossings,timed_endpoints,33877
+twfl_crossings,wire_length_um,2.88803e+06
