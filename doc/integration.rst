@@ -63,7 +63,7 @@ its search five cycles more (twfl Interface Specification, section 8). Its
 functional SDC adds the two-cycle reads of its macros, which stay inside the
 block.
 
-The products of release 3.1 with the crossing counters are built with
+The products with the crossing counters of release 3.3 are built with
 ``make handoff ECO=crossings`` and ``PRODUCT=twfl`` or
 ``PRODUCT=twfl_compact`` into ``build/twfl_crossings/handoff/`` and
 ``build/twfl_compact_crossings/handoff/``, with the same files, names and
@@ -503,6 +503,14 @@ Release Grade                    Power        Run
         crossings``, 130 MHz
 3.1     ``twfl_compact_          5.65 mW      pnr-34
         crossings``, 117.5 MHz
+3.3     ``twfl_crossings``,      6.32 mW      pnr-38
+        130 MHz, 7.69 ns
+3.3     ``twfl_crossings``,      5.71 mW      pnr-38
+        117.5 MHz, 8.51 ns
+3.3     ``twfl_compact_          6.27 mW      pnr-38
+        crossings``, 130 MHz
+3.3     ``twfl_compact_          5.67 mW      pnr-38
+        crossings``, 117.5 MHz
 ======= ======================== ============ =========
 
 Of the 6.29 mW of release 2.1, 2.83 mW is in the clock network, 0.25 mW in
@@ -659,7 +667,10 @@ Chain  Clock     Input             Output             Length
 In release 1.x the spare flip-flops lay outside the chains, which held the
 other 7,106 flip-flops (994 or 995 on each chain of ``clk`` and 143 on that
 of ``aclk``, run pnr-16). Release 1.2 adds its three used spares to chains
-of ``clk`` (section 6.1).
+of ``clk`` (section 6.1). In the products with the crossing counters the
+counters of release 3.1 and the held arrival of release 3.3 join chains of
+``clk``, which then hold 1,019 to 1,020 flip-flops on ``twfl_crossings`` and
+991 on ``twfl_compact_crossings`` (run pnr-38).
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1, and both clocks run
 at 25 MHz from one source within the pin skew limit of section 2.1. The

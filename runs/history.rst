@@ -450,3 +450,40 @@ The changes of release 3.2 are the following.
   ``de_busy_without_record``, ``double_ahead_of_fault`` and
   ``stale_write_issued``.
 * ``make releases`` also rebuilds release 3.1.
+
+10. Release 3.3
+===============
+
+Release 3.3 makes a double-ended computation that waits when the block is
+armed use the arrival held at its own ``REMOTE_HI`` write (twfl Interface
+Specification, section 10.1), on both products of release 3.2, by a
+functional ECO on each layout of release 3.2 that adds 65 flip-flops, their
+gate and buffers on plain fill. The record run pnr-38 gave SIGNOFF PASS for
+both, and the release run pnr-39, from a fresh clone of the release commit
+b48d5df, repeated it with the release bars and the same figures, in 42
+minutes. The figures are given below, and ``runs/pnr_38_release_3_3.rst``
+gives the rest.
+
+=============================== ===================== ===================== ==========================
+Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``
+=============================== ===================== ===================== ==========================
+Setup at slow, 7.69 and 8.51 ns 0 ns                  +0.119, +0.939 ns     +0.504, +1.324 ns
+Hold, worst of all modes        0 ns                  +0.042 ns             +0.056 ns
+Power, workload                 start + 0.05 mW       6.316 mW              6.269 mW
+Cells added by the stage,       none moved or         225, 0                238, 0
+start cells changed             resized
+Clock spread, transition        0.285 ns              0.240, 0.220 ns       0.246, 0.245 ns
+Trigger latency, search         7, unchanged          7, 12,402 cycles      7, 12,407 cycles
+Faults of the sign-off          all caught            20 of 20              14 of 14
+=============================== ===================== ===================== ==========================
+
+The changes of release 3.3 are the following.
+
+* ``eco/held_arrival.patch`` changes the RTL and testbench in the same copy,
+  after ``eco/port_faults.patch``: ``held_tod_q`` and ``held_frac_q`` in the
+  distance unit behind the gate ``u_gate_arrival``, the reset scramble lists
+  generated again, and the arming test in the backpressure run.
+* ``eco/held_arrival_plan.py`` and ``eco/held_arrival.tcl`` are stage 16
+  (twfl Floorplan, section 16).
+* Both sign-off configurations add the fault ``arrival_read_at_start``.
+* ``make releases`` also rebuilds release 3.2.

@@ -13,7 +13,7 @@ section 10.1), on both products of release 3.2. The RTL and test change is
 layout change is stage ``16_held_arrival``, a functional ECO on the routed
 layout of release 3.2 (twfl Floorplan, section 16). Six stage trials and
 the sign-off trials pnr-38a to pnr-38c built the stage, the record run
-pnr-38 signed off both products, and section 6 gives the release run
+pnr-38 signed off both products, and section 5 gives the release run
 pnr-39.
 
 1. Cause
@@ -207,3 +207,49 @@ outputs, with a detail of 600 um around their median place.
 
 .. image:: pnr_38_twfl_compact_crossings_held.png
    :width: 420
+
+The kit's extra DRC rules ran on the GDS of each layout of release 3.3, by
+``make drc-extra`` on the build of the working tree, whose DEF md5 are those
+of the record run (runs pnr-38d and pnr-38e, 862 rules each, 35 and 33
+minutes). Both were clean.
+
+5. Release Run pnr-39
+=====================
+
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--release`` ran from a fresh
+clone of the release commit b48d5df beside the locked files, with an empty
+``build/``, in 42 minutes. It rebuilt releases 1.0 to 3.2 with their DEF
+md5, and both layouts of release 3.3 came out as 04ab331d and 150e0a54,
+those of the record run.
+
+.. code-block:: text
+
+   SIGNOFF PASS twfl_crossings: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS twfl_compact_crossings: 32 passed; not applicable: rebuilt, levels
+   PASS  lock    0 of 147 locked files are missing or changed / 0 pending rows are not on the locked list
+   PASS  record  19 of 19 items passed                        (twfl_crossings)
+   PASS  record  20 of 20 items passed                        (twfl_compact_crossings)
+
+Every figure equals that of the record run. Every own check passed on both,
+the runs at 8.51 and 17.02 ns passed with the same figures, and the hand-off
+views were built and read back ("All views read and consistent"). The bench
+took 39.0 and 34.8 s of simulation, against 31.2 and 29.0 s in the record
+run on the same commit content, close to the sign-off's warning at 40 s.
+
+6. Open
+=======
+
+* The arming test arms while a computation waits behind a record with no
+  room. Arming while it waits behind a running computation, a window of
+  about 15 cycles, is not tested.
+* The test uses the bench's case files with the remote time set from each
+  case's arrival, which gives the issue's expected record; the issue's own
+  twenty sample sets are not a case file.
+* The power goal is met with 24 uW to spare on ``twfl_crossings`` and 21 uW
+  on ``twfl_compact_crossings``, of 50 uW over release 2.1 and 3.0.
+* The bench time of the release run came within 1 s of the sign-off's
+  warning at 40 s on ``twfl_crossings``.
+* The outcome of a disarm acknowledged at the edge at which the records
+  freeze, now in interface section 5, is stated from the RTL and not tested
+  by the bench.
+* The open points of release 3.2 stand (README, section 2).

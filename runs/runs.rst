@@ -168,6 +168,14 @@ pnr-38  twfl_crossings,        SIGNOFF PASS,      +0.119 0.000  +0.042  incremen
         49ecb30                record
 pnr-38  twfl_compact_crossings SIGNOFF PASS,      +0.504 0.000  +0.056  incremental, 378 nets            0   1,694,585 (60%)
         49ecb30                record
+pnr-38d twfl_crossings, layout extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        of pnr-38              only, clean
+pnr-38e twfl_compact_crossings extra DRC rules    n/a    n/a    n/a     n/a                              0   n/a
+        layout of pnr-38       only, clean
+pnr-39  twfl_crossings,        SIGNOFF PASS,      +0.119 0.000  +0.042  as pnr-38                        0   1,818,978 (59%)
+        b48d5df                release
+pnr-39  twfl_compact_crossings SIGNOFF PASS,      +0.504 0.000  +0.056  as pnr-38                        0   1,694,585 (60%)
+        b48d5df                release
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
