@@ -461,8 +461,9 @@ functional ECO on each layout of release 3.2 that adds 65 flip-flops, their
 gate and buffers on plain fill. The record run pnr-38 gave SIGNOFF PASS for
 both, and the release run pnr-39, from a fresh clone of the release commit
 b48d5df, repeated it with the release bars and the same figures, in 42
-minutes. The figures are given below, and ``runs/pnr_38_release_3_3.rst``
-gives the rest.
+minutes. CI passed in 5 min 40 s on a clean clone of commit 8c63de7, with
+``env -i`` and an empty HOME. The figures are given below, and
+``runs/pnr_38_release_3_3.rst`` gives the rest.
 
 =============================== ===================== ===================== ==========================
 Target                          Limit                 ``twfl_crossings``    ``twfl_compact_crossings``

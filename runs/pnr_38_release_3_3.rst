@@ -235,6 +235,8 @@ the runs at 8.51 and 17.02 ns passed with the same figures, and the hand-off
 views were built and read back ("All views read and consistent"). The bench
 took 39.0 and 34.8 s of simulation, against 31.2 and 29.0 s in the record
 run on the same commit content, close to the sign-off's warning at 40 s.
+``.ci/run`` then passed on a clean clone of commit 8c63de7 with ``env -i``,
+an empty HOME and a bare PATH, in 5 min 40 s.
 
 6. Open
 =======
