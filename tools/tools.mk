@@ -146,6 +146,9 @@ equiv: $$(EQUIV_NETLIST)
 # --x-initial option is given. A bench that calls $error exits with 1.
 CHECK_SIM_FLAGS ?= -nospecify --seed 1 --threads 4
 
+# $(call sim_define,NAME=VALUE) defines a macro for one simulation
+sim_define = +define+$(1)
+
 # $(call simulate_check,SOURCES,TOP,INCLUDE_DIR,LOG)
 simulate_check = $(SIM) sim $(CHECK_SIM_FLAGS) $(SIM_DEFINES) -I $(3) --top $(2) $(1) $(SIM_MODELS) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); exit 1; }
