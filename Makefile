@@ -705,11 +705,12 @@ drc-extra: $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_DIR)/drc-extra/$(TOP).toml --only drc --out $(SIGNOFF_DIR)/drc-extra/run
 
 # The CI run: model, bench and mutants, the period check, the power rules in
-# the bench runs, the reset runs with the registers without reset scrambled,
-# the flow through placement with its floorplan check, equivalence of the
-# placed netlist, and the early sign-off. The derivative follows with its
-# bench, its period check, its read assertions in the bench runs, its
-# directed searches and ring reads, and the same flow and checks, and then
+# the bench runs, the bench runs at 16 lanes, the reset runs with the
+# registers without reset scrambled, the flow through placement with its
+# floorplan check, equivalence of the placed netlist, and the early sign-off.
+# The derivative follows with its bench, its period check, its read
+# assertions in the bench runs, the bench runs at 16 lanes, its directed
+# searches and ring reads, and the same flow and checks, and then
 # the design files and bench of both products with the crossing counters.
 # The three parts share no build folder and run side by side, as the two
 # products of the sign-off do; each part's log follows that of twfl, and
@@ -730,10 +731,10 @@ ci:
 	for part in $(CI_PARTS); do echo "== $$part"; cat build/$$part.log; done; \
 	exit $$status
 
-ci-twfl: test-model function check-periods check-power-rules check-reset-scramble place check-floorplan equiv early
+ci-twfl: test-model function check-periods check-power-rules check-lanes check-reset-scramble place check-floorplan equiv early
 
 ci-derivative:
-	$(MAKE) PRODUCT=twfl_compact bench check-periods check-power-rules check-stream-cases check-ring-access \
+	$(MAKE) PRODUCT=twfl_compact bench check-periods check-power-rules check-lanes check-stream-cases check-ring-access \
 	    place check-floorplan equiv early
 
 # Both products with the crossing counters of release 3.1: the design files

@@ -46,10 +46,9 @@ index 3da5516..619573c 100644
  
    // The delta is held in the accumulator for one cycle and clamped from there
 diff --git a/tb/README.rst b/tb/README.rst
-index a32f6aa..7603f53 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -182,7 +182,8 @@ Run                            Cases and sequence                             Fi
+@@ -182,7 +182,8 @@
                                 records in order. Then ``pretrig_8`` with
                                 requests while a record waits, and operand
                                 writes swept across the start of a waiting
@@ -59,7 +58,7 @@ index a32f6aa..7603f53 100644
  ``+test=reset_core``           ``rst_n`` alone in mid-traffic, against held   R4       2.3 s
                                 valids, half-taken writes and a record
                                 write in flight, and in pulses of 1 to 5
-@@ -616,7 +617,7 @@ and DONE must be set before the fifth leaves. The eight records, the fault
+@@ -616,7 +617,7 @@
  record and the ninth record must then arrive in that order, each with its
  ``SEQUENCE``.
  
@@ -68,10 +67,11 @@ index a32f6aa..7603f53 100644
  ``VELOCITY`` 2^19, run to its last crossing and disarmed, so its arrival is
  held. With ``evt_ready`` low, ``REMOTE_HI`` is written nine times with a
  remote time 36 ns before the local arrival, and ``STATUS`` is read 60 cycles
-@@ -675,6 +676,39 @@ offset with DE_BUSY and the first with DE_DONE (18 and 20 cycles in the RTL).
+@@ -674,6 +675,39 @@
+ offset with DE_BUSY and the first with DE_DONE (18 and 20 cycles in the RTL).
  The record must match the bench's own computation, and ``STATUS`` must then
  show DE_DONE alone.
- 
++
 +4.15 Arming While a Computation Waits
 +-------------------------------------
 +
@@ -104,10 +104,9 @@ index a32f6aa..7603f53 100644
 +A design that reads the arrival when the computation starts gives the line
 +length with the out-of-line bit set. ``bc_fault`` is then disarmed, and its
 +own remote time must give its own record (36,875 m).
-+
+ 
  5. Building
  ===========
- 
 diff --git a/tb/checks/reset_scramble_registers.svh b/tb/checks/reset_scramble_registers.svh
 index 8efa6cb..63b798b 100644
 --- a/tb/checks/reset_scramble_registers.svh

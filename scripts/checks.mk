@@ -51,7 +51,7 @@ AXI_PERIOD_MAX  ?= 15.38
 
 CHECK_TARGETS := check-periods check-floorplan check-pin-order check-slices-routed check-scan-shift \
                  check-xstate-rtl check-xstate-synth check-xstate-layout \
-                 check-power-rules check-stream-cases check-ring-access \
+                 check-power-rules check-lanes check-stream-cases check-ring-access \
                  check-reset-scramble check-reset-scramble-synth \
                  check-hold-area check-clock-tree check-margins check-reset-arcs-tree check-reset-arcs
 
@@ -192,6 +192,45 @@ check-power-rules: $(ECO_TREE_DEP)
 	done; \
 	if [ -n "$$failed" ]; then echo "Power rules broken in:$$failed"; exit 1; fi; \
 	echo "Power rules held in every run."
+
+# ------------------------------------------------------------------------------
+# Lane counts
+# ------------------------------------------------------------------------------
+
+# Every bench run with LANES set to each count of LANE_COUNTS by the second top
+# tb/checks/lane_count.sv. The products are built at 8 lanes, and above 12 the
+# peak unit forms the two products of a score compare in two multipliers,
+# logic that no build at 8 lanes contains. A run passes only when the bench
+# has read the set count from the LANES register.
+LANES_DIR   := $(CHECKS_DIR)/lanes
+LANE_COUNTS ?= 16
+LANE_RUNS   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
+
+.PHONY: check-lanes
+check-lanes: $(ECO_TREE_DEP)
+	@mkdir -p $(LANES_DIR)
+	@test -n "$(LANE_COUNTS)" || { echo "no lane count to check"; exit 1; }
+	@test -n "$(LANE_RUNS)" || { echo "no bench run to check"; exit 1; }
+	@failed=""; \
+	for count in $(LANE_COUNTS); do \
+	    for run in $(LANE_RUNS); do \
+	        log=$(LANES_DIR)/lanes_$${count}_$$(echo $$run | tr -d '+' | tr '=,' '._').log; \
+	        start=$$(date +%s%N); \
+	        status=0; \
+	        ( $(call simulate_check,$(call sim_define,TWFL_LANES=$$count) $(TB_DIR)/twfl_tb.sv $(TB_DIR)/checks/lane_count.sv $(RTL_FILES) $$(echo $$run | tr ',' ' '),twfl_tb --top lane_count,$(TB_DIR),$$log) ) > /dev/null || status=1; \
+	        seconds=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	        if [ $$status -ne 0 ] || grep -q -E '^ERROR|BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || \
+	           ! grep -q -E "^run .*, LANES $$count$$" $$log; then \
+	            result=FAIL; failed="$$failed $$count:$$run"; grep -E '^ERROR|BENCH FAIL|^run ' $$log | head -n 5 || true; \
+	        else \
+	            result=PASS; \
+	        fi; \
+	        printf "%-4s  LANES %-3s %-44s %3d.%d s  %s\n" $$result $$count $$run $$((seconds / 10)) $$((seconds % 10)) \
+	            "$$(grep -o 'search [0-9]* cycles, limit [0-9]*' $$log | sort -k 2,2n | tail -n 1)"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Bench runs failed with LANES set:$$failed"; exit 1; fi; \
+	echo "Every bench run passed at LANES $(LANE_COUNTS)."
 
 # ------------------------------------------------------------------------------
 # Ring reads

@@ -130,3 +130,14 @@ name    = "early_stream_read_removed"
 patch   = "tests/cases/faults/early_stream_read_removed.patch"
 command = "make check-stream-cases PRODUCT=twfl_compact"
 says    = "fault record of case directed/stream_t3 differs"
+
+# ----------------------------------------------------------------------------
+# Fault of the lane count check
+# ----------------------------------------------------------------------------
+# The check must fail when the score compare of the two multipliers, which
+# builds above 12 lanes, loses its adder.
+[[fault]]
+name    = "peak_compare_removed"
+patch   = "tests/cases/faults/peak_compare_removed.patch"
+command = "make check-lanes PRODUCT=twfl_compact LANE_RUNS=+test=workload,+period_ns=7.69"
+says    = "Bench runs failed with LANES set"

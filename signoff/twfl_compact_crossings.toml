@@ -146,6 +146,17 @@ command = "make ECO=crossings PRODUCT=twfl_compact check-stream-cases"
 says    = "fault record of case directed/stream_t3 differs"
 
 # ----------------------------------------------------------------------------
+# Fault of the lane count check
+# ----------------------------------------------------------------------------
+# The check must fail when the score compare of the two multipliers, which
+# builds above 12 lanes, loses its adder.
+[[fault]]
+name    = "peak_compare_removed"
+patch   = "tests/cases/faults/peak_compare_removed.patch"
+command = "make ECO=crossings PRODUCT=twfl_compact check-lanes LANE_RUNS=+test=workload,+period_ns=7.69"
+says    = "Bench runs failed with LANES set"
+
+# ----------------------------------------------------------------------------
 # Faults of the crossing counters
 # ----------------------------------------------------------------------------
 # Each patch goes on top of the patched copy. A clear that loses to a count

@@ -175,6 +175,14 @@ patch   = "tests/cases/faults/event_fifo_clocked_when_idle.patch"
 command = "make ECO=crossings check-power-rules POWER_RULE_RUNS=+test=registers,+period_ns=7.69"
 says    = "event FIFO clock ran without push or unload"
 
+# The lane count check must fail when the score compare of the two
+# multipliers, which builds above 12 lanes, loses its adder.
+[[fault]]
+name    = "peak_compare_removed"
+patch   = "tests/cases/faults/peak_compare_removed.patch"
+command = "make ECO=crossings check-lanes LANE_RUNS=+test=workload,+period_ns=7.69"
+says    = "Bench runs failed with LANES set"
+
 # ----------------------------------------------------------------------------
 # Transition limit
 # ----------------------------------------------------------------------------
