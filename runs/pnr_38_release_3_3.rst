@@ -50,9 +50,9 @@ follow once the sink is released, the tenth with 72,125 m and delta
 38,400,000, then no other. It runs three times: ``scaled_tie`` (beta trigger,
 frac 128), ``pretrig_8`` (alpha trigger, frac 31), and ``scaled_tie`` again
 with ``bc_fault`` captured to its own beta crossing while the request
-waits, whose own record then follows. No case file holds the issue's sample
-sets. The remote time is set from each case's arrival, so the tenth record
-is the one that the issue expects. On the RTL of release 3.2 all three
+waits, whose own record then follows. No case file holds the sample sets
+of the failing case. The remote time is set from each case's arrival, so the
+tenth record is the one that the failing case expects. On the RTL of release 3.2 all three
 failed, with the same lines on both products:
 
 .. code-block:: text
@@ -245,8 +245,9 @@ an empty HOME and a bare PATH, in 5 min 40 s.
   room. Arming while it waits behind a running computation, a window of
   about 15 cycles, is not tested.
 * The test uses the bench's case files with the remote time set from each
-  case's arrival, which gives the issue's expected record; the issue's own
-  twenty sample sets are not a case file.
+  case's arrival, which gives the expected record of the failing case that
+  release 3.3 mends. The twenty sample sets of that case are not a case
+  file.
 * The power goal is met with 24 uW to spare on ``twfl_crossings`` and 21 uW
   on ``twfl_compact_crossings``, of 50 uW over release 2.1 and 3.0.
 * The bench time of the release run came within 1 s of the sign-off's

@@ -228,3 +228,8 @@ the held arrival by functional ECO, are described in
 trials ran the sign-off of both products without the release rebuilds, so
 the record check and the pin order check could not pass, and pnr-38b failed
 on ``twfl_compact`` (equivalence, gate-level simulation and power).
+
+The table holds layout runs only. The synthesis run synth-01, which chose
+the lane count, is described in ``runs/synth_01_lane_count.rst``, and the
+testbench runs bench-01 to bench-01f at 16 lanes, which build no layout, in
+``runs/bench_01_lanes_16.rst``.
