@@ -303,7 +303,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  5. Building
  ===========
  
-@@ -649,11 +751,17 @@
+@@ -648,11 +750,17 @@
  * The wait of a host read for its ring is not measured against the
    16-cycle bound, only that the read is served and correct. The own run
    ``check-ring-access`` measures it (section 10.2).
@@ -326,7 +326,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Writes to the aerial ring that is not searched, and to the zero ring,
    while a search runs.
  * The core cycle that a placed ``CTRL`` write reaches. The bench infers it
-@@ -864,13 +972,15 @@
+@@ -863,13 +971,15 @@
  
  The runs and their deposits are listed below. The times are the median of
  three, each from the build of the bench to its end in the simulator with 4
@@ -345,7 +345,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``reset_axi``    unknown      8           37          8.2 s
  ``reset_axi``    random       8           37          7.8 s
  ================ ============ =========== =========== ======
-@@ -945,14 +1055,15 @@
+@@ -944,14 +1054,15 @@
  10 to 30 times, whether or not a deposit is made. A plain netlist run of
  ``reset_core`` with the case takes 26 s, and of ``reset_axi`` 14 s. The times
  below are from one run each with 4 threads, on a machine shared with layout
