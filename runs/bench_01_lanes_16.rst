@@ -89,7 +89,28 @@ one before: every file of ``rtl``, ``model``, ``tests`` and ``tb`` is the
 same, apart from the new section and lines of ``tb/README.rst`` and the new
 files of the check. Runs bench-01e and bench-01f passed with them.
 
-3. Not Checked
+3. Whole Sign-off
+=================
+
+Run pnr-40 is ``make signoff`` from a clean clone of commit 76da149, with
+the rebased ECO patches and the new check among the own checks of both
+signed products, in 35 min. Both products gave SIGNOFF PASS with 32 checks,
+faults 21 of 21 and 15 of 15, and every own check passed, ``check-lanes``
+included (82 and 69 s). Releases 1.0 to 3.2 and both start layouts rebuilt
+with their DEF md5, and the layouts of release 3.3 came out with the DEF
+md5 of the release run pnr-39, 04ab331d and 150e0a54, with the same figures
+as runs pnr-38 and pnr-39.
+
+.. code-block:: text
+
+   PASS  faults       21 of 21 items passed, 304 s
+   SIGNOFF PASS twfl_crossings: 32 passed; not applicable: rebuilt, levels
+   PASS  check-lanes            build/twfl_crossings/checks/check-lanes.log
+   PASS  faults       15 of 15 items passed, 286 s
+   SIGNOFF PASS twfl_compact_crossings: 32 passed; not applicable: rebuilt, levels
+   PASS  check-lanes            build/twfl_compact_crossings/checks/check-lanes.log
+
+4. Not Checked
 ==============
 
 The lane counts 9 to 15 were not run, among them 13 to 15, which also

@@ -176,6 +176,10 @@ pnr-39  twfl_crossings,        SIGNOFF PASS,      +0.119 0.000  +0.042  as pnr-3
         b48d5df                release
 pnr-39  twfl_compact_crossings SIGNOFF PASS,      +0.504 0.000  +0.056  as pnr-38                        0   1,694,585 (60%)
         b48d5df                release
+pnr-40  twfl_crossings,        SIGNOFF PASS       +0.119 0.000  +0.042  as pnr-38                        0   1,818,978 (59%)
+        76da149
+pnr-40  twfl_compact_crossings SIGNOFF PASS       +0.504 0.000  +0.056  as pnr-38                        0   1,694,585 (60%)
+        76da149
 ======= ====================== ================== ====== ====== ======= ================================ === ===============
 
 Setup is at the slow corner and hold at the fast corner, both from the
@@ -229,7 +233,10 @@ trials ran the sign-off of both products without the release rebuilds, so
 the record check and the pin order check could not pass, and pnr-38b failed
 on ``twfl_compact`` (equivalence, gate-level simulation and power).
 
-The table holds layout runs only. The synthesis run synth-01, which chose
-the lane count, is described in ``runs/synth_01_lane_count.rst``, and the
-testbench runs bench-01 to bench-01f at 16 lanes, which build no layout, in
+Run pnr-40 is ``make signoff`` from a clean clone of commit 76da149, after
+the lane count check joined the own checks and the ECO patches were rebased
+(``runs/bench_01_lanes_16.rst``). The table holds layout runs only. The
+synthesis run synth-01, which chose the lane count, is described in
+``runs/synth_01_lane_count.rst``, and the testbench runs bench-01 to
+bench-01f at 16 lanes, which build no layout, in
 ``runs/bench_01_lanes_16.rst``.
