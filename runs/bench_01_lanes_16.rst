@@ -44,7 +44,9 @@ Three of the lines that the check printed for ``twfl`` in the CI log follow.
    Every bench run passed at LANES 16.
 
 CI passed on the clean clone of 57f953e, run with ``env -i``, an empty HOME
-and a bare PATH, in 6 min 3 s, against 5 min 40 s for commit 8c63de7.
+and a bare PATH, in 6 min 3 s, against 5 min 40 s for commit 8c63de7, and
+in the same way on commit d910b18, with the records of these runs, in
+6 min 57 s.
 
 2. Failing Inputs
 =================
